@@ -1,0 +1,60 @@
+.. ============================================================================
+.. design_review.rst
+.. Plan review findings, fixes and covering tests
+.. ============================================================================
+
+======================
+ersu_rx design review
+======================
+
+1 Findings
+==========
+
+The plan was reviewed against the hand-off sheet before design work, and again later from the requirements and the plan alone.
+Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
+Rows D1 to D5 come from the second review. No requirement was relaxed by any fix.
+
+====  ===============================================================  ========  ============================================================  ============================================================
+ID    Failing case                                                     Severity  Fix                                                           Covered by
+====  ===============================================================  ========  ============================================================  ============================================================
+R1    The skid is full and mac_tready low for four cycles inside a     high      Input register with a full flag. fft_ready is low while the   stalls run with mac_tready low for 1 to 8 cycles inside
+      data symbol. The hold freezes the pipeline, but fft_ready stays            hold is active and the register is full.                      data symbols; RTL assertion in tone_in that every accepted
+      high, so three of four tones are lost.                                                                                                   tone enters the pipeline exactly once
+R2    A chan_ram read is followed by a hold. With ce low the macro     high      A held cycle repeats the last access as a read in every SRAM  stalls run on RTL and in gate simulation with macro models
+      model makes the read data unknown, and the frozen capture                  wrapper, so read data survives any hold.                      that drive unknown data when ce is low
+      register takes it later.
+R3    Two ring writes inside one packet while the core waits for a     high      Four-phase request and acknowledge with a stable ring-side    ring run with back-to-back writes; resets run with each
+      boundary. A toggle scheme returns to 0 and a core reset then               snapshot, repeated after every transfer. The core copies      reset alone and a write and read back afterwards; sign-off
+      never sees an edge.                                                        into a shadow and applies it at a packet boundary.            crossings
+R4    On the upper 106-tone allocation, on HE-SIG-A and at DCM row     high      Bank by data-tone parity. A step whose two LLRs share a bank  formats run; model enumeration of bank use for every
+      wraps, both LLRs of a trellis step sit in one single-port                  takes a second cycle with the ACS array idle (worst case      format; RTL assertion of one access per soft_ram per cycle
+      soft_ram.                                                                  204 cycles for a 106-tone QPSK symbol).
+R5    HE-SIG-A uses tones +/-27 and +/-28, which the L-LTF does not    high      chan_est writes the average of the L-SIG and RL-SIG extra     siga run whose good packet has new estimates at +/-27 and
+      cover, so their entries hold stale or unknown estimates.                   tones into those entries.                                     +/-28; four-state simulation after reset
+R6    A 2x HE-LTF gives only even tones, so odd data tones use stale   high      Odd tones are written as the rounded mean of their even       formats run with 2x and 4x HE-LTF over a frequency-selective
+      estimates.                                                                 neighbours. A 1x HE-LTF is an unsupported field.              channel
+R7    At a codeword end the final traceback meets an earlier pointer   medium    Lag of 65. A pointer still converging at the end is dropped,  model enumeration over every codeword end and back-to-back
+      in one bank, and the next codeword's writer lands in the final             the final traceback waits for the remaining pointer, and the  codewords; RTL assertion of traceback bank exclusivity;
+      traceback's bank. A lag of 64 collides once every 128 steps.               next codeword's first write waits for the final traceback.    workload and formats runs back to back
+R8    chan_ram on the west edge obstructs M1 to M4, so M4 pins in      medium    Pins in front of chan_ram and the tb_ram stack are on M6      floorplan check script; global route without overflow
+      front of it cannot be routed.                                              only.
+R9    A CORDIC manages about two iterations per cycle at SS, so the    medium    Budget of 19 cycles with 8 for the CORDIC, fixed at the       pilots run at the minimum gap; RTL assertion of the
+      pilot loop grows to 20 or 21 of 22 cycles.                                 first placement.                                              22-cycle bound; latency script
+R10   A soft_ram is 14.63 um wide with horizontal M4 supply stripes,   medium    M9 strap pitch per net below 14 um over the soft_rams.        sign-off grid and IR drop checks
+      reached only where an M9 strap of each net crosses it.
+R11   fft_ready and mac_tvalid stay high until the next edge after     low       fft_ready, mac_tvalid and ring_out_valid are gated by the     resets run checks that no transfer is taken in reset
+      the reset falls, so a transfer can be taken in reset.                      synchronized reset of their domain.
+D1    A MAC stall between symbols freezes the pilot loop while the     high      fft_ready stays low at the first tone of a HE-SIG-A or data   stalls run with a long MAC stall in the gap between two data
+      FFT's 18-cycle gap runs in real cycles, so the next symbol's               symbol until 18 cycles without hold have passed since the     symbols; RTL assertion of the 22-cycle bound
+      first tones get the old phase.                                             previous symbol's last pilot.
+D2    The FFT is never told the allocation and HE-LTF size that it     high      Registered west-edge outputs fft_fmt_valid, fft_fmt_drop,     siga and formats runs check the outputs against each
+      needs to place the HE-LTF and data windows.                                fft_fmt_ru106 and fft_fmt_gi_ltf, set before the first        packet's fields
+                                                                                 HE-LTF tone is taken.
+D3    A reset that asserts asynchronously changes fft_ready,           medium    Both edges of each reset are synchronized, without an         resets run; sign-off crossings with the reset input as a
+      mac_tvalid and ring_out_valid between clock edges, inside the              asynchronous clear, and that reset drives the flops and the   synchronized input
+      neighbours' setup windows.                                                 port gating.
+D4    With a 2x HE-LTF on the upper 106-tone allocation, tone 17 has   medium    Tone 17 takes the estimate of tone 18.                        formats run with a 106-tone 2x HE-LTF packet over a
+      no even neighbour below it and keeps a stale estimate.                                                                                   frequency-selective channel
+D5    After a core reset alone the first packet runs with default      medium    fft_ready stays low after a core reset until one              resets run with a non-default configuration written before
+      configuration although the ring holds other values.                        configuration transfer has been received and applied.        the core reset
+====  ===============================================================  ========  ============================================================  ============================================================

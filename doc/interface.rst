@@ -1,0 +1,213 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, packet framing, ring protocol and registers
+.. ============================================================================
+
+==========================
+ersu_rx interface
+==========================
+
+1 Ports
+=======
+
+The block has one baseband clock, ``clk_core`` (941 ps), and one ring clock, ``clk_ring`` (10 ns). The two are asynchronous. Every
+input and output of the FFT and MAC streams is registered at the port, except that ``fft_ready`` and ``mac_tvalid`` are also gated
+by the synchronized core reset and ``ring_out_valid`` by the synchronized ring reset. The ports are listed below.
+
+=================  ===  =====  ====  =========  ===========================================================================
+Port               Dir  Width  Edge  Clock      Description
+=================  ===  =====  ====  =========  ===========================================================================
+clk_core           in   1      W                Baseband clock
+rst_core_n         in   1      W                Core reset, asserted low
+fft_valid          in   1      W     clk_core   Tone valid
+fft_ready          out  1      W     clk_core   Tone accepted when valid and ready are both high
+fft_data           in   96     W     clk_core   Antenna a at bits 24a+23..24a, Q in the upper 12 bits, I in the lower 12
+fft_index          in   8      W     clk_core   Tone index, two's complement
+fft_first          in   1      W     clk_core   First tone of a packet
+fft_last           in   1      W     clk_core   Last tone of a packet
+fft_fmt_valid      out  1      W     clk_core   The SIG-A fields below are valid for the current packet
+fft_fmt_drop       out  1      W     clk_core   The current packet is being drained without output
+fft_fmt_ru106      out  1      W     clk_core   Upper 106-tone allocation (0 is the 242-tone allocation)
+fft_fmt_gi_ltf     out  2      W     clk_core   SIG-A GI+LTF size field
+mac_tdata          out  8      E     clk_core   Decoded byte
+mac_tvalid         out  1      E     clk_core   Byte valid
+mac_tready         in   1      E     clk_core   MAC ready
+mac_tlast          out  1      E     clk_core   Last byte of the PSDU
+clk_ring           in   1      S                Ring clock
+rst_ring_n         in   1      S                Ring reset, asserted low
+ring_in_valid      in   1      S     clk_ring   Ring beat valid from the previous node
+ring_in_data       in   8      S     clk_ring   Ring beat from the previous node
+ring_out_valid     out  1      S     clk_ring   Ring beat valid to the next node
+ring_out_data      out  8      S     clk_ring   Ring beat to the next node
+scan_en            in   1      S                Scan shift enable, also the clock gates' test enable
+test_mode          in   1      S                Static test mode, bypasses the reset synchronizers
+scan_in            in   16     S                Scan chain inputs
+scan_out           out  16     S                Scan chain outputs, low in the RTL until the chains are stitched
+=================  ===  =====  ====  =========  ===========================================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are low. A transfer on the FFT stream takes place in a cycle in which
+``fft_valid`` and ``fft_ready`` are both high. The MAC stream follows the AXI4-Stream rules: once ``mac_tvalid`` is high it stays
+high with stable data until ``mac_tready`` is high.
+
+2 Resets
+========
+
+Each reset input passes through a two-stage synchronizer in its own domain, without an asynchronous clear, so both edges of the
+internal reset are synchronous. A domain is in reset from the second rising edge of its clock after its reset input falls, up to
+the second rising edge after the input rises. The first cycle after that edge is the first cycle out of reset, in which a transfer
+can already be taken. With ``test_mode`` high the reset inputs act directly, without the synchronizers.
+
+While the core is in reset, ``fft_ready``, ``mac_tvalid``, ``fft_fmt_valid`` and ``fft_fmt_drop`` are low and no FFT transfer
+is taken. While the ring side is in reset, ``ring_out_valid`` is low and ring beats are discarded. The clock of a domain must run
+during its reset.
+
+The table below gives what each side sees when one domain is reset alone.
+
+=================  ============================================================  ============================================================
+Reset              Core side                                                     Ring side
+=================  ============================================================  ============================================================
+Core alone         The packet in progress is lost without ``mac_tlast``. The     Registers keep their values. The status registers keep their
+                   configuration shadow returns to the defaults. After the       last values until the first status transfer after the reset,
+                   reset, ``fft_ready`` stays low until one configuration        which brings the core's cleared counters, within about ten
+                   transfer from the ring has been received and applied.         ring cycles.
+Ring alone         Decoding goes on with the configuration in use. The next      Registers return to their defaults. Frames that pass through
+                   configuration transfer brings the ring's default values,      the node during the reset are lost. Status registers are
+                   which the core applies at the next packet boundary.           filled again by the next status transfer.
+=================  ============================================================  ============================================================
+
+3 Packet framing on the FFT stream
+==================================
+
+The FFT sends, for each packet, only the tones that the receiver uses, one tone per transfer, in ascending tone index within each
+symbol. The symbols come in the order of the table below. ``fft_first`` marks the first tone of the L-LTF and ``fft_last`` the last
+tone of the last data symbol. The block counts tones to find the symbol boundaries, so the FFT must send exactly the tones listed.
+
+===========  =======  ===========================================================  ======================
+Symbol       Count    Tones sent                                                   Tones per symbol
+===========  =======  ===========================================================  ======================
+L-LTF        1        -26..-1, 1..26                                               52
+L-SIG        1        -28, -27, 27, 28                                             4
+RL-SIG       1        -28, -27, 27, 28                                             4
+HE-SIG-A     4        -28..-1, 1..28, pilots at -21, -7, 7, 21                     56
+HE-LTF       1        4x: the allocation's tones. 2x: the even tones among them    242, 106, 121 or 53
+Data         N_SYM    The allocation's tones, pilots included                      242 or 106
+===========  =======  ===========================================================  ======================
+
+The 242-tone allocation is -122..-2 and 2..122, with pilots at -116, -90, -48, -22, 22, 48, 90 and 116. The upper 106-tone
+allocation is 17..122, with pilots at 22, 48, 90 and 116.
+
+The FFT leaves at least 12 cycles between the last tone of one symbol and the first tone of the next, and may leave more. Inside a
+symbol it may drop ``fft_valid`` at any time. The block lowers ``fft_ready`` at a symbol's first tone when it cannot take the symbol
+yet (section 5), and at no other tone of a data symbol except through the hold.
+
+The FFT needs the allocation and the HE-LTF size of an ER SU packet before it can place the HE-LTF and data windows. The block
+decodes HE-SIG-A and, before it takes the first HE-LTF tone, raises either ``fft_fmt_valid`` with ``fft_fmt_ru106`` and
+``fft_fmt_gi_ltf``, or ``fft_fmt_drop``. Both stay high until the transfer that carries ``fft_last``. The FFT must wait for one of them
+before it processes the HE-LTF. After ``fft_fmt_drop`` it may end the packet early with any tone that carries ``fft_last``. The block
+takes every tone up to ``fft_last`` without output and counts the packet in the status registers.
+
+A packet is dropped when HE-SIG-A symbol 2 is not QBPSK (the packet is not ER SU), when the HE-SIG-A CRC fails, or when a field is
+outside what the block supports. The supported set is MCS 0 to 2, DCM only with MCS 1, Bandwidth 0 (242-tone) or 1 (upper 106-tone),
+GI+LTF size 1, 2 or 3 (1x HE-LTF is not supported), Coding 0 (BCC), STBC 0, NSTS 0 and Doppler 0.
+
+4 MAC stream
+============
+
+Each ER SU packet that is not dropped gives the bytes of its data field between the 16-bit SERVICE field and the 6 tail bits,
+descrambled, least significant bit first, as ``floor((N_SYM x N_DBPS - 22) / 8)`` bytes. ``mac_tlast`` marks the last of them.
+Remaining bits are discarded. Bytes of one packet are never interleaved with those of another. A dropped packet gives no bytes.
+
+5 Flow control
+==============
+
+``fft_ready`` is low in these cases, and high otherwise:
+
+- while the core is in reset, and after a core reset until the first configuration transfer has been applied;
+- in any cycle in which the pipeline hold is active and the input register is full;
+- at the first tone of a HE-SIG-A or data symbol while no soft-bit half is free for it;
+- at the first tone of a HE-SIG-A or data symbol until 18 cycles without hold have passed since the previous symbol's last pilot
+  entered the input register;
+- at the first HE-LTF tone until HE-SIG-A has been decoded and the packet accepted or dropped;
+- on alternate cycles of the RL-SIG symbol and of a 2x HE-LTF symbol;
+- at the first tone of a packet while the CTRL enable bit is low.
+
+The pipeline hold is active in the cycle after either of two conditions: the front end is inside a symbol and the input register
+will be empty in the next cycle, or the output skid holds a byte and the registered ``mac_tready`` is low. A dry FFT stream between
+symbols or between packets does not hold the pipeline.
+
+Sustained 242-tone MCS 2 data symbols are accepted at one symbol every 512 cycles or faster with 64 ACS units (768 with 32).
+
+6 Ring protocol
+===============
+
+The register ring is a daisy chain of nodes clocked by ``clk_ring``. A beat is one byte with ``ring_*_valid`` high. A frame is four
+consecutive beats: a header, an address and two data bytes, most significant first. The header holds the operation in bits 7:6
+and a hop count in bits 5:0.
+
+==========  ==========================================================================
+Operation   Meaning
+==========  ==========================================================================
+2'b01       Write the data to the register at the address
+2'b10       Read the register at the address
+2'b11       Response: the frame has been executed by its node
+2'b00       Reserved, passed on unchanged
+==========  ==========================================================================
+
+A node that receives a write or a read with a hop count of 0 executes it and sends the frame on with the operation set to response.
+For a read it replaces the two data bytes with the register value. For a write the data bytes are passed on unchanged. A node that
+receives a write or a read with a nonzero hop count sends it on with the hop count decreased by one. Responses and reserved frames are
+passed on unchanged. A beat leaves ``ring_out_*`` two ring cycles after it arrives on ``ring_in_*``. Beats with valid low are passed
+on as idle beats. A frame that is cut short by a low valid restarts the beat count, and its beats are passed on unchanged.
+
+7 Registers
+===========
+
+Registers are 16 bits wide. A write to a read-only or unused address is executed as a response without effect, and a read of an
+unused address returns 0. The registers are listed below.
+
+=======  ===============  ====  ========  ==================================================================
+Address  Name             Type  Reset     Description
+=======  ===============  ====  ========  ==================================================================
+0x00     ID               RO    0xE501    Block identifier
+0x01     CTRL             RW    0x0001    Bit 0: receiver enable
+0x02     LLR              RW    0x0008    Bits 3:0: LLR shift
+0x03     GAIN_FLOOR       RW    0x0000    Tones whose combined gain is below this value give zero LLRs
+0x04     LOOP             RW    0x0659    Bits 2:0 phase Kp shift, 5:3 phase Ki shift, 8:6 slope Kp shift, 11:9 slope Ki shift
+0x10     PKT_OK           RO    0x0000    ER SU packets decoded, modulo 2^16
+0x11     PKT_NOT_ERSU     RO    0x0000    Packets dropped because HE-SIG-A symbol 2 was not QBPSK
+0x12     PKT_CRC_FAIL     RO    0x0000    Packets dropped on the HE-SIG-A CRC
+0x13     PKT_UNSUPPORTED  RO    0x0000    Packets dropped on an unsupported field
+0x14     SIGA1_LO         RO    0x0000    HE-SIG-A1 bits 15:0 of the last accepted packet
+0x15     SIGA1_HI         RO    0x0000    HE-SIG-A1 bits 25:16
+0x16     SIGA2_LO         RO    0x0000    HE-SIG-A2 bits 15:0
+0x17     SIGA2_HI         RO    0x0000    HE-SIG-A2 bits 25:16
+0x18     DATA_SYMBOLS     RO    0x0000    Data symbols of the last accepted packet
+=======  ===============  ====  ========  ==================================================================
+
+The read-write registers are held on the ring side and reach the core through the configuration transfer. A write takes effect in
+the core at the first packet boundary after the next completed transfer, which takes at most about ten ring cycles. The read-only
+registers are a copy of the core's status, renewed by a status transfer after every packet and after a core reset.
+
+8 Requests that meet on one resource
+====================================
+
+The cases in which two requests can meet on one register, memory word or bank are listed below with their outcome.
+
+==============================================  ==================================================================================
+Case                                            Outcome
+==============================================  ==================================================================================
+Ring write to a read-only status register       No effect. The status copy is renewed only by status transfers.
+while a status transfer updates it
+Two ring writes to one register inside a        The core applies the value that was in the ring register when the last transfer
+packet                                          before the packet boundary took its snapshot. Earlier values may never be applied.
+Configuration transfer ends mid-packet          The shadow takes the snapshot, and the core applies it at the next packet boundary.
+LTF read-modify-write on one channel entry      The RL-SIG tone is read and written in two cycles, and the next tone is not taken
+                                                in between, so no other access reaches chan_ram.
+Soft-bit half changing hands                    A half is written only after every step of its previous symbol has been read.
+                                                The first tone of the next symbol waits (``fft_ready`` low) until then.
+Traceback bank                                  The writer and the two traceback pointers are always in three different banks. At a
+                                                codeword end the first decision write of the next codeword waits until the last
+                                                traceback has left that bank.
+Ring status read while a packet ends            The read returns the copy from before or after the update, never a mix, because
+                                                the copy is renewed in one ring cycle.
+==============================================  ==================================================================================

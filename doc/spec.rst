@@ -1,0 +1,364 @@
+.. ============================================================================
+.. spec.rst
+.. ersu_rx specification, floorplan and clocking
+.. ============================================================================
+
+===========================
+ersu_rx specification
+===========================
+
+1 Design
+========
+
+ersu_rx is the 802.11ax extended-range single-user (ER SU) receive path of a four-chain station SoC. It takes frequency-domain
+tones from the FFT on the west, estimates the channel of each antenna, combines the four antennas, tracks the pilot phase,
+demaps BPSK and QPSK with optional DCM, deinterleaves and decodes the BCC code with a 64-state Viterbi decoder. Decoded bytes leave
+on an 8-bit AXI4-Stream to the MAC on the east. Configuration and status use a register ring on its own clock. Ports, framing,
+the ring and the registers are given in the ersu_rx interface document.
+
+The block is hardened flat on ASAP7 as one level, ``ersu_rx``, with about 50,000 cells and nine SRAM macros. Its main figures are
+listed below.
+
+=========================  ===================================================================
+Item                       Value
+=========================  ===================================================================
+Top module                 ``ersu_rx``
+Clocks                     ``clk_core`` 941 ps (1.0625 GHz), ``clk_ring`` 10 ns, asynchronous
+Modes                      ``func``, and ``shift`` with both clocks at 10 ns
+Corners                    SS 0.63 V 100 C for setup and hold, FF for hold, TT for power
+Sizing parameter           ``ACS_UNITS`` in ``ersu_pkg``
+Phase                      16 bits per turn
+LLR                        6 bits, positive for a coded 1
+Traceback depth            48
+=========================  ===================================================================
+
+2 Numeric conventions
+=====================
+
+All arithmetic is two's complement. Every narrowing, whether a right shift or a width reduction, goes through the package
+function ``round_sat(value, shift, width)``. It shifts the magnitude right by ``shift`` with rounding half away from zero and then
+saturates symmetrically to +/-(2^(width-1) - 1). The reference model uses the same function. Complex values keep I in the lower
+half of a packed word and Q in the upper half, as on ``fft_data``. A phase is an unsigned 16-bit fraction of a turn. A
+rotation by phase p multiplies by exp(j 2 pi p / 65536).
+
+3 Sequences and tables
+======================
+
+3.1 Scrambler sequence
+----------------------
+
+The scrambler polynomial is x^7 + x^4 + 1. With state bits x1..x7, each step outputs b = x7 xor x4 and shifts
+x7 <= x6, ..., x2 <= x1, x1 <= b. The pilot polarity p_n (n = 0..126) is 1 - 2b for the n-th output bit of the scrambler started
+with all ones, so p_0..p_7 = 1, 1, 1, 1, -1, -1, -1, 1.
+
+3.2 Training sequences
+----------------------
+
+The L-LTF values for tones -26..26 are 1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 1, 1, -1, -1, 1, 1, -1, 1, -1, 1, 1, 1, 1, 0,
+1, -1, -1, 1, 1, -1, 1, -1, 1, -1, -1, -1, -1, -1, 1, 1, -1, -1, 1, -1, 1, -1, 1, 1, 1, 1. The extra L-SIG and RL-SIG tones -28,
+-27, 27 and 28 carry -1, -1, -1 and 1.
+
+The HE-LTF value of tone k (-122..122) is 1 - 2b, where b is output bit k + 122 of the scrambler started with state
+x1..x7 = 1, 0, 1, 1, 1, 0, 1. The same value serves the 4x and the 2x HE-LTF. This table is the project's own. It takes the
+place of the standard's HE-LTF sequences, which fill the same 245-entry sign table and change no other logic.
+
+3.3 Pilots
+----------
+
+The pilots of L-SIG, RL-SIG and HE-SIG-A are at -21, -7, 7 and 21 with the pattern 1, 1, 1, -1. Those of the 242-tone allocation
+are at -116, -90, -48, -22, 22, 48, 90, 116 with the pattern 1, 1, 1, -1, -1, 1, 1, 1. Those of the upper 106-tone allocation are at
+22, 48, 90, 116 with the pattern 1, 1, 1, -1. The pilot value is the pattern value times p_n, where n is 2 + m for HE-SIG-A
+symbol m (0..3) and 6 + j for data symbol j. Pilots are never rotated, also in a QBPSK symbol.
+
+4 Transmit side assumed by the receiver
+=======================================
+
+4.1 HE-SIG-A
+------------
+
+HE-SIG-A holds 52 bits, HE-SIG-A1 (26 bits) followed by HE-SIG-A2 (26 bits), sent bit 0 first. It is one BCC codeword of rate 1/2,
+and its 104 coded bits fill two BPSK symbols of 52 data tones (-28..28 without the pilots and DC). Each symbol is interleaved with
+N_COL = 13 and N_ROW = 4. In the ER SU format the four HE-SIG-A symbols carry: symbol 0, the first 52 coded bits, interleaved,
+BPSK; symbol 1, the same 52 coded bits in code order without interleaving, QBPSK (on the Q axis); symbol 2, the last 52 coded bits,
+interleaved, BPSK; symbol 3, the last 52 coded bits in code order, BPSK.
+
+The fields used by the block are listed below. Other bits are carried through to the status registers.
+
+=========  ==========  ======================================================================
+Word       Bits        Field
+=========  ==========  ======================================================================
+SIG-A1     3..6        MCS
+SIG-A1     7           DCM
+SIG-A1     19..20      Bandwidth: 0 for the 242-tone allocation, 1 for the upper 106-tone
+SIG-A1     21..22      GI+LTF size: 1 and 2 give a 2x HE-LTF, 3 a 4x HE-LTF, 0 a 1x HE-LTF
+SIG-A1     23..25      NSTS
+SIG-A2     7           Coding, 0 for BCC
+SIG-A2     9           STBC
+SIG-A2     15          Doppler
+SIG-A2     16..19      CRC
+SIG-A2     20..25      Tail, zero
+=========  ==========  ======================================================================
+
+The CRC covers SIG-A1 bits 0..25 and SIG-A2 bits 0..15, in that order. The register c7..c0 starts at all ones. For each bit d,
+f = d xor c7, the register shifts left by one, and f is XORed into bits c2, c1 and c0 (polynomial x^8 + x^2 + x + 1). The CRC field
+holds the complement of c7, c6, c5 and c4, with c7 in bit 16.
+
+4.2 Data field
+--------------
+
+The data field is one BCC codeword: the 16-bit SERVICE field (its first 7 bits zero before scrambling), the PSDU, padding and six
+zero tail bits at the end of the last symbol. Everything but the tail is scrambled. The encoder has constraint length 7 and the
+generators 133 and 171 (octal), giving coded bits A and B for each data bit. Rate 3/4 sends A0, B0, A1, B2 of every three data
+bits. The modulation parameters are listed below.
+
+===  ==========  ====  =======  ===================  =====================
+MCS  Modulation  Rate  N_BPSCS  N_DBPS 242 (DCM)     N_DBPS 106 (DCM)
+===  ==========  ====  =======  ===================  =====================
+0    BPSK        1/2   1        117                  51
+1    QPSK        1/2   2        234 (117)            102 (51)
+2    QPSK        3/4   2        351                  153
+===  ==========  ====  =======  ===================  =====================
+
+BPSK and QPSK map a coded bit of 0 to -1 and 1 to +1 on I, and for QPSK the second bit of a tone on Q. Data tones are numbered
+d = 0, 1, ... in ascending tone index without the pilots. Without DCM, coded bit k of a symbol is at interleaved position
+i = N_ROW (k mod N_COL) + floor(k / N_COL), on data tone floor(i / N_BPSCS) and axis i mod N_BPSCS. The interleaver parameters
+are listed below.
+
+====================  =====  ==============
+Allocation            N_COL  N_ROW
+====================  =====  ==============
+HE-SIG-A (52 tones)   13     4
+242-tone              26     9 N_BPSCS
+242-tone with DCM     13     9 N_BPSCS
+106-tone              17     6 N_BPSCS
+106-tone with DCM     17     3 N_BPSCS
+====================  =====  ==============
+
+With DCM the interleaver fills the lower half of the data tones (d < N_SD/2). Upper tone d + N_SD/2 carries the lower tone's
+QPSK value conjugated.
+
+5 Pipeline
+==========
+
+5.1 Overview
+------------
+
+Tones flow from west to east through the units below, one tone per cycle inside a symbol. The front end, from ``tone_in`` to the
+write side of ``deinterleaver``, is a fixed-latency pipeline with a valid bit per stage. The back end, from the read side of
+``deinterleaver`` to ``out_stream``, runs at its own pace from the soft-bit memories. Every pipeline register of both parts advances
+only in a cycle in which ``hold`` (the output of ``hold_q``) is low. The input register of ``tone_in`` and the output side of the
+skid in ``out_stream`` keep running during the hold.
+
+===============  ====================================================================  ======================
+Unit             Function                                                              Memories
+===============  ====================================================================  ======================
+tone_in          FFT port registers, symbol sequencing, admission, pilot flags         
+chan_est         LTF sign correction, averaging, 2x interpolation, channel writes      chan_ram
+combiner         Conjugate multiply by the estimate, antenna sum, gain                 chan_ram (read)
+pilot_track      Pilot angle by CORDIC, common phase and slope, two loops              
+rotator          Phase ramp and CORDIC rotation of every tone                          
+dcm_demap        DCM pairing, soft bits, LLR narrowing                                 dcm_ram
+deinterleaver    Tone-order writes, code-order reads, ping-pong halves                 soft_ram x4
+depuncture       Puncture pattern and erasures                                         
+viterbi          Branch metrics, ACS array, traceback, bit order                      tb_ram x3
+format_ctrl      QBPSK test, HE-SIG-A fields and CRC, packet decision, status          
+out_stream       Descrambler, byte packing, output skid                                
+hold_ctrl        The registered pipeline hold                                          
+ring_node        Ring protocol, register file, crossings to and from clk_core          
+===============  ====================================================================  ======================
+
+5.2 Tone descriptor
+-------------------
+
+``tone_in`` gives each accepted tone a descriptor (``tone_info_t``) that travels with it. Its fields are listed below.
+
+===========  ========================================================================================
+Field        Meaning
+===========  ========================================================================================
+first, last  First and last tone of its symbol
+pkt_last     Last tone of the packet (``fft_last``)
+kind         L-LTF, L-SIG, RL-SIG, HE-SIG-A, HE-LTF or data
+siga         HE-SIG-A symbol number 0..3
+pilot        The tone is a pilot of its symbol
+pilot_neg    The known pilot value is -1
+data_tone    Data-tone number d within the symbol, pilots excluded (SIG-A and data symbols)
+sym          Data symbol number j, modulo 128
+index        Tone index
+===========  ========================================================================================
+
+5.3 Unit boundaries
+-------------------
+
+The signals between units are listed below. Each unit also has ``clk``, ``rst`` (synchronous, active high) and ``hold``.
+The stage counts are those of the RTL and are fixed, so that the pilot loop latency is fixed.
+
+=============================  ===============  ===============  =======================================================
+Signal                         From             To               Meaning
+=============================  ===============  ===============  =======================================================
+tone_valid, tone_info,         tone_in          chan_est,        A tone taken from the input register, with its
+tone_data (iq12_t x4)                           combiner         descriptor and the four antennas' samples
+comb_valid, comb_info,         combiner         pilot_track,     Combined tone z (16-bit I/Q), gain g (16 bits,
+comb_z (iq16_t), comb_gain                      rotator          unsigned), with the descriptor
+phase_theta (16), phase_slope  pilot_track      rotator          Prediction for the next symbol: phase at tone 0 and
+(24), phase_update                                               slope in 2^-24 turn per tone. phase_update pulses
+                                                                 when a new prediction is ready
+rot_valid, rot_info, rot_z,    rotator          dcm_demap,       Rotated tone and gain
+rot_gain                                        format_ctrl
+llr_valid, llr_info, llr0,     dcm_demap        deinterleaver    Soft bits of one data tone (DCM pair), 6 bits each;
+llr1                                                             llr1 is used for QPSK only
+soft_free                      deinterleaver    tone_in          The half that the next HE-SIG-A or data symbol will be
+                                                                 written to is free
+step_need_a, step_need_b       depuncture       deinterleaver    Which coded bits of the next trellis step are sent
+step_valid, step_llr_a,        deinterleaver    depuncture       The sent coded bits of one trellis step, in code order
+step_llr_b, step_first,
+step_last, step_siga
+vit_valid, vit_llr_a,          depuncture       viterbi          One trellis step; an erased coded bit is 0
+vit_llr_b, vit_first,
+vit_last, vit_siga
+vit_ready                      viterbi          depuncture,      The decoder takes a step in this cycle if valid
+                                                deinterleaver
+dec_valid, dec_bit,            viterbi          format_ctrl,     Decoded bits in order; dec_siga marks HE-SIG-A bits,
+dec_first, dec_last, dec_siga                   out_stream       dec_first and dec_last the codeword's first and last bit
+fmt (fmt_t), fmt_done,         format_ctrl      all              Packet format from HE-SIG-A; fmt_done when the packet
+fmt_drop                                                         is accepted or dropped
+front_wait                     tone_in          hold_ctrl        Inside a symbol, and the input register will be empty
+back_wait                      out_stream       hold_ctrl        The skid holds a byte and registered mac_tready is low
+cfg (cfg_t), cfg_ready         ring_node        core units       Applied configuration; cfg_ready once one transfer has
+                                                                 been applied after a core reset
+status (status_t),             format_ctrl      ring_node        Core status, and a pulse when it changed
+status_update
+=============================  ===============  ===============  =======================================================
+
+5.4 Hold
+--------
+
+``hold_q`` is set in the cycle after ``front_wait`` or ``back_wait``. While it is high, every pipeline register keeps its value,
+the ACS path metrics included, and every SRAM wrapper turns its access into a repeat of its last read (``ce`` high, ``we`` low,
+the last address), because the kit's SRAM models make the read data unknown when ``ce`` is low. Clock gates are inferred from
+these enables at synthesis.
+
+5.5 Memories
+------------
+
+The nine macros are the ASAP7 flow's fake SRAMs, each with one read/write port and read data one cycle after the address.
+Writes are whole words.
+
+=================  ================  ==================================================================================
+Instance           Macro             Word
+=================  ================  ==================================================================================
+chan_ram           fakeram_256x128   Address: tone index + 128 mod 256. Antenna a at bits 32a+31..32a, Q upper
+dcm_ram            fakeram7_128x64   Address: lower-half data tone d. z in bits 31..0, gain in bits 47..32
+soft_ram_e0, _o0,  fakeram7_64x28    Bank: parity of d, half h. Address: floor(d / 4). Slot s = floor(d / 2) mod 2 at bits
+soft_ram_e1, _o1                     14s+13..14s. A slot holds the first LLR in bits 5..0 with its valid bit in bit 6,
+                                     and the second LLR in bits 12..7 with its valid bit in bit 13
+tb_ram0, 1, 2      fakeram7_128x64   Trellis step t is in bank floor(t / 128) mod 3 at address t mod 128, bit s the
+                                     survivor decision of state s
+=================  ================  ==================================================================================
+
+6 Units
+=======
+
+The arithmetic of each unit is given in its own section below, to the bit, so that the reference model follows it exactly.
+
+.. include:: units/front.rst
+.. include:: units/tracking.rst
+.. include:: units/demap.rst
+.. include:: units/viterbi.rst
+.. include:: units/control.rst
+
+7 Flow control and throughput
+=============================
+
+7.1 Hold and admission
+----------------------
+
+The hold and the admission rules of the interface document (section 5) work together as follows. ``front_wait`` is high when the
+front end is inside a symbol and the input register will be empty in the next cycle, not counting the planned gaps of the RL-SIG
+and 2x HE-LTF symbols. ``back_wait`` is high when the skid holds a byte and the registered ``mac_tready`` is low. ``hold_q`` is
+their OR one cycle later. The input register absorbs that one cycle: after a dry cycle it is empty, so the FFT can deliver the
+missing tone while the hold lasts, and after a MAC stall it is full, so ``fft_ready`` is low and no tone is lost. The skid has two
+entries. The decoder gives at most one byte every eight cycles, so the two cycles between ``mac_tready`` falling at the port and
+the hold taking effect add at most one byte.
+
+A symbol is admitted at its first tone only when the soft-bit half it will be written to has been read completely, and only after 18
+cycles without hold since the previous symbol's last pilot. The second rule keeps the pilot loop's latency fixed in pipeline cycles
+when a MAC stall falls into the gap between symbols.
+
+7.2 Throughput
+--------------
+
+The table below gives the cycles per 242-tone MCS 2 data symbol for each part of the path. The decoder sets the rate.
+
+==================================================  ===========
+Part                                                Cycles
+==================================================  ===========
+FFT input, 242 tones and the 12-cycle minimum gap   254
+Deinterleaver reads, 351 steps in separate banks    351
+Viterbi decoder with 64 ACS units                   351
+Viterbi decoder with 32 ACS units                   702
+Budget at 64 ACS units, and at 32                   512, 768
+==================================================  ===========
+
+The workload run measures the sustained figure and prints it as ``symbol_cycles``. The locked goal is
+``symbol_cycles + 8 ACS_UNITS - 1024 <= 0``.
+
+7.3 Pilot loop latency
+----------------------
+
+Pilots of symbol n correct symbol n+1. The first tone of symbol n+1 enters the input register at least 18 cycles after the last
+pilot of symbol n, and the update must reach the rotator within 22 cycles of that pilot entering the input register. The budget is
+listed below, counted from the cycle in which the last pilot is in the input register.
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+Into the pipeline register                                  1
+Channel memory address and read                             2
+Conjugate multiply and antenna sum                          4
+Pilot angle by CORDIC, two iterations per cycle             8
+Phase error accumulation over the pilots                    1
+Both loop filters and the prediction                        3
+Prediction loaded into the rotator                          1
+Total, against 22                                           20
+==========================================================  ======
+
+8 Clocks, resets, crossings and test
+====================================
+
+8.1 Clocks
+----------
+
+``clk_core`` enters on the west edge and ``clk_ring`` on the south edge. They are asynchronous, and the only paths between them
+are the crossings of section 8.3. Clock gates are ASAP7 integrated clock gates inferred at synthesis from the hold and unit
+enables, with their test enable on ``scan_en``.
+
+8.2 Resets
+----------
+
+Each domain has a two-stage reset synchronizer without an asynchronous clear, so both edges of its internal reset fall on its own
+clock. Every functional flop has a synchronous reset or none, so that every flop can become an ASAP7 scan flop. With ``test_mode``
+high the reset input reaches the flops directly, so the scan controller has full control of it. What each side sees when one
+domain is reset alone is given in the interface document, section 2.
+
+8.3 Crossings
+-------------
+
+Configuration crosses from the ring to the core by a four-phase request and acknowledge. The ring side loads a snapshot of the
+read-write registers, raises the request and keeps the snapshot stable until the acknowledge returns. The core side copies the
+snapshot into a shadow register a fixed number of cycles after it sees the synchronized request, acknowledges, and applies the
+shadow at a packet boundary. After a core reset the first transfer is applied at once. The handshake runs again after every
+completed transfer, so it recovers from a reset of either side without help. Status crosses from the core to the ring in the same
+way, after every packet and after a core reset. The request and acknowledge lines pass through two-stage synchronizers, and the data
+words are sampled only while the request holds them stable.
+
+8.4 Test
+--------
+
+Sixteen scan chains are stitched after placement: one for the ``clk_ring`` flops and fifteen balanced chains for the ``clk_core``
+flops. The reset synchronizers and the first stages of the bit synchronizers stay out of the chains, and no chain ends on a
+synchronizer's first stage. In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run at
+10 ns.
+
+.. include:: physical.rst
+.. include:: model.rst
+.. include:: verification.rst

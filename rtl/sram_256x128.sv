@@ -1,0 +1,41 @@
+// ============================================================================
+// sram_256x128.sv
+// Wrapper of one fakeram_256x128 macro with hold repeat
+// ============================================================================
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         hold,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic [7:0]   last_addr;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+
+  always_ff @(posedge clk) begin
+    if (!hold && ce) begin
+      last_addr <= addr;
+    end
+  end
+
+  // A held cycle repeats the last access as a read, because the macro
+  // drives unknown read data after any cycle with ce low
+  assign macro_ce   = hold | ce;
+  assign macro_we   = !hold & we;
+  assign macro_addr = hold ? last_addr : addr;
+
+  fakeram_256x128 u_sram (
+    .rd_out  (rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+endmodule
