@@ -12,7 +12,7 @@ ersu_rx design review
 
 The plan was reviewed against the hand-off sheet before design work, and again later from the requirements and the plan alone.
 Each finding below gives the failing case, its severity, the fix now in the specification, and the test or run that covers it.
-Rows D1 to D5 come from the second review. No requirement was relaxed by any fix.
+Rows D1 to D5 come from the second review, and row V1 from the decoder's own bank enumeration. No requirement was relaxed by any fix.
 
 ====  ===============================================================  ========  ============================================================  ============================================================
 ID    Failing case                                                     Severity  Fix                                                           Covered by
@@ -56,5 +56,8 @@ D3    A reset that asserts asynchronously changes fft_ready,           medium   
 D4    With a 2x HE-LTF on the upper 106-tone allocation, tone 17 has   medium    Tone 17 takes the estimate of tone 18.                        formats run with a 106-tone 2x HE-LTF packet over a
       no even neighbour below it and keeps a stale estimate.                                                                                   frequency-selective channel
 D5    After a core reset alone the first packet runs with default      medium    fft_ready stays low after a core reset until one              resets run with a non-default configuration written before
-      configuration although the ring holds other values.                        configuration transfer has been received and applied.        the core reset
+      configuration although the ring holds other values.                        configuration transfer has been received and applied.          the core reset
+V1    Two long codewords back to back: the final traceback of the      medium    The first step of the next codeword waits until the final     model enumeration with the early start allowed, which
+      first leaves bank 0 after 6 reads but reaches bank 1 again                 traceback has ended, at most 64 + 224 cycles per codeword     collides on 31 of 648 schedules; decoder unit test and
+      later, while the new writer reaches bank 1 after 112 writes.               end, inside the budget.                                       RTL bank assertion
 ====  ===============================================================  ========  ============================================================  ============================================================

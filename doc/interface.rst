@@ -89,7 +89,7 @@ L-LTF        1        -26..-1, 1..26                                            
 L-SIG        1        -28, -27, 27, 28                                             4
 RL-SIG       1        -28, -27, 27, 28                                             4
 HE-SIG-A     4        -28..-1, 1..28, pilots at -21, -7, 7, 21                     56
-HE-LTF       1        4x: the allocation's tones. 2x: the even tones among them    242, 106, 121 or 53
+HE-LTF       1        4x: the allocation's tones. 2x: the even tones among them    242, 106, 122 or 53
 Data         N_SYM    The allocation's tones, pilots included                      242 or 106
 ===========  =======  ===========================================================  ======================
 
@@ -102,11 +102,11 @@ yet (section 5), and at no other tone of a data symbol except through the hold.
 
 The FFT needs the allocation and the HE-LTF size of an ER SU packet before it can place the HE-LTF and data windows. The block
 decodes HE-SIG-A and, before it takes the first HE-LTF tone, raises either ``fft_fmt_valid`` with ``fft_fmt_ru106`` and
-``fft_fmt_gi_ltf``, or ``fft_fmt_drop``. Both stay high until the transfer that carries ``fft_last``. The FFT must wait for one of them
+``fft_fmt_gi_ltf``, or ``fft_fmt_drop``. Either stays high until two cycles after the transfer that carries ``fft_last``. The FFT must wait for one of them
 before it processes the HE-LTF. After ``fft_fmt_drop`` it may end the packet early with any tone that carries ``fft_last``. The block
 takes every tone up to ``fft_last`` without output and counts the packet in the status registers.
 
-A packet is dropped when HE-SIG-A symbol 2 is not QBPSK (the packet is not ER SU), when the HE-SIG-A CRC fails, or when a field is
+HE-SIG-A symbols are numbered 0 to 3. A packet is dropped when HE-SIG-A symbol 1 is not QBPSK (the packet is not ER SU), when the HE-SIG-A CRC fails, or when a field is
 outside what the block supports. The supported set is MCS 0 to 2, DCM only with MCS 1, Bandwidth 0 (242-tone) or 1 (upper 106-tone),
 GI+LTF size 1, 2 or 3 (1x HE-LTF is not supported), Coding 0 (BCC), STBC 0, NSTS 0 and Doppler 0.
 
@@ -128,7 +128,8 @@ Remaining bits are discarded. Bytes of one packet are never interleaved with tho
 - at the first tone of a HE-SIG-A or data symbol until 18 cycles without hold have passed since the previous symbol's last pilot
   entered the input register;
 - at the first HE-LTF tone until HE-SIG-A has been decoded and the packet accepted or dropped;
-- on alternate cycles of the RL-SIG symbol and of a 2x HE-LTF symbol;
+- on alternate cycles of the RL-SIG symbol and of a 2x HE-LTF symbol, and at the first tone after either symbol until its last
+  read-modify-write or interpolation cycle has passed;
 - at the first tone of a packet while the CTRL enable bit is low.
 
 The pipeline hold is active in the cycle after either of two conditions: the front end is inside a symbol and the input register
@@ -157,7 +158,8 @@ A node that receives a write or a read with a hop count of 0 executes it and sen
 For a read it replaces the two data bytes with the register value. For a write the data bytes are passed on unchanged. A node that
 receives a write or a read with a nonzero hop count sends it on with the hop count decreased by one. Responses and reserved frames are
 passed on unchanged. A beat leaves ``ring_out_*`` two ring cycles after it arrives on ``ring_in_*``. Beats with valid low are passed
-on as idle beats. A frame that is cut short by a low valid restarts the beat count, and its beats are passed on unchanged.
+on as idle beats. A frame that is cut short by a low valid restarts the beat count. Its header may already have left with the
+operation or hop count changed, because it leaves before the cut is seen, but a cut frame never performs a write.
 
 7 Registers
 ===========
@@ -174,7 +176,7 @@ Address  Name             Type  Reset     Description
 0x03     GAIN_FLOOR       RW    0x0000    Tones whose combined gain is below this value give zero LLRs
 0x04     LOOP             RW    0x0659    Bits 2:0 phase Kp shift, 5:3 phase Ki shift, 8:6 slope Kp shift, 11:9 slope Ki shift
 0x10     PKT_OK           RO    0x0000    ER SU packets decoded, modulo 2^16
-0x11     PKT_NOT_ERSU     RO    0x0000    Packets dropped because HE-SIG-A symbol 2 was not QBPSK
+0x11     PKT_NOT_ERSU     RO    0x0000    Packets dropped because HE-SIG-A symbol 1 was not QBPSK
 0x12     PKT_CRC_FAIL     RO    0x0000    Packets dropped on the HE-SIG-A CRC
 0x13     PKT_UNSUPPORTED  RO    0x0000    Packets dropped on an unsupported field
 0x14     SIGA1_LO         RO    0x0000    HE-SIG-A1 bits 15:0 of the last accepted packet

@@ -80,15 +80,8 @@ package ersu_pkg;
     logic [2:0]  slope_ki;
   } cfg_t;
 
-  parameter cfg_t CFG_DEFAULT = '{
-    enable:     1'b1,
-    llr_shift:  4'd8,
-    gain_floor: 16'd0,
-    theta_kp:   3'd1,
-    theta_ki:   3'd3,
-    slope_kp:   3'd1,
-    slope_ki:   3'd3
-  };
+  // enable, llr_shift, gain_floor, theta_kp, theta_ki, slope_kp, slope_ki
+  parameter cfg_t CFG_DEFAULT = {1'b1, 4'd8, 16'd0, 3'd1, 3'd3, 3'd1, 3'd3};
 
   // ---------------------------------------------------------------------------
   // Status, sent to the ring after every packet

@@ -106,6 +106,8 @@ module ersu_rx
 
   logic             step_need_a;
   logic             step_need_b;
+  logic             step_issue;
+  logic             step_issue_siga;
   logic             step_valid;
   logic [5:0]       step_llr_a;
   logic [5:0]       step_llr_b;
@@ -158,6 +160,7 @@ module ersu_rx
     .clk        (clk_core),
     .rst        (rst_core),
     .hold       (hold),
+    .back_wait  (back_wait),
     .fft_valid  (fft_valid),
     .fft_ready  (fft_ready),
     .fft_data   (fft_data),
@@ -190,7 +193,8 @@ module ersu_rx
     .chan_ce    (chan_ce),
     .chan_we    (chan_we),
     .chan_addr  (chan_addr),
-    .chan_wdata (chan_wdata)
+    .chan_wdata (chan_wdata),
+    .chan_rdata (chan_rdata)
   );
 
   combiner u_combiner (
@@ -263,51 +267,70 @@ module ersu_rx
   // Back end
   // ---------------------------------------------------------------------------
   deinterleaver u_deinterleaver (
-    .clk         (clk_core),
-    .rst         (rst_core),
-    .hold        (hold),
-    .fmt         (fmt),
-    .llr_valid   (llr_valid),
-    .llr_info    (llr_info),
-    .llr0        (llr0),
-    .llr1        (llr1),
-    .soft_free   (soft_free),
-    .soft_ce     (soft_ce),
-    .soft_we     (soft_we),
-    .soft_addr   (soft_addr),
-    .soft_wdata  (soft_wdata),
-    .soft_rdata  (soft_rdata),
-    .step_need_a (step_need_a),
-    .step_need_b (step_need_b),
-    .vit_ready   (vit_ready),
-    .step_valid  (step_valid),
-    .step_llr_a  (step_llr_a),
-    .step_llr_b  (step_llr_b),
-    .step_first  (step_first),
-    .step_last   (step_last),
-    .step_siga   (step_siga)
+    .clk             (clk_core),
+    .rst             (rst_core),
+    .hold            (hold),
+    .fmt             (fmt),
+    .llr_valid       (llr_valid),
+    .llr_info        (llr_info),
+    .llr0            (llr0),
+    .llr1            (llr1),
+    .soft_free       (soft_free),
+    .soft_e0_ce      (soft_ce[0]),
+    .soft_e0_we      (soft_we[0]),
+    .soft_e0_addr    (soft_addr[0]),
+    .soft_e0_wdata   (soft_wdata[0]),
+    .soft_e0_rdata   (soft_rdata[0]),
+    .soft_o0_ce      (soft_ce[1]),
+    .soft_o0_we      (soft_we[1]),
+    .soft_o0_addr    (soft_addr[1]),
+    .soft_o0_wdata   (soft_wdata[1]),
+    .soft_o0_rdata   (soft_rdata[1]),
+    .soft_e1_ce      (soft_ce[2]),
+    .soft_e1_we      (soft_we[2]),
+    .soft_e1_addr    (soft_addr[2]),
+    .soft_e1_wdata   (soft_wdata[2]),
+    .soft_e1_rdata   (soft_rdata[2]),
+    .soft_o1_ce      (soft_ce[3]),
+    .soft_o1_we      (soft_we[3]),
+    .soft_o1_addr    (soft_addr[3]),
+    .soft_o1_wdata   (soft_wdata[3]),
+    .soft_o1_rdata   (soft_rdata[3]),
+    .step_need_a     (step_need_a),
+    .step_need_b     (step_need_b),
+    .vit_ready       (vit_ready),
+    .step_issue      (step_issue),
+    .step_issue_siga (step_issue_siga),
+    .step_valid      (step_valid),
+    .step_llr_a      (step_llr_a),
+    .step_llr_b      (step_llr_b),
+    .step_first      (step_first),
+    .step_last       (step_last),
+    .step_siga       (step_siga)
   );
 
   depuncture u_depuncture (
-    .clk         (clk_core),
-    .rst         (rst_core),
-    .hold        (hold),
-    .fmt         (fmt),
-    .step_need_a (step_need_a),
-    .step_need_b (step_need_b),
-    .step_valid  (step_valid),
-    .step_llr_a  (step_llr_a),
-    .step_llr_b  (step_llr_b),
-    .step_first  (step_first),
-    .step_last   (step_last),
-    .step_siga   (step_siga),
-    .vit_ready   (vit_ready),
-    .vit_valid   (vit_valid),
-    .vit_llr_a   (vit_llr_a),
-    .vit_llr_b   (vit_llr_b),
-    .vit_first   (vit_first),
-    .vit_last    (vit_last),
-    .vit_siga    (vit_siga)
+    .clk             (clk_core),
+    .rst             (rst_core),
+    .hold            (hold),
+    .fmt             (fmt),
+    .step_issue      (step_issue),
+    .step_issue_siga (step_issue_siga),
+    .step_need_a     (step_need_a),
+    .step_need_b     (step_need_b),
+    .step_valid      (step_valid),
+    .step_llr_a      (step_llr_a),
+    .step_llr_b      (step_llr_b),
+    .step_first      (step_first),
+    .step_last       (step_last),
+    .step_siga       (step_siga),
+    .vit_ready       (vit_ready),
+    .vit_valid       (vit_valid),
+    .vit_llr_a       (vit_llr_a),
+    .vit_llr_b       (vit_llr_b),
+    .vit_first       (vit_first),
+    .vit_last        (vit_last),
+    .vit_siga        (vit_siga)
   );
 
   viterbi u_viterbi (

@@ -1,0 +1,164 @@
+.. ============================================================================
+.. model.rst
+.. Reference model, packet generator and test cases
+.. ============================================================================
+
+10 Reference model
+==================
+
+The reference model is a Python package (``model/ersu``) that follows the receiver's arithmetic to the bit. Every unit of the
+ersu_rx specification, section 6, has its own module, and ``rx.py`` chains them symbol by symbol into the receiver. The package
+also holds a transmitter and a channel that encode the test packets, so the testbench compares the RTL with the model on tones
+that the model itself produced. It needs Python 3.11 and numpy, and is run from ``model/``.
+
+10.1 Modules
+------------
+
+The modules of the package are listed below.
+
+==================  ===========================================================================================
+Module              Content
+==================  ===========================================================================================
+fixed               ``round_sat`` as in ``ersu_pkg``
+tx                  Training sequences, pilot polarity, BCC encoder, interleaver, HE-SIG-A and data symbols
+channel             Four-antenna channel, carrier and sampling-clock offsets, noise, 12-bit quantization
+tone_seq            Symbol plan of a packet and the tone descriptors
+chan_est            LTF sign correction, averaging and 2x interpolation into the channel memory
+combiner            Conjugate multiply, antenna sum and gain
+pilot_track         Pilot angle, common phase and slope, the two loops
+rotator             Phase ramp and rotation of every tone
+dcm_demap           DCM pairing and LLRs
+deinterleaver       Code-order LLRs, HE-SIG-A pairing and the soft-bit bank enumeration
+depuncture          Puncture pattern and erasures
+viterbi             Decoder with block traceback, and the traceback bank enumeration
+format_ctrl         QBPSK test, HE-SIG-A check, packet decision and status counters
+out_stream          Descrambler and byte packing
+rx                  The receiver chain and its packet sequencing
+cases               Generator of the test cases
+==================  ===========================================================================================
+
+10.2 Receiver chain
+-------------------
+
+The receiver takes the FFT transfers of a sequence of packets and returns the MAC bytes with ``mac_tlast`` and the status
+registers 0x10 to 0x18. It splits the stream at ``fft_first`` and ``fft_last`` and counts tones as the framing of the ersu_rx
+interface, section 3, prescribes. A tone whose index differs from the expected one stops the model with an error, because the
+RTL would lose symbol alignment in that case.
+
+The L-LTF, L-SIG and RL-SIG tones are written into the channel memory. Each HE-SIG-A and data symbol is combined, its pilots
+update the tracking loops, and its data tones are rotated with the prediction made from the symbols before it. HE-SIG-A is then
+deinterleaved, decoded and checked. A dropped packet only updates its counter. An accepted packet writes its HE-LTF into the
+channel memory, and its data symbols are decoded as one codeword up to the transfer that carries ``fft_last``.
+
+The tracking loops restart at every packet, so HE-SIG-A symbol 0 is rotated by zero. The update from HE-SIG-A symbol 3 is a
+re-reference, which keeps only the loops' rates, because the HE-LTF renews the channel estimates before the first data symbol.
+
+The channel memory starts at zero and keeps its contents from one packet to the next, as the RAM does. The configuration is the
+reset value of the registers (ersu_rx interface, section 7) unless a test passes another one.
+
+10.3 Transmitter
+----------------
+
+The transmitter builds a packet as the FFT delivers it, symbol by symbol, with the tones of the framing table and the values
+of the ersu_rx specification, sections 3 and 4. BPSK tones are +/-1. QPSK tones are scaled by 1/sqrt(2) to unit power. A packet
+is described by the fields below.
+
+==================  =============  ===========================================================================================
+Field               Default        Meaning
+==================  =============  ===========================================================================================
+mcs                 2              SIG-A MCS field, 0 to 15
+dcm                 0              SIG-A DCM bit
+ru106               0              SIG-A Bandwidth field, 0 for the 242-tone allocation, 1 for the upper 106-tone
+gi_ltf              3              SIG-A GI+LTF size field
+data_symbols        2              Data symbols. The PSDU is ``floor((N_SYM x N_DBPS - 22) / 8)`` random bytes
+seed                1              Seed of the PSDU and of the SIG-A bits that the block does not interpret
+scrambler_seed      0x5D           Scrambler state x1..x7 in bits 0..6
+er_su               true           False sends HE-SIG-A symbol 1 in BPSK, as a non-ER SU packet
+crc_error           false          Inverts bit 16 of SIG-A2 after the CRC is computed
+nsts, stbc,         0              SIG-A fields for unsupported cases
+coding, doppler
+end_tones           none           Ends the packet this many tones after HE-SIG-A, as the FFT may after ``fft_fmt_drop``
+==================  =============  ===========================================================================================
+
+The PSDU fills the data field, so the expected bytes are exactly the PSDU. A packet with a field outside the supported set gets
+an HE-LTF of its allocation (4x for a 1x HE-LTF field) and no data symbols.
+
+10.4 Channel
+------------
+
+Each packet gets its own channel, drawn from a seed. Each antenna has three taps with independent complex Gaussian gains. Legacy
+tones (L-LTF, L-SIG, RL-SIG and HE-SIG-A) sit on the 64-point grid, so legacy tone k is placed at frequency 4k of the 256-point
+grid. Symbol n of the packet, counted from the L-LTF, is turned by a common phase of n times the carrier offset and a phase of
+n times the sampling-clock offset times the frequency. The channel's parameters are listed below.
+
+==================  =================  ======================================================================================
+Parameter           Default            Meaning
+==================  =================  ======================================================================================
+delays              0, 1.5, 4.0        Tap delays in samples of 50 ns
+powers              1, 0.35, 0.1       Relative tap powers
+snr_db              22                 Signal-to-noise ratio per antenna over the packet, in dB
+cfo_turns           0                  Residual carrier offset, turns per symbol
+sco_turns           0                  Sampling-clock offset, turns per tone of the 256-point grid per symbol
+rms                 300                Rms magnitude of each antenna's samples over the packet, in LSB
+==================  =================  ======================================================================================
+
+Each sample is rounded half away from zero and saturated to +/-2047.
+
+10.5 Test cases
+---------------
+
+The cases are listed below. Every packet uses its own channel seed. The noise is set so that the decoder corrects a few coded
+bits in most packets, with at least 2 dB of margin to the first wrong byte.
+
+==========  =======================================================================================  ====  =====  =====
+Case        Packets                                                                                  SNR   Tones  Bytes
+==========  =======================================================================================  ====  =====  =====
+workload    Two 242-tone MCS 2 packets with a 4x HE-LTF and 8 data symbols each                      8     4924   696
+formats     MCS 0, 1 and 2 on both allocations, DCM with MCS 1 on both, 2x HE-LTF (GI+LTF 1 and      12    5754   213
+            2) and 4x, 1 or 2 data symbols each, eight packets
+pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-LTF and 6 data       12    3435   460
+            symbols. Carrier offset +/-0.02 turn and sampling-clock offset +/-1.2e-4 turn per tone
+            per symbol
+siga        Non-ER SU, CRC failure, MCS 3 and 1x HE-LTF, then a good 106-tone MCS 1 packet           10    1921   22
+short       One 106-tone MCS 1 packet with one data symbol                                           10    496    10
+==========  =======================================================================================  ====  =====  =====
+
+The CRC, MCS and 1x HE-LTF packets of ``siga`` end 8 tones after HE-SIG-A, and the tone that carries ``fft_last`` is also marked
+as the last tone of its symbol. The good packet's channel at tones -28, -27, 27 and 28 differs by more than half its rms value
+from that of the packet before it, so an estimate that was not renewed from L-SIG and RL-SIG is a wrong one. Note that HE-SIG-A
+still decodes with four wrong tones out of 52, so the bytes and counters of this case do not show such a fault.
+
+The coded bits with a wrong or zero LLR before decoding are counted below for the model, per packet.
+
+==========  ===========================================================
+Case        Coded bits in error before decoding
+==========  ===========================================================
+workload    9 of 3744, 8 of 3744
+formats     2 of 408 in the 106-tone MCS 2 packet, none in the others
+pilots      0 of 3744, 3 of 1224. Without tracking 539 and 222
+siga        None
+short       None
+==========  ===========================================================
+
+The generator refuses to write a case when the receiver's bytes differ from the transmitted PSDU, when the status registers
+differ from those expected from the transmitted packets, or when any packet of ``pilots`` still decodes with the tracking loops
+held at zero.
+
+10.6 Case files
+---------------
+
+Each case gives three ``$readmemh`` files in ``tests/cases``, each with one comment line at the top. Their lines are listed
+below.
+
+====================  ===================================================================================================
+File                  Line
+====================  ===================================================================================================
+<case>.tones.hex      One FFT transfer in 27 hex digits: bit 107 zero, 106 last tone of its symbol, 105 ``fft_last``,
+                      104 ``fft_first``, 103..96 ``fft_index``, 95..0 ``fft_data``. A line of 27 F digits ends the file
+<case>.bytes.hex      One MAC byte in 3 hex digits: bit 8 ``mac_tlast``, 7..0 ``mac_tdata``. FFF ends the file
+<case>.status.hex     Exactly 9 lines, the values of registers 0x10 to 0x18 after the whole case
+====================  ===================================================================================================
+
+The cases are written by ``python3 -m ersu.cases`` from ``model/``. ``model/check.sh`` runs the bank enumerations of the
+deinterleaver and the Viterbi decoder, regenerates every case into a scratch folder under ``build/`` and fails on any
+difference from ``tests/cases``.

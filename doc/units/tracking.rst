@@ -1,0 +1,184 @@
+.. ============================================================================
+.. tracking.rst
+.. Pilot tracking and rotator arithmetic
+.. ============================================================================
+
+6.5 Pilot tracking
+------------------
+
+``pilot_track`` measures the phase of every pilot of a HE-SIG-A or data symbol on ``comb_*``, fits a common phase error and a
+slope error over the symbol, and runs one second-order loop for each. The loops give the prediction for the next symbol, which
+is written to ``phase_theta`` (phase at tone 0, 2^-16 turn) and ``phase_slope`` (2^-24 turn per tone, two's complement) with a
+one-cycle ``phase_update`` pulse. Both registers change only with that pulse or at a packet start. Phases, phase rates and the
+slope are fractions of a turn and wrap modulo one turn. Every other narrowing uses ``round_sat``.
+
+6.5.1 Pilot selection
+~~~~~~~~~~~~~~~~~~~~~
+
+A tone is a tracked pilot when ``comb_valid`` and ``comb_info.pilot`` are high and the kind is HE-SIG-A or data. The pilot set
+follows from the kind and ``fmt.ru106``. The weights of each pilot are listed below. W_a is the weight of the phase at tone 0 in
+2^-8, and W_b the weight of the slope, round(2^18 (k - k_mean) / sum (k - k_mean)^2).
+
+==================  =====================================  ===========================  ======================================
+Set                 Pilot index k                          W_a                          W_b
+==================  =====================================  ===========================  ======================================
+HE-SIG-A            -21, -7, 7, 21                         64 each                      -5617, -1872, 1872, 5617
+242-tone            -116, -90, -48, -22, 22, 48, 90, 116   32 each                      -625, -485, -258, -118, 118, 258, 485,
+                                                                                        625
+Upper 106-tone      22, 48, 90, 116                        221, 134, -6, -93            -2325, -1039, 1039, 2325
+==================  =====================================  ===========================  ======================================
+
+The first pilot of a set clears the sums, and the last one (index 21 for HE-SIG-A, 116 for data) starts the loop update.
+The first tone of HE-SIG-A symbol 0 is the packet start. It clears the loop state and both prediction registers without a
+``phase_update`` pulse.
+
+6.5.2 Pilot angle
+~~~~~~~~~~~~~~~~~
+
+The angle error of a pilot is computed in 2^-18 turn by an iterative vectoring CORDIC with 20-bit x and y. The pilot is loaded
+as X = 4 z_i, Y = 4 z_q. The load step folds the vector into the right half plane and applies the 45 degree rotation in one
+sum per axis, with u = -1 when X < 0 (else +1) and s = +1 when uY >= 0 (else -1):
+
+- X1 = uX + suY and Y1 = uY - suX,
+- A1 = 2^17 [X < 0] + 2^17 [pilot_neg] + s 32768 - 4 theta (mod 2^18).
+
+Each following cycle m = 1..7 applies micro-rotations i = 2m - 1 and i + 1 in one sum per axis. With d0 = +1 when Y >= 0 and
+d1 = +1 when Y - d0 (X >>> i) >= 0, and >>> the arithmetic right shift (floor):
+
+- X' = X + d0 (Y >>> i) + d1 (Y >>> i+1) - d0 d1 (X >>> 2i+1),
+- Y' = Y - d0 (X >>> i) - d1 (X >>> i+1) - d0 d1 (Y >>> 2i+1),
+- A' = A + d0 c_i + d1 c_(i+1), and in cycle 3 also - 4 ramp (mod 2^18),
+
+where ramp = round_sat(k x slope, 8, 24) mod 2^16 and the constants c_i = round(2^18 atan(2^-i) / 2 pi) are 32768, 19344,
+10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5 and 3 for i = 0..14. The error e is A after cycle 7, read as a signed
+18-bit value. The shifted terms keep the full 20-bit width and are summed exactly, so they are not narrowings. The angle error
+is within 2 LSB of 2^-16 turn for a pilot magnitude above 8,000 and is set by the rounding of z below that.
+
+Two pilots of one symbol are at least 14 unheld cycles apart on ``comb_*``, so one CORDIC serves all of them. An RTL assertion
+checks that no pilot arrives while the previous angle is in progress.
+
+6.5.3 Fit and loops
+~~~~~~~~~~~~~~~~~~~
+
+The weighted sums over the pilots of a symbol are exact. The phase error a (2^-24 turn) and slope error b (2^-30 turn per
+tone) are:
+
+- a = round_sat(sum e W_a, 2, 24) and b = round_sat(sum e W_b, 6, 24).
+
+With the shifts kp and ki of ``cfg`` (theta_kp, theta_ki for the phase, slope_kp, slope_ki for the slope), the update is given
+below. F is the phase rate (24 bits, 2^-24 turn per symbol, wrapping) and G the slope rate (24 bits, 2^-30 turn per tone per
+symbol, saturating). F_step = round_sat(F, 8, 16) and G_step = round_sat(G, 6, 24) are taken from the rates of the previous
+update.
+
+=====================  ================================================================================================
+Register               New value
+=====================  ================================================================================================
+phase_theta            theta + round_sat(a, 8 + kp, 16) + F_step + round_sat(a, 8 + ki, 16), modulo 2^16
+phase_slope            slope + round_sat(b, 6 + kp, 24) + G_step + round_sat(b, 6 + ki, 24), modulo 2^24
+F                      F + round_sat(a, ki, 24), modulo 2^24
+G                      round_sat(G + round_sat(b, ki, 24), 0, 24)
+=====================  ================================================================================================
+
+This is the type-2 loop theta(n+1) = theta(n) + F(n+1) + Kp a(n) with F(n+1) = F(n) + Ki a(n), and the same for the slope.
+Its characteristic polynomial is z^2 + (Kp + Ki - 2) z + (1 - Kp). The defaults Kp = 1/2 and Ki = 1/8 place both poles at a
+radius of 0.71, so a frequency step settles within about 12 symbols without steady-state error.
+
+The HE-LTF re-measures the channel, so its estimate contains the phase and slope of that instant. The update from HE-SIG-A
+symbol 3 therefore drops theta, slope and the proportional terms and keeps one step of each rate. It gives
+phase_theta = F_step + round_sat(a, 8 + ki, 16) and phase_slope = G_step + round_sat(b, 6 + ki, 24), which the rotator uses for
+the HE-LTF and for data symbol 0. F and G are kept as they are. The HE-SIG-A symbols are 4 us long and the data symbols 13.6 to
+16 us, so the rate carried over is low by a factor of 3.4 to 4. The loop removes the difference within its settling time, and
+scaling the rate up would amplify the noise of a four-symbol estimate by the same factor.
+
+6.5.4 Latency
+~~~~~~~~~~~~~
+
+The stages after the last pilot of a symbol are listed below. Cycles are unheld cycles, counted from the cycle in which the
+last pilot is on ``comb_*`` (cycle 7 after it was in the input register of ``tone_in``).
+
+======  =========================================================  =========
+Cycle   Step                                                       Registers
+======  =========================================================  =========
+7       Load of the CORDIC, ramp partial products                   1
+8-14    Seven CORDIC cycles of two micro-rotations                  7
+15      Error times W_a and W_b (partial products)                  1
+16      Sums over the pilots                                        1
+17      a and b                                                     1
+18      Loop gain terms                                             1
+19      phase_theta, phase_slope, F and G written                   1
+20      ``phase_update`` high, new prediction on the outputs
+======  =========================================================  =========
+
+The update is on the outputs 13 unheld cycles after the last pilot, in cycle 20, which leaves 2 cycles against the bound of
+cycle 22. An RTL assertion checks that ``phase_update`` is at most 15 unheld cycles after the last pilot.
+
+6.6 Rotator
+-----------
+
+``rotator`` derotates every tone on ``comb_*`` by the predicted phase at its index and passes the descriptor and the gain
+along. ``rot_*`` is valid 15 unheld cycles after the tone was on ``comb_*``.
+
+6.6.1 Prediction per symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotator keeps the last prediction received with ``phase_update``. At the first tone of every symbol it takes that
+prediction, or the one on the inputs when ``phase_update`` is high in the same cycle, and keeps it for the whole symbol. At
+the first tone of HE-SIG-A symbol 0 it takes theta = 0 and slope = 0 instead. A symbol therefore never mixes two predictions.
+An update for symbol n + 1 is on time when it is on the outputs no later than the cycle in which the first tone of symbol
+n + 1 is on ``comb_*``.
+
+6.6.2 Arithmetic
+~~~~~~~~~~~~~~~~
+
+The phase of tone k is phi = theta + round_sat(k x slope, 8, 24), modulo 2^16. With k within +/-122 the product is below
+2^30, so the saturation never acts. The tone is rotated by psi = -phi. The nearest quarter turn q = psi[15:14] + psi[13]
+(modulo 4) is applied first by swapping and negating z_i and z_q, which leaves the residual r = 4 psi[13:0] (signed, 2^-18
+turn, within 45 degrees). X and Y are 19 bits, loaded as 4 times the rotated z.
+
+Each of seven stages m = 1..7 applies micro-rotations i = 2m - 1 and i + 1 with directions taken from the residual one stage
+ahead: d0 = +1 when r >= 0, r1 = r - d0 c_i, d1 = +1 when r1 >= 0, r' = r1 - d1 c_(i+1). The x and y update is one sum per
+axis:
+
+- X' = X - d0 (Y >>> i) - d1 (Y >>> i+1) - d0 d1 (X >>> 2i+1),
+- Y' = Y + d0 (X >>> i) + d1 (X >>> i+1) - d0 d1 (Y >>> 2i+1).
+
+The CORDIC gain of iterations 1 to 14 is 1.164435. It is removed by the factor 14070 / 2^14, written as
+2^14 - 2^11 - 2^8 - 2^3 - 2^1, and the result is narrowed as rot_z = round_sat(14070 X, 16, 16) for each axis. The error
+against an exact rotation is below 6 LSB at full scale.
+
+6.6.3 Stages
+~~~~~~~~~~~~
+
+The rotator stages are listed below. Every register advances only when ``hold`` is low.
+
+======  ================================================================
+Stage   Step
+======  ================================================================
+1       Prediction selected, tone registered
+2-3     k x slope in two 8 x 12 partial products, then their sum
+4       round_sat(k x slope, 8, 24)
+5       psi = -(theta + ramp)
+6       Quarter turn, directions of the first pair
+7-13    Seven stages of two micro-rotations
+14      Gain compensation
+15      Narrowing, ``rot_*`` registered
+======  ================================================================
+
+6.6.4 Verification
+~~~~~~~~~~~~~~~~~~
+
+The model functions are ``rotator.phase_ramp(index, theta, slope)``, ``rotator.rotate(z, index, theta, slope)``, the
+``rotator.Rotator`` tone stream, ``pilot_track.pilot_error(z, negative, index, theta, slope)`` and the
+``pilot_track.PilotTracker`` class (``reset``, ``update(pilots, rereference)``, ``reference``, ``prediction``). The unit test
+drives both units together with the model's stimulus at a random hold of 30% and with the next symbol exactly 18 unheld cycles
+after the last pilot. It compares every update and every rotated tone bit for bit. Its packets and results are listed below.
+
+========================================================  ===============================================================
+Packet                                                    Worst pilot phase residual of the prediction
+========================================================  ===============================================================
+242-tone, 100 data symbols, 2 kHz residual CFO,           12.3 degrees in data symbols 0-2, 0.39 degrees in 20-99
+20 ppm sampling offset, 35 dB SNR, default gains
+Upper 106-tone, 40 data symbols, -1 kHz, -40 ppm,         10.0 degrees in data symbols 0-2, 7.3 degrees in 20-39,
+20 dB SNR, phase shifts 2 and 4                           set by noise
+Three packets with a random phase and slope per symbol    Bit-exact only, with gain shifts 0, 7 and the defaults
+========================================================  ===============================================================

@@ -1,0 +1,156 @@
+.. ============================================================================
+.. verification.rst
+.. Top-level testbench, its runs and coverage
+.. ============================================================================
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+``tb/ersu_rx_tb.sv`` is a self-checking testbench of the whole block, written from the ersu_rx interface document and
+sections 1 to 5 of the ersu_rx specification. It sees the block only at its ports. It acts as the FFT, the MAC and the rest of
+the register ring, and it compares every output byte with the bytes that the reference model expects for the same case.
+
+Each run reads one case from ``tests/cases``: the FFT transfers (``<case>.tones.hex``), the expected MAC bytes with
+``mac_tlast`` (``<case>.bytes.hex``) and the expected status registers 0x10 to 0x18 (``<case>.status.hex``). A missing or
+truncated case file fails the run. ``clk_core`` takes its period from ``+period_ns`` and ``clk_ring`` runs at 10 ns with a
+phase that is unrelated to ``clk_core``. Both resets are asserted low at the start.
+
+The FFT side sends each case line as one transfer. After the last tone of a symbol ``fft_valid`` stays low for 12 cycles, the
+FFT's minimum gap, and it is high otherwise unless a run drops it. Before the first HE-LTF tone of a packet the FFT waits for
+``fft_fmt_valid`` or ``fft_fmt_drop``, as the interface requires.
+
+11.2 Runs
+---------
+
+The bench has seven runs, each selected by its plusargs. They are listed below with the case that each plays.
+
+==========  =======================  =========  ==========================================================================
+Run         Plusargs                 Case       Purpose
+==========  =======================  =========  ==========================================================================
+workload    ``+test=workload``       workload   Two 242-tone MCS 2 packets of eight data symbols, back to back, at the
+                                                FFT's fastest legal timing with ``mac_tready`` always high. Prints
+                                                ``FIGURE symbol_cycles`` and ``FIGURE acs_units`` and gives the activity
+                                                for power
+stalls      ``+test=stalls +seed=1`` workload   The same packets with ``fft_valid`` dropped in 30% of the cycles, inside
+                                                and between symbols, and ``mac_tready`` low in runs of 1 to 8 cycles about
+                                                30% of the time. ``mac_tready`` is also held low for 600 cycles from the
+                                                gap after the third data symbol of the first packet. The bytes must equal
+                                                those of the workload run
+formats     ``+test=formats``        formats    Eight packets back to back: MCS 0 to 2, 242-tone and upper 106-tone, DCM
+                                                with MCS 1, 2x and 4x HE-LTF
+pilots      ``+test=pilots``         pilots     Residual frequency offset and a sampling-clock slope that fail to decode
+                                                without tracking, at the 12-cycle minimum gap
+siga        ``+test=siga``           siga       A non-ER SU packet, a CRC failure, an unsupported MCS and a 1x HE-LTF,
+                                                each dropped, then a good packet whose channel at tones -28, -27, 27 and
+                                                28 differs from the previous packet's
+resets      ``+test=resets``         short      Each reset alone in mid-traffic, with an access in the first cycle after
+                                                it ends (section 11.4)
+ring        ``+test=ring``           short      Register reads and writes, frames for other nodes, responses, reserved and
+                                                cut frames, then traffic with configuration writes inside a packet
+==========  =======================  =========  ==========================================================================
+
+The throughput figure is the mean number of cycles between the first tones of consecutive data symbols, taken over data
+symbols 3 and later of each packet and rounded up. The first data symbols are left out because they fill the two soft-bit
+halves at the FFT's rate. The locked goal ``symbol_cycles_over_budget`` combines this figure with ``acs_units``.
+
+11.3 Checks in every run
+------------------------
+
+The checks below hold in every run. A failed check prints ``BENCH FAIL`` with the run name and the cycle, and ends the run.
+
+======================  ==================================================================================================
+Interface               Check
+======================  ==================================================================================================
+MAC stream              Every byte and its ``mac_tlast`` equal the next expected byte. No byte arrives beyond the expected
+                        stream or while no accepted packet is outstanding, so a dropped packet gives no byte. Once
+                        ``mac_tvalid`` is high it stays high with stable ``mac_tdata`` and ``mac_tlast`` until accepted.
+Packet count            At the end of the case every packet has been sent, and the accepted packets equal the packets
+                        with a ``mac_tlast`` in the expected bytes.
+Format outputs          Exactly one of ``fft_fmt_valid`` and ``fft_fmt_drop`` is high when the first HE-LTF tone is taken,
+                        and it stays high, with ``fft_fmt_ru106`` and ``fft_fmt_gi_ltf`` stable, up to the transfer that
+                        carries ``fft_last``. Both are low at the first tone of the next packet. ``fft_fmt_ru106`` agrees
+                        with the first HE-LTF tone index, and ``fft_fmt_gi_ltf`` is 1 or 2 for a 2x HE-LTF and 3 for a 4x
+                        HE-LTF.
+Core reset              From the second rising edge of ``clk_core`` after ``rst_core_n`` falls to the second edge after it
+                        rises, no FFT transfer is taken and ``fft_ready`` and ``mac_tvalid`` are low. ``fft_fmt_valid`` and
+                        ``fft_fmt_drop`` are low from one cycle later.
+Ring node               A behavioural model of the ring node predicts every ``ring_out`` beat two ring cycles after its
+                        input beat, including idle beats, hop counts, responses and the read data of the ID and
+                        read-write registers. ``ring_out_valid`` is low during a ring reset, and beats taken during the
+                        reset never appear.
+Status                  After the case, registers 0x10 to 0x18 read over the ring equal the case's status file.
+Watchdog                A run fails after 20,000 ``clk_core`` cycles without a transfer on any port, or after 30 cycles
+                        per case line plus 200,000 cycles in all.
+======================  ==================================================================================================
+
+11.4 Reset and ring sequences
+-----------------------------
+
+The resets run first plays the short packet once, so the status counters are not zero. It then plays it again and writes
+CTRL enable 0 during the HE-LTF. In the first data symbol ``rst_core_n`` is held low for 20 cycles while the ring runs on.
+During the reset the FFT already offers the packet's first tone again, and it keeps offering it from the first cycle after
+the reset. The tone must not be taken for 3,000 cycles, because the configuration transfer that follows the reset brings
+enable 0. In that time CTRL must still read 0 and the four counters must read 0. After CTRL is set to 1 the packet must be
+taken and decoded in full.
+
+In the same packet ``rst_ring_n`` is then held low for 8 ring cycles while three frames pass, two of them for other nodes.
+A read of ID is sent in the first ring cycle after the reset, and the first beats out of the node must be its response.
+CTRL must read its default, and a write to CTRL must read back. The packet must finish with the expected bytes and status.
+
+The ring run reads ID, every read-write register at its default and five unused addresses. It writes and reads back every
+read-write register, sends two writes to one register back to back followed at once by a read, and sends writes to ID, to
+PKT_OK and to an unused address, which must have no effect. Read and write frames with hop counts 1, 3 and 63, responses and
+reserved frames must pass with the hop count decreased or unchanged as the interface specifies, without touching a
+register. Frames cut short after one, two and three beats must pass, and a cut write must not take effect. With the
+defaults restored the short packet is played, and during its HE-LTF the ring sends CTRL enable 0 and 1 back to back. The
+packet is then played again, which succeeds only if enable 1 reached the core, and the counters must read twice the case's
+values.
+
+11.5 Review findings
+--------------------
+
+The runs cover the findings of the ersu_rx design review as listed below. Findings on the floorplan and power grid are
+covered by the layout checks.
+
+=======  ======================================================================================================================
+Finding  Coverage
+=======  ======================================================================================================================
+R1       stalls. ``mac_tready`` low for 1 to 8 cycles inside data symbols and for 600 cycles between two data symbols, while the
+         FFT keeps offering tones. A lost or repeated tone changes the bytes.
+R2       stalls, on RTL and in gate-level simulation. Holds fall at random after reads of every SRAM. There is no directed hold
+         one cycle after a read of each SRAM, because the bench cannot see the SRAM accesses.
+R3       resets, through CTRL enable 0 honoured after a core reset and the ring write and read-back after a ring reset. ring,
+         through the two writes inside a packet and the packet that follows.
+R4       formats (every allocation, DCM and both HE-LTF sizes) and the HE-SIG-A of every packet in every run.
+R5       siga, whose good packet has a new channel at tones -28, -27, 27 and 28.
+R6       formats, with 2x and 4x HE-LTF on both allocations.
+R7       workload and formats, whose packets follow each other without a gap, so every codeword end meets the next codeword.
+R8       Not a bench item.
+R9       pilots, at the 12-cycle minimum gap. The loop latency itself is measured by the project's own script.
+R10      Not a bench item.
+R11      resets, for both domains, and the start of every run.
+=======  ======================================================================================================================
+
+The cases of the ersu_rx interface, section 8, are covered as follows. A status register written over the ring must keep its
+value (ring). Two writes to one register inside a packet leave the last value applied (ring). A configuration transfer that
+ends in mid-packet is applied at the next boundary (ring, resets). The RL-SIG read-modify-write and the 2x HE-LTF run in
+every packet (all runs, formats). A soft-bit half changes hands in every data symbol under back-pressure (workload, stalls).
+The traceback bank rule is covered with R7.
+
+11.6 Not checked
+----------------
+
+The following are not checked by this testbench.
+
+- The cycle-by-cycle admission rules of ``fft_ready`` (interface section 5), beyond the absence of transfers in reset and
+  while CTRL enable is 0. A wrong admission shows only if it changes the bytes.
+- How long ``fft_ready`` stays low after a core reset before the first configuration transfer.
+- That a status read while a packet ends returns the copy from before or after the update, never a mix.
+- The header beat of a ring frame cut short after its second or third beat. The interface asks for the beats to pass
+  unchanged, but the header leaves the node two ring cycles after it arrives, before the cut can be seen, so the bench does
+  not compare that beat.
+- ``scan_en``, ``test_mode`` and the scan chains, which are held at 0. Scan is covered by the scan shift simulation.
+- The effect of non-default LLR, GAIN_FLOOR and LOOP values on decoding. The cases are made with the defaults.

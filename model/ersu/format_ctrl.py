@@ -1,0 +1,96 @@
+# ============================================================================
+# format_ctrl.py
+# QBPSK test, HE-SIG-A check and packet status
+# ============================================================================
+
+SIGA_BITS = 46
+CRC_BITS = 42
+
+OK = "ok"
+NOT_ERSU = "not_ersu"
+CRC_FAIL = "crc_fail"
+UNSUPPORTED = "unsupported"
+
+
+def qbpsk_metric(tones):
+    # tones: (i, q) of the rotated data tones of HE-SIG-A symbol 1
+    return sum(abs(q) - abs(i) for i, q in tones)
+
+
+def crc_register(bits):
+    crc = 0xFF
+    for bit in bits[:CRC_BITS]:
+        feedback = bit ^ (crc >> 7)
+        crc = (crc << 1) & 0xFF
+        if feedback:
+            crc ^= 0x07
+    return crc
+
+
+def crc_field(bits):
+    crc = crc_register(bits)
+    return [1 - ((crc >> (7 - n)) & 1) for n in range(4)]
+
+
+def word(bits):
+    return sum(bit << n for n, bit in enumerate(bits))
+
+
+def siga_words(bits):
+    # SIG-A2 bits 20..25 are the tail, which the decoder does not deliver
+    return word(bits[:26]), word(bits[26:SIGA_BITS])
+
+
+def siga_fields(bits):
+    siga1, siga2 = siga_words(bits)
+    return dict(mcs=(siga1 >> 3) & 0xF, dcm=(siga1 >> 7) & 1, bandwidth=(siga1 >> 19) & 3,
+                gi_ltf=(siga1 >> 21) & 3, nsts=(siga1 >> 23) & 7, coding=(siga2 >> 7) & 1,
+                stbc=(siga2 >> 9) & 1, doppler=(siga2 >> 15) & 1)
+
+
+def siga_supported(fields):
+    return (fields["mcs"] <= 2 and (fields["dcm"] == 0 or fields["mcs"] == 1) and fields["bandwidth"] <= 1
+            and fields["gi_ltf"] != 0 and fields["nsts"] == 0 and fields["coding"] == 0
+            and fields["stbc"] == 0 and fields["doppler"] == 0)
+
+
+def decide(bits, metric):
+    # Returns the outcome and, for an accepted packet, the format (fmt_t)
+    if metric <= 0:
+        return NOT_ERSU, None
+    if crc_field(bits) != list(bits[CRC_BITS:SIGA_BITS]):
+        return CRC_FAIL, None
+    fields = siga_fields(bits)
+    if not siga_supported(fields):
+        return UNSUPPORTED, None
+    fmt = dict(ru106=fields["bandwidth"] & 1, dcm=fields["dcm"], mcs=fields["mcs"] & 3, gi_ltf=fields["gi_ltf"])
+    return OK, fmt
+
+
+class PacketStatus:
+    def __init__(self):
+        self.pkt_ok = 0
+        self.pkt_not_ersu = 0
+        self.pkt_crc_fail = 0
+        self.pkt_unsupported = 0
+        self.siga1 = 0
+        self.siga2 = 0
+        self.data_symbols = 0
+
+    def dropped(self, outcome):
+        if outcome == NOT_ERSU:
+            self.pkt_not_ersu = (self.pkt_not_ersu + 1) & 0xFFFF
+        elif outcome == CRC_FAIL:
+            self.pkt_crc_fail = (self.pkt_crc_fail + 1) & 0xFFFF
+        elif outcome == UNSUPPORTED:
+            self.pkt_unsupported = (self.pkt_unsupported + 1) & 0xFFFF
+
+    def decoded(self, bits, data_symbols):
+        self.pkt_ok = (self.pkt_ok + 1) & 0xFFFF
+        self.siga1, self.siga2 = siga_words(bits)
+        self.data_symbols = data_symbols & 0xFF
+
+    def registers(self):
+        # Registers 0x10..0x18
+        return [self.pkt_ok, self.pkt_not_ersu, self.pkt_crc_fail, self.pkt_unsupported,
+                self.siga1 & 0xFFFF, self.siga1 >> 16, self.siga2 & 0xFFFF, self.siga2 >> 16, self.data_symbols]

@@ -1,0 +1,393 @@
+// ============================================================================
+// tone_in.sv
+// FFT port registers, symbol sequencing and admission
+// ============================================================================
+module tone_in
+  import ersu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        hold,
+  input  logic        back_wait,
+
+  input  logic        fft_valid,
+  output logic        fft_ready,
+  input  logic [95:0] fft_data,
+  input  logic [7:0]  fft_index,
+  input  logic        fft_first,
+  input  logic        fft_last,
+
+  input  fmt_t        fmt,
+  input  logic        fmt_done,
+  input  logic        fmt_drop,
+  input  logic        soft_free,
+  input  cfg_t        cfg,
+  input  logic        cfg_ready,
+
+  output logic        tone_valid,
+  output tone_info_t  tone_info,
+  output iq12_t [3:0] tone_data,
+  output logic        front_wait,
+  output logic        pkt_start,
+  output logic        pkt_end,
+  output logic        pkt_idle
+);
+
+  // ---------------------------------------------------------------------------
+  // Symbol lengths and pilot positions, as tone counts within the symbol
+  // ---------------------------------------------------------------------------
+  localparam logic [7:0] LLTF_END       = 8'd51;
+  localparam logic [7:0] LSIG_END       = 8'd3;
+  localparam logic [7:0] SIGA_END       = 8'd55;
+  localparam logic [7:0] RU242_END      = 8'd241;
+  localparam logic [7:0] RU242_2X_END   = 8'd121;
+  localparam logic [7:0] RU106_END      = 8'd105;
+  localparam logic [7:0] RU106_2X_END   = 8'd52;
+  localparam logic [7:0] SIGA_LAST_PILOT  = 8'd48;
+  localparam logic [7:0] RU242_LAST_PILOT = 8'd235;
+  localparam logic [7:0] RU106_LAST_PILOT = 8'd99;
+
+  // Pilot polarity scrambler state x7..x1 after two steps from all ones (p_2)
+  localparam logic [6:0] POLARITY_SIGA0 = 7'b1111100;
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+  logic        ready_q;
+
+  logic        port_busy;
+  kind_t       port_kind;
+  logic [1:0]  port_siga;
+  logic [7:0]  port_count;
+  logic [7:0]  port_data_tone;
+  logic [6:0]  port_sym;
+  logic [6:0]  port_polarity;
+  logic        fmt_ru106;
+  logic        fmt_ltf2x;
+  logic [4:0]  gap_left;
+
+  logic        in_full;
+  logic [95:0] in_data;
+  tone_info_t  in_info;
+  logic        in_stray;
+  logic        in_pkt_first;
+
+  logic        gap_pending;
+  logic        in_symbol;
+  logic        take_busy;
+  logic        drain;
+
+  // ---------------------------------------------------------------------------
+  // Position of the tone at the port
+  // ---------------------------------------------------------------------------
+  logic [7:0]  symbol_end;
+  logic        port_last_tone;
+  logic        port_pilot;
+  logic        port_pattern_neg;
+  logic        port_last_pilot;
+  logic        polarity_neg;
+  logic        port_rmw;
+  kind_t       kind_after;
+
+  always_comb begin
+    case (port_kind)
+      KIND_LLTF:  symbol_end = LLTF_END;
+      KIND_LSIG:  symbol_end = LSIG_END;
+      KIND_RLSIG: symbol_end = LSIG_END;
+      KIND_SIGA:  symbol_end = SIGA_END;
+      KIND_HELTF: symbol_end = fmt_ru106 ? (fmt_ltf2x ? RU106_2X_END : RU106_END)
+                                         : (fmt_ltf2x ? RU242_2X_END : RU242_END);
+      default:    symbol_end = fmt_ru106 ? RU106_END : RU242_END;
+    endcase
+  end
+
+  assign port_last_tone = port_count == symbol_end;
+
+  always_comb begin
+    port_pilot = 1'b0;
+    port_pattern_neg = 1'b0;
+    port_last_pilot = 1'b0;
+    if (port_kind == KIND_SIGA) begin
+      port_pilot = port_count == 8'd7 || port_count == 8'd21 || port_count == 8'd34
+                   || port_count == SIGA_LAST_PILOT;
+      port_pattern_neg = port_count == SIGA_LAST_PILOT;
+      port_last_pilot = port_count == SIGA_LAST_PILOT;
+    end else if (port_kind == KIND_DATA && fmt_ru106) begin
+      port_pilot = port_count == 8'd5 || port_count == 8'd31 || port_count == 8'd73
+                   || port_count == RU106_LAST_PILOT;
+      port_pattern_neg = port_count == RU106_LAST_PILOT;
+      port_last_pilot = port_count == RU106_LAST_PILOT;
+    end else if (port_kind == KIND_DATA) begin
+      port_pilot = port_count == 8'd6 || port_count == 8'd32 || port_count == 8'd74
+                   || port_count == 8'd100 || port_count == 8'd141 || port_count == 8'd167
+                   || port_count == 8'd209 || port_count == RU242_LAST_PILOT;
+      port_pattern_neg = port_count == 8'd100 || port_count == 8'd141;
+      port_last_pilot = port_count == RU242_LAST_PILOT;
+    end
+  end
+
+  assign polarity_neg = port_polarity[6] ^ port_polarity[3];
+  assign port_rmw = port_kind == KIND_RLSIG || (port_kind == KIND_HELTF && fmt_ltf2x);
+
+  always_comb begin
+    case (port_kind)
+      KIND_LLTF:  kind_after = KIND_LSIG;
+      KIND_LSIG:  kind_after = KIND_RLSIG;
+      KIND_RLSIG: kind_after = KIND_SIGA;
+      KIND_SIGA:  kind_after = port_siga == 2'd3 ? KIND_HELTF : KIND_SIGA;
+      default:    kind_after = KIND_DATA;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------------
+  // Descriptor of the tone at the port
+  // ---------------------------------------------------------------------------
+  tone_info_t port_info;
+  tone_info_t port_info_first;
+
+  always_comb begin
+    port_info.first     = port_count == 8'd0;
+    port_info.last      = port_last_tone;
+    port_info.pkt_last  = fft_last;
+    port_info.kind      = port_kind;
+    port_info.siga      = port_siga;
+    port_info.pilot     = port_pilot;
+    port_info.pilot_neg = port_pilot & (port_pattern_neg ^ polarity_neg);
+    port_info.data_tone = port_data_tone;
+    port_info.sym       = port_sym;
+    port_info.index     = fft_index;
+  end
+
+  always_comb begin
+    port_info_first           = '0;
+    port_info_first.first     = 1'b1;
+    port_info_first.pkt_last  = fft_last;
+    port_info_first.kind      = KIND_LLTF;
+    port_info_first.index     = fft_index;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transfer, take and next-cycle state
+  // ---------------------------------------------------------------------------
+  logic transfer;
+  logic take;
+  logic drain_start;
+  logic drain_now;
+  logic discard;
+  logic rmw_tone;
+  logic full_next;
+  logic gap_pending_next;
+  logic in_symbol_next;
+  logic hold_next;
+
+  assign transfer = fft_valid & ready_q;
+  assign take = in_full & ~hold & ~gap_pending;
+  assign drain_start = fmt_drop && take_busy && tone_info.kind inside {KIND_SIGA, KIND_HELTF, KIND_DATA};
+  assign drain_now = drain | drain_start;
+  assign discard = in_stray | (drain_now & ~in_pkt_first);
+  assign rmw_tone = in_info.kind == KIND_RLSIG || (in_info.kind == KIND_HELTF && fmt_ltf2x);
+
+  assign full_next = transfer | (in_full & ~take);
+  assign gap_pending_next = hold ? gap_pending : (take & ~discard & rmw_tone);
+  assign in_symbol_next = take ? (~discard & ~in_info.last & ~in_info.pkt_last) : in_symbol;
+
+  // Pipeline hold request, also needed here for the registered fft_ready
+  assign front_wait = in_symbol_next & ~full_next & ~gap_pending_next & ~drain_now;
+  assign hold_next = front_wait | back_wait;
+
+  // ---------------------------------------------------------------------------
+  // Admission
+  // ---------------------------------------------------------------------------
+  logic [4:0] gap_count_down;
+  logic       gap_ok;
+  logic       admit_stay;
+  logic       admit_moved;
+  logic       space_ok;
+  logic       rmw_next;
+  logic       start_next;
+  logic       ready_next;
+
+  assign gap_count_down = (!hold && gap_left != 5'd0) ? gap_left - 5'd1 : gap_left;
+  assign gap_ok = gap_count_down == 5'd0 || (gap_count_down == 5'd1 && !hold_next);
+
+  function automatic logic admit(input logic busy, input logic at_first, input kind_t kind);
+    if (!busy) begin
+      admit = cfg.enable;
+    end else if (drain_now || !at_first) begin
+      admit = 1'b1;
+    end else if (kind == KIND_SIGA || kind == KIND_DATA) begin
+      admit = soft_free & gap_ok;
+    end else if (kind == KIND_HELTF) begin
+      admit = fmt_done;
+    end else begin
+      admit = 1'b1;
+    end
+  endfunction
+
+  // The port data only selects between precomputed cases, to keep the FFT
+  // input paths short
+  assign admit_stay = admit(port_busy, port_count == 8'd0, port_kind);
+  assign admit_moved = fft_last ? cfg.enable
+                     : fft_first ? 1'b1
+                     : admit(port_busy, port_last_tone, kind_after);
+
+  assign space_ok = ~full_next | (~hold_next & ~gap_pending_next);
+
+  // A symbol's first tone waits until the last tone of an RL-SIG or 2x HE-LTF
+  // symbol has left the input register and its gap cycle has passed, so that
+  // fft_ready never drops inside the following data symbol
+  assign rmw_next = (full_next & (transfer ? port_rmw : rmw_tone)) | gap_pending_next;
+  assign start_next = transfer ? port_last_tone : port_count == 8'd0;
+  assign ready_next = cfg_ready & space_ok & ~(rmw_next & start_next) & (transfer ? admit_moved : admit_stay);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign fft_ready = ready_q & ~rst;
+
+  // ---------------------------------------------------------------------------
+  // Port sequencer
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_busy <= 1'b0;
+      port_kind <= KIND_LLTF;
+      port_siga <= 2'd0;
+      port_count <= 8'd0;
+      port_data_tone <= 8'd0;
+      port_sym <= 7'd0;
+      port_polarity <= POLARITY_SIGA0;
+    end else if (transfer) begin
+      port_busy <= ~fft_last & (fft_first | port_busy);
+      if (fft_first) begin
+        port_kind <= KIND_LLTF;
+        port_siga <= 2'd0;
+        port_count <= 8'd1;
+        port_data_tone <= 8'd1;
+        port_sym <= 7'd0;
+        port_polarity <= POLARITY_SIGA0;
+      end else if (port_busy && port_last_tone) begin
+        port_kind <= kind_after;
+        port_count <= 8'd0;
+        port_data_tone <= 8'd0;
+        if (port_kind == KIND_SIGA) begin
+          port_siga <= port_siga + 2'd1;
+        end
+        if (port_kind == KIND_DATA) begin
+          port_sym <= port_sym + 7'd1;
+        end
+        if (port_kind == KIND_SIGA || port_kind == KIND_DATA) begin
+          port_polarity <= {port_polarity[5:0], polarity_neg};
+        end
+      end else if (port_busy) begin
+        port_count <= port_count + 8'd1;
+        port_data_tone <= port_data_tone + {7'd0, ~port_pilot};
+      end
+    end
+  end
+
+  // Format latched while the HE-LTF waits for the SIG-A decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fmt_ru106 <= 1'b0;
+      fmt_ltf2x <= 1'b0;
+    end else if (port_kind == KIND_HELTF && port_count == 8'd0 && fmt_done) begin
+      fmt_ru106 <= fmt.ru106;
+      fmt_ltf2x <= fmt.gi_ltf == 2'd1 || fmt.gi_ltf == 2'd2;
+    end
+  end
+
+  // Unheld cycles since the last pilot of a SIG-A or data symbol
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_left <= 5'd0;
+    end else if (transfer && port_busy && !fft_first && port_last_pilot) begin
+      gap_left <= 5'(ADMIT_GAP);
+    end else begin
+      gap_left <= gap_count_down;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Input register, running through the hold
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_full <= 1'b0;
+    end else begin
+      in_full <= full_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      in_data <= fft_data;
+      in_info <= fft_first ? port_info_first : port_info;
+      in_stray <= ~port_busy & ~fft_first;
+      in_pkt_first <= fft_first;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Take side
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gap_pending <= 1'b0;
+      in_symbol <= 1'b0;
+      take_busy <= 1'b0;
+      drain <= 1'b0;
+    end else if (!hold) begin
+      gap_pending <= gap_pending_next;
+      in_symbol <= in_symbol_next;
+      if (take && !in_stray) begin
+        take_busy <= ~in_info.pkt_last;
+      end
+      if (take && (in_pkt_first || (in_info.pkt_last && !in_stray))) begin
+        drain <= 1'b0;
+      end else if (drain_start) begin
+        drain <= 1'b1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output stage
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tone_valid <= 1'b0;
+      pkt_start <= 1'b0;
+      pkt_end <= 1'b0;
+    end else if (!hold) begin
+      tone_valid <= take & ~discard;
+      pkt_start <= take & in_pkt_first;
+      pkt_end <= take & in_info.pkt_last & ~in_stray;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold && take) begin
+      tone_info <= in_info;
+      tone_data <= in_data;
+    end
+  end
+
+  assign pkt_idle = ~port_busy & ~in_full;
+
+  // ---------------------------------------------------------------------------
+  // Every accepted tone is taken exactly once
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst && transfer) begin
+      assert (!in_full || take)
+        else $error("tone_in: tone accepted while the input register holds an untaken tone");
+    end
+  end
+
+endmodule
