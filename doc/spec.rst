@@ -362,3 +362,4 @@ synchronizer's first stage. In the ``shift`` mode ``scan_en`` and ``test_mode`` 
 .. include:: physical.rst
 .. include:: model.rst
 .. include:: verification.rst
+.. include:: own_checks.rst

@@ -25,7 +25,7 @@ FFT's minimum gap, and it is high otherwise unless a run drops it. Before the fi
 11.2 Runs
 ---------
 
-The bench has seven runs, each selected by its plusargs. They are listed below with the case that each plays.
+The bench has eight runs, each selected by its plusargs. They are listed below with the case that each plays.
 
 ==========  =======================  =========  ==========================================================================
 Run         Plusargs                 Case       Purpose
@@ -39,6 +39,7 @@ stalls      ``+test=stalls +seed=1`` workload   The same packets with ``fft_vali
                                                 30% of the time. ``mac_tready`` is also held low for 600 cycles from the
                                                 gap after the third data symbol of the first packet. The bytes must equal
                                                 those of the workload run
+stalls      ``+test=stalls +seed=2`` workload   As above, with another random pattern
 formats     ``+test=formats``        formats    Eight packets back to back: MCS 0 to 2, 242-tone and upper 106-tone, DCM
                                                 with MCS 1, 2x and 4x HE-LTF
 pilots      ``+test=pilots``         pilots     Residual frequency offset and a sampling-clock slope that fail to decode

@@ -63,9 +63,10 @@ module chan_est
   logic even_write;
   odd_t odd_mode;
 
-  assign tone_write = tone_valid && tone_info.kind inside {KIND_LLTF, KIND_LSIG, KIND_HELTF};
+  assign tone_write = tone_valid && (tone_info.kind == KIND_LLTF || tone_info.kind == KIND_LSIG
+                                     || tone_info.kind == KIND_HELTF);
   assign rmw_read = tone_valid && tone_info.kind == KIND_RLSIG;
-  assign tone_read = tone_valid && tone_info.kind inside {KIND_SIGA, KIND_DATA};
+  assign tone_read = tone_valid && (tone_info.kind == KIND_SIGA || tone_info.kind == KIND_DATA);
   assign even_write = tone_valid && tone_info.kind == KIND_HELTF && ltf2x;
 
   // Tone 17 of the upper 106-tone allocation has no lower neighbour and takes
@@ -74,7 +75,11 @@ module chan_est
     if (!even_write) begin
       odd_mode = ODD_NONE;
     end else if (tone_info.first) begin
-      odd_mode = tone_info.index == 8'sd18 ? ODD_COPY : ODD_NONE;
+      if (tone_info.index == 8'sd18) begin
+        odd_mode = ODD_COPY;
+      end else begin
+        odd_mode = ODD_NONE;
+      end
     end else if (tone_info.index == 8'sd2) begin
       odd_mode = ODD_NONE;
     end else begin

@@ -22,26 +22,27 @@ module cordic_rotate #(
   import ersu_pkg::round_sat;
 
   localparam int XY_W = 19;
-  localparam int ANGLE_W = 17;
   localparam int PAIRS = 7;
   localparam int STAGES = PAIRS + 3;
   localparam int GAIN_W = XY_W + 14;
 
   // atan(2^-i) in 2^-18 turn, i = 0..14
-  localparam logic [ANGLE_W-1:0] ATAN [15] = '{
-    17'd32768, 17'd19344, 17'd10221, 17'd5188, 17'd2604, 17'd1303, 17'd652, 17'd326,
-    17'd163,   17'd81,    17'd41,    17'd20,   17'd10,   17'd5,    17'd3
+  localparam int ATAN [15] = '{
+    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3
   };
+
+  // Residual width before each pair and after the last. The residual after
+  // pair p is within +/-(c(2p+2) + 1), so it is held in fewer bits each stage
+  localparam int RESIDUAL_W [PAIRS+1] = '{16, 15, 13, 11, 9, 7, 5, 3};
 
   // ---------------------------------------------------------------------------
   // Stage registers, index 0 after the quarter-turn stage
   // ---------------------------------------------------------------------------
-  logic                      valid_q   [STAGES];
-  logic [TAG_W-1:0]          tag_q     [STAGES];
-  logic signed [XY_W-1:0]    x_q       [PAIRS+1];
-  logic signed [XY_W-1:0]    y_q       [PAIRS+1];
-  logic signed [ANGLE_W-1:0] residual_q[PAIRS];
-  logic [1:0]                turn_q    [PAIRS];
+  logic                   valid_q[STAGES];
+  logic [TAG_W-1:0]       tag_q  [STAGES];
+  logic signed [XY_W-1:0] x_q    [PAIRS+1];
+  logic signed [XY_W-1:0] y_q    [PAIRS+1];
+  logic [1:0]             turn_q [PAIRS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,35 +67,15 @@ module cordic_rotate #(
   end
 
   // ---------------------------------------------------------------------------
-  // Angle path, one pair of directions ahead of the x/y path
-  // ---------------------------------------------------------------------------
-  function automatic logic [ANGLE_W+1:0] angle_pair(
-    input logic signed [ANGLE_W-1:0] residual,
-    input int                        shift
-  );
-    logic                      first_up;
-    logic signed [ANGLE_W-1:0] half;
-    logic signed [ANGLE_W-1:0] next_up;
-    logic signed [ANGLE_W-1:0] next_down;
-    first_up = !residual[ANGLE_W-1];
-    half = first_up ? residual - ATAN[shift] : residual + ATAN[shift];
-    next_up = (first_up ? residual - ATAN[shift] : residual + ATAN[shift]) - ATAN[shift+1];
-    next_down = (first_up ? residual - ATAN[shift] : residual + ATAN[shift]) + ATAN[shift+1];
-    angle_pair = {first_up, !half[ANGLE_W-1], half[ANGLE_W-1] ? next_down : next_up};
-  endfunction
-
-  // ---------------------------------------------------------------------------
   // Quarter turn: nearest multiple of 90 degrees, residual within 45
   // ---------------------------------------------------------------------------
-  logic [1:0]                quarter;
-  logic signed [ANGLE_W-1:0] residual_in;
-  logic signed [16:0]        x_turn;
-  logic signed [16:0]        y_turn;
-  logic [ANGLE_W+1:0]        first_pair;
+  logic [1:0]                        quarter;
+  logic signed [RESIDUAL_W[0]-1:0]   residual_in;
+  logic signed [16:0]                x_turn;
+  logic signed [16:0]                y_turn;
 
   assign quarter = in_angle[15:14] + 2'(in_angle[13]);
-  assign residual_in = ANGLE_W'($signed(in_angle[13:0])) <<< 2;
-  assign first_pair = angle_pair(residual_in, 1);
+  assign residual_in = {in_angle[13:0], 2'b00};
 
   always_comb begin
     case (quarter)
@@ -109,8 +90,52 @@ module cordic_rotate #(
     if (!hold) begin
       x_q[0] <= XY_W'(x_turn) <<< 2;
       y_q[0] <= XY_W'(y_turn) <<< 2;
-      turn_q[0] <= first_pair[ANGLE_W+1:ANGLE_W];
-      residual_q[0] <= first_pair[ANGLE_W-1:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Angle path, one pair of directions ahead of the x/y path
+  // ---------------------------------------------------------------------------
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_angle
+    localparam int IN_W = RESIDUAL_W[pair];
+    localparam int OUT_W = RESIDUAL_W[pair+1];
+    localparam logic signed [IN_W-1:0] FIRST = IN_W'(ATAN[2 * pair + 1]);
+
+    logic signed [IN_W-1:0] residual;
+    logic                   first_up;
+    logic                   second_up;
+    logic signed [IN_W-1:0] half;
+
+    if (pair == 0) begin : g_load
+      assign residual = residual_in;
+    end else begin : g_next
+      assign residual = g_angle[pair-1].g_rest.residual_q;
+    end
+
+    assign first_up = !residual[IN_W-1];
+    assign half = first_up ? residual - FIRST : residual + FIRST;
+    assign second_up = !half[IN_W-1];
+
+    always_ff @(posedge clk) begin
+      if (!hold) begin
+        turn_q[pair] <= {first_up, second_up};
+      end
+    end
+
+    // The next residual fits its narrower width, so it is summed in that width
+    if (pair < PAIRS - 1) begin : g_rest
+      localparam logic signed [OUT_W-1:0] SECOND_OUT = OUT_W'(ATAN[2 * pair + 2]);
+
+      logic signed [OUT_W-1:0] rest;
+      logic signed [OUT_W-1:0] residual_q;
+
+      assign rest = second_up ? OUT_W'(half) - SECOND_OUT : OUT_W'(half) + SECOND_OUT;
+
+      always_ff @(posedge clk) begin
+        if (!hold) begin
+          residual_q <= rest;
+        end
+      end
     end
   end
 
@@ -154,18 +179,6 @@ module cordic_rotate #(
       end
     end
 
-    if (pair < PAIRS - 1) begin : g_angle
-      logic [ANGLE_W+1:0] next_pair;
-
-      assign next_pair = angle_pair(residual_q[pair], SHIFT + 2);
-
-      always_ff @(posedge clk) begin
-        if (!hold) begin
-          turn_q[pair+1] <= next_pair[ANGLE_W+1:ANGLE_W];
-          residual_q[pair+1] <= next_pair[ANGLE_W-1:0];
-        end
-      end
-    end
   end
 
   // ---------------------------------------------------------------------------

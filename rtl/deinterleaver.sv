@@ -370,7 +370,9 @@ module deinterleaver
         seq_last_row    <= start_rows - 5'd1;
         seq_pair_step   <= 5'd0;
         cursor_a        <= '0;
-        cursor_b        <= '{column: 5'd1, row: 5'd0, position: 9'(start_rows)};
+        cursor_b.column   <= 5'd1;
+        cursor_b.row      <= 5'd0;
+        cursor_b.position <= 9'(start_rows);
       end else if (advance) begin
         seq_first     <= 1'b0;
         seq_pair_step <= seq_pair_step + 5'd1;
@@ -512,8 +514,12 @@ module deinterleaver
   logic        present_a;
   logic        present_b;
 
-  assign slot_a    = fetch_lanes.slot_a ? ram_rdata[fetch_lanes.ram_a][27:14] : ram_rdata[fetch_lanes.ram_a][13:0];
-  assign slot_b    = fetch_lanes.slot_b ? ram_rdata[fetch_lanes.ram_b][27:14] : ram_rdata[fetch_lanes.ram_b][13:0];
+  logic [27:0] word_a;
+  logic [27:0] word_b;
+  assign word_a = ram_rdata[fetch_lanes.ram_a];
+  assign word_b = ram_rdata[fetch_lanes.ram_b];
+  assign slot_a    = fetch_lanes.slot_a ? word_a[27:14] : word_a[13:0];
+  assign slot_b    = fetch_lanes.slot_b ? word_b[27:14] : word_b[13:0];
   assign slot_a1   = fetch_lanes.pair_slot ? ram_rdata[2][27:14] : ram_rdata[2][13:0];
   assign slot_b1   = fetch_lanes.pair_slot ? ram_rdata[3][27:14] : ram_rdata[3][13:0];
   assign value_a   = fetch_lanes.axis_a ? slot_a[12:7] : slot_a[5:0];

@@ -81,17 +81,26 @@ module pilot_track
   // Predicted phase at the pilot: theta now, ramp in the third pair
   // ---------------------------------------------------------------------------
   logic signed [19:0] ramp_low;
-  logic signed [19:0] ramp_high;
-  logic signed [31:0] ramp_product;
+  logic [11:0]        ramp_high;
+  logic               ramp_sign;
+  logic               ramp_negative;
+  logic               ramp_product_negative;
+  logic [23:0]        ramp_product;
   logic [15:0]        ramp;
   logic [17:0]        angle_init;
+
+  // Only the product modulo 2^24 and its sign reach the 16-bit ramp, because
+  // round_sat never saturates here and the result wraps at 2^16
+  assign ramp_sign = comb_info.index[7] ^ phase_slope[23];
 
   always_ff @(posedge clk) begin
     if (!hold) begin
       ramp_low <= comb_info.index * $signed({1'b0, phase_slope[11:0]});
-      ramp_high <= comb_info.index * $signed(phase_slope[23:12]);
-      ramp_product <= 32'(ramp_low) + (32'(ramp_high) <<< 12);
-      ramp <= 16'(round_sat(48'(ramp_product), 8, 24));
+      ramp_high <= 12'(comb_info.index * $signed(phase_slope[23:12]));
+      ramp_negative <= ramp_sign;
+      ramp_product <= 24'(ramp_low) + {ramp_high, 12'd0};
+      ramp_product_negative <= ramp_negative;
+      ramp <= 16'(round_sat(48'($signed({ramp_product_negative, ramp_product})), 8, 24));
     end
   end
 
@@ -221,14 +230,26 @@ module pilot_track
     end
   end
 
+  // A gain shift k is applied as an exact left shift by 7 - k followed by a
+  // fixed right shift, which rounds exactly as a right shift by k
+  logic signed [30:0] theta_by_kp;
+  logic signed [30:0] theta_by_ki;
+  logic signed [30:0] slope_by_kp;
+  logic signed [30:0] slope_by_ki;
+
+  assign theta_by_kp = 31'(theta_error) <<< (3'd7 - cfg.theta_kp);
+  assign theta_by_ki = 31'(theta_error) <<< (3'd7 - cfg.theta_ki);
+  assign slope_by_kp = 31'(slope_error) <<< (3'd7 - cfg.slope_kp);
+  assign slope_by_ki = 31'(slope_error) <<< (3'd7 - cfg.slope_ki);
+
   always_ff @(posedge clk) begin
     if (!hold) begin
-      theta_p <= 16'(round_sat(48'(theta_error), 8 + int'(cfg.theta_kp), 16));
-      theta_q <= 16'(round_sat(48'(theta_error), 8 + int'(cfg.theta_ki), 16));
-      theta_i <= 24'(round_sat(48'(theta_error), int'(cfg.theta_ki), 24));
-      slope_p <= 24'(round_sat(48'(slope_error), 6 + int'(cfg.slope_kp), 24));
-      slope_q <= 24'(round_sat(48'(slope_error), 6 + int'(cfg.slope_ki), 24));
-      slope_i <= 24'(round_sat(48'(slope_error), int'(cfg.slope_ki), 24));
+      theta_p <= 16'(round_sat(48'(theta_by_kp), 15, 16));
+      theta_q <= 16'(round_sat(48'(theta_by_ki), 15, 16));
+      theta_i <= 24'(round_sat(48'(theta_by_ki), 7, 24));
+      slope_p <= 24'(round_sat(48'(slope_by_kp), 13, 24));
+      slope_q <= 24'(round_sat(48'(slope_by_ki), 13, 24));
+      slope_i <= 24'(round_sat(48'(slope_by_ki), 7, 24));
       gain_reference <= fit_reference;
     end
   end

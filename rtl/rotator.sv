@@ -24,7 +24,8 @@ module rotator
   output logic [15:0]  rot_gain
 );
 
-  localparam int TAG_W = $bits(tone_info_t) + 16;
+  // Descriptor fields read downstream, and the gain
+  localparam int TAG_W = 17 + 16;
 
   // ---------------------------------------------------------------------------
   // Prediction per symbol
@@ -64,17 +65,18 @@ module rotator
   // ---------------------------------------------------------------------------
   // Phase ramp: theta + round_sat(k * slope, 8, 24), five stages
   // ---------------------------------------------------------------------------
-  logic [4:0]                valid_q;
-  logic [TAG_W-1:0]          tag_q  [5];
-  iq16_t                     z_q    [5];
-  logic [15:0]               theta_q[4];
-  logic signed [7:0]         index_q;
-  logic signed [23:0]        slope_q;
-  logic signed [19:0]        product_low;
-  logic signed [19:0]        product_high;
-  logic signed [31:0]        product;
-  logic [15:0]               ramp;
-  logic [15:0]               angle;
+  logic [4:0]         valid_q;
+  logic [TAG_W-1:0]   tag_q  [5];
+  iq16_t              z_q    [5];
+  logic [15:0]        theta_q[4];
+  logic signed [7:0]  index_q;
+  logic signed [23:0] slope_q;
+  logic               sign_q [2];
+  logic signed [19:0] product_low;
+  logic [11:0]        product_high;
+  logic [23:0]        product;
+  logic [15:0]        ramp;
+  logic [15:0]        angle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -86,7 +88,8 @@ module rotator
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      tag_q[0] <= {comb_info, comb_gain};
+      tag_q[0] <= {comb_info.last, comb_info.pkt_last, comb_info.kind, comb_info.siga, comb_info.pilot,
+                   comb_info.data_tone, comb_info.sym[0], comb_gain};
       z_q[0] <= comb_z;
       theta_q[0] <= tone_theta;
       index_q <= comb_info.index;
@@ -99,10 +102,14 @@ module rotator
         theta_q[stage] <= theta_q[stage-1];
       end
 
+      // Only the product modulo 2^24 and its sign reach the 16-bit ramp,
+      // because round_sat never saturates here and the ramp wraps at 2^16
       product_low <= index_q * $signed({1'b0, slope_q[11:0]});
-      product_high <= index_q * $signed(slope_q[23:12]);
-      product <= 32'(product_low) + (32'(product_high) <<< 12);
-      ramp <= 16'(round_sat(48'(product), 8, 24));
+      product_high <= 12'(index_q * $signed(slope_q[23:12]));
+      sign_q[0] <= index_q[7] ^ slope_q[23];
+      product <= 24'(product_low) + {product_high, 12'd0};
+      sign_q[1] <= sign_q[0];
+      ramp <= 16'(round_sat(48'($signed({sign_q[1], product})), 8, 24));
 
       // Rotation angle is the negated phase
       angle <= ~theta_q[3] + ~ramp + 16'd2;
@@ -131,7 +138,19 @@ module rotator
     .out_y     (rot_z.q)
   );
 
-  assign rot_info = tag_out[TAG_W-1:16];
+  // first, pilot_neg, index and the upper symbol bits are read by no unit
+  // after the rotator and leave as zero
+  always_comb begin
+    rot_info = '0;
+    rot_info.last = tag_out[32];
+    rot_info.pkt_last = tag_out[31];
+    rot_info.kind = kind_t'(tag_out[30:28]);
+    rot_info.siga = tag_out[27:26];
+    rot_info.pilot = tag_out[25];
+    rot_info.data_tone = tag_out[24:17];
+    rot_info.sym[0] = tag_out[16];
+  end
+
   assign rot_gain = tag_out[15:0];
 
 endmodule

@@ -134,7 +134,7 @@ module tone_in
       KIND_LLTF:  kind_after = KIND_LSIG;
       KIND_LSIG:  kind_after = KIND_RLSIG;
       KIND_RLSIG: kind_after = KIND_SIGA;
-      KIND_SIGA:  kind_after = port_siga == 2'd3 ? KIND_HELTF : KIND_SIGA;
+      KIND_SIGA:  kind_after = kind_t'(port_siga == 2'd3 ? KIND_HELTF : KIND_SIGA);
       default:    kind_after = KIND_DATA;
     endcase
   end
@@ -182,7 +182,8 @@ module tone_in
 
   assign transfer = fft_valid & ready_q;
   assign take = in_full & ~hold & ~gap_pending;
-  assign drain_start = fmt_drop && take_busy && tone_info.kind inside {KIND_SIGA, KIND_HELTF, KIND_DATA};
+  assign drain_start = fmt_drop && take_busy
+                       && (tone_info.kind == KIND_SIGA || tone_info.kind == KIND_HELTF || tone_info.kind == KIND_DATA);
   assign drain_now = drain | drain_start;
   assign discard = in_stray | (drain_now & ~in_pkt_first);
   assign rmw_tone = in_info.kind == KIND_RLSIG || (in_info.kind == KIND_HELTF && fmt_ltf2x);
@@ -210,15 +211,24 @@ module tone_in
   assign gap_count_down = (!hold && gap_left != 5'd0) ? gap_left - 5'd1 : gap_left;
   assign gap_ok = gap_count_down == 5'd0 || (gap_count_down == 5'd1 && !hold_next);
 
-  function automatic logic admit(input logic busy, input logic at_first, input kind_t kind);
+  function automatic logic admit(
+    input logic  busy,
+    input logic  at_first,
+    input kind_t kind,
+    input logic  enable,
+    input logic  draining,
+    input logic  free,
+    input logic  gap,
+    input logic  done
+  );
     if (!busy) begin
-      admit = cfg.enable;
-    end else if (drain_now || !at_first) begin
+      admit = enable;
+    end else if (draining || !at_first) begin
       admit = 1'b1;
     end else if (kind == KIND_SIGA || kind == KIND_DATA) begin
-      admit = soft_free & gap_ok;
+      admit = free & gap;
     end else if (kind == KIND_HELTF) begin
-      admit = fmt_done;
+      admit = done;
     end else begin
       admit = 1'b1;
     end
@@ -226,10 +236,10 @@ module tone_in
 
   // The port data only selects between precomputed cases, to keep the FFT
   // input paths short
-  assign admit_stay = admit(port_busy, port_count == 8'd0, port_kind);
+  assign admit_stay = admit(port_busy, port_count == 8'd0, port_kind, cfg.enable, drain_now, soft_free, gap_ok, fmt_done);
   assign admit_moved = fft_last ? cfg.enable
                      : fft_first ? 1'b1
-                     : admit(port_busy, port_last_tone, kind_after);
+                     : admit(port_busy, port_last_tone, kind_after, cfg.enable, drain_now, soft_free, gap_ok, fmt_done);
 
   assign space_ok = ~full_next | (~hold_next & ~gap_pending_next);
 

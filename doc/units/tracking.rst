@@ -79,6 +79,9 @@ F                      F + round_sat(a, ki, 24), modulo 2^24
 G                      round_sat(G + round_sat(b, ki, 24), 0, 24)
 =====================  ================================================================================================
 
+The RTL applies a shift of 8 + k, 6 + k or k as an exact left shift by 7 - k followed by round_sat with the fixed shift 15,
+13 or 7. The rounding is the same, so the results are identical for every k from 0 to 7.
+
 This is the type-2 loop theta(n+1) = theta(n) + F(n+1) + Kp a(n) with F(n+1) = F(n) + Ki a(n), and the same for the slope.
 Its characteristic polynomial is z^2 + (Kp + Ki - 2) z + (1 - Kp). The defaults Kp = 1/2 and Ki = 1/8 place both poles at a
 radius of 0.71, so a frequency step settles within about 12 symbols without steady-state error.
@@ -118,6 +121,11 @@ cycle 22. An RTL assertion checks that ``phase_update`` is at most 15 unheld cyc
 ``rotator`` derotates every tone on ``comb_*`` by the predicted phase at its index and passes the descriptor and the gain
 along. ``rot_*`` is valid 15 unheld cycles after the tone was on ``comb_*``.
 
+Only the descriptor fields that a later unit reads are carried. They are ``last``, ``pkt_last``, ``kind``, ``siga``,
+``pilot``, ``data_tone`` and bit 0 of ``sym``. ``first``, ``pilot_neg``, ``index`` and bits 6..1 of ``sym`` are 0 on
+``rot_info``, because ``dcm_demap`` sets its own ``first`` and clears the others, and the deinterleaver uses only the parity
+of the symbol number.
+
 6.6.1 Prediction per symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -131,7 +139,9 @@ n + 1 is on ``comb_*``.
 ~~~~~~~~~~~~~~~~
 
 The phase of tone k is phi = theta + round_sat(k x slope, 8, 24), modulo 2^16. With k within +/-122 the product is below
-2^30, so the saturation never acts. The tone is rotated by psi = -phi. The nearest quarter turn q = psi[15:14] + psi[13]
+2^30, so the saturation never acts. The ramp modulo 2^16 then depends only on the product modulo 2^24 and its sign. Both
+units therefore form the product modulo 2^24 and pass round_sat the 25-bit value with the sign of k x slope on top, which
+gives the same ramp. This also holds in the pilot angle of section 6.5.2. The tone is rotated by psi = -phi. The nearest quarter turn q = psi[15:14] + psi[13]
 (modulo 4) is applied first by swapping and negating z_i and z_q, which leaves the residual r = 4 psi[13:0] (signed, 2^-18
 turn, within 45 degrees). X and Y are 19 bits, loaded as 4 times the rotated z.
 
@@ -141,6 +151,15 @@ axis:
 
 - X' = X - d0 (Y >>> i) - d1 (Y >>> i+1) - d0 d1 (X >>> 2i+1),
 - Y' = Y + d0 (X >>> i) + d1 (X >>> i+1) - d0 d1 (Y >>> 2i+1).
+
+The residual narrows as the rotation converges. The widths below are the largest that any 16-bit angle reaches, found over
+all 2^14 residuals, so the narrower sums are exact.
+
+=====================  ====  ====  ====  ====  ====  ====  ====
+Residual before pair    1     2     3     4     5     6     7
+=====================  ====  ====  ====  ====  ====  ====  ====
+Width (bits)            16    15    13    11    9     7     5
+=====================  ====  ====  ====  ====  ====  ====  ====
 
 The CORDIC gain of iterations 1 to 14 is 1.164435. It is removed by the factor 14070 / 2^14, written as
 2^14 - 2^11 - 2^8 - 2^3 - 2^1, and the result is narrowed as rot_z = round_sat(14070 X, 16, 16) for each axis. The error

@@ -16,7 +16,7 @@ python3 "$ROOT/tests/units/front_vectors.py" --seed "$SEED" --out "$WORK/vectors
 
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --Mdir "$WORK/obj" --top-module front_tb -o front_tb \
-  "$RTL/ersu_pkg.sv" "$RTL/tone_in.sv" "$RTL/chan_est.sv" "$RTL/combiner.sv" \
+  "$RTL/ersu_pkg.sv" "$RTL/tone_in.sv" "$RTL/chan_est.sv" "$RTL/combiner_csa.sv" "$RTL/combiner.sv" \
   "$ROOT/rtl/model/fakeram_256x128.sv" "$ROOT/tests/units/front_tb.sv" > "$WORK/build.log" 2>&1 \
   || { tail -40 "$WORK/build.log"; exit 1; }
 

@@ -80,6 +80,10 @@ def pack_info(first, last, pkt_last, kind, siga, pilot, pilot_neg, data_tone, sy
     return word
 
 
+# Fields of rot_info: last, pkt_last, kind, siga, pilot, data_tone and sym[0]
+ROT_INFO_MASK = 0xFF7F8100
+
+
 def clip16(value):
     return max(-32767, min(32767, int(round(value))))
 
@@ -193,8 +197,10 @@ def build(args):
                     pilot_list.append((k, z, bool(negative)))
                     last_pilot_slot = len(slots) - 1
 
+                # rot_info leaves first, pilot_neg, index and the upper symbol bits at zero
                 rotated = rotator.tone(z, k, bool(first), kind == "siga" and symbol == 0 and bool(first))
-                outputs.append((info << 48) | ((rotated[1] & 0xFFFF) << 32) | ((rotated[0] & 0xFFFF) << 16) | gain)
+                rot_info = info & ROT_INFO_MASK
+                outputs.append((rot_info << 48) | ((rotated[1] & 0xFFFF) << 32) | ((rotated[0] & 0xFFFF) << 16) | gain)
 
             if kind in ("siga", "data") and pilot_list:
                 theta, slope = tracker.update(pilot_list, rereference=(kind == "siga" and symbol == 3))

@@ -17,4 +17,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/pilot_track.sv" "$root/rtl/rotator.sv" "$root/tests/units/tracking_tb.sv" >"$work/build.log"
 
 "$work/obj/tracking_tb" +vectors="$work/vectors" +hold="${HOLD:-30}" | tee "$work/run.log"
-tail -n 1 "$work/run.log" | grep -q "BENCH PASS"
+# Verilator prints its own summary after the bench, so the verdict is the
+# last BENCH line rather than the last line
+! grep -q "BENCH FAIL" "$work/run.log"
+grep "^BENCH " "$work/run.log" | tail -n 1 | grep -q "^BENCH PASS$"
