@@ -9,6 +9,7 @@
     "rtl/sram_64x28.sv",
     "rtl/tone_in.sv",
     "rtl/chan_est.sv",
+    "rtl/combiner_csa.sv",
     "rtl/combiner.sv",
     "rtl/cordic_vector.sv",
     "rtl/pilot_track.sv",
@@ -69,7 +70,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=formats",
+      "+test=pilots",
+      "+test=siga",
+      "+test=resets",
+      "+test=ring"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,7 +80,7 @@ coding, doppler
 end_tones           none           Ends the packet this many tones after HE-SIG-A, as the FFT may after ``fft_fmt_drop``
 ==================  =============  ===========================================================================================
 
-The PSDU fills the data field, so the expected bytes are exactly the PSDU. A packet with a field outside the supported set gets
+The PSDU fills the data field, so the expected bytes are exactly the PSDU, except in the ``noisy`` case. A packet with a field outside the supported set gets
 an HE-LTF of its allocation (4x for a 1x HE-LTF field) and no data symbols.
 
 10.4 Channel
@@ -89,7 +89,9 @@ an HE-LTF of its allocation (4x for a 1x HE-LTF field) and no data symbols.
 Each packet gets its own channel, drawn from a seed. Each antenna has three taps with independent complex Gaussian gains. Legacy
 tones (L-LTF, L-SIG, RL-SIG and HE-SIG-A) sit on the 64-point grid, so legacy tone k is placed at frequency 4k of the 256-point
 grid. Symbol n of the packet, counted from the L-LTF, is turned by a common phase of n times the carrier offset and a phase of
-n times the sampling-clock offset times the frequency. The channel's parameters are listed below.
+n times the sampling-clock offset times the frequency. HE-SIG-A and the data symbols can have an SNR of their own. The scaling
+to the rms value counts only the noise at ``snr_db``, so symbols with a lower SNR come out louder. The channel's parameters are
+listed below.
 
 ==================  =================  ======================================================================================
 Parameter           Default            Meaning
@@ -97,9 +99,11 @@ Parameter           Default            Meaning
 delays              0, 1.5, 4.0        Tap delays in samples of 50 ns
 powers              1, 0.35, 0.1       Relative tap powers
 snr_db              22                 Signal-to-noise ratio per antenna over the packet, in dB
+siga_snr_db         ``snr_db``         Signal-to-noise ratio of the HE-SIG-A symbols, in dB
+data_snr_db         ``snr_db``         Signal-to-noise ratio of the data symbols, in dB
 cfo_turns           0                  Residual carrier offset, turns per symbol
 sco_turns           0                  Sampling-clock offset, turns per tone of the 256-point grid per symbol
-rms                 300                Rms magnitude of each antenna's samples over the packet, in LSB
+rms                 300                Rms magnitude of each antenna's samples over the packet at ``snr_db``, in LSB
 ==================  =================  ======================================================================================
 
 Each sample is rounded half away from zero and saturated to +/-2047.
@@ -107,8 +111,8 @@ Each sample is rounded half away from zero and saturated to +/-2047.
 10.5 Test cases
 ---------------
 
-The cases are listed below. Every packet uses its own channel seed. The noise is set so that the decoder corrects a few coded
-bits in most packets, with at least 2 dB of margin to the first wrong byte.
+The cases are listed below. Every packet uses its own channel seed. Except in ``noisy``, the noise is set so that the decoder
+corrects a few coded bits in most packets, with at least 2 dB of margin to the first wrong byte.
 
 ==========  =======================================================================================  ====  =====  =====
 Case        Packets                                                                                  SNR   Tones  Bytes
@@ -121,12 +125,22 @@ pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-
             per symbol
 siga        Non-ER SU, CRC failure, MCS 3 and 1x HE-LTF, then a good 106-tone MCS 1 packet           10    1921   22
 short       One 106-tone MCS 1 packet with one data symbol                                           10    496    10
+noisy       242-tone MCS 2 with 6 data symbols, upper 106-tone MCS 0 with a 2x HE-LTF and 4 data     20    3749   308
+            symbols, and 242-tone MCS 1 with DCM and 2 data symbols. Data symbols at -2, -7.5 and
+            -7.5 dB, HE-SIG-A of the second packet at -6 dB. Carrier offset +/-0.02 turn and
+            sampling-clock offset +/-1.2e-4 turn per tone per symbol, taps at 0, 2.5 and 6 samples
+            with powers 1, 0.5 and 0.3
 ==========  =======================================================================================  ====  =====  =====
 
 The CRC, MCS and 1x HE-LTF packets of ``siga`` end 8 tones after HE-SIG-A, and the tone that carries ``fft_last`` is also marked
 as the last tone of its symbol. The good packet's channel at tones -28, -27, 27 and 28 differs by more than half its rms value
 from that of the packet before it, so an estimate that was not renewed from L-SIG and RL-SIG is a wrong one. Note that HE-SIG-A
-still decodes with four wrong tones out of 52, so the bytes and counters of this case do not show such a fault.
+still decodes with four wrong tones out of 52, so the bytes and counters of this case do not show such a fault. The second and
+third packets of ``noisy`` follow the same rule, each against the packet before it.
+
+The decoder leaves errors in every packet of ``noisy``, so its bytes file holds the model's output, wrong bytes included, and not
+the PSDU. The bench compares it exactly like the other cases. Because a change of almost any LLR then moves some decoded bit, the
+case checks the datapath to the bit, which an error-free case cannot do.
 
 The coded bits with a wrong or zero LLR before decoding are counted below for the model, per packet.
 
@@ -138,11 +152,29 @@ formats     2 of 408 in the 106-tone MCS 2 packet, none in the others
 pilots      0 of 3744, 3 of 1224. Without tracking 539 and 222
 siga        None
 short       None
+noisy       238 of 2808, 58 of 408, 66 of 468. HE-SIG-A of the second
+            packet 6 of 104. Without tracking 446, 64 and 62
 ==========  ===========================================================
+
+The decoded bytes of ``noisy`` differ from the PSDU in 103 of 260, 4 of 22 and 4 of 26 bytes.
 
 The generator refuses to write a case when the receiver's bytes differ from the transmitted PSDU, when the status registers
 differ from those expected from the transmitted packets, or when any packet of ``pilots`` still decodes with the tracking loops
-held at zero.
+held at zero. For ``noisy`` it refuses when a packet has fewer than 5% or more than 15% of its coded bits wrong before
+decoding, when a packet's bytes differ from its PSDU in fewer than 3 bytes, when the HE-SIG-A at -6 dB has no wrong coded
+bit, or when any of the model changes below leaves the case's bytes as they are. Each change sets one bit, as a stuck-at
+fault in the RTL would.
+
+===============================================================  ==============================
+Change to the model                                              Bytes changed, per packet
+===============================================================  ==============================
+Bit 8 of the soft-bit magnitude set before the LLR narrowing     8, 5, 0
+Bit 2 of every branch cost set                                   89, 5, 2
+Bit 9 of the pilot phase ramp set                                9, 2, 2
+===============================================================  ==============================
+
+Note that a change below the LLR step of 2^8 combiner LSBs reaches an LLR only about once in 256 tones. Truncation in place of
+rounding in the combiner, a rotator gain of 14069 and an LLR limit of 30 leave the bytes of ``noisy`` unchanged.
 
 10.6 Case files
 ---------------

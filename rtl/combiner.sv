@@ -45,7 +45,7 @@ module combiner
   tone_info_t info_sum;
   logic       combined_tone;
 
-  assign combined_tone = tone_valid && tone_info.kind inside {KIND_SIGA, KIND_DATA};
+  assign combined_tone = tone_valid && (tone_info.kind == KIND_SIGA || tone_info.kind == KIND_DATA);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,21 +77,15 @@ module combiner
   end
 
   // ---------------------------------------------------------------------------
-  // Sample sums for the three-multiplier product
+  // Sample delay
   // ---------------------------------------------------------------------------
-  iq12_t [3:0]        data_read;
-  logic signed [11:0] sample_i [4];
-  logic signed [12:0] sample_sum [4];
-  logic signed [12:0] sample_difference [4];
+  iq12_t [3:0] data_read;
+  iq12_t [3:0] data_estimate;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
       data_read <= tone_data;
-      for (int a = 0; a < 4; a++) begin
-        sample_i[a] <= data_read[a].i;
-        sample_sum[a] <= 13'(data_read[a].i) + 13'(data_read[a].q);
-        sample_difference[a] <= 13'(data_read[a].q) - 13'(data_read[a].i);
-      end
+      data_estimate <= data_read;
     end
   end
 
@@ -116,7 +110,6 @@ module combiner
   logic signed [16:0] difference_reverse [4];
   logic        [16:0] magnitude_i [4];
   logic        [16:0] magnitude_q [4];
-  logic        [16:0] magnitude_difference [4];
 
   for (genvar a = 0; a < 4; a++) begin : g_estimate
     assign estimate_i[a] = signed'(estimate[32*a +: 16]);
@@ -125,7 +118,15 @@ module combiner
     assign difference_reverse[a] = 17'(estimate_q[a]) - 17'(estimate_i[a]);
     assign magnitude_i[a] = estimate_i[a] < 0 ? 17'(-17'(estimate_i[a])) : 17'(estimate_i[a]);
     assign magnitude_q[a] = estimate_q[a] < 0 ? 17'(-17'(estimate_q[a])) : 17'(estimate_q[a]);
-    assign magnitude_difference[a] = difference[a] < 0 ? difference_reverse[a] : difference[a];
+  end
+
+  // Both signs of the difference are rounded at once, and the sign selects
+  logic [11:0] narrow_forward [4];
+  logic [11:0] narrow_reverse [4];
+
+  for (genvar a = 0; a < 4; a++) begin : g_difference
+    assign narrow_forward[a] = 12'(round_sat(48'(unsigned'(difference[a])), ESTIMATE_SHIFT, ESTIMATE_WIDTH + 1));
+    assign narrow_reverse[a] = 12'(round_sat(48'(unsigned'(difference_reverse[a])), ESTIMATE_SHIFT, ESTIMATE_WIDTH + 1));
   end
 
   logic [10:0]        narrow_i [4];
@@ -145,15 +146,15 @@ module combiner
       for (int a = 0; a < 4; a++) begin
         narrow_i[a] <= 11'(round_sat(48'(magnitude_i[a]), ESTIMATE_SHIFT, ESTIMATE_WIDTH));
         narrow_q[a] <= 11'(round_sat(48'(magnitude_q[a]), ESTIMATE_SHIFT, ESTIMATE_WIDTH));
-        narrow_difference[a] <= 12'(round_sat(48'(magnitude_difference[a]), ESTIMATE_SHIFT, ESTIMATE_WIDTH + 1));
+        narrow_difference[a] <= difference[a] < 0 ? narrow_reverse[a] : narrow_forward[a];
         negative_i[a] <= estimate_i[a] < 0;
         negative_q[a] <= estimate_q[a] < 0;
         negative_difference[a] <= difference[a] < 0;
         gain_copy_i[a] <= 8'(round_sat(48'(magnitude_i[a]), GAIN_COPY_SHIFT, GAIN_COPY_WIDTH));
         gain_copy_q[a] <= 8'(round_sat(48'(magnitude_q[a]), GAIN_COPY_SHIFT, GAIN_COPY_WIDTH));
-        narrow_sample_i[a] <= sample_i[a];
-        narrow_sample_sum[a] <= sample_sum[a];
-        narrow_sample_difference[a] <= sample_difference[a];
+        narrow_sample_i[a] <= data_estimate[a].i;
+        narrow_sample_sum[a] <= 13'(data_estimate[a].i) + 13'(data_estimate[a].q);
+        narrow_sample_difference[a] <= 13'(data_estimate[a].q) - 13'(data_estimate[a].i);
       end
     end
   end
@@ -161,96 +162,92 @@ module combiner
   // ---------------------------------------------------------------------------
   // Booth rows of the three products per antenna
   // ---------------------------------------------------------------------------
-  // common = y_I * d, product_i = h_Q * (y_I + y_Q), product_q = h_I * (y_Q - y_I).
-  // Every row is held as an unsigned 14-bit field with its sign bit inverted,
-  // which adds 2^13 per row; the sum of these offsets is removed by a
-  // constant row in the antenna sum. The borrow of digit k rides in row k+1.
+  // The common product y_I d takes y_I as the multiplier, and the other two
+  // take the estimate magnitude, so every product has six digits. Each row is
+  // held as an unsigned field with its sign bit inverted, which adds 2^13 per
+  // row. A constant row in the antenna sum removes these offsets. The borrow
+  // of digit k rides in row k+1, and the two last borrows share one row.
   localparam int SUM_WIDTH = 28;
-  localparam int COMMON_DIGITS = 6;
-  localparam int PRODUCT_DIGITS = 7;
-  localparam int PRODUCT_ROWS = COMMON_DIGITS + PRODUCT_DIGITS + 1;
+  localparam int DIGITS = 6;
+  localparam int PRODUCT_ROWS = 2 * DIGITS + 1;
 
-  function automatic logic [2:0] booth_digit(input logic [13:0] multiplier, input int digit);
+  function automatic logic [2:0] booth_digit(input logic [11:0] multiplier, input int digit);
     return {multiplier[2*digit+1], multiplier[2*digit], digit > 0 ? multiplier[2*digit-1] : 1'b0};
   endfunction
 
-  function automatic logic booth_negative(input logic [13:0] multiplier, input int digit, input logic product_negative);
+  function automatic logic booth_negative(input logic [11:0] multiplier, input int digit, input logic product_negative);
     return multiplier[2*digit+1] ^ product_negative;
   endfunction
 
   function automatic logic [SUM_WIDTH-1:0] booth_row(
-    input logic [11:0] multiplicand,
-    input logic [2:0]  digit_bits,
-    input logic        product_negative,
-    input int          digit
+    input logic signed [12:0] multiplicand,
+    input logic [11:0]        multiplier,
+    input logic               product_negative,
+    input int                 digit
   );
-    logic        one;
-    logic        two;
-    logic [13:0] selected;
-    logic [13:0] inverted;
+    logic [2:0]           digit_bits;
+    logic                 one;
+    logic                 two;
+    logic [13:0]          selected;
+    logic [13:0]          inverted;
+    logic [SUM_WIDTH-1:0] row;
+    digit_bits = booth_digit(multiplier, digit);
     one = digit_bits[1] ^ digit_bits[0];
     two = (digit_bits == 3'b100) || (digit_bits == 3'b011);
-    selected = one ? {2'b00, multiplicand} : (two ? {1'b0, multiplicand, 1'b0} : 14'd0);
-    inverted = selected ^ {14{digit_bits[2] ^ product_negative}};
-    return SUM_WIDTH'({~inverted[13], inverted[12:0]}) << (2 * digit);
+    selected = one ? 14'(multiplicand) : (two ? {multiplicand, 1'b0} : 14'd0);
+    inverted = selected ^ {14{booth_negative(multiplier, digit, product_negative)}};
+    row = SUM_WIDTH'({~inverted[13], inverted[12:0]}) << (2 * digit);
+    if (digit > 0) begin
+      row[2*digit-2] = booth_negative(multiplier, digit - 1, product_negative);
+    end
+    return row;
   endfunction
 
   function automatic logic [SUM_WIDTH-1:0] row_offset();
     logic [SUM_WIDTH-1:0] offset;
     offset = '0;
-    for (int a = 0; a < 4; a++) begin
-      for (int digit = 0; digit < COMMON_DIGITS; digit++) begin
-        offset = offset - (SUM_WIDTH'(1) << (13 + 2 * digit));
-      end
-      for (int digit = 0; digit < PRODUCT_DIGITS; digit++) begin
+    for (int row = 0; row < 8; row++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
         offset = offset - (SUM_WIDTH'(1) << (13 + 2 * digit));
       end
     end
     return offset;
   endfunction
 
-  logic [SUM_WIDTH-1:0] rows_i [4][PRODUCT_ROWS];
-  logic [SUM_WIDTH-1:0] rows_q [4][PRODUCT_ROWS];
+  logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows_i [4];
+  logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows_q [4];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      logic [13:0] multiplier_common;
-      logic [13:0] multiplier_i;
-      logic [13:0] multiplier_q;
-      logic [2:0]  bits_common;
-      logic [2:0]  bits_i;
-      logic [2:0]  bits_q;
-      logic [SUM_WIDTH-1:0] last_borrow;
-      multiplier_common = 14'(narrow_sample_i[a]);
-      multiplier_i = 14'(narrow_sample_sum[a]);
-      multiplier_q = 14'(narrow_sample_difference[a]);
+      logic signed [12:0] multiplicand_common;
+      logic [11:0]        multiplier_common;
+      logic [11:0]        multiplier_i;
+      logic [11:0]        multiplier_q;
+      logic               last_common;
+      logic               last_i;
+      logic               last_q;
+      multiplicand_common = signed'({1'b0, narrow_difference[a]});
+      multiplier_common = narrow_sample_i[a];
+      multiplier_i = 12'(narrow_q[a]);
+      multiplier_q = 12'(narrow_i[a]);
 
-      for (int digit = 0; digit < COMMON_DIGITS; digit++) begin
-        bits_common = booth_digit(multiplier_common, digit);
-        rows_i[a][digit] = booth_row(narrow_difference[a], bits_common, negative_difference[a], digit);
-        if (digit > 0) begin
-          rows_i[a][digit][2*digit-2] = booth_negative(multiplier_common, digit - 1, negative_difference[a]);
-        end
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        rows_i[a][digit] = booth_row(multiplicand_common, multiplier_common, negative_difference[a], digit);
+        rows_i[a][DIGITS+digit] = booth_row(narrow_sample_sum[a], multiplier_i, negative_q[a], digit);
+        rows_q[a][DIGITS+digit] = booth_row(narrow_sample_difference[a], multiplier_q, negative_i[a], digit);
         rows_q[a][digit] = rows_i[a][digit];
       end
 
-      for (int digit = 0; digit < PRODUCT_DIGITS; digit++) begin
-        bits_i = booth_digit(multiplier_i, digit);
-        bits_q = booth_digit(multiplier_q, digit);
-        rows_i[a][COMMON_DIGITS+digit] = booth_row(12'(narrow_q[a]), bits_i, negative_q[a], digit);
-        rows_q[a][COMMON_DIGITS+digit] = booth_row(12'(narrow_i[a]), bits_q, negative_i[a], digit);
-        if (digit > 0) begin
-          rows_i[a][COMMON_DIGITS+digit][2*digit-2] = booth_negative(multiplier_i, digit - 1, negative_q[a]);
-          rows_q[a][COMMON_DIGITS+digit][2*digit-2] = booth_negative(multiplier_q, digit - 1, negative_i[a]);
-        end
-      end
-
-      last_borrow = '0;
-      last_borrow[2*COMMON_DIGITS-2] = booth_negative(multiplier_common, COMMON_DIGITS - 1, negative_difference[a]);
-      rows_i[a][PRODUCT_ROWS-1] = last_borrow;
-      rows_q[a][PRODUCT_ROWS-1] = last_borrow;
-      rows_i[a][PRODUCT_ROWS-1][2*PRODUCT_DIGITS-2] = booth_negative(multiplier_i, PRODUCT_DIGITS - 1, negative_q[a]);
-      rows_q[a][PRODUCT_ROWS-1][2*PRODUCT_DIGITS-2] = booth_negative(multiplier_q, PRODUCT_DIGITS - 1, negative_i[a]);
+      // Last borrows, added as a half adder
+      last_common = booth_negative(multiplier_common, DIGITS - 1, negative_difference[a]);
+      last_i = booth_negative(multiplier_i, DIGITS - 1, negative_q[a]);
+      last_q = booth_negative(multiplier_q, DIGITS - 1, negative_i[a]);
+      rows_i[a][PRODUCT_ROWS-1] = '0;
+      rows_q[a][PRODUCT_ROWS-1] = '0;
+      rows_i[a][PRODUCT_ROWS-1][2*DIGITS-2] = last_common ^ last_i;
+      rows_i[a][PRODUCT_ROWS-1][2*DIGITS-1] = last_common & last_i;
+      rows_q[a][PRODUCT_ROWS-1][2*DIGITS-2] = last_common ^ last_q;
+      rows_q[a][PRODUCT_ROWS-1][2*DIGITS-1] = last_common & last_q;
     end
   end
 
@@ -258,14 +255,30 @@ module combiner
   // Square rows of the gain copies
   // ---------------------------------------------------------------------------
   localparam int GAIN_WIDTH = 19;
+  localparam int SQUARE_ROWS = 7;
 
-  logic [GAIN_WIDTH-1:0] rows_gain [4][16];
+  // Each cross product a_j a_k appears once at twice its weight, and the
+  // diagonal bits fill the free low positions of the rows
+  function automatic logic [GAIN_WIDTH-1:0] square_row(input logic [7:0] copy, input int row);
+    logic [GAIN_WIDTH-1:0] bits;
+    bits = '0;
+    bits[2*row] = copy[row];
+    for (int k = row + 1; k < 8; k++) begin
+      bits[row+k+1] = copy[row] & copy[k];
+    end
+    if (row == 5) begin
+      bits[14] = copy[7];
+    end
+    return bits;
+  endfunction
+
+  logic [2*SQUARE_ROWS-1:0][GAIN_WIDTH-1:0] rows_gain [4];
 
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      for (int k = 0; k < 8; k++) begin
-        rows_gain[a][k] = gain_copy_i[a][k] ? GAIN_WIDTH'(gain_copy_i[a]) << k : '0;
-        rows_gain[a][8+k] = gain_copy_q[a][k] ? GAIN_WIDTH'(gain_copy_q[a]) << k : '0;
+      for (int row = 0; row < SQUARE_ROWS; row++) begin
+        rows_gain[a][row] = square_row(gain_copy_i[a], row);
+        rows_gain[a][SQUARE_ROWS+row] = square_row(gain_copy_q[a], row);
       end
     end
   end
@@ -279,9 +292,9 @@ module combiner
   logic [SUM_WIDTH-1:0]  partial_carry_q [4];
   logic [GAIN_WIDTH-1:0] partial_gain [4];
   logic [GAIN_WIDTH-1:0] partial_carry_gain [4];
-  logic [SUM_WIDTH-1:0]  antenna_i [8];
-  logic [SUM_WIDTH-1:0]  antenna_q [8];
-  logic [GAIN_WIDTH-1:0] antenna_gain [8];
+  logic [7:0][SUM_WIDTH-1:0]  antenna_i;
+  logic [7:0][SUM_WIDTH-1:0]  antenna_q;
+  logic [7:0][GAIN_WIDTH-1:0] antenna_gain;
 
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     logic [SUM_WIDTH-1:0]  tree_i;
@@ -303,7 +316,7 @@ module combiner
       .carry (tree_carry_q)
     );
 
-    combiner_csa #(.ROWS(16), .WIDTH(GAIN_WIDTH)) u_tree_gain (
+    combiner_csa #(.ROWS(2 * SQUARE_ROWS), .WIDTH(GAIN_WIDTH)) u_tree_gain (
       .rows  (rows_gain[a]),
       .sum   (tree_gain),
       .carry (tree_carry_gain)
@@ -333,8 +346,8 @@ module combiner
   // ---------------------------------------------------------------------------
   localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = row_offset();
 
-  logic [SUM_WIDTH-1:0]  rows_sum_i [9];
-  logic [SUM_WIDTH-1:0]  rows_sum_q [9];
+  logic [8:0][SUM_WIDTH-1:0]  rows_sum_i;
+  logic [8:0][SUM_WIDTH-1:0]  rows_sum_q;
   logic [SUM_WIDTH-1:0]  total_i;
   logic [SUM_WIDTH-1:0]  total_carry_i;
   logic [SUM_WIDTH-1:0]  total_q;
@@ -372,12 +385,14 @@ module combiner
   logic signed [SUM_WIDTH-1:0] sum_i;
   logic signed [SUM_WIDTH-1:0] sum_q;
   logic        [GAIN_WIDTH-1:0] sum_gain;
+  logic        [GAIN_WIDTH-1:0] sum_carry_gain;
 
   always_ff @(posedge clk) begin
     if (!hold) begin
       sum_i <= total_i + total_carry_i;
       sum_q <= total_q + total_carry_q;
-      sum_gain <= total_gain + total_carry_gain;
+      sum_gain <= total_gain;
+      sum_carry_gain <= total_carry_gain;
     end
   end
 
@@ -385,12 +400,17 @@ module combiner
   // Output narrowing
   // ---------------------------------------------------------------------------
   // The gain copy carries one bit less than the product operands, so its
-  // squares are doubled to keep the gain at the scale of sum h^2 / 512
+  // squares are doubled to keep the gain at the scale of sum h^2 / 512. The
+  // gain pair is resolved here, where the narrowing is only a saturation.
+  logic [GAIN_WIDTH-1:0] gain;
+
+  assign gain = sum_gain + sum_carry_gain;
+
   always_ff @(posedge clk) begin
     if (!hold) begin
       comb_z.i <= 16'(round_sat(48'(sum_i), COMB_SHIFT, 16));
       comb_z.q <= 16'(round_sat(48'(sum_q), COMB_SHIFT, 16));
-      comb_gain <= 16'(round_sat(48'({sum_gain, 1'b0}), GAIN_SHIFT, 17));
+      comb_gain <= 16'(round_sat(48'({gain, 1'b0}), GAIN_SHIFT, 17));
     end
   end
 

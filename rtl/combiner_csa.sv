@@ -6,9 +6,9 @@ module combiner_csa #(
   parameter int ROWS  = 9,
   parameter int WIDTH = 28
 ) (
-  input  logic [WIDTH-1:0] rows [ROWS],
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  input  logic [ROWS-1:0][WIDTH-1:0] rows,
+  output logic [WIDTH-1:0]            sum,
+  output logic [WIDTH-1:0]            carry
 );
 
   // Rows left after a number of full-adder levels
@@ -40,8 +40,8 @@ module combiner_csa #(
     localparam int GROUPS = INPUTS / 3;
     localparam int OUTPUTS = rows_after(l + 1);
 
-    logic [WIDTH-1:0] level_in [INPUTS];
-    logic [WIDTH-1:0] level_out [OUTPUTS];
+    logic [INPUTS-1:0][WIDTH-1:0]  level_in;
+    logic [OUTPUTS-1:0][WIDTH-1:0] level_out;
 
     if (l == 0) begin : g_first
       assign level_in = rows;

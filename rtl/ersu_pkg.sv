@@ -105,20 +105,22 @@ package ersu_pkg;
     input int                 shift,
     input int                 width
   );
-    logic signed [47:0] magnitude;
+    logic signed [47:0] biased;
     logic signed [47:0] rounded;
     logic signed [47:0] limit;
-    magnitude = value < 0 ? -value : value;
     if (shift > 0) begin
-      rounded = (magnitude + (48'sd1 <<< (shift - 1))) >>> shift;
+      biased = value + (48'sd1 <<< (shift - 1)) - (value < 0 ? 48'sd1 : 48'sd0);
+      rounded = biased >>> shift;
     end else begin
-      rounded = magnitude;
+      rounded = value;
     end
     limit = (48'sd1 <<< (width - 1)) - 48'sd1;
     if (rounded > limit) begin
       rounded = limit;
+    end else if (rounded < -limit) begin
+      rounded = -limit;
     end
-    round_sat = value < 0 ? -rounded : rounded;
+    round_sat = rounded;
   endfunction
 
 endpackage

@@ -130,16 +130,58 @@ one 17-bit adder and the narrowing into the macro write data, and is the longest
 --------------------
 
 ``combiner`` forms, for every HE-SIG-A and data tone with its pilots, the combined value z and the gain g from the four
-antennas' estimates h_a and samples y_a. LTF and L-SIG tones do not reach its output.
+antennas' estimates h_a and samples y_a. LTF and L-SIG tones do not reach its output. The estimates are narrowed before
+they are multiplied, and the conjugate product uses three multipliers per antenna.
 
-- z_I = ``round_sat``\ (sum over a of (h_I y_I + h_Q y_Q), 8, 16)
-- z_Q = ``round_sat``\ (sum over a of (h_I y_Q - h_Q y_I), 8, 16)
-- g = ``round_sat``\ (sum over a of (h_I\ :sup:`2` + h_Q\ :sup:`2`), 9, 17), which lies in 0 to 65535 and is output as
-  16 bits unsigned
+6.3.1 Arithmetic
+~~~~~~~~~~~~~~~~
 
-The shifts are COMB_SHIFT = 8 and GAIN_SHIFT = 9. Each estimate component h is split into a signed upper byte H and an
-unsigned lower byte L, with h = 256 H + L. The products h y are formed as 256 H y + L y, and h\ :sup:`2` as
-65536 H\ :sup:`2` + 512 H L + L\ :sup:`2`. All sums are exact, so only the final narrowing rounds.
+The values below are formed for each antenna a from the estimate (h_I, h_Q) read from ``chan_ram`` and the sample
+(y_I, y_Q). All sums and products are exact, and only the listed ``round_sat`` calls round.
+
+=====================  ===========================================================================================
+Value                  Definition
+=====================  ===========================================================================================
+h'_I, h'_Q             ``round_sat``\ (h_I, 2, 12) and ``round_sat``\ (h_Q, 2, 12)
+d                      ``round_sat``\ (h_I - h_Q, 2, 13)
+c                      y_I d
+p_I                    h'_Q (y_I + y_Q)
+p_Q                    h'_I (y_Q - y_I)
+e_I, e_Q               ``round_sat``\ (\|h_I\|, 5, 9) and ``round_sat``\ (\|h_Q\|, 5, 9), the gain copies
+=====================  ===========================================================================================
+
+The outputs are then formed over the four antennas as follows.
+
+- z_I = ``round_sat``\ (sum over a of (c + p_I), 6, 16)
+- z_Q = ``round_sat``\ (sum over a of (c + p_Q), 6, 16)
+- g = ``round_sat``\ (2 x sum over a of (e_I\ :sup:`2` + e_Q\ :sup:`2`), 0, 17), which lies in 0 to 65535 and is
+  output as 16 bits unsigned
+
+When d equals h'_I - h'_Q, c + p_I and c + p_Q are exactly the real and imaginary parts of conj(h') y. Because d is
+rounded from the full difference, it can differ from h'_I - h'_Q by one unit while neither h' saturates. The product
+then deviates by at most \|y_I\| before the final shift, which is the effect of one unit of h' and lies far below the
+noise of a measured estimate. An estimate from a single LTF symbol is a multiple of 4, so d is then exact unless h'_I or
+h'_Q saturates.
+
+The shifts are COMB_SHIFT = 6 and GAIN_SHIFT = 0. Since h' is about h / 4 and e about \|h\| / 32, z stays at the scale of
+the sum of h y / 2\ :sup:`8` and g at the scale of the sum of h\ :sup:`2` / 2\ :sup:`9`. Typical levels at the
+demapper are therefore those of a plain conjugate product of the full estimates, and the default ``llr_shift`` of 8
+applies. The gain copies keep 8 bits of magnitude, so g is even below saturation. It only feeds the gain floor compare
+and the DCM gain sum.
+
+6.3.2 Implementation
+~~~~~~~~~~~~~~~~~~~~
+
+The estimates are narrowed as sign and magnitude. ``round_sat`` is applied to \|h_I\|, \|h_Q\| and \|h_I - h_Q\|,
+which gives the same magnitudes as the signed calls above, and the signs are kept beside them. The three products are
+formed as radix-4 Booth rows with six digits each. The common product c takes y_I as the multiplier and \|d\| as the
+multiplicand, and p_I and p_Q take \|h'_Q\| and \|h'_I\| as the multiplier and the sample sums as the multiplicand.
+The estimate sign inverts the sign of every digit, so no negation follows the rounding. Each row is kept as an unsigned
+field with its sign bit inverted, and one constant row in the antenna sum removes the offset of all rows. The 13 rows of
+each antenna and output are reduced by full adders to a sum word and a carry word. The eight words of the four antennas
+and the constant row are reduced to one pair, which a single 28-bit adder resolves. The gain squares are formed as AND
+rows in which each cross product appears once at twice its weight. Their words are added in cycle 7, where the
+narrowing of g is only a saturation.
 
 The pipeline is listed below, with cycle 1 the cycle in which the tone is on ``tone_valid``.
 
@@ -147,12 +189,13 @@ The pipeline is listed below, with cycle 1 the cycle in which the tone is on ``t
 Cycle    Content
 =======  ==========================================================================================================
 1        Tone on ``tone_valid``, address presented to ``chan_ram``
-2        Read data of the macro, samples delayed
+2        Read data of the macro, samples registered
 3        Estimates and samples registered
-4        Partial products H y, L y, H\ :sup:`2`, H L and L\ :sup:`2`, one register each
-5        Sums per antenna (29 bits for z, 33 bits for g)
-6        Sums over the antennas
-7        Narrowed outputs on ``comb_valid``, ``comb_info``, ``comb_z`` and ``comb_gain``
+4        Narrowed magnitudes h', d, e and their signs, sample sums y_I + y_Q and y_Q - y_I
+5        Carry-save sum and carry words of c + p_I, c + p_Q and e_I\ :sup:`2` + e_Q\ :sup:`2` per antenna
+6        Antenna sums of z, 28 bits, and the sum and carry words of the gain sum, 19 bits
+7        Narrowed outputs on ``comb_valid``, ``comb_info``, ``comb_z`` and ``comb_gain``, after the gain words are
+         added
 =======  ==========================================================================================================
 
 ``comb_valid`` therefore follows ``tone_valid`` after exactly six cycles with ``hold`` low, and a tone in the input

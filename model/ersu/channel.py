@@ -18,6 +18,8 @@ class ChannelSpec:
     delays: tuple = (0.0, 1.5, 4.0)
     powers: tuple = (1.0, 0.35, 0.1)
     snr_db: float = 22.0
+    siga_snr_db: float = None
+    data_snr_db: float = None
     cfo_turns: float = 0.0
     sco_turns: float = 0.0
     rms: float = 300.0
@@ -34,12 +36,21 @@ def frequency_response(gains, spec, frequency):
     return gains @ np.exp(-2j * np.pi * np.outer(delays, frequency) / 256)
 
 
+def symbol_snr(spec, kind):
+    if kind == "siga" and spec.siga_snr_db is not None:
+        return spec.siga_snr_db
+    if kind == "data" and spec.data_snr_db is not None:
+        return spec.data_snr_db
+    return spec.snr_db
+
+
 def quantize(value):
     scaled = int(np.floor(abs(value) + 0.5))
     return round_sat(scaled if value >= 0 else -scaled, 0, 12)
 
 
-# Legacy tones sit on the 64-point grid, so tone k is at frequency 4k of the 256-point grid.
+# Legacy tones sit on the 64-point grid, so tone k is at frequency 4k of the 256-point grid. The scale to rms
+# counts the noise at snr_db only, so symbols at a lower SNR come out louder.
 def apply(packet_symbols, spec):
     rng = np.random.default_rng(spec.seed)
     gains = responses(spec, rng)
@@ -58,7 +69,8 @@ def apply(packet_symbols, spec):
     scale = spec.rms / np.sqrt(power + noise_power)
 
     samples = []
-    for tones in received:
+    for symbol, tones in zip(packet_symbols, received):
+        noise_power = power / 10 ** (symbol_snr(spec, symbol.kind) / 10)
         noise = rng.normal(size=tones.shape) + 1j * rng.normal(size=tones.shape)
         noisy = tones + noise * np.sqrt(noise_power / 2)[:, None]
         noisy *= scale[:, None]
