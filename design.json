@@ -75,10 +75,12 @@
       "+test=stalls +seed=2",
       "+test=formats",
       "+test=pilots",
+      "+test=noisy",
       "+test=siga",
       "+test=resets",
       "+test=ring"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/ersu/rx.py",

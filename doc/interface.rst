@@ -57,8 +57,8 @@ internal reset are synchronous. A domain is in reset from the second rising edge
 the second rising edge after the input rises. The first cycle after that edge is the first cycle out of reset, in which a transfer
 can already be taken. With ``test_mode`` high the reset inputs act directly, without the synchronizers.
 
-While the core is in reset, ``fft_ready``, ``mac_tvalid``, ``fft_fmt_valid`` and ``fft_fmt_drop`` are low and no FFT transfer
-is taken. While the ring side is in reset, ``ring_out_valid`` is low and ring beats are discarded. The clock of a domain must run
+While the core is in reset, ``fft_ready`` and ``mac_tvalid`` are low and no FFT transfer is taken. ``fft_fmt_valid`` and
+``fft_fmt_drop`` are registers with a synchronous reset, so they are low from the second cycle of the reset on. While the ring side is in reset, ``ring_out_valid`` is low and ring beats are discarded. The clock of a domain must run
 during its reset.
 
 The table below gives what each side sees when one domain is reset alone.

@@ -47,6 +47,9 @@ pilots      ``+test=pilots``         pilots     Residual frequency offset and a 
 siga        ``+test=siga``           siga       A non-ER SU packet, a CRC failure, an unsupported MCS and a 1x HE-LTF,
                                                 each dropped, then a good packet whose channel at tones -28, -27, 27 and
                                                 28 differs from the previous packet's
+noisy       ``+test=noisy``          noisy      Three packets whose data symbols are at -2 to -7.5 dB, so the decoder
+                                                makes errors. The expected bytes are the reference model's, errors
+                                                included, so every run compares the datapath bit for bit
 resets      ``+test=resets``         short      Each reset alone in mid-traffic, with an access in the first cycle after
                                                 it ends (section 11.4)
 ring        ``+test=ring``           short      Register reads and writes, frames for other nodes, responses, reserved and
@@ -75,6 +78,9 @@ Format outputs          Exactly one of ``fft_fmt_valid`` and ``fft_fmt_drop`` is
                         carries ``fft_last``. Both are low at the first tone of the next packet. ``fft_fmt_ru106`` agrees
                         with the first HE-LTF tone index, and ``fft_fmt_gi_ltf`` is 1 or 2 for a 2x HE-LTF and 3 for a 4x
                         HE-LTF.
+FFT stream              In runs without random stalls there is no hold, so ``fft_ready`` must be high for every offered
+                        tone except the first tone of a HE-SIG-A, HE-LTF or data symbol, the tones of the RL-SIG and of a
+                        2x HE-LTF, the first tone after a reset or replay, and the tones of a dropped packet.
 Core reset              From the second rising edge of ``clk_core`` after ``rst_core_n`` falls to the second edge after it
                         rises, no FFT transfer is taken and ``fft_ready`` and ``mac_tvalid`` are low. ``fft_fmt_valid`` and
                         ``fft_fmt_drop`` are low from one cycle later.
@@ -146,8 +152,8 @@ The traceback bank rule is covered with R7.
 
 The following are not checked by this testbench.
 
-- The cycle-by-cycle admission rules of ``fft_ready`` (interface section 5), beyond the absence of transfers in reset and
-  while CTRL enable is 0. A wrong admission shows only if it changes the bytes.
+- When ``fft_ready`` rises at the first tone of a HE-SIG-A, HE-LTF or data symbol, and its pattern during the RL-SIG, a
+  2x HE-LTF and a hold. A late admission shows only in the throughput figure, and a wrong one only if it changes the bytes.
 - How long ``fft_ready`` stays low after a core reset before the first configuration transfer.
 - That a status read while a packet ends returns the copy from before or after the update, never a mix.
 - The header beat of a ring frame cut short after its second or third beat. The interface asks for the beats to pass

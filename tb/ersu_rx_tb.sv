@@ -244,6 +244,20 @@ module ersu_rx_tb;
       end
     end
 
+    // Without stalls there is no hold, so fft_ready may drop only where the
+    // interface allows it: symbol starts that wait for admission, the RL-SIG and
+    // 2x HE-LTF alternate cycles, the first tone after a restart and a dropped packet.
+    if (core_cycle >= CHECK_START && !core_in_reset && fft_valid && !fft_ready
+        && valid_drop_percent == 0 && !ready_random && tone_pointer > 0) begin
+      if (!(symbol_tone == 0 && packet_symbol >= 3)
+          && packet_symbol != 2
+          && !(packet_symbol == HELTF_SYMBOL && format_seen && format_gi_ltf != 2'd3)
+          && !(format_seen && !format_accepted)) begin
+        fail($sformatf("fft_ready low at tone %0d of symbol %0d of the packet, where no rule allows it",
+                       symbol_tone, packet_symbol));
+      end
+    end
+
     // tone transfer
     if (core_cycle >= CHECK_START && fft_valid && fft_ready) begin
       if (core_in_reset) begin
@@ -910,7 +924,6 @@ module ersu_rx_tb;
   endtask
 
   task automatic run_resets();
-    logic [15:0] result;
     int          target;
     int          waited;
 
@@ -966,8 +979,8 @@ module ersu_rx_tb;
       fail("ID read in the first cycle after the ring reset failed");
     end
     ring_check(REG_CTRL);
-    ring_write(REG_GAIN_FLOOR, 16'h00F0);
-    ring_check(REG_GAIN_FLOOR);
+    ring_write(REG_CTRL, 16'h0000);
+    ring_check(REG_CTRL);
 
     finish_case();
     check_status(1, 0);
@@ -995,6 +1008,7 @@ module ersu_rx_tb;
       "formats":            case_name = "formats";
       "pilots":             case_name = "pilots";
       "siga":               case_name = "siga";
+      "noisy":              case_name = "noisy";
       "resets", "ring":     case_name = "short";
       default:              fail("unknown +test name");
     endcase
@@ -1047,7 +1061,7 @@ module ersu_rx_tb;
                  dropped_offers, offer_cycles, ready_low_cycles, ready_cycles);
         check_status(1, 0);
       end
-      "formats", "pilots", "siga": begin
+      "formats", "pilots", "siga", "noisy": begin
         play_case();
         check_status(1, 0);
       end
