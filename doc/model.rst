@@ -53,8 +53,9 @@ channel memory, and its data symbols are decoded as one codeword up to the trans
 The tracking loops restart at every packet, so HE-SIG-A symbol 0 is rotated by zero. The update from HE-SIG-A symbol 3 is a
 re-reference, which keeps only the loops' rates, because the HE-LTF renews the channel estimates before the first data symbol.
 
-The channel memory starts at zero and keeps its contents from one packet to the next, as the RAM does. The configuration is the
-reset value of the registers (ersu_rx interface, section 7) unless a test passes another one.
+The channel memory starts at zero and keeps its contents from one packet to the next, as the RAM does. The configuration
+(``rx.Config``) holds the LLR shift, the gain floor and the four loop shifts. It is the reset value of the registers
+(ersu_rx interface, section 7) unless a case has its own, which holds for the whole case.
 
 10.3 Transmitter
 ----------------
@@ -126,10 +127,10 @@ pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-
 siga        Non-ER SU, CRC failure, MCS 3 and 1x HE-LTF, then a good 106-tone MCS 1 packet           10    1921   22
 short       One 106-tone MCS 1 packet with one data symbol                                           10    496    10
 noisy       242-tone MCS 2 with 6 data symbols, upper 106-tone MCS 0 with a 2x HE-LTF and 4 data     20    3749   308
-            symbols, and 242-tone MCS 1 with DCM and 2 data symbols. Data symbols at -2, -7.5 and
-            -7.5 dB, HE-SIG-A of the second packet at -6 dB. Carrier offset +/-0.02 turn and
+            symbols, and 242-tone MCS 1 with DCM and 2 data symbols. Data symbols at -2, -8 and
+            -8 dB, HE-SIG-A of the second packet at -6 dB. Carrier offset +/-0.02 turn and
             sampling-clock offset +/-1.2e-4 turn per tone per symbol, taps at 0, 2.5 and 6 samples
-            with powers 1, 0.5 and 0.3
+            with powers 1, 0.5 and 0.3, rms 100. Own configuration, listed below
 ==========  =======================================================================================  ====  =====  =====
 
 The CRC, MCS and 1x HE-LTF packets of ``siga`` end 8 tones after HE-SIG-A, and the tone that carries ``fft_last`` is also marked
@@ -142,45 +143,76 @@ The decoder leaves errors in every packet of ``noisy``, so its bytes file holds 
 the PSDU. The bench compares it exactly like the other cases. Because a change of almost any LLR then moves some decoded bit, the
 case checks the datapath to the bit, which an error-free case cannot do.
 
-The coded bits with a wrong or zero LLR before decoding are counted below for the model, per packet.
+``noisy`` is the only case with a configuration of its own, which the bench writes over the ring before the first packet. Its
+fields are listed below. The samples have an rms value of 100 instead of 300, so that with the LLR shift of 5 one LLR step is 32
+combiner LSBs and about 12% of the LLRs saturate. A change of one combiner LSB therefore reaches an LLR about once in 32 tones.
 
-==========  ===========================================================
+==========  =====  =======  ==========================================================================================
+Field       Value  Reset    Effect in the case
+==========  =====  =======  ==========================================================================================
+llr_shift   5      8        LLR step of 32 combiner LSBs
+gain_floor  640    0        92 of 2670 HE-SIG-A and data tones zeroed, most of them in the 106-tone packet
+theta_kp    2      1        Phase loop Kp of 1/4
+theta_ki    4      3        Phase loop Ki of 1/16
+slope_kp    0      1        Slope loop Kp of 1
+slope_ki    5      3        Slope loop Ki of 1/32
+==========  =====  =======  ==========================================================================================
+
+The four loop shifts differ from one another, so a phase and a slope field that are exchanged change the bytes. Neither slope
+shift is 2, so no loop narrowing has the shift of 8 and width of 24 that the ramp change below singles out.
+
+The coded bits with a wrong LLR before decoding are counted below for the model, per packet. Zero LLRs, from the gain floor or
+from a soft value below half an LLR step, are counted apart.
+
+==========  ========================================================================
 Case        Coded bits in error before decoding
-==========  ===========================================================
+==========  ========================================================================
 workload    9 of 3744, 8 of 3744
 formats     2 of 408 in the 106-tone MCS 2 packet, none in the others
 pilots      0 of 3744, 3 of 1224. Without tracking 539 and 222
 siga        None
 short       None
-noisy       238 of 2808, 58 of 408, 66 of 468. HE-SIG-A of the second
-            packet 6 of 104. Without tracking 446, 64 and 62
-==========  ===========================================================
+noisy       185 of 2808, 40 of 408, 67 of 468, with 80, 60 and 5 zero LLRs.
+            HE-SIG-A of the second packet 8 of 104. Without tracking 384, 51 and 66
+==========  ========================================================================
 
 The decoded bytes of ``noisy`` differ from the PSDU in 103 of 260, 4 of 22 and 4 of 26 bytes.
 
 The generator refuses to write a case when the receiver's bytes differ from the transmitted PSDU, when the status registers
 differ from those expected from the transmitted packets, or when any packet of ``pilots`` still decodes with the tracking loops
-held at zero. For ``noisy`` it refuses when a packet has fewer than 5% or more than 15% of its coded bits wrong before
-decoding, when a packet's bytes differ from its PSDU in fewer than 3 bytes, when the HE-SIG-A at -6 dB has no wrong coded
-bit, or when any of the model changes below leaves the case's bytes as they are. Each change sets one bit, as a stuck-at
-fault in the RTL would.
+held at zero. For ``noisy`` it refuses in the following cases:
+
+- a packet has fewer than 5% or more than 15% of its coded bits wrong before decoding, zero LLRs not counted;
+- a packet's bytes differ from its PSDU in fewer than 3 bytes, or the HE-SIG-A at -6 dB has no wrong coded bit;
+- the gain floor zeroes fewer than 1% or more than 8% of the HE-SIG-A and data tones;
+- a configuration field is at its reset value, or setting any one field back to its reset value leaves the bytes as they are;
+- any of the model changes below leaves the bytes as they are. Each change sets one bit, as a stuck-at fault in the RTL would.
+
+The model changes and the fields set back to their reset values change the bytes per packet as listed below.
 
 ===============================================================  ==============================
 Change to the model                                              Bytes changed, per packet
 ===============================================================  ==============================
-Bit 8 of the soft-bit magnitude set before the LLR narrowing     8, 5, 0
-Bit 2 of every branch cost set                                   89, 5, 2
-Bit 9 of the pilot phase ramp set                                9, 2, 2
+Bit 8 of the soft-bit magnitude set before the LLR narrowing     132, 8, 0
+Bit 2 of every branch cost set                                   91, 0, 0
+Bit 9 of the pilot phase ramp set                                20, 0, 0
+llr_shift at its reset value                                     112, 5, 5
+gain_floor at its reset value                                    15, 4, 0
+theta_kp at its reset value                                      20, 5, 0
+theta_ki at its reset value                                      72, 0, 0
+slope_kp at its reset value                                      58, 0, 0
+slope_ki at its reset value                                      40, 0, 0
+All six fields at their reset values                             148, 8, 5
 ===============================================================  ==============================
 
-Note that a change below the LLR step of 2^8 combiner LSBs reaches an LLR only about once in 256 tones. Truncation in place of
-rounding in the combiner, a rotator gain of 14069 and an LLR limit of 30 leave the bytes of ``noisy`` unchanged.
+Truncation in place of rounding in the combiner output changes 8 bytes of the first packet. A rotator gain of 14069 and an LLR
+limit of 30 leave the bytes of ``noisy`` unchanged.
 
 10.6 Case files
 ---------------
 
-Each case gives three ``$readmemh`` files in ``tests/cases``, each with one comment line at the top. Their lines are listed
-below.
+Each case gives three or four ``$readmemh`` files in ``tests/cases``, each with one comment line at the top. Their lines are
+listed below.
 
 ====================  ===================================================================================================
 File                  Line
@@ -189,6 +221,8 @@ File                  Line
                       104 ``fft_first``, 103..96 ``fft_index``, 95..0 ``fft_data``. A line of 27 F digits ends the file
 <case>.bytes.hex      One MAC byte in 3 hex digits: bit 8 ``mac_tlast``, 7..0 ``mac_tdata``. FFF ends the file
 <case>.status.hex     Exactly 9 lines, the values of registers 0x10 to 0x18 after the whole case
+<case>.config.hex     Only for a case with its own configuration. One register write in 6 hex digits: bits 23..16 the
+                      address, 15..0 the data. A line FFFFFF ends the file
 ====================  ===================================================================================================
 
 The cases are written by ``python3 -m ersu.cases`` from ``model/``. ``model/check.sh`` runs the bank enumerations of the

@@ -14,7 +14,8 @@ sections 1 to 5 of the ersu_rx specification. It sees the block only at its port
 the register ring, and it compares every output byte with the bytes that the reference model expects for the same case.
 
 Each run reads one case from ``tests/cases``: the FFT transfers (``<case>.tones.hex``), the expected MAC bytes with
-``mac_tlast`` (``<case>.bytes.hex``) and the expected status registers 0x10 to 0x18 (``<case>.status.hex``). A missing or
+``mac_tlast`` (``<case>.bytes.hex``) and the expected status registers 0x10 to 0x18 (``<case>.status.hex``). A case that
+runs with its own configuration also has the register writes that set it up (``<case>.config.hex``). A missing or
 truncated case file fails the run. ``clk_core`` takes its period from ``+period_ns`` and ``clk_ring`` runs at 10 ns with a
 phase that is unrelated to ``clk_core``. Both resets are asserted low at the start.
 
@@ -25,7 +26,7 @@ FFT's minimum gap, and it is high otherwise unless a run drops it. Before the fi
 11.2 Runs
 ---------
 
-The bench has eight runs, each selected by its plusargs. They are listed below with the case that each plays.
+The bench has nine runs, each selected by its plusargs. They are listed below with the case that each plays.
 
 ==========  =======================  =========  ==========================================================================
 Run         Plusargs                 Case       Purpose
@@ -47,9 +48,10 @@ pilots      ``+test=pilots``         pilots     Residual frequency offset and a 
 siga        ``+test=siga``           siga       A non-ER SU packet, a CRC failure, an unsupported MCS and a 1x HE-LTF,
                                                 each dropped, then a good packet whose channel at tones -28, -27, 27 and
                                                 28 differs from the previous packet's
-noisy       ``+test=noisy``          noisy      Three packets whose data symbols are at -2 to -7.5 dB, so the decoder
-                                                makes errors. The expected bytes are the reference model's, errors
-                                                included, so every run compares the datapath bit for bit
+noisy       ``+test=noisy``          noisy      Three packets whose data symbols are at -2 to -8 dB, so the decoder
+                                                makes errors, decoded with a configuration of its own (section 11.4).
+                                                The expected bytes are the reference model's, errors included, so
+                                                every run compares the datapath bit for bit
 resets      ``+test=resets``         short      Each reset alone in mid-traffic, with an access in the first cycle after
                                                 it ends (section 11.4)
 ring        ``+test=ring``           short      Register reads and writes, frames for other nodes, responses, reserved and
@@ -81,6 +83,8 @@ Format outputs          Exactly one of ``fft_fmt_valid`` and ``fft_fmt_drop`` is
 FFT stream              In runs without random stalls there is no hold, so ``fft_ready`` must be high for every offered
                         tone except the first tone of a HE-SIG-A, HE-LTF or data symbol, the tones of the RL-SIG and of a
                         2x HE-LTF, the first tone after a reset or replay, and the tones of a dropped packet.
+Admission               In the runs without stalls, ``fft_ready`` follows the 18-cycle rule at symbol starts, as given
+                        in section 11.5.
 Core reset              From the second rising edge of ``clk_core`` after ``rst_core_n`` falls to the second edge after it
                         rises, no FFT transfer is taken and ``fft_ready`` and ``mac_tvalid`` are low. ``fft_fmt_valid`` and
                         ``fft_fmt_drop`` are low from one cycle later.
@@ -93,8 +97,8 @@ Watchdog                A run fails after 20,000 ``clk_core`` cycles without a t
                         per case line plus 200,000 cycles in all.
 ======================  ==================================================================================================
 
-11.4 Reset and ring sequences
------------------------------
+11.4 Reset, ring and configuration sequences
+--------------------------------------------
 
 The resets run first plays the short packet once, so the status counters are not zero. It then plays it again and writes
 CTRL enable 0 during the HE-LTF. In the first data symbol ``rst_core_n`` is held low for 20 cycles while the ring runs on.
@@ -116,7 +120,44 @@ defaults restored the short packet is played, and during its HE-LTF the ring sen
 packet is then played again, which succeeds only if enable 1 reached the core, and the counters must read twice the case's
 values.
 
-11.5 Review findings
+The noisy run writes the lines of ``noisy.config.hex`` over the ring before its first packet and reads each register
+back. The values are listed below.
+
+==========  =======  ==========================================================================
+Register    Value    Setting
+==========  =======  ==========================================================================
+LLR         0x0005   LLR shift 5
+GAIN_FLOOR  0x0280   Gain floor 640, which zeroes about 3% of the HE-SIG-A and data tones
+LOOP        0x0A22   Phase Kp shift 2, phase Ki shift 4, slope Kp shift 0, slope Ki shift 5
+==========  =======  ==========================================================================
+
+After the last read the run waits 30 ring cycles before the FFT starts. A write reaches the core with at most two
+configuration transfers of about six ring cycles each, and the core applies it after 63 idle cycles of ``clk_core``, about
+six ring cycles. The bench cannot see the applied configuration. A value that does not reach the core shows in the bytes,
+because the case generator makes sure that each of the six fields, set back to its reset value alone, changes the bytes
+of the case.
+
+11.5 Admission timing
+---------------------
+
+The workload, formats, pilots, siga and noisy runs have no stalls and therefore no hold. In them the bench holds
+``fft_ready`` to the 18-cycle rule of the ersu_rx interface, section 5. Cycle P is the cycle in which the last pilot of a
+HE-SIG-A or data symbol is transferred (tone 21 or 116). While the next tone of the packet is the first tone of the
+next HE-SIG-A or data symbol, the checks below apply in every cycle, whether ``fft_valid`` is high or not.
+
+- ``fft_ready`` must be low in every cycle before P + 18.
+- At the first tone of data symbol 1 of an accepted packet, ``fft_ready`` must be high in every cycle from P + 18 until the
+  tone is taken. Data symbol 1 is written to soft-bit half 1, which last held HE-SIG-A symbol 3 and was read before the
+  packet was accepted, and no other condition of the interface applies at that tone.
+- The first tone of data symbol 0 of an accepted packet must be taken in the first cycle in which it is offered.
+
+The FFT of the bench leaves 12 idle cycles after each symbol. The last pilot of a data symbol is 6 tones before its end, so
+the next first tone is offered at P + 19, and the checks at P + 17 and P + 18 are made on ``fft_ready`` alone. A run fails
+unless data symbol 1 of every accepted packet with two or more data symbols has been checked at P + 18. The low check
+covers HE-SIG-A symbols 1 to 3 and every data symbol after the first. Tones of a packet that is being drained are not
+checked.
+
+11.6 Review findings
 --------------------
 
 The runs cover the findings of the ersu_rx design review as listed below. Findings on the floorplan and power grid are
@@ -136,7 +177,8 @@ R5       siga, whose good packet has a new channel at tones -28, -27, 27 and 28.
 R6       formats, with 2x and 4x HE-LTF on both allocations.
 R7       workload and formats, whose packets follow each other without a gap, so every codeword end meets the next codeword.
 R8       Not a bench item.
-R9       pilots, at the 12-cycle minimum gap. The loop latency itself is measured by the project's own script.
+R9       pilots, at the 12-cycle minimum gap, and the admission timing of section 11.5 in every run without stalls. The loop
+         latency itself is measured by the project's own script.
 R10      Not a bench item.
 R11      resets, for both domains, and the start of every run.
 =======  ======================================================================================================================
@@ -147,17 +189,19 @@ ends in mid-packet is applied at the next boundary (ring, resets). The RL-SIG re
 every packet (all runs, formats). A soft-bit half changes hands in every data symbol under back-pressure (workload, stalls).
 The traceback bank rule is covered with R7.
 
-11.6 Not checked
+11.7 Not checked
 ----------------
 
 The following are not checked by this testbench.
 
-- When ``fft_ready`` rises at the first tone of a HE-SIG-A, HE-LTF or data symbol, and its pattern during the RL-SIG, a
-  2x HE-LTF and a hold. A late admission shows only in the throughput figure, and a wrong one only if it changes the bytes.
+- When ``fft_ready`` rises at the first tone of HE-SIG-A symbols 1 to 3, of the HE-LTF and of data symbols 2 and later,
+  which may wait for a soft-bit half or for HE-SIG-A, and its pattern during the RL-SIG, a 2x HE-LTF and a hold. Only a
+  rise before the 18th cycle after the last pilot is caught there. A late admission shows only in the throughput figure.
 - How long ``fft_ready`` stays low after a core reset before the first configuration transfer.
 - That a status read while a packet ends returns the copy from before or after the update, never a mix.
 - The header beat of a ring frame cut short after its second or third beat. The interface asks for the beats to pass
   unchanged, but the header leaves the node two ring cycles after it arrives, before the cut can be seen, so the bench does
   not compare that beat.
 - ``scan_en``, ``test_mode`` and the scan chains, which are held at 0. Scan is covered by the scan shift simulation.
-- The effect of non-default LLR, GAIN_FLOOR and LOOP values on decoding. The cases are made with the defaults.
+- LLR, GAIN_FLOOR and LOOP values other than the reset values and the one set of the noisy case, and a configuration
+  change between two packets.

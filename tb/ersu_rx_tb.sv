@@ -27,6 +27,14 @@ module ersu_rx_tb;
   localparam int DRAIN_CYCLES       = 400;
   localparam int STATUS_SETTLE      = 40;
   localparam int RING_TIMEOUT       = 200;
+  localparam int CONFIG_LINES       = 16;
+  localparam int ADMIT_CYCLES       = 18;
+  localparam int SIGA_LAST_PILOT    = 21;
+  localparam int DATA_LAST_PILOT    = 116;
+
+  // A configuration write reaches the core after at most two transfers of about six
+  // ring cycles, and is applied after 63 idle core cycles, about six ring cycles more.
+  localparam int CONFIG_SETTLE      = 30;
 
   // ---------------------------------------------------------------------------
   // Ring operations and registers
@@ -123,6 +131,8 @@ module ersu_rx_tb;
   logic [107:0] tone_file [TONE_LINES];
   logic [11:0]  byte_file [BYTE_LINES];
   logic [16:0]  status_file [STATUS_WORDS];
+  logic [23:0]  config_file [CONFIG_LINES];
+  int           config_count = 0;
   int           tone_count = 0;
   int           byte_count = 0;
   int           file_packets = 0;
@@ -133,6 +143,7 @@ module ersu_rx_tb;
   // Run controls, written only by the run sequence
   // ---------------------------------------------------------------------------
   bit          fft_run = 1'b0;
+  bit          admission_check = 1'b0;
   int          valid_drop_percent = 0;
   bit          ready_random = 1'b0;
   bit          long_stall_armed = 1'b0;
@@ -209,6 +220,10 @@ module ersu_rx_tb;
   int          steady_symbols = 0;
   int          offer_cycles = 0;
   int          dropped_offers = 0;
+  bit          pilot_seen = 1'b0;
+  longint      pilot_cycle = 0;
+  int          admissions_checked = 0;
+  int          data_one_starts = 0;
 
   always @(posedge clk_core) begin : fft_driver
     logic [107:0] line;
@@ -227,6 +242,7 @@ module ersu_rx_tb;
       packets_sent = 0;
       packets_dropped = 0;
       packets_accepted <= 0;
+      pilot_seen = 1'b0;
     end
 
     // format outputs
@@ -258,6 +274,30 @@ module ersu_rx_tb;
       end
     end
 
+    // Admission against the 18-cycle rule. fft_ready is a level, so it is checked in the
+    // gap cycles as well, while the FFT does not yet offer the tone. It must be low at the
+    // first tone of a HE-SIG-A or data symbol until 18 cycles after the transfer of the
+    // previous symbol's last pilot. Data symbols 0 and 1 go to a free soft-bit half, so
+    // from then on nothing else may keep fft_ready low.
+    if (admission_check && core_cycle >= CHECK_START && !core_in_reset && packet_open
+        && symbol_tone == 0 && !(format_seen && !format_accepted)) begin
+      if (pilot_seen && packet_symbol >= 4 && packet_symbol != HELTF_SYMBOL
+          && core_cycle - pilot_cycle < ADMIT_CYCLES && fft_ready) begin
+        fail($sformatf("fft_ready high %0d cycles after the last pilot, at the first tone of symbol %0d of the packet",
+                       core_cycle - pilot_cycle, packet_symbol));
+      end
+      if (format_accepted && (packet_symbol == DATA_SYMBOL || packet_symbol == DATA_SYMBOL + 1)
+          && core_cycle - pilot_cycle >= ADMIT_CYCLES && !fft_ready) begin
+        if (packet_symbol == DATA_SYMBOL + 1 || fft_valid) begin
+          fail($sformatf("fft_ready low %0d cycles after the last pilot, at the first tone of data symbol %0d",
+                         core_cycle - pilot_cycle, packet_symbol - DATA_SYMBOL));
+        end
+      end
+      if (packet_symbol == DATA_SYMBOL + 1 && core_cycle - pilot_cycle == ADMIT_CYCLES) begin
+        admissions_checked++;
+      end
+    end
+
     // tone transfer
     if (core_cycle >= CHECK_START && fft_valid && fft_ready) begin
       if (core_in_reset) begin
@@ -273,6 +313,14 @@ module ersu_rx_tb;
         packet_symbol = 0;
         symbol_tone = 0;
         format_seen = 1'b0;
+        pilot_seen = 1'b0;
+      end
+
+      // last pilot of a HE-SIG-A or data symbol
+      if ((packet_symbol >= 3 && packet_symbol < HELTF_SYMBOL && $signed(line[103:96]) == SIGA_LAST_PILOT)
+          || (packet_symbol >= DATA_SYMBOL && $signed(line[103:96]) == DATA_LAST_PILOT)) begin
+        pilot_seen = 1'b1;
+        pilot_cycle = core_cycle;
       end
 
       if (packet_symbol == HELTF_SYMBOL && symbol_tone == 0) begin
@@ -295,6 +343,10 @@ module ersu_rx_tb;
       end
       if (packet_symbol == HELTF_SYMBOL) begin
         heltf_tones++;
+      end
+
+      if (packet_symbol == DATA_SYMBOL + 1 && symbol_tone == 0 && format_accepted) begin
+        data_one_starts++;
       end
 
       // data symbol starts for the throughput figure
@@ -688,6 +740,24 @@ module ersu_rx_tb;
              test_name, name, tone_count, file_packets, byte_count, file_byte_packets);
   endtask
 
+  task automatic load_config(input string name);
+    string file_name;
+    file_name = {case_dir, name, ".config.hex"};
+    for (int i = 0; i < CONFIG_LINES; i++) begin
+      config_file[i] = '0;
+    end
+    $readmemh(file_name, config_file);
+    config_count = -1;
+    for (int i = 0; i < CONFIG_LINES && config_count < 0; i++) begin
+      if (config_file[i] == 24'hFFFFFF) begin
+        config_count = i;
+      end
+    end
+    if (config_count <= 0) begin
+      fail({file_name, " is missing, empty or without its end line"});
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Ring access
   // ---------------------------------------------------------------------------
@@ -759,6 +829,34 @@ module ersu_rx_tb;
         end
       end
     end
+  endtask
+
+  function automatic logic [15:0] register_mask(input logic [7:0] address);
+    case (address)
+      REG_CTRL:       return CTRL_MASK;
+      REG_LLR:        return LLR_MASK;
+      REG_GAIN_FLOOR: return GAIN_FLOOR_MASK;
+      REG_LOOP:       return LOOP_MASK;
+      default:        return 16'h0000;
+    endcase
+  endfunction
+
+  task automatic write_config();
+    logic [7:0]  address;
+    logic [15:0] data;
+    logic [15:0] result;
+    for (int i = 0; i < config_count; i++) begin
+      {address, data} = config_file[i];
+      if ((data & ~register_mask(address)) != 16'h0000) begin
+        fail($sformatf("configuration line %0d writes %04h to %02h, outside the register", i, data, address));
+      end
+      ring_write(address, data);
+      ring_read(address, result);
+      if (result != data) begin
+        fail($sformatf("register %02h reads %04h after a write of %04h", address, result, data));
+      end
+    end
+    repeat (CONFIG_SETTLE) @(negedge clk_ring);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1040,6 +1138,7 @@ module ersu_rx_tb;
 
     case (test_name)
       "workload": begin
+        admission_check = 1'b1;
         play_case();
         check_status(1, 0);
         if (steady_symbols == 0) begin
@@ -1061,7 +1160,15 @@ module ersu_rx_tb;
                  dropped_offers, offer_cycles, ready_low_cycles, ready_cycles);
         check_status(1, 0);
       end
-      "formats", "pilots", "siga", "noisy": begin
+      "formats", "pilots", "siga": begin
+        admission_check = 1'b1;
+        play_case();
+        check_status(1, 0);
+      end
+      "noisy": begin
+        admission_check = 1'b1;
+        load_config(case_name);
+        write_config();
         play_case();
         check_status(1, 0);
       end
@@ -1074,6 +1181,12 @@ module ersu_rx_tb;
       default: ;
     endcase
 
+    if (admission_check) begin
+      if (admissions_checked != data_one_starts || data_one_starts == 0) begin
+        fail($sformatf("admission of data symbol 1 checked in %0d of %0d packets", admissions_checked, data_one_starts));
+      end
+      $display("ersu_rx_tb: admission of data symbol 1 checked at the 18th cycle in %0d packets", admissions_checked);
+    end
     $display("BENCH PASS");
     $finish;
   end
