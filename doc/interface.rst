@@ -128,8 +128,11 @@ Remaining bits are discarded. Bytes of one packet are never interleaved with tho
 - at the first tone of a HE-SIG-A or data symbol until 18 cycles without hold have passed since the previous symbol's last pilot
   entered the input register;
 - at the first HE-LTF tone until HE-SIG-A has been decoded and the packet accepted or dropped;
-- on alternate cycles of the RL-SIG symbol and of a 2x HE-LTF symbol, and at the first tone after either symbol until its last
-  read-modify-write or interpolation cycle has passed;
+- while the input register is full in the two cycles after an RL-SIG tone is taken, so that RL-SIG tones are taken at most
+  once every three cycles;
+- on alternate cycles of a 2x HE-LTF symbol;
+- at the first tone after an RL-SIG or 2x HE-LTF symbol until the last read-modify-write or interpolation cycle of that symbol
+  has passed;
 - at the first tone of a packet while the CTRL enable bit is low.
 
 The pipeline hold is active in the cycle after either of two conditions: the front end is inside a symbol and the input register
@@ -203,8 +206,9 @@ while a status transfer updates it
 Two ring writes to one register inside a        The core applies the value that was in the ring register when the last transfer
 packet                                          before the packet boundary took its snapshot. Earlier values may never be applied.
 Configuration transfer ends mid-packet          The shadow takes the snapshot, and the core applies it at the next packet boundary.
-LTF read-modify-write on one channel entry      The RL-SIG tone is read and written in two cycles, and the next tone is not taken
-                                                in between, so no other access reaches chan_ram.
+LTF read-modify-write on one channel entry      The RL-SIG tone is read, its read data registered and the average written in three
+                                                cycles, and the next tone is not taken in between, so no other access reaches
+                                                chan_ram.
 Soft-bit half changing hands                    A half is written only after every step of its previous symbol has been read.
                                                 The first tone of the next symbol waits (``fft_ready`` low) until then.
 Traceback bank                                  The writer and the two traceback pointers are always in three different banks. At a

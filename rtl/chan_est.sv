@@ -88,26 +88,28 @@ module chan_est
   end
 
   // ---------------------------------------------------------------------------
-  // Second access in the cycle after the first: the RL-SIG write or the odd
-  // tone of a 2x HE-LTF
+  // Second access: the RL-SIG write two cycles after its read, or the odd
+  // tone of a 2x HE-LTF in the cycle after the even one
   // ---------------------------------------------------------------------------
+  logic         rmw_capture;
   logic         rmw_write;
   logic         even_written;
   odd_t         odd_pending;
   logic [7:0]   second_addr;
   logic [127:0] measured_q;
-  logic [127:0] even_previous;
   logic [127:0] average_a;
   logic [127:0] average;
   logic         second_access;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      rmw_capture <= 1'b0;
       rmw_write <= 1'b0;
       even_written <= 1'b0;
       odd_pending <= ODD_NONE;
     end else if (!hold) begin
-      rmw_write <= rmw_read;
+      rmw_capture <= rmw_read;
+      rmw_write <= rmw_capture;
       even_written <= even_write;
       odd_pending <= odd_mode;
     end
@@ -119,15 +121,21 @@ module chan_est
         measured_q <= measured;
         second_addr <= rmw_read ? address : address - 8'd1;
       end
-      if (even_written) begin
-        even_previous <= measured_q;
-      end
     end
   end
 
-  // The RL-SIG average is formed from the read data in the cycle of its
-  // write, because the next tone's access follows one cycle later
-  assign average_a = rmw_write ? chan_rdata : even_previous;
+  // First operand of the average: the previous even m of a 2x HE-LTF, or the
+  // RL-SIG read data. The read data is registered because the macro read and
+  // its write setup leave too little of the cycle for the adder.
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      if (rmw_capture) begin
+        average_a <= chan_rdata;
+      end else if (even_written) begin
+        average_a <= measured_q;
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -149,11 +157,11 @@ module chan_est
                     : average;
 
   // ---------------------------------------------------------------------------
-  // A second access never meets a new tone
+  // A second access or an RL-SIG capture never meets a new tone
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst && tone_valid) begin
-      assert (!second_access)
+      assert (!second_access && !rmw_capture)
         else $error("chan_est: tone arrived during a second channel memory access");
     end
   end

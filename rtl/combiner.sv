@@ -214,6 +214,10 @@ module combiner
     return offset;
   endfunction
 
+  // The offset occupies bits 16 and up, so it shares the borrow row of
+  // antenna 0, whose only bits are 10 and 11
+  localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = row_offset();
+
   logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows_i [4];
   logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows_q [4];
 
@@ -242,8 +246,8 @@ module combiner
       last_common = booth_negative(multiplier_common, DIGITS - 1, negative_difference[a]);
       last_i = booth_negative(multiplier_i, DIGITS - 1, negative_q[a]);
       last_q = booth_negative(multiplier_q, DIGITS - 1, negative_i[a]);
-      rows_i[a][PRODUCT_ROWS-1] = '0;
-      rows_q[a][PRODUCT_ROWS-1] = '0;
+      rows_i[a][PRODUCT_ROWS-1] = a == 0 ? ROW_OFFSET : '0;
+      rows_q[a][PRODUCT_ROWS-1] = a == 0 ? ROW_OFFSET : '0;
       rows_i[a][PRODUCT_ROWS-1][2*DIGITS-2] = last_common ^ last_i;
       rows_i[a][PRODUCT_ROWS-1][2*DIGITS-1] = last_common & last_i;
       rows_q[a][PRODUCT_ROWS-1][2*DIGITS-2] = last_common ^ last_q;
@@ -344,10 +348,11 @@ module combiner
   // ---------------------------------------------------------------------------
   // Antenna sums
   // ---------------------------------------------------------------------------
-  localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = row_offset();
+  // The carry-propagate add of z is split at bit 14 over cycles 6 and 7,
+  // because the eight-row reduction leaves no room for a 28-bit adder
+  localparam int LOW_WIDTH = 14;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
 
-  logic [8:0][SUM_WIDTH-1:0]  rows_sum_i;
-  logic [8:0][SUM_WIDTH-1:0]  rows_sum_q;
   logic [SUM_WIDTH-1:0]  total_i;
   logic [SUM_WIDTH-1:0]  total_carry_i;
   logic [SUM_WIDTH-1:0]  total_q;
@@ -355,23 +360,14 @@ module combiner
   logic [GAIN_WIDTH-1:0] total_gain;
   logic [GAIN_WIDTH-1:0] total_carry_gain;
 
-  always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      rows_sum_i[r] = antenna_i[r];
-      rows_sum_q[r] = antenna_q[r];
-    end
-    rows_sum_i[8] = ROW_OFFSET;
-    rows_sum_q[8] = ROW_OFFSET;
-  end
-
-  combiner_csa #(.ROWS(9), .WIDTH(SUM_WIDTH)) u_total_i (
-    .rows  (rows_sum_i),
+  combiner_csa #(.ROWS(8), .WIDTH(SUM_WIDTH)) u_total_i (
+    .rows  (antenna_i),
     .sum   (total_i),
     .carry (total_carry_i)
   );
 
-  combiner_csa #(.ROWS(9), .WIDTH(SUM_WIDTH)) u_total_q (
-    .rows  (rows_sum_q),
+  combiner_csa #(.ROWS(8), .WIDTH(SUM_WIDTH)) u_total_q (
+    .rows  (antenna_q),
     .sum   (total_q),
     .carry (total_carry_q)
   );
@@ -382,19 +378,42 @@ module combiner
     .carry (total_carry_gain)
   );
 
-  logic signed [SUM_WIDTH-1:0] sum_i;
-  logic signed [SUM_WIDTH-1:0] sum_q;
-  logic        [GAIN_WIDTH-1:0] sum_gain;
-  logic        [GAIN_WIDTH-1:0] sum_carry_gain;
+  logic [LOW_WIDTH:0]     low_i;
+  logic [LOW_WIDTH:0]     low_q;
+  logic [LOW_WIDTH:0]     sum_low_i;
+  logic [LOW_WIDTH:0]     sum_low_q;
+  logic [HIGH_WIDTH-1:0]  sum_high_i;
+  logic [HIGH_WIDTH-1:0]  sum_high_carry_i;
+  logic [HIGH_WIDTH-1:0]  sum_high_q;
+  logic [HIGH_WIDTH-1:0]  sum_high_carry_q;
+  logic [GAIN_WIDTH-1:0]  sum_gain;
+  logic [GAIN_WIDTH-1:0]  sum_carry_gain;
+
+  assign low_i = (LOW_WIDTH + 1)'(total_i[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(total_carry_i[LOW_WIDTH-1:0]);
+  assign low_q = (LOW_WIDTH + 1)'(total_q[LOW_WIDTH-1:0]) + (LOW_WIDTH + 1)'(total_carry_q[LOW_WIDTH-1:0]);
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      sum_i <= total_i + total_carry_i;
-      sum_q <= total_q + total_carry_q;
+      sum_low_i <= low_i;
+      sum_low_q <= low_q;
+      sum_high_i <= total_i[SUM_WIDTH-1:LOW_WIDTH];
+      sum_high_carry_i <= total_carry_i[SUM_WIDTH-1:LOW_WIDTH];
+      sum_high_q <= total_q[SUM_WIDTH-1:LOW_WIDTH];
+      sum_high_carry_q <= total_carry_q[SUM_WIDTH-1:LOW_WIDTH];
       sum_gain <= total_gain;
       sum_carry_gain <= total_carry_gain;
     end
   end
+
+  logic [HIGH_WIDTH-1:0]       high_i;
+  logic [HIGH_WIDTH-1:0]       high_q;
+  logic signed [SUM_WIDTH-1:0] sum_i;
+  logic signed [SUM_WIDTH-1:0] sum_q;
+
+  assign high_i = sum_high_i + sum_high_carry_i + HIGH_WIDTH'(sum_low_i[LOW_WIDTH]);
+  assign high_q = sum_high_q + sum_high_carry_q + HIGH_WIDTH'(sum_low_q[LOW_WIDTH]);
+  assign sum_i = signed'({high_i, sum_low_i[LOW_WIDTH-1:0]});
+  assign sum_q = signed'({high_q, sum_low_q[LOW_WIDTH-1:0]});
 
   // ---------------------------------------------------------------------------
   // Output narrowing

@@ -72,6 +72,7 @@ module tone_in
   logic        in_stray;
   logic        in_pkt_first;
 
+  logic [1:0]  gap_cycles;
   logic        gap_pending;
   logic        in_symbol;
   logic        take_busy;
@@ -176,6 +177,7 @@ module tone_in
   logic discard;
   logic rmw_tone;
   logic full_next;
+  logic [1:0] gap_cycles_next;
   logic gap_pending_next;
   logic in_symbol_next;
   logic hold_next;
@@ -189,7 +191,23 @@ module tone_in
   assign rmw_tone = in_info.kind == KIND_RLSIG || (in_info.kind == KIND_HELTF && fmt_ltf2x);
 
   assign full_next = transfer | (in_full & ~take);
-  assign gap_pending_next = hold ? gap_pending : (take & ~discard & rmw_tone);
+
+  // Gap cycles after a taken tone: two for the RL-SIG read, register and
+  // write, one for the odd-tone write of a 2x HE-LTF
+  always_comb begin
+    if (hold) begin
+      gap_cycles_next = gap_cycles;
+    end else if (take && !discard && rmw_tone) begin
+      gap_cycles_next = in_info.kind == KIND_RLSIG ? 2'd2 : 2'd1;
+    end else if (gap_pending) begin
+      gap_cycles_next = gap_cycles - 2'd1;
+    end else begin
+      gap_cycles_next = 2'd0;
+    end
+  end
+
+  assign gap_pending = gap_cycles != 2'd0;
+  assign gap_pending_next = gap_cycles_next != 2'd0;
   assign in_symbol_next = take ? (~discard & ~in_info.last & ~in_info.pkt_last) : in_symbol;
 
   // Pipeline hold request, also needed here for the registered fft_ready
@@ -348,12 +366,12 @@ module tone_in
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      gap_pending <= 1'b0;
+      gap_cycles <= 2'd0;
       in_symbol <= 1'b0;
       take_busy <= 1'b0;
       drain <= 1'b0;
     end else if (!hold) begin
-      gap_pending <= gap_pending_next;
+      gap_cycles <= gap_cycles_next;
       in_symbol <= in_symbol_next;
       if (take && !in_stray) begin
         take_busy <= ~in_info.pkt_last;

@@ -68,10 +68,12 @@ of the following applies in the cycle in which it is presented.
 - The next tone is a symbol's first tone and the last tone of an RL-SIG or 2x HE-LTF symbol is still in the input
   register or its gap cycle is still pending.
 
-A gap cycle follows every taken RL-SIG tone and every taken 2x HE-LTF tone. In it no tone is taken, so that
-``chan_est`` can make its second channel memory access. With a steady FFT this gives one transfer every two cycles in
-those symbols. The last condition of the list keeps the gap of the last such tone out of the following symbol, so that
-``fft_ready`` never drops inside a data symbol except through the hold.
+Gap cycles follow every taken RL-SIG tone and every taken 2x HE-LTF tone. No tone is taken in them, so that
+``chan_est`` can finish its access to the channel memory. An RL-SIG tone is followed by two gap cycles, in which its
+read data is registered and its average written, and a 2x HE-LTF tone by one gap cycle for the odd-tone write. With a
+steady FFT this gives one transfer every three cycles in RL-SIG and one every two cycles in a 2x HE-LTF. The last
+condition of the list keeps the gap cycles of the last such tone out of the following symbol, so that ``fft_ready``
+never drops inside a data symbol except through the hold.
 
 The 18-cycle count is loaded when the last pilot is transferred. It counts down in every cycle with ``hold`` low, and a
 symbol's first tone can be transferred in the cycle in which the count reaches zero.
@@ -101,8 +103,9 @@ front_wait  Hold request for ``hold_q``, as defined above
 
 ``chan_est`` owns the port of ``chan_ram``. The first access for a tone is driven directly from the output register of
 ``tone_in`` (``tone_valid``, ``tone_info`` and ``tone_data``), so its read data is available in the next cycle. The
-address is the tone index plus 128, modulo 256. A second access, if any, follows in the next cycle from registers of
-``chan_est``. No tone arrives in that cycle, because of the gap cycle of section 6.1.2.
+address is the tone index plus 128, modulo 256. A second access, if any, is made from registers of ``chan_est`` in the
+cycle after the first for a 2x HE-LTF, and two cycles after it for RL-SIG. No tone arrives before the second access has
+been made, because of the gap cycles of section 6.1.2.
 
 The measured value of a training tone is m = 4 s y for each antenna and each of I and Q, where s is the training sign
 of the tone from section 3.2. It is exact in 16 bits, so no narrowing applies. The average of two estimates a and b is
@@ -114,7 +117,8 @@ Kind         First access                   Second access
 L-LTF        Write m, s from the L-LTF      None
 L-SIG        Write m, s from the extra      None
              L-SIG tones
-RL-SIG       Read of the tone               Write of the average of the read data and m
+RL-SIG       Read of the tone               Write of the average of the registered read data and m, two
+                                            cycles after the read
 HE-LTF, 4x   Write m, s from the HE-LTF     None
 HE-LTF, 2x   Write m at tone k              Write of tone k - 1: the average of the previous written m (tone k - 2)
                                             and m. At tone 18 as the first tone of the upper 106-tone allocation,
@@ -123,8 +127,22 @@ HE-SIG-A,    Read of the tone for the       None
 data         combiner
 ===========  =============================  ====================================================================
 
-The RL-SIG average is formed from the read data in the cycle of its write. This path runs from the macro output through
-one 17-bit adder and the narrowing into the macro write data, and is the longest path of the unit.
+The read data of an RL-SIG tone is registered in the cycle after the read, and the average is formed from that register
+in the following cycle, which is the cycle of the write. The macro read time and its write setup leave too little of
+the clock period for the adder and the narrowing between them. The cycles of one RL-SIG tone are listed below, with
+cycle 1 the cycle in which the tone is on ``tone_valid``.
+
+=======  ==========================================================================================================
+Cycle    Content
+=======  ==========================================================================================================
+1        Read of the tone, m and the write address registered
+2        Read data of the macro registered, no access
+3        Write of ``round_sat``\ (read data + m, 1, 16) per component
+4        Next tone on ``tone_valid`` at the earliest
+=======  ==========================================================================================================
+
+The odd-tone average of a 2x HE-LTF is formed from two registers (the previous and the current m), so it is written in
+the cycle after the even tone without a register stage.
 
 6.3 Antenna combiner
 --------------------
@@ -177,9 +195,11 @@ which gives the same magnitudes as the signed calls above, and the signs are kep
 formed as radix-4 Booth rows with six digits each. The common product c takes y_I as the multiplier and \|d\| as the
 multiplicand, and p_I and p_Q take \|h'_Q\| and \|h'_I\| as the multiplier and the sample sums as the multiplicand.
 The estimate sign inverts the sign of every digit, so no negation follows the rounding. Each row is kept as an unsigned
-field with its sign bit inverted, and one constant row in the antenna sum removes the offset of all rows. The 13 rows of
-each antenna and output are reduced by full adders to a sum word and a carry word. The eight words of the four antennas
-and the constant row are reduced to one pair, which a single 28-bit adder resolves. The gain squares are formed as AND
+field with its sign bit inverted, and one constant removes the offset of all rows. The constant is placed in the borrow
+row of antenna 0, because it has no bit below 16 and that row none above 11. The 13 rows of each antenna and output are
+reduced by full adders to a sum word and a carry word. The eight words of the four antennas are reduced to one pair,
+which is resolved in two halves. The low 14 bits and their carry are added in
+cycle 6, and the high 14 bits with that carry in cycle 7, ahead of the narrowing. The gain squares are formed as AND
 rows in which each cross product appears once at twice its weight. Their words are added in cycle 7, where the
 narrowing of g is only a saturation.
 
@@ -193,9 +213,10 @@ Cycle    Content
 3        Estimates and samples registered
 4        Narrowed magnitudes h', d, e and their signs, sample sums y_I + y_Q and y_Q - y_I
 5        Carry-save sum and carry words of c + p_I, c + p_Q and e_I\ :sup:`2` + e_Q\ :sup:`2` per antenna
-6        Antenna sums of z, 28 bits, and the sum and carry words of the gain sum, 19 bits
-7        Narrowed outputs on ``comb_valid``, ``comb_info``, ``comb_z`` and ``comb_gain``, after the gain words are
-         added
+6        Sum and carry words of the antenna sums, low 14 bits of z added with their carry, and the sum and carry
+         words of the gain sum, 19 bits
+7        Narrowed outputs on ``comb_valid``, ``comb_info``, ``comb_z`` and ``comb_gain``, after the high 14 bits of z
+         and the gain words are added
 =======  ==========================================================================================================
 
 ``comb_valid`` therefore follows ``tone_valid`` after exactly six cycles with ``hold`` low, and a tone in the input

@@ -263,7 +263,7 @@ module front_tb;
         end
         if (!tone_info.first) begin
           int spacing;
-          spacing = (tone_info.kind == KIND_RLSIG || (tone_info.kind == KIND_HELTF && ltf2x_now())) ? 2 : 1;
+          spacing = tone_info.kind == KIND_RLSIG ? 3 : (tone_info.kind == KIND_HELTF && ltf2x_now()) ? 2 : 1;
           if (unheld - last_tone_unheld != spacing) begin
             $error("front_tb: tone %0d follows the previous one after %0d unheld cycles, expected %0d",
                    tone_count, unheld - last_tone_unheld, spacing);
