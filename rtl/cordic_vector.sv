@@ -20,9 +20,14 @@ module cordic_vector (
   localparam int LAST_PAIR = 7;
   localparam int SUBTRACT_PAIR = 3;
 
+  // atan(2^-i) in 2^-18 turn, i = 0..14
+  localparam int ATAN [15] = '{
+    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3
+  };
+
   logic signed [XY_W-1:0] x;
   logic signed [XY_W-1:0] y;
-  logic [2:0]             pair;
+  logic [LAST_PAIR:1]     pair_hot;
 
   // ---------------------------------------------------------------------------
   // Load: right half plane and the 45 degree step in one sum per axis
@@ -47,30 +52,30 @@ module cordic_vector (
   assign angle_load = angle_init + {fold, 17'd0} + (first_up ? 18'd32768 : 18'd229376);
 
   // ---------------------------------------------------------------------------
-  // Shifts and angles of the current pair
+  // Shifted terms and angles of the current pair
   // ---------------------------------------------------------------------------
-  logic [4:0]  shift_first;
-  logic [4:0]  shift_second;
-  logic [4:0]  shift_cross;
-  logic [17:0] atan_first;
-  logic [17:0] atan_second;
+  // The pair is held one-hot, so every shifted term is an AND-OR of fixed
+  // shifts rather than a barrel shifter behind a shift-amount subtraction.
+  // Each shifted term has its own copy of the one-hot register to keep the
+  // select fanout at one word; keep stops synthesis from merging the copies.
+  localparam int TERMS = 6;
 
-  always_comb begin
-    case (pair)
-      3'd1:    begin atan_first = 18'd19344; atan_second = 18'd10221; end
-      3'd2:    begin atan_first = 18'd5188;  atan_second = 18'd2604;  end
-      3'd3:    begin atan_first = 18'd1303;  atan_second = 18'd652;   end
-      3'd4:    begin atan_first = 18'd326;   atan_second = 18'd163;   end
-      3'd5:    begin atan_first = 18'd81;    atan_second = 18'd41;    end
-      3'd6:    begin atan_first = 18'd20;    atan_second = 18'd10;    end
-      default: begin atan_first = 18'd5;     atan_second = 18'd3;     end
-    endcase
+  (* keep *) logic [LAST_PAIR:1] term_hot [TERMS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int term = 0; term < TERMS; term++) begin
+        term_hot[term] <= '0;
+      end
+    end else if (!hold) begin
+      for (int term = 0; term < TERMS; term++) begin
+        term_hot[term] <= start ? LAST_PAIR'(1) : term_hot[term] << 1;
+      end
+    end
   end
 
-  assign shift_first = {pair, 1'b0} - 5'd1;
-  assign shift_second = {1'b0, pair, 1'b0};
-  assign shift_cross = {pair, 2'b00} - 5'd1;
-
+  logic [17:0]            atan_first;
+  logic [17:0]            atan_second;
   logic signed [XY_W-1:0] x_first;
   logic signed [XY_W-1:0] y_first;
   logic signed [XY_W-1:0] x_second;
@@ -78,12 +83,40 @@ module cordic_vector (
   logic signed [XY_W-1:0] x_cross;
   logic signed [XY_W-1:0] y_cross;
 
-  assign x_first = x >>> shift_first;
-  assign y_first = y >>> shift_first;
-  assign x_second = x >>> shift_second;
-  assign y_second = y >>> shift_second;
-  assign x_cross = x >>> shift_cross;
-  assign y_cross = y >>> shift_cross;
+  always_comb begin
+    atan_first = '0;
+    atan_second = '0;
+    x_first = '0;
+    y_first = '0;
+    x_second = '0;
+    y_second = '0;
+    x_cross = '0;
+    y_cross = '0;
+    for (int step = 1; step <= LAST_PAIR; step++) begin
+      if (pair_hot[step]) begin
+        atan_first = atan_first | 18'(ATAN[2 * step - 1]);
+        atan_second = atan_second | 18'(ATAN[2 * step]);
+      end
+      if (term_hot[0][step]) begin
+        x_first = x_first | (x >>> (2 * step - 1));
+      end
+      if (term_hot[1][step]) begin
+        y_first = y_first | (y >>> (2 * step - 1));
+      end
+      if (term_hot[2][step]) begin
+        x_second = x_second | (x >>> (2 * step));
+      end
+      if (term_hot[3][step]) begin
+        y_second = y_second | (y >>> (2 * step));
+      end
+      if (term_hot[4][step]) begin
+        x_cross = x_cross | (x >>> (4 * step - 1));
+      end
+      if (term_hot[5][step]) begin
+        y_cross = y_cross | (y >>> (4 * step - 1));
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Two micro-rotations per cycle, both signs of the second one computed
@@ -100,7 +133,7 @@ module cordic_vector (
   logic signed [XY_W-1:0] x_down;
   logic signed [XY_W-1:0] y_up;
   logic signed [XY_W-1:0] y_down;
-  logic [17:0]            angle_base;
+  logic [17:0]            angle_first;
   logic [17:0]            adjust;
   logic [17:0]            angle_up;
   logic [17:0]            angle_down;
@@ -122,27 +155,26 @@ module cordic_vector (
   assign y_up = y + y_term + XY_W'(up) + (x_second ^ {XY_W{1'b1}}) + XY_W'(1) + (y_cross_term ^ {XY_W{1'b1}}) + XY_W'(up);
   assign y_down = y + y_term + XY_W'(up) + x_second + y_cross_term + XY_W'(down);
 
-  assign adjust = (pair == 3'(SUBTRACT_PAIR)) ? angle_subtract : 18'd0;
-  assign angle_base = angle + (up ? atan_first : -atan_first) - adjust;
-  assign angle_up = angle_base + atan_second;
-  assign angle_down = angle_base - atan_second;
+  assign adjust = pair_hot[SUBTRACT_PAIR] ? angle_subtract : 18'd0;
+  assign angle_first = up ? atan_first : -atan_first;
+  assign angle_up = angle + angle_first - adjust + atan_second;
+  assign angle_down = angle + angle_first - adjust - atan_second;
 
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
+  assign busy = |pair_hot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= 1'b0;
       done <= 1'b0;
-      pair <= 3'd1;
+      pair_hot <= '0;
     end else if (!hold) begin
-      done <= busy && pair == 3'(LAST_PAIR);
+      done <= pair_hot[LAST_PAIR];
       if (start) begin
-        busy <= 1'b1;
-        pair <= 3'd1;
-      end else if (busy) begin
-        busy <= pair != 3'(LAST_PAIR);
-        pair <= pair + 3'd1;
+        pair_hot <= LAST_PAIR'(1);
+      end else begin
+        pair_hot <= pair_hot << 1;
       end
     end
   end

@@ -147,13 +147,17 @@ module pilot_track
   // ---------------------------------------------------------------------------
   // Weighted sums over the symbol
   // ---------------------------------------------------------------------------
+  // The weights are split into 4- and 5-bit slices so that each product is a
+  // short array, and the slices are added with the running sum
   logic               weigh_valid;
   logic               weigh_first;
   logic               weigh_last;
   logic               weigh_reference;
-  logic signed [26:0] weighted_a;
-  logic signed [24:0] weighted_b_low;
-  logic signed [24:0] weighted_b_high;
+  logic signed [22:0] weighted_a_low;
+  logic signed [22:0] weighted_a_high;
+  logic signed [23:0] weighted_b_low;
+  logic signed [23:0] weighted_b_middle;
+  logic signed [21:0] weighted_b_high;
   logic               sum_valid;
   logic               sum_reference;
   logic signed [26:0] sum_a;
@@ -171,16 +175,19 @@ module pilot_track
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      weighted_a <= $signed(pilot_error) * pilot_weight_a;
-      weighted_b_low <= $signed(pilot_error) * $signed({1'b0, pilot_weight_b[6:0]});
-      weighted_b_high <= $signed(pilot_error) * $signed(pilot_weight_b[13:7]);
+      weighted_a_low <= $signed(pilot_error) * $signed({1'b0, pilot_weight_a[3:0]});
+      weighted_a_high <= $signed(pilot_error) * $signed(pilot_weight_a[8:4]);
+      weighted_b_low <= $signed(pilot_error) * $signed({1'b0, pilot_weight_b[4:0]});
+      weighted_b_middle <= $signed(pilot_error) * $signed({1'b0, pilot_weight_b[9:5]});
+      weighted_b_high <= $signed(pilot_error) * $signed(pilot_weight_b[13:10]);
       weigh_first <= pilot_first;
       weigh_last <= pilot_last;
       weigh_reference <= pilot_reference;
 
       if (weigh_valid) begin
-        sum_a <= (weigh_first ? 27'sd0 : sum_a) + weighted_a;
-        sum_b <= (weigh_first ? 32'sd0 : sum_b) + 32'(weighted_b_low) + (32'(weighted_b_high) <<< 7);
+        sum_a <= (weigh_first ? 27'sd0 : sum_a) + 27'(weighted_a_low) + (27'(weighted_a_high) <<< 4);
+        sum_b <= (weigh_first ? 32'sd0 : sum_b) + 32'(weighted_b_low) + (32'(weighted_b_middle) <<< 5)
+               + (32'(weighted_b_high) <<< 10);
         sum_reference <= weigh_reference;
       end
     end

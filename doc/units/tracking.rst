@@ -54,8 +54,9 @@ where ramp = round_sat(k x slope, 8, 24) mod 2^16 and the constants c_i = round(
 18-bit value. The shifted terms keep the full 20-bit width and are summed exactly, so they are not narrowings. The angle error
 is within 2 LSB of 2^-16 turn for a pilot magnitude above 8,000 and is set by the rounding of z below that.
 
-Two pilots of one symbol are at least 14 unheld cycles apart on ``comb_*``, so one CORDIC serves all of them. An RTL assertion
-checks that no pilot arrives while the previous angle is in progress.
+The pair in progress is held in a one-hot register, so every shifted term is selected from fixed shifts by an AND-OR
+rather than by a barrel shifter. Two pilots of one symbol are at least 14 unheld cycles apart on ``comb_*``, so one CORDIC
+serves all of them. An RTL assertion checks that no pilot arrives while the previous angle is in progress.
 
 6.5.3 Fit and loops
 ~~~~~~~~~~~~~~~~~~~
@@ -104,8 +105,8 @@ Cycle   Step                                                       Registers
 ======  =========================================================  =========
 7       Load of the CORDIC, ramp partial products                   1
 8-14    Seven CORDIC cycles of two micro-rotations                  7
-15      Error times W_a and W_b (partial products)                  1
-16      Sums over the pilots                                        1
+15      Error times 4- and 5-bit slices of W_a and W_b              1
+16      Slices added into the sums over the pilots                  1
 17      a and b                                                     1
 18      Loop gain terms                                             1
 19      phase_theta, phase_slope, F and G written                   1
