@@ -20,6 +20,7 @@
     "rtl/depuncture.sv",
     "rtl/viterbi_branch.sv",
     "rtl/viterbi_acs.sv",
+    "rtl/viterbi_acs_pair.sv",
     "rtl/viterbi_acs_array.sv",
     "rtl/viterbi_pointer.sv",
     "rtl/viterbi_traceback.sv",

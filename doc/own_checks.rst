@@ -36,7 +36,7 @@ any RTL assertion, and when the case does not reach its last byte within 4,000 c
 
 The latency run also fails when the first tone of the next symbol reaches ``comb_*`` before the update, when fewer updates
 than symbols with pilots are seen, or when the case is not taken completely. It prints ``pilot_loop_latency_cycles N`` with
-the worst case. The ersu_rx specification, section 7.3, budgets 20 cycles. The run uses Verilator with the RTL assertions
+the worst case. The ersu_rx specification, section 7.4, budgets 20 cycles. The run uses Verilator with the RTL assertions
 off, so that a late update is reported by the measurement.
 
 A script exits with 0 when the check passes, 1 when it fails and 2 when it cannot run (a missing tool or file, a compile

@@ -160,7 +160,7 @@ rotator          Phase ramp and CORDIC rotation of every tone
 dcm_demap        DCM pairing, soft bits, LLR narrowing                                 dcm_ram
 deinterleaver    Tone-order writes, code-order reads, ping-pong halves                 soft_ram x4
 depuncture       Puncture pattern and erasures                                         
-viterbi          Branch metrics, ACS array, traceback, bit order                      tb_ram x3
+viterbi          Branch metrics, ACS array, traceback, bit order                       tb_ram x3
 format_ctrl      QBPSK test, HE-SIG-A fields and CRC, packet decision, status          
 out_stream       Descrambler, byte packing, output skid                                
 hold_ctrl        The registered pipeline hold                                          
@@ -302,7 +302,17 @@ Budget at 64 ACS units, and at 32                   512, 768
 The workload run measures the sustained figure and prints it as ``symbol_cycles``. The locked goal is
 ``symbol_cycles + 8 ACS_UNITS - 1024 <= 0``.
 
-7.3 Pilot loop latency
+7.3 Sizing decision
+-------------------
+
+``ACS_UNITS`` is 32. The rule was to take 64 or 32, whichever brings the block nearest its planned 50,000 cells at the first
+synthesis. The flat synthesis of the complete RTL gave 61,996 cells with 64 units (run r01). The decoder alone synthesizes to
+16,518 cells with 64 units and 12,294 with 32, so the block is about 57,800 cells with 32, which is nearer the plan. With 32 units
+each unit serves two states that share their predecessors, a trellis step takes two cycles, and the workload measures 703 cycles
+per 242-tone MCS 2 symbol against the budget of 768. The counts per unit are kept with the run records, and the combiner, the two
+CORDIC units and the decoder are the units above their planned sizes.
+
+7.4 Pilot loop latency
 ----------------------
 
 Pilots of symbol n correct symbol n+1. The first tone of symbol n+1 enters the input register at least 18 cycles after the last

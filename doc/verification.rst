@@ -28,35 +28,35 @@ FFT's minimum gap, and it is high otherwise unless a run drops it. Before the fi
 
 The bench has nine runs, each selected by its plusargs. They are listed below with the case that each plays.
 
-==========  =======================  =========  ==========================================================================
-Run         Plusargs                 Case       Purpose
-==========  =======================  =========  ==========================================================================
-workload    ``+test=workload``       workload   Two 242-tone MCS 2 packets of eight data symbols, back to back, at the
-                                                FFT's fastest legal timing with ``mac_tready`` always high. Prints
-                                                ``FIGURE symbol_cycles`` and ``FIGURE acs_units`` and gives the activity
-                                                for power
-stalls      ``+test=stalls +seed=1`` workload   The same packets with ``fft_valid`` dropped in 30% of the cycles, inside
-                                                and between symbols, and ``mac_tready`` low in runs of 1 to 8 cycles about
-                                                30% of the time. ``mac_tready`` is also held low for 600 cycles from the
-                                                gap after the third data symbol of the first packet. The bytes must equal
-                                                those of the workload run
-stalls      ``+test=stalls +seed=2`` workload   As above, with another random pattern
-formats     ``+test=formats``        formats    Eight packets back to back: MCS 0 to 2, 242-tone and upper 106-tone, DCM
-                                                with MCS 1, 2x and 4x HE-LTF
-pilots      ``+test=pilots``         pilots     Residual frequency offset and a sampling-clock slope that fail to decode
-                                                without tracking, at the 12-cycle minimum gap
-siga        ``+test=siga``           siga       A non-ER SU packet, a CRC failure, an unsupported MCS and a 1x HE-LTF,
-                                                each dropped, then a good packet whose channel at tones -28, -27, 27 and
-                                                28 differs from the previous packet's
-noisy       ``+test=noisy``          noisy      Three packets whose data symbols are at -2 to -8 dB, so the decoder
-                                                makes errors, decoded with a configuration of its own (section 11.4).
-                                                The expected bytes are the reference model's, errors included, so
-                                                every run compares the datapath bit for bit
-resets      ``+test=resets``         short      Each reset alone in mid-traffic, with an access in the first cycle after
-                                                it ends (section 11.4)
-ring        ``+test=ring``           short      Register reads and writes, frames for other nodes, responses, reserved and
-                                                cut frames, then traffic with configuration writes inside a packet
-==========  =======================  =========  ==========================================================================
+==========  =========================  =========  ==========================================================================
+Run         Plusargs                   Case       Purpose
+==========  =========================  =========  ==========================================================================
+workload    ``+test=workload``         workload   Two 242-tone MCS 2 packets of eight data symbols, back to back, at the
+                                                  FFT's fastest legal timing with ``mac_tready`` always high. Prints
+                                                  ``FIGURE symbol_cycles`` and ``FIGURE acs_units`` and gives the activity
+                                                  for power
+stalls      ``+test=stalls +seed=1``   workload   The same packets with ``fft_valid`` dropped in 30% of the cycles, inside
+                                                  and between symbols, and ``mac_tready`` low in runs of 1 to 8 cycles about
+                                                  30% of the time. ``mac_tready`` is also held low for 600 cycles from the
+                                                  gap after the third data symbol of the first packet. The bytes must equal
+                                                  those of the workload run
+stalls      ``+test=stalls +seed=2``   workload   As above, with another random pattern
+formats     ``+test=formats``          formats    Eight packets back to back: MCS 0 to 2, 242-tone and upper 106-tone, DCM
+                                                  with MCS 1, 2x and 4x HE-LTF
+pilots      ``+test=pilots``           pilots     Residual frequency offset and a sampling-clock slope that fail to decode
+                                                  without tracking, at the 12-cycle minimum gap
+siga        ``+test=siga``             siga       A non-ER SU packet, a CRC failure, an unsupported MCS and a 1x HE-LTF,
+                                                  each dropped, then a good packet whose channel at tones -28, -27, 27 and
+                                                  28 differs from the previous packet's
+noisy       ``+test=noisy``            noisy      Three packets whose data symbols are at -2 to -8 dB, so the decoder
+                                                  makes errors, decoded with a configuration of its own (section 11.4).
+                                                  The expected bytes are the reference model's, errors included, so
+                                                  every run compares the datapath bit for bit
+resets      ``+test=resets``           short      Each reset alone in mid-traffic, with an access in the first cycle after
+                                                  it ends (section 11.4)
+ring        ``+test=ring``             short      Register reads and writes, frames for other nodes, responses, reserved and
+                                                  cut frames, then traffic with configuration writes inside a packet
+==========  =========================  =========  ==========================================================================
 
 The throughput figure is the mean number of cycles between the first tones of consecutive data symbols, taken over data
 symbols 3 and later of each packet and rounded up. The first data symbols are left out because they fill the two soft-bit

@@ -7,7 +7,7 @@ package ersu_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  parameter int ACS_UNITS   = 64;
+  parameter int ACS_UNITS   = 32;
   parameter int PHASE_W     = 16;
   parameter int LLR_W       = 6;
   parameter int TB_DEPTH    = 48;

@@ -30,15 +30,17 @@ module viterbi (
   // ---------------------------------------------------------------------------
   // After the last step of a codeword no step is taken until its final
   // traceback has ended, so the next codeword never writes a bank that the
-  // final traceback still has to read.
+  // final traceback still has to read. With 32 ACS units a step takes two
+  // cycles, and no step is taken in the second.
   logic       take;
   logic       end_busy;
   logic       final_done;
   logic [2:0] start_steps;
   logic       force_zero;
   logic       siga;
+  logic       branch_valid;
 
-  assign vit_ready  = !rst && !hold && !end_busy;
+  assign vit_ready  = !rst && !hold && !end_busy && !(ersu_pkg::ACS_UNITS == 32 && branch_valid);
   assign take       = vit_valid && vit_ready;
   assign force_zero = vit_first || start_steps != 3'd6;
 
@@ -75,7 +77,6 @@ module viterbi (
   // ---------------------------------------------------------------------------
   // Branch metric stage
   // ---------------------------------------------------------------------------
-  logic branch_valid;
   logic branch_first;
   logic branch_last;
 
@@ -97,18 +98,38 @@ module viterbi (
   // ---------------------------------------------------------------------------
   // ACS array
   // ---------------------------------------------------------------------------
+  // acs_done marks the cycle in which the array completes a step, the only
+  // cycle with 64 units and the second with 32.
   logic [63:0] decision;
+  logic        advance_odd;
+  logic        acs_done;
+
+  if (ersu_pkg::ACS_UNITS == 32) begin : g_second
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        advance_odd <= 1'b0;
+      end else if (!hold) begin
+        advance_odd <= branch_valid;
+      end
+    end
+
+    assign acs_done = advance_odd;
+  end else begin : g_first
+    assign advance_odd = 1'b0;
+    assign acs_done    = branch_valid;
+  end
 
   viterbi_acs_array u_acs_array (
-    .clk        (clk),
-    .rst        (rst),
-    .hold       (hold),
-    .load       (take),
-    .advance    (branch_valid),
-    .llr_a      (vit_llr_a),
-    .llr_b      (vit_llr_b),
-    .force_zero (force_zero),
-    .decision   (decision)
+    .clk         (clk),
+    .rst         (rst),
+    .hold        (hold),
+    .load        (take),
+    .advance     (branch_valid),
+    .advance_odd (advance_odd),
+    .llr_a       (vit_llr_a),
+    .llr_b       (vit_llr_b),
+    .force_zero  (force_zero),
+    .decision    (decision)
   );
 
   // ---------------------------------------------------------------------------
@@ -127,7 +148,7 @@ module viterbi (
     .clk           (clk),
     .rst           (rst),
     .hold          (hold),
-    .advance       (branch_valid),
+    .advance       (acs_done),
     .advance_first (branch_first),
     .advance_last  (branch_last),
     .siga          (siga),

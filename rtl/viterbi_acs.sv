@@ -14,7 +14,7 @@ module viterbi_acs #(
   input  logic [9:0]        metric_one,
   input  logic [6:0]        branch_zero,
   input  logic [6:0]        branch_one,
-  input  logic signed [6:0] delta,
+  input  logic signed [7:0] delta,
   input  logic              force_zero,
   output logic [9:0]        metric,
   output logic              decision

@@ -3,14 +3,14 @@
 .. DCM demapper, deinterleaver and depuncturing
 .. ============================================================================
 
-6.7 DCM demapper
+6.6 DCM demapper
 ----------------
 
 ``dcm_demap`` turns every rotated data tone of HE-SIG-A and of the data symbols into one or two 6-bit LLRs, positive
 for a coded 1. Pilot tones and tones of every other symbol kind are discarded. The gain g of the tone is the rotator's
 ``rot_gain``, and z is ``rot_z``.
 
-6.7.1 Soft values
+6.6.1 Soft values
 ~~~~~~~~~~~~~~~~~
 
 The soft values s0 and s1 of a tone are formed as listed below. A DCM pair is used only for data symbols with DCM and
@@ -29,7 +29,7 @@ DCM pair, upper tone u, lower tone l    Re(z_l) + Re(z_u)             Im(z_l) - 
 
 The soft values are 17-bit two's complement numbers, so no sum can overflow.
 
-6.7.2 LLR narrowing
+6.6.2 LLR narrowing
 ~~~~~~~~~~~~~~~~~~~
 
 Each LLR is llr = round_sat(s, llr_shift, 6), with ``llr_shift`` from the LLR register. When the gain is below
@@ -39,7 +39,7 @@ The RTL reaches the same value in two steps. It first forms m = \|s\| x 2^(15 - 
 then computes round_sat(m, 15, 6) and restores the sign of s. Because round_sat rounds the magnitude and is symmetric in
 sign, the result equals round_sat(s, llr_shift, 6) for every s and shift. The reference model uses the direct form.
 
-6.7.3 Output and timing
+6.6.3 Output and timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``llr_info`` is the descriptor of the tone with two changes. ``data_tone`` holds the number of the lower tone for a DCM
@@ -84,7 +84,7 @@ llr_info        out  tone_info_t  Descriptor, ``data_tone`` as above
 llr0, llr1      out  6, 6         LLRs of the I and the Q axis
 ==============  ===  ===========  ======================================================================
 
-6.8 Deinterleaver
+6.7 Deinterleaver
 -----------------
 
 ``deinterleaver`` writes the LLRs of each HE-SIG-A and data symbol into one half of the soft-bit memories in tone order,
@@ -93,7 +93,7 @@ bit 0 of its data symbol number. HE-SIG-A symbol 0 of every packet therefore sta
 A data tone d is kept in bank d mod 2 of its half (``soft_ram_e*`` for even d, ``soft_ram_o*`` for odd d), at address
 floor(d / 4) and slot floor(d / 2) mod 2, in the word layout of section 5.5.
 
-6.8.1 Write side
+6.7.1 Write side
 ~~~~~~~~~~~~~~~~
 
 A tone in slot 0 is held in a register of its bank until slot 1 of the same word arrives, and the whole word is then
@@ -110,7 +110,7 @@ That half is the other half after a symbol, and half 0 after a symbol that carri
 the first tone of the next symbol. The first LLR of the previous symbol has arrived by then, because the front-end latency,
 plus up to 121 tones of DCM lower half, is shorter than one symbol and the 12-cycle gap.
 
-6.8.2 Read sequencer
+6.7.2 Read sequencer
 ~~~~~~~~~~~~~~~~~~~~
 
 The sequencer reads symbols in the order they were written. A data symbol starts when its half is full. HE-SIG-A symbols
@@ -162,7 +162,7 @@ HE-SIG-A pair              26     24               51
 106-tone MCS 1 with DCM    51     3                55
 =========================  =====  ===============  ======
 
-6.8.3 Read pipeline and stalls
+6.7.3 Read pipeline and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every register of the read side advances only in a cycle with ``vit_ready`` high and ``hold`` low. The sequencer's
@@ -204,7 +204,7 @@ step_last          out  1            Last step of a codeword
 step_siga          out  1            HE-SIG-A step
 =================  ===  ===========  ====================================================================
 
-6.9 Depuncturing
+6.8 Depuncturing
 ----------------
 
 ``depuncture`` holds the puncture pattern. Data symbols of MCS 2 are punctured to rate 3/4, and everything else, HE-SIG-A

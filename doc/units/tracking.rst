@@ -3,7 +3,7 @@
 .. Pilot tracking and rotator arithmetic
 .. ============================================================================
 
-6.5 Pilot tracking
+6.4 Pilot tracking
 ------------------
 
 ``pilot_track`` measures the phase of every pilot of a HE-SIG-A or data symbol on ``comb_*``, fits a common phase error and a
@@ -12,7 +12,7 @@ is written to ``phase_theta`` (phase at tone 0, 2^-16 turn) and ``phase_slope`` 
 one-cycle ``phase_update`` pulse. Both registers change only with that pulse or at a packet start. Phases, phase rates and the
 slope are fractions of a turn and wrap modulo one turn. Every other narrowing uses ``round_sat``.
 
-6.5.1 Pilot selection
+6.4.1 Pilot selection
 ~~~~~~~~~~~~~~~~~~~~~
 
 A tone is a tracked pilot when ``comb_valid`` and ``comb_info.pilot`` are high and the kind is HE-SIG-A or data. The pilot set
@@ -32,7 +32,7 @@ The first pilot of a set clears the sums, and the last one (index 21 for HE-SIG-
 The first tone of HE-SIG-A symbol 0 is the packet start. It clears the loop state and both prediction registers without a
 ``phase_update`` pulse.
 
-6.5.2 Pilot angle
+6.4.2 Pilot angle
 ~~~~~~~~~~~~~~~~~
 
 The angle error of a pilot is computed in 2^-18 turn by an iterative vectoring CORDIC with 20-bit x and y. The pilot is loaded
@@ -58,7 +58,7 @@ The pair in progress is held in a one-hot register, so every shifted term is sel
 rather than by a barrel shifter. Two pilots of one symbol are at least 14 unheld cycles apart on ``comb_*``, so one CORDIC
 serves all of them. An RTL assertion checks that no pilot arrives while the previous angle is in progress.
 
-6.5.3 Fit and loops
+6.4.3 Fit and loops
 ~~~~~~~~~~~~~~~~~~~
 
 The weighted sums over the pilots of a symbol are exact. The phase error a (2^-24 turn) and slope error b (2^-30 turn per
@@ -94,7 +94,7 @@ the HE-LTF and for data symbol 0. F and G are kept as they are. The HE-SIG-A sym
 16 us, so the rate carried over is low by a factor of 3.4 to 4. The loop removes the difference within its settling time, and
 scaling the rate up would amplify the noise of a four-symbol estimate by the same factor.
 
-6.5.4 Latency
+6.4.4 Latency
 ~~~~~~~~~~~~~
 
 The stages after the last pilot of a symbol are listed below. Cycles are unheld cycles, counted from the cycle in which the
@@ -116,7 +116,7 @@ Cycle   Step                                                       Registers
 The update is on the outputs 13 unheld cycles after the last pilot, in cycle 20, which leaves 2 cycles against the bound of
 cycle 22. An RTL assertion checks that ``phase_update`` is at most 15 unheld cycles after the last pilot.
 
-6.6 Rotator
+6.5 Rotator
 -----------
 
 ``rotator`` derotates every tone on ``comb_*`` by the predicted phase at its index and passes the descriptor and the gain
@@ -127,7 +127,7 @@ Only the descriptor fields that a later unit reads are carried. They are ``last`
 ``rot_info``, because ``dcm_demap`` sets its own ``first`` and clears the others, and the deinterleaver uses only the parity
 of the symbol number.
 
-6.6.1 Prediction per symbol
+6.5.1 Prediction per symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rotator keeps the last prediction received with ``phase_update``. At the first tone of every symbol it takes that
@@ -136,13 +136,13 @@ the first tone of HE-SIG-A symbol 0 it takes theta = 0 and slope = 0 instead. A 
 An update for symbol n + 1 is on time when it is on the outputs no later than the cycle in which the first tone of symbol
 n + 1 is on ``comb_*``.
 
-6.6.2 Arithmetic
+6.5.2 Arithmetic
 ~~~~~~~~~~~~~~~~
 
 The phase of tone k is phi = theta + round_sat(k x slope, 8, 24), modulo 2^16. With k within +/-122 the product is below
 2^30, so the saturation never acts. The ramp modulo 2^16 then depends only on the product modulo 2^24 and its sign. Both
 units therefore form the product modulo 2^24 and pass round_sat the 25-bit value with the sign of k x slope on top, which
-gives the same ramp. This also holds in the pilot angle of section 6.5.2. The tone is rotated by psi = -phi. The nearest quarter turn q = psi[15:14] + psi[13]
+gives the same ramp. This also holds in the pilot angle of section 6.4.2. The tone is rotated by psi = -phi. The nearest quarter turn q = psi[15:14] + psi[13]
 (modulo 4) is applied first by swapping and negating z_i and z_q, which leaves the residual r = 4 psi[13:0] (signed, 2^-18
 turn, within 45 degrees). X and Y are 19 bits, loaded as 4 times the rotated z.
 
@@ -166,7 +166,7 @@ The CORDIC gain of iterations 1 to 14 is 1.164435. It is removed by the factor 1
 2^14 - 2^11 - 2^8 - 2^3 - 2^1, and the result is narrowed as rot_z = round_sat(14070 X, 16, 16) for each axis. The error
 against an exact rotation is below 6 LSB at full scale.
 
-6.6.3 Stages
+6.5.3 Stages
 ~~~~~~~~~~~~
 
 The rotator stages are listed below. Every register advances only when ``hold`` is low.
@@ -184,7 +184,7 @@ Stage   Step
 15      Narrowing, ``rot_*`` registered
 ======  ================================================================
 
-6.6.4 Verification
+6.5.4 Verification
 ~~~~~~~~~~~~~~~~~~
 
 The model functions are ``rotator.phase_ramp(index, theta, slope)``, ``rotator.rotate(z, index, theta, slope)``, the

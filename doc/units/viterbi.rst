@@ -3,16 +3,17 @@
 .. Viterbi decoder arithmetic, traceback and timing
 .. ============================================================================
 
-6.4 Viterbi decoder
+6.9 Viterbi decoder
 -------------------
 
-``viterbi`` decodes the BCC code of HE-SIG-A and of the data field at one trellis step per cycle. It is built with 64 ACS
-units, one per state, and the 32-unit variant is not built. A step passes through a branch metric register, the ACS array
+``viterbi`` decodes the BCC code of HE-SIG-A and of the data field. The package parameter ``ACS_UNITS`` sets the size of
+the ACS array. With 64 units, one per state, the decoder takes one trellis step per cycle. With 32 units each unit serves
+two states on alternate cycles, so a step takes two cycles. A step passes through a branch metric register, the ACS array
 and a decision register, and its 64 decisions are written to one of the three ``tb_ram`` banks. Traceback pointers read
 the decisions back in blocks of 64 steps, and a bit order buffer turns their output into decoded bits in step order. The
 six tail bits of a codeword are not output, so ``dec_last`` marks the last data bit before the tail.
 
-6.4.1 Ports
+6.9.1 Ports
 ~~~~~~~~~~~
 
 The ports of ``viterbi`` are listed below. The ``tb_*`` ports are indexed by bank and connect to the ``sram_128x64``
@@ -28,7 +29,8 @@ vit_llr_b          in   6           LLR of coded bit B, as above
 vit_first          in   1           First step of a codeword
 vit_last           in   1           Last step of a codeword, the last tail step, after which the encoder is in state 0
 vit_siga           in   1           The codeword is HE-SIG-A, sampled with ``vit_first``
-vit_ready          out  1           The step is taken in this cycle if ``vit_valid`` is high. Low during reset and hold
+vit_ready          out  1           The step is taken in this cycle if ``vit_valid`` is high. Low during reset and hold,
+                                    and with 32 ACS units in the cycle after a step is taken
 tb_ce, tb_we       out  3           Bank enable and write enable, one bit per bank
 tb_addr            out  3 x 7       Bank address
 tb_wdata           out  3 x 64      Decision word of the step being written
@@ -44,7 +46,7 @@ A codeword must have at least 7 steps, so that it holds one data bit. The ``dec_
 other register they keep their value while ``hold`` is high, so a bit is consumed in a cycle with ``dec_valid`` high and
 ``hold`` low.
 
-6.4.2 Trellis
+6.9.2 Trellis
 ~~~~~~~~~~~~~
 
 For data bit b(n) the encoder sends A = b(n) ^ b(n-2) ^ b(n-3) ^ b(n-5) ^ b(n-6) and B = b(n) ^ b(n-1) ^ b(n-2) ^ b(n-3)
@@ -55,7 +57,7 @@ decision 0 and from state 32 + (s >> 1) with decision 1, and the decoded bit of 
 The code bits of the branch into s with decision d are x ^ d and y ^ d, where x = s[0] ^ s[2] ^ s[3] ^ s[5] and
 y = s[0] ^ s[1] ^ s[2] ^ s[3]. The two branches into a state therefore carry complementary code bits.
 
-6.4.3 Branch metrics
+6.9.3 Branch metrics
 ~~~~~~~~~~~~~~~~~~~~
 
 The branch metric is a cost, the magnitude of every LLR that disagrees with the expected bit. The cost of expecting a 0
@@ -70,11 +72,16 @@ delta_sum             llr_a + llr_b = m(0,0) - m(1,1)       -64 to 62, 7 bits si
 delta_difference      llr_a - llr_b = m(0,1) - m(1,0)       -63 to 63, 7 bits signed
 ====================  ====================================  ======================================
 
-The values are registered in eight copies, one for each group of eight states (states 8g to 8g + 7), so that no net
-fans out to all 64 ACS units. The copies carry a keep attribute on their register block, because synthesis otherwise
-merges equal registers.
+The values are registered in one copy for each group of eight ACS units, so that no net fans out to the whole array.
+With 64 units there are eight copies, and group g serves states 8g to 8g + 7. With 32 units there are four copies, and
+group g serves the units 8g to 8g + 7. The copies carry a keep attribute on their register block, because synthesis
+otherwise merges equal registers.
 
-6.4.4 Path metrics
+With 32 units a copy is loaded when the step is taken and changes once more at the end of the step's first cycle. It
+then holds m(!a, !b) in place of m(a, b), and the negated deltas. The deltas are held as 8-bit signed values in this
+configuration, because the negated delta_sum reaches +64.
+
+6.9.4 Path metrics
 ~~~~~~~~~~~~~~~~~~
 
 Path metrics are 10-bit unsigned numbers that wrap modulo 1024 and are never rescaled. The width follows from the bound on
@@ -95,15 +102,40 @@ that cannot be reached from state 0, so this is the exact trellis start from sta
 metric of state 0 at the codeword start plus a branch sum, so the metrics left by the previous codeword need no reset.
 For the same reason only the path metric of state 0 is reset.
 
-6.4.5 Decision memory
+6.9.5 Shared ACS units
+~~~~~~~~~~~~~~~~~~~~~~
+
+With 32 ACS units, unit j serves state 2j in the first cycle of a step and state 2j + 1 in the second. Both states have
+the predecessors j and 32 + j, so the metric inputs of a unit are fixed. The code bits of the branches into 2j + 1 are
+the complements of those into 2j, so the unit keeps the compare polarity of state 2j and the swapped branch metric copy
+(section 6.9.3) gives it the metrics and the delta of state 2j + 1. The margin, tie rule and selection are those of
+section 6.9.4, so the decisions and the path metrics are the same as with 64 units.
+
+The registers of unit j are listed below. Every path metric still goes from a metric register through one ACS
+computation to a register in one cycle.
+
+====================  ==========================  ====================================================================
+Register              Loaded                      Value
+====================  ==========================  ====================================================================
+pending               End of the first cycle      New metric of state 2j, held until the old metrics are no longer read
+decision 2j           End of the first cycle      Decision of state 2j
+PM(2j)                End of the second cycle     Copied from pending
+PM(2j + 1)            End of the second cycle     New metric of state 2j + 1
+decision 2j + 1       End of the second cycle     Decision of state 2j + 1
+====================  ==========================  ====================================================================
+
+The decision word is complete at the end of the second cycle and is written in the next cycle, so decisions are written
+at most every second cycle. The traceback rules of sections 6.9.7 to 6.9.9 count steps and are not changed.
+
+6.9.6 Decision memory
 ~~~~~~~~~~~~~~~~~~~~~
 
 The three banks form one circular buffer of 384 steps. Step n of a codeword is at position p = (16 + n) mod 384, in bank
 floor(p / 128) at address p mod 128, and bit s of the word is the decision of state s. Every codeword starts again at
 position 16, which is free because the previous codeword's final traceback has ended by then. The offset of 16 makes every
-regular pointer start at a position that is a multiple of 64 (section 6.4.6).
+regular pointer start at a position that is a multiple of 64 (section 6.9.7).
 
-6.4.6 Traceback
+6.9.7 Traceback
 ~~~~~~~~~~~~~~~
 
 Two pointers run the traceback. A pointer holds a state and a position. A read of the word at its position gives the bit
@@ -140,7 +172,7 @@ output the previous codeword's final bits. Its first six bits are the tail and a
 The drop rule depends only on T, never on the cycle timing, so the decoded bits do not depend on gaps in ``vit_valid``
 or on the hold.
 
-6.4.7 Codeword end
+6.9.8 Codeword end
 ~~~~~~~~~~~~~~~~~~
 
 ``vit_ready`` is low from the cycle after the last step is taken until the final traceback has read its last word. The
@@ -151,9 +183,10 @@ writer, moving up from position 16, can enter one of them before the final trace
 while the new writer enters bank 1 after 112 writes.
 
 The pause is at most 64 cycles for the kept pointer plus 224 cycles for the final traceback and a few cycles of
-pipeline. At one step per cycle the unit test measured at most 230 cycles from the last step to ``vit_ready`` high again.
+pipeline. After the last step the pointers read in every cycle with either unit count. At full input rate the unit test
+measured at most 230 cycles from the last step to ``vit_ready`` high again with 64 units, and 231 with 32.
 
-6.4.8 Bit order
+6.9.9 Bit order
 ~~~~~~~~~~~~~~~
 
 Regular pointers give 64 bits in descending step order. They are shifted into a 63-bit collect register, and with the
@@ -166,25 +199,26 @@ after the final traceback has ended and the output register is empty. ``dec_firs
 that covers step 0, or on the first pop when no block was kept. ``dec_last`` is set on the last pop. ``dec_siga`` is
 the ``vit_siga`` value sampled at the codeword's first step.
 
-6.4.9 Latency
-~~~~~~~~~~~~~
+6.9.10 Latency
+~~~~~~~~~~~~~~
 
 The pipeline stages are listed below, counted from the cycle c in which a step is taken.
 
-=====================  ===============  ==============================================================================
-Stage                  Cycle            Registers
-=====================  ===============  ==============================================================================
-Branch metrics         c                Eight branch metric copies, loaded at the end of the cycle
-ACS                    c + 1            Path metrics and the decision word, loaded at the end of the cycle
-Decision write         c + 2            ``tb_ram`` write, and the reads of the pointers in step with it
-Bit output             see below        ``dec_*`` registers
-=====================  ===============  ==============================================================================
+=====================  ===========  ===========  ===================================================================
+Stage                  64 units     32 units     Registers
+=====================  ===========  ===========  ===================================================================
+Branch metrics         c            c            Branch metric copies, loaded at the end of the cycle
+ACS, even states       c + 1        c + 1        With 32 units: pending metrics and even decisions
+ACS, all states        c + 1        c + 2        Path metrics and the decision word
+Decision write         c + 2        c + 3        ``tb_ram`` write, and the reads of the pointers in step with it
+Bit output             see below    see below    ``dec_*`` registers
+=====================  ===========  ===========  ===================================================================
 
-At one step per cycle, a bit decoded by a regular pointer is output 292 cycles after its step was taken. Bits of the
-final traceback follow the end of the codeword by up to 64 + 224 + 218 cycles. Gaps in ``vit_valid`` stretch the regular
-latency, because the pointers read only in cycles with a decision write.
+At full input rate, a bit decoded by a regular pointer is output 292 cycles after its step was taken with 64 units, and
+580 cycles with 32. Bits of the final traceback follow the end of the codeword by up to 64 + 224 + 218 cycles with either
+count. Gaps in ``vit_valid`` stretch the regular latency, because the pointers read only in cycles with a decision write.
 
-6.4.10 Checks
+6.9.11 Checks
 ~~~~~~~~~~~~~
 
 The RTL asserts in simulation that no bank sees more than one access in a cycle, that a pointer is never restarted while
@@ -192,6 +226,11 @@ busy, that a block never replaces the output register while it still holds a bit
 never overflows. The reference model (``ersu.viterbi``) mirrors the decisions, the tie rule, the modulo metrics, the drop
 rule and the block traceback bit for bit. It also runs the traceback schedule cycle by cycle for codeword lengths 7, 8,
 30, 51 to 306 and 560 to 623 (every residue modulo 64), each followed by a HE-SIG-A codeword and two more of the same
-length, at full rate and with random gaps, and fails on two accesses to one bank in one cycle
-(``python3 -m ersu.viterbi --check-banks`` from ``model``). With ``--lag 64``, or with ``--early-start`` (the next
-codeword starts once the final traceback has left bank 0), it reports collisions.
+length, at full rate and with random gaps, for 64 and for 32 ACS units, and fails on two accesses to one bank in one
+cycle (``python3 -m ersu.viterbi --check-banks`` from ``model``). With ``--lag 64`` it reports collisions for both
+counts. With ``--early-start`` (the next codeword starts once the final traceback has left bank 0) it reports collisions
+for 64 units.
+
+The unit test runs the same vectors against both counts, the count other than the package default through a copy of
+the package that differs only in ``ACS_UNITS``. Its last three codewords saturate the LLRs, so that both LLRs of some
+steps are -32 and the swapped delta_sum reaches +64.

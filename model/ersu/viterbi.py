@@ -25,6 +25,7 @@ FIRST_POINTER = TB_LAG + TB_DEPTH + TB_BLOCK - 1
 CODEWORD_BASE = (-FIRST_POINTER) % TB_BLOCK
 FINAL_READS = TB_BLOCK - 1 + TB_DEPTH + 1 + TB_READS
 STACK_BITS = FINAL_READS - TAIL_BITS
+ACS_COUNTS = (64, 32)
 
 
 # ----------------------------------------------------------------------------
@@ -193,7 +194,7 @@ def remaining_banks(engine):
         position = (position - 1) % BUFFER_STEPS
 
 
-def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, limit=1000000):
+def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, units=64, limit=1000000):
     queue = []
     for length in lengths:
         for index in range(length):
@@ -202,6 +203,7 @@ def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, li
     collisions = []
     end_waits = []
     branch_stage = None
+    odd_stage = None
     write_stage = None
     end_busy = False
     end_phase = False
@@ -213,7 +215,7 @@ def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, li
     last_position = 0
     stack_bits = 0
     cycle = 0
-    while (queue or end_busy or branch_stage or write_stage or stack_bits
+    while (queue or end_busy or branch_stage or odd_stage or write_stage or stack_bits
            or any(engine.active or engine.pending for engine in engines)):
         if cycle > limit:
             raise RuntimeError("schedule did not finish")
@@ -227,6 +229,11 @@ def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, li
                 and bank_of(CODEWORD_BASE) not in remaining_banks(final)):
             end_busy = False
         blocked = end_busy or (queue and queue[0][1] and final_busy)
+
+        # With 32 units a step spends a second cycle in the array, during
+        # which no step is taken
+        if units == 32 and branch_stage is not None:
+            blocked = True
         accepted = None
         if queue and not blocked and (valid_pattern is None or valid_pattern(cycle)):
             accepted = queue.pop(0)
@@ -293,10 +300,11 @@ def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, li
             engine.position = last_position
             engine.stop = low_position
 
-        # Add-compare-select stage
+        # Add-compare-select stage, the second cycle of a step with 32 units
+        completing = odd_stage if units == 32 else branch_stage
         next_write = None
-        if branch_stage is not None:
-            first, last = branch_stage
+        if completing is not None:
+            first, last = completing
             if first:
                 position = CODEWORD_BASE
                 count = 0
@@ -319,31 +327,36 @@ def bank_schedule(lengths, valid_pattern=None, lag=TB_LAG, early_start=False, li
         if any(used.count(bank) > 1 for bank in range(BANKS)):
             collisions.append((cycle, banks))
         write_stage = next_write
+        odd_stage = branch_stage if units == 32 else None
         branch_stage = accepted
         cycle += 1
     return collisions, cycle, end_waits
 
 
 def check_banks(lag=TB_LAG, seed=1, early_start=False, verbose=True):
-    rng = random.Random(seed)
     lengths = [7, 8, 30, 52] + list(range(51, 51 + 4 * TB_BLOCK))
     lengths += [FIRST_POINTER + TB_BLOCK * 6 + offset for offset in range(TB_BLOCK)]
     failures = 0
-    runs = 0
-    worst_wait = 0
-    for length in lengths:
-        for pattern in (None, lambda cycle: rng.random() < 0.7):
-            sequence = [length, 52, length, length]
-            collisions, _, waits = bank_schedule(sequence, pattern, lag, early_start)
-            runs += 1
-            worst_wait = max([worst_wait] + waits)
-            if collisions:
-                failures += 1
-                if verbose and failures <= 5:
-                    print("collision: lengths %s lag %d at %s" % (sequence, lag, collisions[0]))
-    if verbose:
-        print("bank check: %d schedules, %d with a collision, longest codeword end %d cycles"
-              % (runs, failures, worst_wait))
+    for units in ACS_COUNTS:
+        rng = random.Random(seed)
+        unit_failures = 0
+        runs = 0
+        worst_wait = 0
+        for length in lengths:
+            for pattern in (None, lambda cycle: rng.random() < 0.7):
+                sequence = [length, 52, length, length]
+                collisions, _, waits = bank_schedule(sequence, pattern, lag, early_start, units)
+                runs += 1
+                worst_wait = max([worst_wait] + waits)
+                if collisions:
+                    unit_failures += 1
+                    if verbose and unit_failures <= 5:
+                        print("collision: %d units, lengths %s lag %d at %s"
+                              % (units, sequence, lag, collisions[0]))
+        if verbose:
+            print("bank check, %d units: %d schedules, %d with a collision, longest codeword end %d cycles"
+                  % (units, runs, unit_failures, worst_wait))
+        failures += unit_failures
     return failures
 
 

@@ -15,13 +15,19 @@ from ersu import viterbi  # noqa: E402
 LLR_SCALE = 8
 SIGMAS = (0.0, 4.0, 6.0, 8.0, 11.0)
 
+# Saturated codewords, where both LLRs of many steps sit at -32 and the
+# branch metric differences reach -64 and +64
+SATURATED_SCALE = 30
+SATURATED_SIGMA = 40.0
+SATURATED_LENGTHS = (300, 180, 240)
 
-def soft_steps(coded, rng, sigma, punctured, floor):
+
+def soft_steps(coded, rng, sigma, punctured, floor, scale=LLR_SCALE):
     steps = []
     for index, (a, b) in enumerate(coded):
         pair = []
         for bit in (a, b):
-            value = (2 * bit - 1) * LLR_SCALE + rng.gauss(0.0, sigma)
+            value = (2 * bit - 1) * scale + rng.gauss(0.0, sigma)
             pair.append(max(floor, min(31, int(round(value)))))
         if punctured and index % 3 == 1:
             pair[1] = 0
@@ -40,6 +46,7 @@ def codeword_lengths():
         boundary = viterbi.FIRST_POINTER + viterbi.TB_DEPTH + 1 + block * viterbi.TB_BLOCK
         lengths += [boundary - 1, boundary, 52]
     lengths += [700, 52, 1200, 52]
+    lengths += list(SATURATED_LENGTHS)
     return lengths
 
 
@@ -52,13 +59,19 @@ def main():
     step_lines = []
     bit_lines = []
     errors = 0
-    for number, length in enumerate(codeword_lengths()):
+    lengths = codeword_lengths()
+    for number, length in enumerate(lengths):
         siga = 1 if length == 52 else 0
         sigma = SIGMAS[number % len(SIGMAS)]
         punctured = number % 4 == 3
         floor = -32 if number % 7 == 5 else -31
+        scale = LLR_SCALE
+        if number >= len(lengths) - len(SATURATED_LENGTHS):
+            sigma = SATURATED_SIGMA
+            floor = -32
+            scale = SATURATED_SCALE
         data = [rng.randint(0, 1) for _ in range(length - viterbi.TAIL_BITS)] + [0] * viterbi.TAIL_BITS
-        steps = soft_steps(viterbi.encode(data), rng, sigma, punctured, floor)
+        steps = soft_steps(viterbi.encode(data), rng, sigma, punctured, floor, scale)
         decoded = viterbi.decode(steps)
         errors += sum(x != y for x, y in zip(decoded, data))
         for index, (llr_a, llr_b) in enumerate(steps):

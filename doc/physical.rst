@@ -1,0 +1,271 @@
+.. ============================================================================
+.. physical.rst
+.. Floorplan, power grid, clocking and constraints
+.. ============================================================================
+
+9 Physical design
+=================
+
+The block is hardened flat with the OpenROAD flow scripts on the ASAP7 platform, driven by the top-level ``Makefile``. The data
+flow runs from the FFT port on the west edge to the MAC port on the east edge, and the floorplan follows it: the channel memory
+lies against the west edge behind the FFT pins, the traceback memories against the east edge behind the MAC pins, and the DCM
+and soft-bit memories on the north edge between the rotator and the Viterbi decoder. The register ring and all test ports use
+the south edge. The scripts find every macro, port and flop by name pattern, so they need no coordinates from a previous run.
+
+9.1 Outline
+-----------
+
+The core is a rectangle with an aspect ratio of 1.6:1, sized for 54% utilization of cells and macros at the floorplan. The
+macro area is fixed by the nine macros. The cell area is that of the synthesized netlist after the floorplan's first sizing and
+before scan insertion, so the outline follows the RTL. The derivation is given below for the first run of the complete RTL.
+
+==============================  ===============================================  ==================
+Quantity                        Derivation                                       Value
+==============================  ===============================================  ==================
+Cell area A_c                   Netlist at the floorplan, 62,051 cells           8,041 um²
+Macro area A_m                  1 x 16.72 x 84.0 + 4 x 16.72 x 21.6 +            3,200 um²
+                                4 x 14.63 x 6.0
+Core area                       (A_c + A_m) / 0.54                               20,817 um²
+Core width x height             sqrt(1.6 x area) x sqrt(area / 1.6), on the      182.20 x 113.67 um
+                                site grid
+Core margin                     Room for the pins and their first wires          2 um
+Die                             Core and margins, on the site grid               186.27 x 117.92 um
+==============================  ===============================================  ==================
+
+Scan insertion then replaces every functional flop by a scan flop, which adds about 0.07 um² a flop, and placement adds
+buffers. These are expected to raise the utilization by 8 to 10 points before routing.
+
+9.2 Macros
+----------
+
+Each macro is placed against a core edge with its pins, which all lie on its left edge on M4, facing the logic that uses them.
+A macro's y coordinate is a multiple of the 0.048 um M4 pitch, so that its pins lie on M4 tracks. The placement is listed below.
+
+=====================  ================  ===========  ==================================================================
+Instance               Macro             Orientation  Place
+=====================  ================  ===========  ==================================================================
+chan_ram               fakeram_256x128   MY           West edge, centred vertically, pins facing east
+tb_ram0, 1, 2          fakeram7_128x64   R0           East edge, a centred stack with 4.03 um between banks, pins facing
+                                                      west
+soft_ram_e0, _o0,      fakeram7_64x28    MY, R0       North edge, a 2 x 2 group centred at 60% of the core width. The
+soft_ram_e1, _o1                                      even banks are mirrored, so all pins face the 18 um channel between
+                                                      the columns, which opens south towards the deinterleaver
+dcm_ram                fakeram7_128x64   R0           North edge, west of the soft-bit group with the halos touching
+=====================  ================  ===========  ==================================================================
+
+The gaps between the traceback banks and between the DCM memory and the soft-bit group lie inside the halos, so they carry
+routing and no rows. The channel between the soft-bit columns leaves 14 um of rows, wide enough for an M9 strap of each supply
+net (section 9.5).
+
+9.3 Keep-outs
+-------------
+
+Every macro keeps a halo of 2 um without cells, made by the rows that the tapcell step cuts there. In front of each pin edge,
+beyond the halo, a soft placement blockage 5 um deep keeps the placer's logic out and leaves the strip to the buffers that timing
+repair inserts. The fake SRAMs need 50 ps of hold on every input at every corner, which takes about five buffers an input next to
+the pins (chan_ram alone has 138 inputs). The channel between the soft-bit columns is kept in the same way. A blockage at 50%
+density was tried first, but the detailed placement check then counts the end caps and taps inside it as off their rows
+(DPL-0004, 733 cells in the first run of the complete RTL).
+
+9.4 Pins
+--------
+
+The pins of each interface sit on the edge that faces its neighbour. In front of chan_ram and the traceback stack the macros
+obstruct M1 to M4, so the west and east pins use M6 only. The ring and test control use M5 on the south edge, and the scan
+chains of clk_core use M7. The pin plan is given below.
+
+==========  ==============================================  =====  =====  ==============================================
+Edge        Ports                                           Count  Layer  Span and pitch
+==========  ==============================================  =====  =====  ==============================================
+West        fft_*, with clk_core and rst_core_n in the      115    M6     The height of chan_ram less 1 um at each end,
+            middle of the bus                                             82 um, at a pitch of 0.71 um (11 M6 tracks)
+East        mac_*                                           11     M6     The middle traceback bank less 2 um at each
+                                                                          end, 17.6 um, at 1.6 um
+South       clk_ring, rst_ring_n, ring_*, scan_en,          22     M5     24 um at the middle of the edge, at 1.09 um
+            test_mode
+South       scan_in[0], scan_out[0]                         2      M5     Beside the ring pins
+South       scan_in[1..15], scan_out[1..15]                 30     M7     The foot of each chain's strip of the core
+==========  ==============================================  =====  =====  ==============================================
+
+clk_core enters in the middle of the west edge, where the clock tree's trunk to the die centre is shortest.
+
+9.5 Power grid
+--------------
+
+The grid uses M1 and M2 rails under every row and straps on M8 and M9, and the block's supply pins are its M9 straps. Signals
+keep M2 to M7. The layers are listed below.
+
+=====  ===================  ========  ==================  ==========  ===================================================
+Layer  Use                  Width     Pitch of each net   Direction   Connection
+=====  ===================  ========  ==================  ==========  ===================================================
+M1     Rails                0.018 um  0.54 um             Horizontal  To M2 along the rails
+M2     Rails                0.018 um  0.54 um             Horizontal  Via stacks to M9 at every crossing
+M8     Straps               1.6 um    12 um               Horizontal  To M9 at every crossing
+M9     Straps, supply pins  1.6 um    12 um               Vertical    Via stacks to the M4 supply stripes of the macros
+=====  ===================  ========  ==================  ==========  ===================================================
+
+The macros' supply stripes run horizontally on M4 across their whole width, and a macro is reached only where an M9 strap of
+each net crosses it. The narrowest macro, a soft-bit bank, has stripes over 14.44 um of its 14.63 um. A strap of width w crosses
+every such stripe fully when the pitch of its net is at most 14.44 - w, which is 12.84 um for w = 1.6 um. The pitch is 12 um, so
+each net lands at least one strap on every macro. The VSS straps lie 6 um from the VDD straps.
+
+All via stacks and the M8 to M9 vias use a cut pitch of 0.114 um, because pdngen's default via arrays break the V6 and V8
+spacing rules of the kit's deck. The M8 straps form a pdngen grid of their own, because pdngen joins the rails only to the next
+layer of their grid, and M8 runs parallel to the rails.
+
+The static IR drop is limited to 3% of the supply, 21 mV at the typical 0.7 V. The straps are fed over their whole length by the
+block pins, so the drop lies in the rails and the via stacks. A rail is at most 6 um from a strap of its net. With the two rails
+in parallel at about 28 ohm/um, a drop of 7 mV (1%) at 6 um would need 14 uA per micrometre of rail, which is a power density of
+18 W/mm². The block's density is two orders of magnitude lower, so the grid leaves most of the 3% to the level above.
+
+9.6 Clocking
+------------
+
+clk_core enters on the west edge and clk_ring on the south edge. The clock gates are ICGx1_ASAP7_75t_R cells inferred by Yosys
+from the register enables, one for each enable that serves at least four flops. A register whose synchronous reset overrides its
+enable is first rewritten so that its enable also covers the reset, which lets it be gated too. The test enable of every clock
+gate is connected to scan_en at synthesis. The clock tree is built after placement to the specification's targets of 350 ps
+insertion delay and 80 ps skew, with a trunk from the west pin to the die centre.
+
+9.7 Constraints
+---------------
+
+The constraints are written in ps and fF and are arranged by clock and interface in ``constraints/ersu_rx.sdc``. The mode is
+chosen by the files ``constraints/ersu_rx_func.sdc`` and ``constraints/ersu_rx_shift.sdc``, which the sign-off configuration
+reads. The flow reads ``constraints/ersu_rx.sdc`` alone, which gives the functional clocks and leaves scan_en free, so that
+placement and repair also see the shift paths. The clocks are listed below.
+
+=========  ============  ============  =============  ============  ===========
+Clock      Period func   Period shift  Setup uncert.  Hold uncert.  Port
+=========  ============  ============  =============  ============  ===========
+clk_core   941 ps        10,000 ps     28 ps          8 ps          clk_core
+clk_ring   10,000 ps     10,000 ps     300 ps         300 ps        clk_ring
+=========  ============  ============  =============  ============  ===========
+
+Cells and nets are derated by 5% early and late. The fake SRAMs have a typical view only and are derated by 10%. The port budgets
+of the hand-off sheet count from the mean clock arrival at the registers (``at_mean_arrival``), and every input and output has
+a minimum delay of 0. They are listed below.
+
+=====================================  ==========  ======================  ================================================
+Ports                                  Clock       Input and output delay  Reason
+=====================================  ==========  ======================  ================================================
+fft_*                                  clk_core    330 ps                  FFT stream, hand-off sheet
+mac_*                                  clk_core    470 ps                  MAC stream, hand-off sheet
+ring_*                                 clk_ring    4,500 ps                Register ring, hand-off sheet
+scan_in[0], scan_out[0]                clk_ring    4,500 ps                clk_ring chain, the ring's budget
+scan_in[1..15], scan_out[1..15]        clk_core    330 ps                  clk_core chains, the FFT stream's budget
+=====================================  ==========  ======================  ================================================
+
+Every port, the clocks included, is driven by a BUFx4_ASAP7_75t_R, the port buffer of the neighbouring block, and every output
+drives 4 fF. That load is the 0.51 fF input of such a buffer plus about 15 um of M4 or M6 across the abutment at 0.19 fF/um,
+rounded up.
+
+Each exception carries its reason in the file. They are summarized below. None touches the hold register's fan-out or the ACS
+loop.
+
+=====================================================  ==========  ================================================================
+Exception                                              Modes       Reason
+=====================================================  ==========  ================================================================
+Case analysis test_mode = 0                            flow, func  Test mode is off in functional operation
+Case analysis scan_en = 0                              func        Functional operation
+Case analysis scan_en = 1, test_mode = 1, resets = 1   shift       Shift path selected, synchronizers bypassed, resets inactive
+Max delay of one core period from rst_core_n,          flow, func  Asynchronous inputs into their synchronizers
+rst_ring_n, no hold check
+Max delay of one core period from scan_en, no hold     flow        Static in every signed-off mode
+check
+Max delay of one core period between clk_ring and      all         Synchronized requests and acknowledges, and the snapshot words
+clk_core, both ways, no hold check                                 that they qualify
+=====================================================  ==========  ================================================================
+
+The bound between the clocks keeps every snapshot bit ahead of its request, since the core copies the snapshot two cycles after
+it sees the synchronized request. After the clock tree is built, the flow sets ``clock_tree_built`` and reads the constraints
+again, so that the port budgets take a reference register near the mean clock arrival.
+
+9.8 Scan
+--------
+
+After the floorplan every functional DFFHQN flop is replaced by the SDFH scan flop of the same drive and threshold voltage, with
+its scan enable on scan_en. The reset synchronizers and the first stages of the bit synchronizers keep plain flops and stay out
+of the chains. After global placement the flops are stitched into 16 chains. Chain 0 holds the clk_ring flops. The clk_core
+flops are split by x into 15 chains of equal length, one for each strip of the core, and each chain runs up the west half of its
+strip and down the east half, so that both ends lie near its pins on the south edge. SDFH has only an inverted output, so every
+stage of a chain inverts. Each chain ends through a buffer on its scan_out port.
+
+9.9 Flow
+--------
+
+The flow runs in stages, each of which saves its database. A stage is redone when the content of its inputs changes: the
+``Makefile`` keeps a SHA-256 stamp of each stage's inputs in ``build/ersu_rx/stamps`` and rewrites it only when the hash changes,
+so a new date alone does not start a stage again. The settings are listed below by stage.
+
+===================  =============================================================================================
+Stage                Settings
+===================  =============================================================================================
+Synthesis            Slow corner libraries (CORNER = WC). Threshold voltages LVT, RVT and SLVT, with LVT for the flops
+                     and clock buffers. No adder map file, Yosys without its own ABC pass (``-noabc``), then ABC with
+                     the flow's speed script at 941 ps. DFFHQx4 is not used, because it has no scan twin. Clock gates as
+                     in section 9.6
+Floorplan            CORE_UTILIZATION 54, CORE_ASPECT_RATIO 0.625, CORE_MARGIN 2 um, macros, keep-outs and pins by
+                     ``flow/floorplan.tcl``, taps every 25 um, power grid by ``flow/pdn.tcl``, scan flops by
+                     ``flow/scan_replace.tcl``
+Global placement     Density 0.62, timing- and routability-driven, chains stitched by ``flow/scan_stitch.tcl``
+Detailed placement   Buffering and sizing for slew and capacitance, legalization, then setup and hold repair at both
+                     corners with a hold margin of 10 ps, and legalization again
+===================  =============================================================================================
+
+Timing is repaired at the slow and the fast corner together. The fake SRAMs' typical view serves both.
+
+9.10 Checks in CI
+-----------------
+
+CI runs the flow through global placement and then three checks on the placed database. CI places without the timing- and
+routability-driven passes, which take about ten minutes and change nothing that these checks judge.
+
+==============================  ==========================================================================================
+Check                           Fails when
+==============================  ==========================================================================================
+``flow/check_flow.tcl``         A constraint matches nothing, check_setup reports anything (unconstrained endpoints, unclocked
+                                registers, loops), a macro is unfixed, outside the core, off the grid, rotated or overlapping,
+                                a cell is unplaced, a supply pin stays unconnected, or a supply net fails its grid check
+Early sign-off                  The sign-off command's constraint, exception and tap checks fail in either mode
+``scripts/check_floorplan.py``  The settings or the placed design miss a target of this section: utilization at the floorplan
+                                (54 ± 1%), aspect ratio, halos, pin blockages, pin edges and layers, macro orientation and
+                                edge, the 16 chains (ports, clocks, balance, synchronizers left out), supply pins on M9, no
+                                signal above M7, straps only on M1, M2, M8 and M9
+==============================  ==========================================================================================
+
+``make check-floorplan-test`` runs the floorplan check on a copy of the settings with a utilization of 60% and passes only if
+the check fails.
+
+9.11 Results
+------------
+
+Two runs of the complete RTL were made. The first ran the flow as configured, through global placement, and then the checks
+of section 9.10. The second ran ``.ci/run`` on a clean copy of the repository with CI set and an empty home directory. Their
+figures are listed below. The cell counts leave out taps and end caps.
+
+=============================  ========================================  ========================================
+Figure                         First run                                 CI run
+=============================  ========================================  ========================================
+Synthesis                      65,774 cells, 8,389 um², 6 min 30 s       6 min 43 s
+Flops, clock gates             7,228 flops, 84 ICGx1 gates               The same
+SLVT share of the cells        14.6% after synthesis, 9.5% after         Not measured
+                               placement
+Core                           182.20 x 113.67 um                        The same
+Utilization at the floorplan   54.3%                                     54.2%
+Floorplan stages               7 min 35 s, with 4 min 11 s of timing     4 min 30 s
+                               repair before placement
+Scan flops and chains          7,211 scan flops, 8 synchronizer flops    The same
+                               kept out. Chain 0 holds 242 flops, the
+                               others 464 or 465
+Global placement               64,735 cells, 8,801 um², 17 min 24 s      3 min 31 s, without the timing- and
+                               (15 min 8 s of it in global_placement)    routability-driven passes
+check_flow, check_floorplan    Pass                                      Pass
+Early sign-off                 Partial: lock, placement, constrained,    The same
+                               exceptions and sdc passed
+check-floorplan-test           The check fails, as required              The same
+Whole CI run                                                             20 min 3 s, bench included
+=============================  ========================================  ========================================
+
+Detailed placement of the first run stopped at the placement check (DPL-0004) with the 50% pin strips described in section 9.3.
+Clock tree synthesis, routing and the full sign-off run were not part of these runs, so no slack is reported here.
