@@ -77,6 +77,7 @@
       "+test=formats",
       "+test=pilots",
       "+test=noisy",
+      "+test=noisy2",
       "+test=siga",
       "+test=resets",
       "+test=ring"

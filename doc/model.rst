@@ -81,7 +81,7 @@ coding, doppler
 end_tones           none           Ends the packet this many tones after HE-SIG-A, as the FFT may after ``fft_fmt_drop``
 ==================  =============  ===========================================================================================
 
-The PSDU fills the data field, so the expected bytes are exactly the PSDU, except in the ``noisy`` case. A packet with a field outside the supported set gets
+The PSDU fills the data field, so the expected bytes are exactly the PSDU, except in the ``noisy`` and ``noisy2`` cases. A packet with a field outside the supported set gets
 an HE-LTF of its allocation (4x for a 1x HE-LTF field) and no data symbols.
 
 10.4 Channel
@@ -112,7 +112,7 @@ Each sample is rounded half away from zero and saturated to +/-2047.
 10.5 Test cases
 ---------------
 
-The cases are listed below. Every packet uses its own channel seed. Except in ``noisy``, the noise is set so that the decoder
+The cases are listed below. Every packet uses its own channel seed. Except in ``noisy`` and ``noisy2``, the noise is set so that the decoder
 corrects a few coded bits in most packets, with at least 2 dB of margin to the first wrong byte.
 
 ==========  =======================================================================================  ====  =====  =====
@@ -131,13 +131,18 @@ noisy       242-tone MCS 2 with 6 data symbols, upper 106-tone MCS 0 with a 2x H
             -8 dB, HE-SIG-A of the second packet at -6 dB. Carrier offset +/-0.02 turn and
             sampling-clock offset +/-1.2e-4 turn per tone per symbol, taps at 0, 2.5 and 6 samples
             with powers 1, 0.5 and 0.3, rms 100. Own configuration, listed below
+noisy2      242-tone MCS 2 with 16 data symbols, MCS 1 with 10, MCS 0 with 10 and MCS 2 with 16,     20    14688  1830
+            all with a 4x HE-LTF. Data symbols at -2, -3, -7 and -1 dB. Carrier offset +/-0.02 turn
+            and sampling-clock offset +/-4e-4 turn per tone per symbol. LLR shift 11, other fields
+            at their reset values
 ==========  =======================================================================================  ====  =====  =====
 
 The CRC, MCS and 1x HE-LTF packets of ``siga`` end 8 tones after HE-SIG-A, and the tone that carries ``fft_last`` is also marked
 as the last tone of its symbol. The good packet's channel at tones -28, -27, 27 and 28 differs by more than half its rms value
 from that of the packet before it, so an estimate that was not renewed from L-SIG and RL-SIG is a wrong one. Note that HE-SIG-A
 still decodes with four wrong tones out of 52, so the bytes and counters of this case do not show such a fault. The second and
-third packets of ``noisy`` follow the same rule, each against the packet before it.
+third packets of ``noisy``, and every packet of ``noisy2`` after the first, follow the same rule, each against the packet
+before it.
 
 The decoder leaves errors in every packet of ``noisy``, so its bytes file holds the model's output, wrong bytes included, and not
 the PSDU. The bench compares it exactly like the other cases. Because a change of almost any LLR then moves some decoded bit, the
@@ -161,6 +166,13 @@ slope_ki    5      3        Slope loop Ki of 1/32
 The four loop shifts differ from one another, so a phase and a slope field that are exchanged change the bytes. Neither slope
 shift is 2, so no loop narrowing has the shift of 8 and width of 24 that the ramp change below singles out.
 
+``noisy2`` is aimed at the Viterbi decoder. Its data symbols sit at the decoder's threshold for their code rate, which is
+about 5% wrong coded bits at rate 3/4 and about 10% at rate 1/2, over 5,616 trellis steps in each MCS 2 packet. With an LLR
+shift of 11 most LLRs are a few steps, so the two candidates of a state often differ by less than 4 and a small error in one
+branch metric copy changes decisions on the surviving path. Every packet uses the 242-tone allocation, whose tone index
+changes sign inside every data symbol, and a sampling-clock offset of about three times that of ``pilots``. The case has a
+configuration of its own, written like that of ``noisy``, with the LLR shift at 11 and every other field at its reset value.
+
 The coded bits with a wrong LLR before decoding are counted below for the model, per packet. Zero LLRs, from the gain floor or
 from a soft value below half an LLR step, are counted apart.
 
@@ -174,9 +186,12 @@ siga        None
 short       None
 noisy       185 of 2808, 40 of 408, 67 of 468, with 80, 60 and 5 zero LLRs.
             HE-SIG-A of the second packet 8 of 104. Without tracking 384, 51 and 66
+noisy2      432 of 7488, 464 of 4680, 327 of 2340, 415 of 7488, with 971, 581, 324
+            and 1062 zero LLRs. HE-SIG-A none
 ==========  ========================================================================
 
-The decoded bytes of ``noisy`` differ from the PSDU in 103 of 260, 4 of 22 and 4 of 26 bytes.
+The decoded bytes of ``noisy`` differ from the PSDU in 103 of 260, 4 of 22 and 4 of 26 bytes, and those of ``noisy2`` in
+698 of 699, 79 of 289, 69 of 143 and 346 of 699 bytes.
 
 The generator refuses to write a case when the receiver's bytes differ from the transmitted PSDU, when the status registers
 differ from those expected from the transmitted packets, or when any packet of ``pilots`` still decodes with the tracking loops
@@ -207,6 +222,17 @@ All six fields at their reset values                             148, 8, 5
 
 Truncation in place of rounding in the combiner output changes 8 bytes of the first packet. A rotator gain of 14069 and an LLR
 limit of 30 leave the bytes of ``noisy`` unchanged.
+
+For ``noisy2`` the generator refuses when a packet has fewer than 4% or more than 15% of its coded bits wrong before
+decoding, zero LLRs not counted, when a packet's bytes differ from its PSDU in fewer than 3 bytes, or when the model change
+below leaves the bytes as they are. The change sets bit 2 of both branch metrics of every state from 48 to 63, the states
+that the fourth branch metric copy serves with 32 ACS units, and changes the bytes as listed below.
+
+===============================================================  ==============================
+Change to the model                                              Bytes changed, per packet
+===============================================================  ==============================
+Bit 2 of the branch metrics of states 48 to 63 set               689, 289, 130, 695
+===============================================================  ==============================
 
 10.6 Case files
 ---------------

@@ -26,7 +26,7 @@ FFT's minimum gap, and it is high otherwise unless a run drops it. Before the fi
 11.2 Runs
 ---------
 
-The bench has nine runs, each selected by its plusargs. They are listed below with the case that each plays.
+The bench has ten runs, each selected by its plusargs. They are listed below with the case that each plays.
 
 ==========  =========================  =========  ==========================================================================
 Run         Plusargs                   Case       Purpose
@@ -52,6 +52,10 @@ noisy       ``+test=noisy``            noisy      Three packets whose data symbo
                                                   makes errors, decoded with a configuration of its own (section 11.4).
                                                   The expected bytes are the reference model's, errors included, so
                                                   every run compares the datapath bit for bit
+noisy2      ``+test=noisy2``           noisy2     Four 242-tone packets of MCS 0 to 2 with 10 to 16 data symbols each, at
+                                                  the decoder's threshold for their code rate and with a strong
+                                                  sampling-clock slope, decoded with an LLR shift of 11 (section 11.4).
+                                                  Small errors in one branch metric copy change the bytes
 resets      ``+test=resets``           short      Each reset alone in mid-traffic, with an access in the first cycle after
                                                   it ends (section 11.4)
 ring        ``+test=ring``             short      Register reads and writes, frames for other nodes, responses, reserved and
@@ -137,10 +141,13 @@ six ring cycles. The bench cannot see the applied configuration. A value that do
 because the case generator makes sure that each of the six fields, set back to its reset value alone, changes the bytes
 of the case.
 
+The noisy2 run writes ``noisy2.config.hex`` in the same way. It sets LLR to 0x000B (LLR shift 11) and writes GAIN_FLOOR
+and LOOP with their reset values, 0x0000 and 0x0659.
+
 11.5 Admission timing
 ---------------------
 
-The workload, formats, pilots, siga and noisy runs have no stalls and therefore no hold. In them the bench holds
+The workload, formats, pilots, siga, noisy and noisy2 runs have no stalls and therefore no hold. In them the bench holds
 ``fft_ready`` to the 18-cycle rule of the ersu_rx interface, section 5. Cycle P is the cycle in which the last pilot of a
 HE-SIG-A or data symbol is transferred (tone 21 or 116). While the next tone of the packet is the first tone of the
 next HE-SIG-A or data symbol, the checks below apply in every cycle, whether ``fft_valid`` is high or not.
@@ -203,5 +210,9 @@ The following are not checked by this testbench.
   unchanged, but the header leaves the node two ring cycles after it arrives, before the cut can be seen, so the bench does
   not compare that beat.
 - ``scan_en``, ``test_mode`` and the scan chains, which are held at 0. Scan is covered by the scan shift simulation.
-- LLR, GAIN_FLOOR and LOOP values other than the reset values and the one set of the noisy case, and a configuration
+- The rounding sign of the rotator's phase ramp. It changes the ramp only at a tone whose product k x slope has exactly
+  0x80 in its low 8 bits, and a sign taken one tone late or early differs only at the tone where k x slope changes sign.
+  At most three tones of any case meet both conditions (none in noisy2), and a ramp 1 LSB off changes about 2 in 10,000
+  LLRs (6 of 29,900 in noisy2 with every tone's ramp 1 LSB off), so a test that reaches it needs tones made for it.
+- LLR, GAIN_FLOOR and LOOP values other than the reset values and the sets of the noisy and noisy2 cases, and a configuration
   change between two packets.

@@ -1107,6 +1107,7 @@ module ersu_rx_tb;
       "pilots":             case_name = "pilots";
       "siga":               case_name = "siga";
       "noisy":              case_name = "noisy";
+      "noisy2":             case_name = "noisy2";
       "resets", "ring":     case_name = "short";
       default:              fail("unknown +test name");
     endcase
@@ -1165,7 +1166,7 @@ module ersu_rx_tb;
         play_case();
         check_status(1, 0);
       end
-      "noisy": begin
+      "noisy", "noisy2": begin
         admission_check = 1'b1;
         load_config(case_name);
         write_config();

@@ -134,7 +134,44 @@ def noisy():
     return packets
 
 
-CASES = {"workload": workload, "formats": formats, "pilots": pilots, "siga": siga, "short": short, "noisy": noisy}
+# A second low-SNR case aimed at the decoder. Its data symbols sit at the decoder's threshold for their code rate, and
+# a coarse LLR shift of 11 leaves LLRs of a few steps, so that near-ties between the two candidates of a state are
+# common and a small error in one branch metric copy changes decisions on the surviving path. Every packet uses the
+# 242-tone allocation, whose tone index changes sign inside each data symbol, with a sampling-clock offset of about
+# three times that of the pilots case.
+NOISY2_SNR = 20.0
+NOISY2_CFO = 0.02
+NOISY2_SCO = 4.0e-4
+NOISY2_CONFIG = rx.Config(llr_shift=11)
+CONFIGS["noisy2"] = NOISY2_CONFIG
+
+
+def noisy2():
+    shapes = [
+        # mcs symbols  seed  data SNR
+        (2,   16,      201,  -2.0),
+        (1,   10,      211,  -3.0),
+        (0,   10,      221,  -7.0),
+        (2,   16,      231,  -1.0),
+    ]
+    packets = []
+    previous = None
+    for n, (mcs, symbols, seed, data_snr) in enumerate(shapes):
+        spec = tx.PacketSpec(mcs=mcs, gi_ltf=3, data_symbols=symbols, seed=301 + n, scrambler_seed=0x35 + 13 * n)
+        sign = 1 if n % 2 == 0 else -1
+        while True:
+            chan = channel.ChannelSpec(seed=seed, snr_db=NOISY2_SNR, data_snr_db=data_snr,
+                                       cfo_turns=sign * NOISY2_CFO, sco_turns=sign * NOISY2_SCO)
+            if previous is None or extra_tones_differ(previous, chan):
+                break
+            seed += 1
+        packets.append((spec, chan))
+        previous = chan
+    return packets
+
+
+CASES = {"workload": workload, "formats": formats, "pilots": pilots, "siga": siga, "short": short, "noisy": noisy,
+         "noisy2": noisy2}
 
 
 # Register writes of a case configuration
@@ -212,11 +249,14 @@ def generate(name):
 
 
 # ----------------------------------------------------------------------------
-# Checks of the noisy case
+# Checks of the low-SNR cases
 # ----------------------------------------------------------------------------
 NOISY_MIN_WRONG_BYTES = 3
 NOISY_CODED_ERRORS = (0.05, 0.15)
 NOISY_FLOORED = (0.01, 0.08)
+
+# The rate-3/4 packets of noisy2 fail at about 5% wrong coded bits, the rate-1/2 packets at about 10%
+NOISY2_CODED_ERRORS = (0.04, 0.15)
 
 LLR = dcm_demap.llr
 BIT_COST = viterbi.bit_cost
@@ -238,6 +278,31 @@ def ramp_bit_9_set(value, shift, width):
     return narrowed
 
 
+# With 32 ACS units the fourth branch metric copy serves states 48 to 63
+COPY_STATES = range(48, 64)
+
+
+def acs_step_copy_bit_2_set(metrics, llr_a, llr_b, forced):
+    table = viterbi.branch_metrics(llr_a, llr_b)
+    updated = [0] * viterbi.STATES
+    word = 0
+    for state in range(viterbi.STATES):
+        a, b = viterbi.branch_bits(state, 0)
+        metric_zero = table[a][b]
+        metric_one = table[a ^ 1][b ^ 1]
+        if state in COPY_STATES:
+            metric_zero |= 1 << 2
+            metric_one |= 1 << 2
+        candidate_zero = metrics[viterbi.previous_state(state, 0)] + metric_zero
+        candidate_one = metrics[viterbi.previous_state(state, 1)] + metric_one
+        decision = 0
+        if not forced and viterbi.signed_metric(candidate_zero - candidate_one) > 0:
+            decision = 1
+        updated[state] = (candidate_one if decision else candidate_zero) & viterbi.METRIC_MASK
+        word |= decision << state
+    return updated, word
+
+
 # Each sets one bit inside the datapath, and each must change the bytes of the noisy case. With the case's loop
 # gains the ramp is the only narrowing in pilot_track with a shift of 8 and a width of 24.
 MUTANTS = [
@@ -245,6 +310,26 @@ MUTANTS = [
     ("branch cost bit 2 set", viterbi, "bit_cost", cost_bit_2_set),
     ("pilot ramp bit 9 set", pilot_track, "round_sat", ramp_bit_9_set),
 ]
+NOISY2_MUTANTS = [
+    ("branch metric bit 2 set in states 48 to 63", viterbi, "acs_step", acs_step_copy_bit_2_set),
+]
+
+
+# Settings of the checks per case
+@dataclasses.dataclass
+class NoisyCheck:
+    shapes: object
+    config: rx.Config
+    coded_errors: tuple
+    mutants: list
+    floored: tuple = None
+    fields: bool = False
+
+
+NOISY_CHECKS = {
+    "noisy": NoisyCheck(noisy, NOISY_CONFIG, NOISY_CODED_ERRORS, MUTANTS, NOISY_FLOORED, True),
+    "noisy2": NoisyCheck(noisy2, NOISY2_CONFIG, NOISY2_CODED_ERRORS, NOISY2_MUTANTS),
+}
 
 
 def run_patched(transfers, cfg, module=None, attribute=None, value=None):
@@ -301,7 +386,7 @@ def packet_bytes(output):
     return packets[:-1]
 
 
-def floored_tones(transfers):
+def floored_tones(transfers, cfg):
     counts = [0, 0]
 
     def counting_llr(soft, gain, llr_shift, gain_floor):
@@ -311,7 +396,7 @@ def floored_tones(transfers):
 
     dcm_demap.llr = counting_llr
     try:
-        rx.Receiver(NOISY_CONFIG).run(transfers)
+        rx.Receiver(cfg).run(transfers)
     finally:
         dcm_demap.llr = LLR
     return counts[0] // 2, counts[1] // 2
@@ -321,51 +406,57 @@ def changed_bytes(first, second):
     return sum(a != b for a, b in zip(first, second)) + abs(len(first) - len(second))
 
 
-def check_noisy(packets, stream, output):
+def check_noisy(name, packets, stream, output):
+    check = NOISY_CHECKS[name]
     transfers = [t for t, _ in stream]
-    _, inputs = run_patched(transfers, NOISY_CONFIG)
+    _, inputs = run_patched(transfers, check.config)
     received = packet_bytes(output)
     if len(received) != len(packets) or len(inputs) != 2 * len(packets):
-        sys.exit(f"noisy: {len(received)} of {len(packets)} packets decoded")
+        sys.exit(f"{name}: {len(received)} of {len(packets)} packets decoded")
 
-    low, high = NOISY_CODED_ERRORS
-    for n, (packet, (_, chan)) in enumerate(zip(packets, noisy())):
+    low, high = check.coded_errors
+    for n, (packet, (_, chan)) in enumerate(zip(packets, check.shapes())):
         siga, data = codewords(packet)
         siga_wrong, _, siga_sent = coded_errors(inputs[2 * n], siga, False)
         wrong, zeroed, sent = coded_errors(inputs[2 * n + 1], data, depuncture.rate34(packet.spec.mcs, False))
         wrong_bytes = sum(a != b for a, b in zip(received[n], packet.psdu))
         if chan.siga_snr_db is not None and siga_wrong == 0:
-            sys.exit(f"noisy: HE-SIG-A of packet {n} has no wrong coded bit")
+            sys.exit(f"{name}: HE-SIG-A of packet {n} has no wrong coded bit")
         if len(received[n]) != len(packet.psdu):
-            sys.exit(f"noisy: packet {n} gives {len(received[n])} bytes where {len(packet.psdu)} were sent")
+            sys.exit(f"{name}: packet {n} gives {len(received[n])} bytes where {len(packet.psdu)} were sent")
         if not low <= wrong / sent <= high:
-            sys.exit(f"noisy: packet {n} has {wrong} of {sent} coded bits wrong before decoding")
+            sys.exit(f"{name}: packet {n} has {wrong} of {sent} coded bits wrong before decoding")
         if wrong_bytes < NOISY_MIN_WRONG_BYTES:
-            sys.exit(f"noisy: packet {n} decodes with only {wrong_bytes} wrong bytes")
+            sys.exit(f"{name}: packet {n} decodes with only {wrong_bytes} wrong bytes")
         print(f"{'':10s} packet {n}: coded bits wrong {siga_wrong}/{siga_sent} in HE-SIG-A, {wrong}/{sent} in data "
               f"with {zeroed} zeroed, bytes wrong {wrong_bytes}/{len(packet.psdu)}")
 
-    floored, tones = floored_tones(transfers)
-    low, high = NOISY_FLOORED
-    if not low <= floored / tones <= high:
-        sys.exit(f"noisy: the gain floor zeroes {floored} of {tones} tones")
-    print(f"{'':10s} gain floor: {floored} of {tones} HE-SIG-A and data tones zeroed")
+    if check.floored is not None:
+        floored, tones = floored_tones(transfers, check.config)
+        low, high = check.floored
+        if not low <= floored / tones <= high:
+            sys.exit(f"{name}: the gain floor zeroes {floored} of {tones} tones")
+        print(f"{'':10s} gain floor: {floored} of {tones} HE-SIG-A and data tones zeroed")
 
-    for label, module, attribute, value in MUTANTS:
-        mutated, _ = run_patched(transfers, NOISY_CONFIG, module, attribute, value)
+    for label, module, attribute, value in check.mutants:
+        mutated, _ = run_patched(transfers, check.config, module, attribute, value)
         changed = changed_bytes(mutated, output)
         if changed == 0:
-            sys.exit(f"noisy: the model with {label} gives the same bytes")
-        print(f"{'':10s} {label}: {changed} bytes changed")
+            sys.exit(f"{name}: the model with {label} gives the same bytes")
+        per_packet = [changed_bytes(a, b) for a, b in zip(packet_bytes(mutated), received)]
+        print(f"{'':10s} {label}: {changed} bytes changed, {per_packet} per packet")
+
+    if not check.fields:
+        return
 
     # Each configuration field must reach the bytes, so a field lost or swapped on its way to the core shows
     for field in dataclasses.fields(rx.Config):
-        if getattr(NOISY_CONFIG, field.name) == field.default:
-            sys.exit(f"noisy: {field.name} is at its reset value")
-        cfg = dataclasses.replace(NOISY_CONFIG, **{field.name: field.default})
+        if getattr(check.config, field.name) == field.default:
+            sys.exit(f"{name}: {field.name} is at its reset value")
+        cfg = dataclasses.replace(check.config, **{field.name: field.default})
         changed = changed_bytes(rx.Receiver(cfg).run(transfers), output)
         if changed == 0:
-            sys.exit(f"noisy: {field.name} at its reset value gives the same bytes")
+            sys.exit(f"{name}: {field.name} at its reset value gives the same bytes")
         print(f"{'':10s} {field.name} at its reset value: {changed} bytes changed")
 
 
@@ -374,8 +465,8 @@ def write_case(name, folder):
     payload, expected_status = expected(packets)
     if status != expected_status:
         sys.exit(f"{name}: receiver model status {status} differs from the expected {expected_status}")
-    if name == "noisy":
-        check_noisy(packets, stream, output)
+    if name in NOISY_CHECKS:
+        check_noisy(name, packets, stream, output)
     elif output != payload:
         wrong = sum(a != b for a, b in zip(output, payload)) + abs(len(output) - len(payload))
         sys.exit(f"{name}: receiver model output differs from the transmitted PSDU in {wrong} bytes")
