@@ -44,9 +44,10 @@ R10   A soft_ram is 14.63 um wide with horizontal M4 supply stripes,   medium   
       reached only where an M9 strap of each net crosses it.
 R11   fft_ready and mac_tvalid stay high until the next edge after     low       fft_ready, mac_tvalid and ring_out_valid are gated by the     resets run checks that no transfer is taken in reset
       the reset falls, so a transfer can be taken in reset.                      synchronized reset of their domain.
-D1    A MAC stall between symbols freezes the pilot loop while the     high      fft_ready stays low at the first tone of a HE-SIG-A or data   stalls run with a long MAC stall in the gap between two data
-      FFT's 18-cycle gap runs in real cycles, so the next symbol's               symbol until 18 cycles without hold have passed since the     symbols; RTL assertion of the 22-cycle bound
-      first tones get the old phase.                                             previous symbol's last pilot.
+D1    A MAC stall between symbols freezes the pilot loop while the     high      fft_ready stays low at the first tone of a HE-SIG-A or data   stalls run with a 600-cycle MAC stall in the gap after the
+      FFT's 18-cycle gap runs in real cycles, so the next symbol's               symbol until 18 cycles without hold have passed since the     third data symbol; admission timing check at every symbol
+      first tones get the old phase.                                             previous symbol's last pilot.                                 start of the unstalled runs; RTL assertion of the 22-cycle
+                                                                                                                                               bound
 D2    The FFT is never told the allocation and HE-LTF size that it     high      Registered west-edge outputs fft_fmt_valid, fft_fmt_drop,     siga and formats runs check the outputs against each
       needs to place the HE-LTF and data windows.                                fft_fmt_ru106 and fft_fmt_gi_ltf, set before the first        packet's fields
                                                                                  HE-LTF tone is taken.

@@ -37,48 +37,128 @@ module format_ctrl
   // ---------------------------------------------------------------------------
   // QBPSK metric over the data tones of HE-SIG-A symbol 1
   // ---------------------------------------------------------------------------
-  // 52 tones of at most 2^15 each keep the sum within 22 bits
+  // The sum |Im z| - |Re z| is formed in 11-bit halves, the high half one cycle
+  // behind the low half, because no carry chain may span the 22-bit sum. The
+  // magnitudes are kept as one's complements, and their sign bits enter the
+  // low half as carries. The metric is read only at the SIG-A decision, long
+  // after the high half has caught up.
   logic               metric_tone;
   logic               metric_clear;
-  logic               tone_s1;
-  logic               clear_s1;
-  logic        [16:0] magnitude_i;
-  logic        [16:0] magnitude_q;
-  logic               tone_s2;
-  logic               clear_s2;
-  logic signed [17:0] difference;
-  logic signed [21:0] metric;
 
   assign metric_tone  = rot_valid && rot_info.kind == KIND_SIGA && rot_info.siga == 2'd1 && !rot_info.pilot;
   assign metric_clear = rot_valid && rot_info.kind == KIND_SIGA && rot_info.siga == 2'd0;
+
+  // Stage 1: one's complement magnitudes
+  logic               tone_s1;
+  logic               clear_s1;
+  logic        [14:0] ones_i;
+  logic        [14:0] ones_q;
+  logic               sign_i;
+  logic               sign_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tone_s1  <= 1'b0;
       clear_s1 <= 1'b0;
-      tone_s2  <= 1'b0;
-      clear_s2 <= 1'b0;
-      metric   <= 22'sd0;
     end else if (!hold) begin
       tone_s1  <= metric_tone;
       clear_s1 <= metric_clear;
-      tone_s2  <= tone_s1;
-      clear_s2 <= clear_s1;
-      if (clear_s2) begin
-        metric <= 22'sd0;
-      end else if (tone_s2) begin
-        metric <= metric + 22'(difference);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      magnitude_i <= rot_z.i[15] ? 17'(-18'(rot_z.i)) : 17'(rot_z.i);
-      magnitude_q <= rot_z.q[15] ? 17'(-18'(rot_z.q)) : 17'(rot_z.q);
-      difference  <= 18'(magnitude_q) - 18'(magnitude_i);
+      ones_i <= rot_z.i[14:0] ^ {15{rot_z.i[15]}};
+      ones_q <= rot_z.q[14:0] ^ {15{rot_z.q[15]}};
+      sign_i <= rot_z.i[15];
+      sign_q <= rot_z.q[15];
     end
   end
+
+  // Stage 2: low half of the tone's difference
+  logic               tone_s2;
+  logic               clear_s2;
+  logic        [11:0] low_sum;
+  logic        [10:0] difference_low;
+  logic               difference_carry;
+  logic        [3:0]  high_i;
+  logic        [3:0]  high_q;
+  logic               borrow_i;
+
+  assign low_sum = {1'b0, ones_q[10:0]} + {1'b0, ~ones_i[10:0]} + {11'd0, sign_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tone_s2  <= 1'b0;
+      clear_s2 <= 1'b0;
+    end else if (!hold) begin
+      tone_s2  <= tone_s1;
+      clear_s2 <= clear_s1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      difference_low   <= low_sum[10:0];
+      difference_carry <= low_sum[11];
+      high_i           <= ones_i[14:11];
+      high_q           <= ones_q[14:11];
+      borrow_i         <= ~sign_i;
+    end
+  end
+
+  // Stage 3: low half of the metric, and the high half of the difference
+  logic               clear_s3;
+  logic        [11:0] metric_low_sum;
+  logic signed [4:0]  high_sum;
+  logic        [10:0] metric_low;
+  logic               metric_carry;
+  logic signed [4:0]  difference_high;
+
+  assign metric_low_sum = {1'b0, metric_low} + {1'b0, difference_low} + {11'd0, borrow_i};
+  assign high_sum       = $signed({1'b0, high_q}) + $signed({1'b1, ~high_i}) + $signed({4'd0, difference_carry});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_s3        <= 1'b0;
+      metric_low      <= 11'd0;
+      metric_carry    <= 1'b0;
+      difference_high <= 5'sd0;
+    end else if (!hold) begin
+      clear_s3 <= clear_s2;
+      if (clear_s2) begin
+        metric_low      <= 11'd0;
+        metric_carry    <= 1'b0;
+        difference_high <= 5'sd0;
+      end else if (tone_s2) begin
+        metric_low      <= metric_low_sum[10:0];
+        metric_carry    <= metric_low_sum[11];
+        difference_high <= high_sum;
+      end else begin
+        metric_carry    <= 1'b0;
+        difference_high <= 5'sd0;
+      end
+    end
+  end
+
+  // Stage 4: high half of the metric
+  logic signed [10:0] metric_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      metric_high <= 11'sd0;
+    end else if (!hold) begin
+      if (clear_s3) begin
+        metric_high <= 11'sd0;
+      end else begin
+        metric_high <= metric_high + 11'(difference_high) + {10'd0, metric_carry};
+      end
+    end
+  end
+
+  logic signed [21:0] metric;
+
+  assign metric = {metric_high, metric_low};
 
   // ---------------------------------------------------------------------------
   // HE-SIG-A bits and CRC

@@ -168,7 +168,7 @@ module tone_in
   end
 
   // ---------------------------------------------------------------------------
-  // Transfer, take and next-cycle state
+  // Take side and next-cycle state without a transfer
   // ---------------------------------------------------------------------------
   logic transfer;
   logic take;
@@ -177,10 +177,11 @@ module tone_in
   logic discard;
   logic rmw_tone;
   logic full_next;
+  logic full_idle;
   logic [1:0] gap_cycles_next;
   logic gap_pending_next;
   logic in_symbol_next;
-  logic hold_next;
+  logic hold_idle;
 
   assign transfer = fft_valid & ready_q;
   assign take = in_full & ~hold & ~gap_pending;
@@ -189,8 +190,6 @@ module tone_in
   assign drain_now = drain | drain_start;
   assign discard = in_stray | (drain_now & ~in_pkt_first);
   assign rmw_tone = in_info.kind == KIND_RLSIG || (in_info.kind == KIND_HELTF && fmt_ltf2x);
-
-  assign full_next = transfer | (in_full & ~take);
 
   // Gap cycles after a taken tone: two for the RL-SIG read, register and
   // write, one for the odd-tone write of a 2x HE-LTF
@@ -209,25 +208,31 @@ module tone_in
   assign gap_pending = gap_cycles != 2'd0;
   assign gap_pending_next = gap_cycles_next != 2'd0;
   assign in_symbol_next = take ? (~discard & ~in_info.last & ~in_info.pkt_last) : in_symbol;
+  assign full_idle = in_full & ~take;
 
-  // Pipeline hold request, also needed here for the registered fft_ready
-  assign front_wait = in_symbol_next & ~full_next & ~gap_pending_next & ~drain_now;
-  assign hold_next = front_wait | back_wait;
+  // A transfer fills the input register, so it clears front_wait and leaves
+  // back_wait as the only source of the next hold
+  (* keep *) logic front_wait_idle;
+
+  assign front_wait_idle = in_symbol_next & ~full_idle & ~gap_pending_next & ~drain_now;
+  assign hold_idle = front_wait_idle | back_wait;
 
   // ---------------------------------------------------------------------------
   // Admission
   // ---------------------------------------------------------------------------
   logic [4:0] gap_count_down;
-  logic       gap_ok;
+  logic       gap_ok_idle;
+  logic       gap_ok_moved;
   logic       admit_stay;
   logic       admit_moved;
-  logic       space_ok;
-  logic       rmw_next;
-  logic       start_next;
-  logic       ready_next;
+  logic       space_idle;
+  logic       space_moved;
+  logic       rmw_idle;
+  logic       rmw_moved;
 
   assign gap_count_down = (!hold && gap_left != 5'd0) ? gap_left - 5'd1 : gap_left;
-  assign gap_ok = gap_count_down == 5'd0 || (gap_count_down == 5'd1 && !hold_next);
+  assign gap_ok_idle = gap_count_down == 5'd0 || (gap_count_down == 5'd1 && !hold_idle);
+  assign gap_ok_moved = gap_count_down == 5'd0 || (gap_count_down == 5'd1 && !back_wait);
 
   function automatic logic admit(
     input logic  busy,
@@ -252,21 +257,43 @@ module tone_in
     end
   endfunction
 
-  // The port data only selects between precomputed cases, to keep the FFT
-  // input paths short
-  assign admit_stay = admit(port_busy, port_count == 8'd0, port_kind, cfg.enable, drain_now, soft_free, gap_ok, fmt_done);
-  assign admit_moved = fft_last ? cfg.enable
-                     : fft_first ? 1'b1
-                     : admit(port_busy, port_last_tone, kind_after, cfg.enable, drain_now, soft_free, gap_ok, fmt_done);
+  assign admit_stay = admit(port_busy, port_count == 8'd0, port_kind, cfg.enable, drain_now, soft_free, gap_ok_idle,
+                            fmt_done);
+  assign admit_moved = admit(port_busy, port_last_tone, kind_after, cfg.enable, drain_now, soft_free, gap_ok_moved,
+                             fmt_done);
 
-  assign space_ok = ~full_next | (~hold_next & ~gap_pending_next);
+  assign space_idle = ~full_idle | (~hold_idle & ~gap_pending_next);
+  assign space_moved = ~back_wait & ~gap_pending_next;
 
   // A symbol's first tone waits until the last tone of an RL-SIG or 2x HE-LTF
   // symbol has left the input register and its gap cycle has passed, so that
   // fft_ready never drops inside the following data symbol
-  assign rmw_next = (full_next & (transfer ? port_rmw : rmw_tone)) | gap_pending_next;
-  assign start_next = transfer ? port_last_tone : port_count == 8'd0;
-  assign ready_next = cfg_ready & space_ok & ~(rmw_next & start_next) & (transfer ? admit_moved : admit_stay);
+  assign rmw_idle = (full_idle & rmw_tone) | gap_pending_next;
+  assign rmw_moved = port_rmw | gap_pending_next;
+
+  // ---------------------------------------------------------------------------
+  // Registered fft_ready
+  // ---------------------------------------------------------------------------
+  // The FFT port arrives late in the cycle. fft_valid, fft_first and fft_last
+  // therefore only select between ready values formed from registers, and keep
+  // stops synthesis from merging the port signals back into that logic.
+  (* keep *) logic ready_idle;
+  (* keep *) logic ready_moved;
+  (* keep *) logic ready_moved_first;
+  (* keep *) logic ready_moved_last;
+  logic            ready_moved_port;
+  logic            ready_next;
+
+  assign ready_idle = cfg_ready & space_idle & ~(rmw_idle & port_count == 8'd0) & admit_stay;
+  assign ready_moved_first = cfg_ready & space_moved & ~(rmw_moved & port_last_tone);
+  assign ready_moved = ready_moved_first & admit_moved;
+  assign ready_moved_last = ready_moved_first & cfg.enable;
+
+  assign ready_moved_port = fft_last ? ready_moved_last : (fft_first ? ready_moved_first : ready_moved);
+  assign ready_next = transfer ? ready_moved_port : ready_idle;
+
+  assign full_next = transfer | full_idle;
+  assign front_wait = ~transfer & front_wait_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin

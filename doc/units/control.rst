@@ -15,18 +15,26 @@ except the format flags of section 6.10.4.
 
 The metric M is summed over the 52 data tones of HE-SIG-A symbol 1, the second symbol, which ER SU sends on the Q axis. A tone
 counts when ``rot_valid`` is high, ``rot_info.kind`` is HE-SIG-A, ``rot_info.siga`` is 1 and ``rot_info.pilot`` is low. Any tone of
-HE-SIG-A symbol 0 clears M. The arithmetic is listed below, with z = ``rot_z``.
+HE-SIG-A symbol 0 clears M. Each tone adds d = \|Im z\| - \|Re z\| with z = ``rot_z``. No narrowing occurs, because 52
+tones of at most 2^15 each stay within 22 bits. The packet is ER SU when M > 0. A metric of exactly 0 counts as not ER SU.
 
-=====  ======================================  =============================
-Stage  Operation                               Width
-=====  ======================================  =============================
-1      \|Re z\|, \|Im z\|                      17 bits unsigned each
-2      d = \|Im z\| - \|Re z\|                 18 bits signed
-3      M = M + d                               22 bits signed
-=====  ======================================  =============================
+No carry chain spans the 22-bit sum. The magnitudes are kept as one's complements a = x XOR (sign of x), 15 bits each,
+and the sum is formed in two 11-bit halves, with the high half one cycle behind the low half. With s_I and s_Q the sign
+bits, d = a_Q + (-a_I - 1) + s_Q + (1 - s_I), so both sign corrections enter the low half as carries. The stages are
+listed below.
 
-No narrowing occurs, because 52 tones of at most 2^15 each stay within 22 bits. The packet is ER SU when M > 0. A metric of
-exactly 0 counts as not ER SU.
+=====  ======================================================================  ==============================
+Stage  Operation                                                               Width
+=====  ======================================================================  ==============================
+1      a_I, a_Q and the sign bits s_I, s_Q                                     15 bits unsigned each
+2      Low difference: a_Q[10:0] + NOT a_I[10:0] + s_Q                         11 bits and a carry c_d
+3      Low metric: M_L + low difference + (1 - s_I). High difference:          11 bits and a carry c_M, and
+       a_Q[14:11] - a_I[14:11] - 1 + c_d                                       5 bits signed
+4      High metric: M_H + high difference + c_M                                11 bits, modulo 2^11
+=====  ======================================================================  ==============================
+
+M is the concatenation of M_H and M_L. It is complete four unheld cycles after the last tone of HE-SIG-A symbol 1 is on
+``rot_valid``, and the decision reads it only after the whole HE-SIG-A codeword has been decoded, hundreds of cycles later.
 
 6.10.2 HE-SIG-A bits and CRC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
