@@ -23,7 +23,8 @@ module cordic_rotate #(
 
   localparam int XY_W = 19;
   localparam int PAIRS = 7;
-  localparam int STAGES = PAIRS + 3;
+  localparam int STEPS = 2 * PAIRS;
+  localparam int STAGES = STEPS + 4;
   localparam int GAIN_W = XY_W + 14;
 
   // atan(2^-i) in 2^-18 turn, i = 0..14
@@ -36,13 +37,10 @@ module cordic_rotate #(
   localparam int RESIDUAL_W [PAIRS+1] = '{16, 15, 13, 11, 9, 7, 5, 3};
 
   // ---------------------------------------------------------------------------
-  // Stage registers, index 0 after the quarter-turn stage
+  // Valid and tag
   // ---------------------------------------------------------------------------
-  logic                   valid_q[STAGES];
-  logic [TAG_W-1:0]       tag_q  [STAGES];
-  logic signed [XY_W-1:0] x_q    [PAIRS+1];
-  logic signed [XY_W-1:0] y_q    [PAIRS+1];
-  logic [1:0]             turn_q [PAIRS];
+  logic             valid_q[STAGES];
+  logic [TAG_W-1:0] tag_q  [STAGES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,6 +67,9 @@ module cordic_rotate #(
   // ---------------------------------------------------------------------------
   // Quarter turn: nearest multiple of 90 degrees, residual within 45
   // ---------------------------------------------------------------------------
+  logic signed [XY_W-1:0] x_q[PAIRS+1];
+  logic signed [XY_W-1:0] y_q[PAIRS+1];
+
   logic [1:0]                        quarter;
   logic signed [RESIDUAL_W[0]-1:0]   residual_in;
   logic signed [16:0]                x_turn;
@@ -94,42 +95,39 @@ module cordic_rotate #(
   end
 
   // ---------------------------------------------------------------------------
-  // Angle path, one pair of directions ahead of the x/y path
+  // Angle path, one micro-rotation per stage
   // ---------------------------------------------------------------------------
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_angle
-    localparam int IN_W = RESIDUAL_W[pair];
-    localparam int OUT_W = RESIDUAL_W[pair+1];
-    localparam logic signed [IN_W-1:0] FIRST = IN_W'(ATAN[2 * pair + 1]);
+  // Step s decides the direction of micro-rotation s + 1 from the sign of its
+  // residual. Both directions of a pair are registered in the stage before
+  // the pair, one copy for each axis to halve the select fanout. keep stops
+  // synthesis from merging the copies.
+  (* keep *) logic [1:0] first_up_q [PAIRS];
+  (* keep *) logic [1:0] second_up_q[PAIRS];
 
-    logic signed [IN_W-1:0] residual;
-    logic                   first_up;
-    logic                   second_up;
-    logic signed [IN_W-1:0] half;
+  for (genvar step = 0; step < STEPS - 1; step++) begin : g_angle
+    localparam int PAIR = step / 2;
+    localparam int IN_W = RESIDUAL_W[PAIR];
+    localparam int OUT_W = (step % 2 == 0) ? RESIDUAL_W[PAIR] : RESIDUAL_W[PAIR+1];
+    localparam logic signed [OUT_W-1:0] ATAN_STEP = OUT_W'(ATAN[step + 1]);
 
-    if (pair == 0) begin : g_load
+    logic signed [IN_W-1:0]  residual;
+    logic signed [OUT_W-1:0] residual_narrow;
+    logic                    up;
+    logic signed [OUT_W-1:0] rest;
+
+    if (step == 0) begin : g_load
       assign residual = residual_in;
     end else begin : g_next
-      assign residual = g_angle[pair-1].g_rest.residual_q;
+      assign residual = IN_W'(g_angle[step-1].g_rest.residual_q);
     end
 
-    assign first_up = !residual[IN_W-1];
-    assign half = first_up ? residual - FIRST : residual + FIRST;
-    assign second_up = !half[IN_W-1];
+    assign residual_narrow = OUT_W'(residual);
+    assign up = !residual[IN_W-1];
+    assign rest = up ? residual_narrow - ATAN_STEP : residual_narrow + ATAN_STEP;
 
-    always_ff @(posedge clk) begin
-      if (!hold) begin
-        turn_q[pair] <= {first_up, second_up};
-      end
-    end
-
-    // The next residual fits its narrower width, so it is summed in that width
-    if (pair < PAIRS - 1) begin : g_rest
-      localparam logic signed [OUT_W-1:0] SECOND_OUT = OUT_W'(ATAN[2 * pair + 2]);
-
-      logic signed [OUT_W-1:0] rest;
+    // The last residual sets only a direction
+    if (step < STEPS - 2) begin : g_rest
       logic signed [OUT_W-1:0] residual_q;
-
-      assign rest = second_up ? OUT_W'(half) - SECOND_OUT : OUT_W'(half) + SECOND_OUT;
 
       always_ff @(posedge clk) begin
         if (!hold) begin
@@ -137,65 +135,114 @@ module cordic_rotate #(
         end
       end
     end
+
+    if (step % 2 == 0) begin : g_directions
+      always_ff @(posedge clk) begin
+        if (!hold) begin
+          first_up_q[PAIR] <= {2{up}};
+          second_up_q[PAIR] <= {2{!rest[OUT_W-1]}};
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Two micro-rotations per stage with known directions, one sum per axis
+  // Two micro-rotations with known directions, over two stages per pair
   // ---------------------------------------------------------------------------
+  // The pair is one sum per axis. The two direct terms are added in the first
+  // stage and the cross term, registered beside them, in the second.
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     localparam int SHIFT = 2 * pair + 1;
+    localparam int CROSS_SHIFT = 2 * SHIFT + 1;
+    localparam int TAIL_W = (CROSS_SHIFT < XY_W) ? XY_W - CROSS_SHIFT : 1;
 
-    logic                   first_up;
-    logic                   second_up;
-    logic                   cross_up;
-    logic signed [XY_W-1:0] x_first;
-    logic signed [XY_W-1:0] y_first;
-    logic signed [XY_W-1:0] x_second;
-    logic signed [XY_W-1:0] y_second;
-    logic signed [XY_W-1:0] x_cross;
-    logic signed [XY_W-1:0] y_cross;
+    logic                     x_first_up;
+    logic                     x_second_up;
+    logic                     x_cross_up;
+    logic                     y_first_up;
+    logic                     y_second_up;
+    logic                     y_cross_up;
+    logic signed [XY_W-1:0]   x_first;
+    logic signed [XY_W-1:0]   y_first;
+    logic signed [XY_W-1:0]   x_second;
+    logic signed [XY_W-1:0]   y_second;
+    logic signed [XY_W-1:0]   x_cross;
+    logic signed [XY_W-1:0]   y_cross;
+    logic signed [XY_W-1:0]   x_half_q;
+    logic signed [XY_W-1:0]   y_half_q;
+    logic signed [TAIL_W-1:0] x_tail_q;
+    logic signed [TAIL_W-1:0] y_tail_q;
+    logic                     x_cross_up_q;
+    logic                     y_cross_up_q;
 
-    assign first_up = turn_q[pair][1];
-    assign second_up = turn_q[pair][0];
-    assign cross_up = first_up ~^ second_up;
+    assign x_first_up = first_up_q[pair][0];
+    assign x_second_up = second_up_q[pair][0];
+    assign x_cross_up = x_first_up ~^ x_second_up;
+    assign y_first_up = first_up_q[pair][1];
+    assign y_second_up = second_up_q[pair][1];
+    assign y_cross_up = y_first_up ~^ y_second_up;
 
     assign x_first = x_q[pair] >>> SHIFT;
     assign y_first = y_q[pair] >>> SHIFT;
     assign x_second = x_q[pair] >>> (SHIFT + 1);
     assign y_second = y_q[pair] >>> (SHIFT + 1);
-    assign x_cross = x_q[pair] >>> (2 * SHIFT + 1);
-    assign y_cross = y_q[pair] >>> (2 * SHIFT + 1);
+    assign x_cross = x_q[pair] >>> CROSS_SHIFT;
+    assign y_cross = y_q[pair] >>> CROSS_SHIFT;
 
+    // Direct terms
     always_ff @(posedge clk) begin
       if (!hold) begin
-        x_q[pair+1] <= x_q[pair]
-                     + (y_first ^ {XY_W{first_up}}) + XY_W'(first_up)
-                     + (y_second ^ {XY_W{second_up}}) + XY_W'(second_up)
-                     + (x_cross ^ {XY_W{cross_up}}) + XY_W'(cross_up);
-        y_q[pair+1] <= y_q[pair]
-                     + (x_first ^ {XY_W{!first_up}}) + XY_W'(!first_up)
-                     + (x_second ^ {XY_W{!second_up}}) + XY_W'(!second_up)
-                     + (y_cross ^ {XY_W{cross_up}}) + XY_W'(cross_up);
+        x_half_q <= x_q[pair]
+                  + (y_first ^ {XY_W{x_first_up}}) + XY_W'(x_first_up)
+                  + (y_second ^ {XY_W{x_second_up}}) + XY_W'(x_second_up);
+        y_half_q <= y_q[pair]
+                  + (x_first ^ {XY_W{!y_first_up}}) + XY_W'(!y_first_up)
+                  + (x_second ^ {XY_W{!y_second_up}}) + XY_W'(!y_second_up);
+        x_tail_q <= TAIL_W'(x_cross ^ {XY_W{x_cross_up}});
+        y_tail_q <= TAIL_W'(y_cross ^ {XY_W{y_cross_up}});
+        x_cross_up_q <= x_cross_up;
+        y_cross_up_q <= y_cross_up;
       end
     end
 
+    // Cross term
+    always_ff @(posedge clk) begin
+      if (!hold) begin
+        x_q[pair+1] <= x_half_q + XY_W'(x_tail_q) + XY_W'(x_cross_up_q);
+        y_q[pair+1] <= y_half_q + XY_W'(y_tail_q) + XY_W'(y_cross_up_q);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Gain compensation by 14070 / 2^14, then narrowing
   // ---------------------------------------------------------------------------
-  logic signed [GAIN_W-1:0] x_gain;
-  logic signed [GAIN_W-1:0] y_gain;
+  // 14070 = (2^14 - 2^11 - 2^8) - (2^3 + 2^1), one group per stage
   logic signed [GAIN_W-1:0] x_wide;
   logic signed [GAIN_W-1:0] y_wide;
+  logic signed [GAIN_W-1:0] x_upper;
+  logic signed [GAIN_W-1:0] y_upper;
+  logic signed [GAIN_W-1:0] x_lower;
+  logic signed [GAIN_W-1:0] y_lower;
+  logic signed [GAIN_W-1:0] x_gain;
+  logic signed [GAIN_W-1:0] y_gain;
 
   assign x_wide = GAIN_W'(x_q[PAIRS]);
   assign y_wide = GAIN_W'(y_q[PAIRS]);
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      x_gain <= (x_wide <<< 14) - (x_wide <<< 11) - (x_wide <<< 8) - (x_wide <<< 3) - (x_wide <<< 1);
-      y_gain <= (y_wide <<< 14) - (y_wide <<< 11) - (y_wide <<< 8) - (y_wide <<< 3) - (y_wide <<< 1);
+      x_upper <= (x_wide <<< 14) - (x_wide <<< 11) - (x_wide <<< 8);
+      y_upper <= (y_wide <<< 14) - (y_wide <<< 11) - (y_wide <<< 8);
+      x_lower <= (x_wide <<< 3) + (x_wide <<< 1);
+      y_lower <= (y_wide <<< 3) + (y_wide <<< 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      x_gain <= x_upper - x_lower;
+      y_gain <= y_upper - y_lower;
     end
   end
 

@@ -66,14 +66,16 @@ module rotator
   // Phase ramp: theta + round_sat(k * slope, 8, 24), five stages
   // ---------------------------------------------------------------------------
   logic [4:0]         valid_q;
-  logic [TAG_W-1:0]   tag_q  [5];
-  iq16_t              z_q    [5];
-  logic [15:0]        theta_q[4];
+  logic [TAG_W-1:0]   tag_q   [5];
+  iq16_t              z_q     [5];
+  logic [15:0]        theta_q;
+  logic [15:0]        negated_q[3];
   logic signed [7:0]  index_q;
   logic signed [23:0] slope_q;
-  logic               sign_q [2];
-  logic signed [19:0] product_low;
-  logic [11:0]        product_high;
+  logic               sign_q  [2];
+  logic [15:0]        part_low;
+  logic [15:0]        part_middle;
+  logic [7:0]         part_high;
   logic [23:0]        product;
   logic [15:0]        ramp;
   logic [15:0]        angle;
@@ -91,28 +93,32 @@ module rotator
       tag_q[0] <= {comb_info.last, comb_info.pkt_last, comb_info.kind, comb_info.siga, comb_info.pilot,
                    comb_info.data_tone, comb_info.sym[0], comb_gain};
       z_q[0] <= comb_z;
-      theta_q[0] <= tone_theta;
+      theta_q <= tone_theta;
       index_q <= comb_info.index;
       slope_q <= tone_slope;
       for (int stage = 1; stage < 5; stage++) begin
         tag_q[stage] <= tag_q[stage-1];
         z_q[stage] <= z_q[stage-1];
       end
-      for (int stage = 1; stage < 4; stage++) begin
-        theta_q[stage] <= theta_q[stage-1];
-      end
+
+      // Theta is negated early, so the last stage is one subtraction
+      negated_q[0] <= 16'd0 - theta_q;
+      negated_q[1] <= negated_q[0];
+      negated_q[2] <= negated_q[1];
 
       // Only the product modulo 2^24 and its sign reach the 16-bit ramp,
-      // because round_sat never saturates here and the ramp wraps at 2^16
-      product_low <= index_q * $signed({1'b0, slope_q[11:0]});
-      product_high <= 12'(index_q * $signed(slope_q[23:12]));
+      // because round_sat never saturates here and the ramp wraps at 2^16.
+      // The slope is cut into three bytes, the top one signed.
+      part_low <= 16'(index_q * $signed({1'b0, slope_q[7:0]}));
+      part_middle <= 16'(index_q * $signed({1'b0, slope_q[15:8]}));
+      part_high <= 8'(index_q * slope_q[23:16]);
       sign_q[0] <= index_q[7] ^ slope_q[23];
-      product <= 24'(product_low) + {product_high, 12'd0};
+      product <= 24'($signed(part_low)) + {part_middle, 8'd0} + {part_high, 16'd0};
       sign_q[1] <= sign_q[0];
       ramp <= 16'(round_sat(48'($signed({sign_q[1], product})), 8, 24));
 
       // Rotation angle is the negated phase
-      angle <= ~theta_q[3] + ~ramp + 16'd2;
+      angle <= negated_q[2] - ramp;
     end
   end
 

@@ -103,10 +103,10 @@ last pilot is on ``comb_*`` (cycle 7 after it was in the input register of ``ton
 ======  =========================================================  =========
 Cycle   Step                                                       Registers
 ======  =========================================================  =========
-7       Load of the CORDIC, ramp partial products                   1
+7       Load of the CORDIC, k x slope modulo 2^24 in carry-save     1
 8-14    Seven CORDIC cycles of two micro-rotations                  7
-15      Error times 4- and 5-bit slices of W_a and W_b              1
-16      Slices added into the sums over the pilots                  1
+15      e W_a and e W_b added to the carry-save pilot sums          1
+16      Sums resolved                                               1
 17      a and b                                                     1
 18      Loop gain terms                                             1
 19      phase_theta, phase_slope, F and G written                   1
@@ -120,7 +120,7 @@ cycle 22. An RTL assertion checks that ``phase_update`` is at most 15 unheld cyc
 -----------
 
 ``rotator`` derotates every tone on ``comb_*`` by the predicted phase at its index and passes the descriptor and the gain
-along. ``rot_*`` is valid 15 unheld cycles after the tone was on ``comb_*``.
+along. ``rot_*`` is valid 23 unheld cycles after the tone was on ``comb_*``.
 
 Only the descriptor fields that a later unit reads are carried. They are ``last``, ``pkt_last``, ``kind``, ``siga``,
 ``pilot``, ``data_tone`` and bit 0 of ``sym``. ``first``, ``pilot_neg``, ``index`` and bits 6..1 of ``sym`` are 0 on
@@ -142,16 +142,21 @@ n + 1 is on ``comb_*``.
 The phase of tone k is phi = theta + round_sat(k x slope, 8, 24), modulo 2^16. With k within +/-122 the product is below
 2^30, so the saturation never acts. The ramp modulo 2^16 then depends only on the product modulo 2^24 and its sign. Both
 units therefore form the product modulo 2^24 and pass round_sat the 25-bit value with the sign of k x slope on top, which
-gives the same ramp. This also holds in the pilot angle of section 6.4.2. The tone is rotated by psi = -phi. The nearest quarter turn q = psi[15:14] + psi[13]
-(modulo 4) is applied first by swapping and negating z_i and z_q, which leaves the residual r = 4 psi[13:0] (signed, 2^-18
-turn, within 45 degrees). X and Y are 19 bits, loaded as 4 times the rotated z.
+gives the same ramp. This also holds in the pilot angle of section 6.4.2. The rotator forms the product from three 8 x 9
+partial products, one for each byte of the slope. The tone is rotated by psi = -phi. The nearest quarter turn
+q = psi[15:14] + psi[13] (modulo 4) is applied first by swapping and negating z_i and z_q, which leaves the residual
+r = 4 psi[13:0] (signed, 2^-18 turn, within 45 degrees). X and Y are 19 bits, loaded as 4 times the rotated z.
 
-Each of seven stages m = 1..7 applies micro-rotations i = 2m - 1 and i + 1 with directions taken from the residual one stage
-ahead: d0 = +1 when r >= 0, r1 = r - d0 c_i, d1 = +1 when r1 >= 0, r' = r1 - d1 c_(i+1). The x and y update is one sum per
-axis:
+The fourteen micro-rotations are applied in seven pairs m = 1..7, pair m holding i = 2m - 1 and i + 1. The angle path runs
+one micro-rotation per stage, one stage ahead of the x and y path. With the residual r before pair m, d0 = +1 when r >= 0,
+r1 = r - d0 c_i, d1 = +1 when r1 >= 0 and r' = r1 - d1 c_(i+1). The x and y update of a pair is one sum per axis:
 
 - X' = X - d0 (Y >>> i) - d1 (Y >>> i+1) - d0 d1 (X >>> 2i+1),
 - Y' = Y + d0 (X >>> i) + d1 (X >>> i+1) - d0 d1 (Y >>> 2i+1).
+
+The sum is taken over two stages. The first adds the two terms in d0 and d1 and registers the cross term in d0 d1 beside
+them, and the second adds the cross term. All sums wrap at 19 bits, so the grouping does not change the result. Two
+micro-rotations applied one after the other would round differently, which is why the pair is kept as one sum.
 
 The residual narrows as the rotation converges. The widths below are the largest that any 16-bit angle reaches, found over
 all 2^14 residuals, so the narrower sums are exact.
@@ -163,8 +168,8 @@ Width (bits)            16    15    13    11    9     7     5
 =====================  ====  ====  ====  ====  ====  ====  ====
 
 The CORDIC gain of iterations 1 to 14 is 1.164435. It is removed by the factor 14070 / 2^14, written as
-2^14 - 2^11 - 2^8 - 2^3 - 2^1, and the result is narrowed as rot_z = round_sat(14070 X, 16, 16) for each axis. The error
-against an exact rotation is below 6 LSB at full scale.
+(2^14 - 2^11 - 2^8) - (2^3 + 2^1) with one stage for the two groups and one for their difference. The result is narrowed as
+rot_z = round_sat(14070 X, 16, 16) for each axis. The error against an exact rotation is below 6 LSB at full scale.
 
 6.5.3 Stages
 ~~~~~~~~~~~~
@@ -175,13 +180,15 @@ The rotator stages are listed below. Every register advances only when ``hold`` 
 Stage   Step
 ======  ================================================================
 1       Prediction selected, tone registered
-2-3     k x slope in two 8 x 12 partial products, then their sum
+2       k times each byte of the slope (8 x 9 signed products), -theta
+3       Partial products summed modulo 2^24
 4       round_sat(k x slope, 8, 24)
-5       psi = -(theta + ramp)
+5       psi = -theta - ramp
 6       Quarter turn, directions of the first pair
-7-13    Seven stages of two micro-rotations
-14      Gain compensation
-15      Narrowing, ``rot_*`` registered
+7-20    Seven pairs of micro-rotations, two stages each
+21      Gain compensation, the two groups
+22      Gain compensation, their difference
+23      Narrowing, ``rot_*`` registered
 ======  ================================================================
 
 6.5.4 Verification
@@ -191,7 +198,8 @@ The model functions are ``rotator.phase_ramp(index, theta, slope)``, ``rotator.r
 ``rotator.Rotator`` tone stream, ``pilot_track.pilot_error(z, negative, index, theta, slope)`` and the
 ``pilot_track.PilotTracker`` class (``reset``, ``update(pilots, rereference)``, ``reference``, ``prediction``). The unit test
 drives both units together with the model's stimulus at a random hold of 30% and with the next symbol exactly 18 unheld cycles
-after the last pilot. It compares every update and every rotated tone bit for bit. Its packets and results are listed below.
+after the last pilot. It compares every update and every rotated tone bit for bit, and checks that ``rot_valid`` follows
+``comb_valid`` by exactly 23 unheld cycles. Its packets and results are listed below.
 
 ========================================================  ===============================================================
 Packet                                                    Worst pilot phase residual of the prediction

@@ -11,6 +11,7 @@ module tracking_tb;
   localparam int MAX_UPDATES = 400;
   localparam int MAX_OUTPUTS = 40000;
   localparam int LATENCY_LIMIT = 15;
+  localparam int ROTATOR_LATENCY = 23;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -150,9 +151,27 @@ module tracking_tb;
   int since_pilot = -1;
   int worst_latency = 0;
 
+  logic [ROTATOR_LATENCY-1:0] valid_history;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      valid_history <= '0;
+    end else if (!hold) begin
+      valid_history <= {valid_history[ROTATOR_LATENCY-2:0], comb_valid};
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst && !hold) begin
       unheld <= unheld + 1;
+
+      if (rot_valid !== valid_history[ROTATOR_LATENCY-1]) begin
+        if (errors < 10) begin
+          $display("BENCH FAIL rot_valid %b, expected %0d unheld cycles after comb_valid", rot_valid,
+                   ROTATOR_LATENCY);
+        end
+        errors <= errors + 1;
+      end
 
       if (since_pilot >= 0) begin
         since_pilot <= since_pilot + 1;
