@@ -215,8 +215,11 @@ module combiner
   endfunction
 
   // The offset occupies bits 16 and up, so it shares the borrow row of
-  // antenna 0, whose only bits are 10 and 11
-  localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = row_offset();
+  // antenna 0, whose only bits are 10 and 11. Bits 0 to 4 of that row carry
+  // the rounding bias of the output narrowing, 2^5 - 1, which is the bias of
+  // a negative sum. A positive sum is corrected by one at the output.
+  localparam int ROUND_BIAS = (1 << (COMB_SHIFT - 1)) - 1;
+  localparam logic [SUM_WIDTH-1:0] ROW_OFFSET = row_offset() + SUM_WIDTH'(ROUND_BIAS);
 
   logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows_i [4];
   logic [PRODUCT_ROWS-1:0][SUM_WIDTH-1:0] rows_q [4];
@@ -405,19 +408,51 @@ module combiner
     end
   end
 
-  logic [HIGH_WIDTH-1:0]       high_i;
-  logic [HIGH_WIDTH-1:0]       high_q;
-  logic signed [SUM_WIDTH-1:0] sum_i;
-  logic signed [SUM_WIDTH-1:0] sum_q;
-
-  assign high_i = sum_high_i + sum_high_carry_i + HIGH_WIDTH'(sum_low_i[LOW_WIDTH]);
-  assign high_q = sum_high_q + sum_high_carry_q + HIGH_WIDTH'(sum_low_q[LOW_WIDTH]);
-  assign sum_i = signed'({high_i, sum_low_i[LOW_WIDTH-1:0]});
-  assign sum_q = signed'({high_q, sum_low_q[LOW_WIDTH-1:0]});
-
   // ---------------------------------------------------------------------------
   // Output narrowing
   // ---------------------------------------------------------------------------
+  // The biased sum u = z + 31 is resolved with both high halves, u and u + 2^14,
+  // in parallel. A sum that is not negative and has all six dropped bits set
+  // rounds one step higher, and the saturation limits are decided on the high
+  // half alone, so no adder follows the high-half add.
+  function automatic logic [15:0] narrow_sum(
+    input logic [HIGH_WIDTH-1:0] high,
+    input logic [HIGH_WIDTH-1:0] high_carry,
+    input logic [LOW_WIDTH:0]    low
+  );
+    logic [HIGH_WIDTH-1:0] high_plain;
+    logic [7:0]            high_next;
+    logic                  negative;
+    logic                  round_up;
+    logic                  low_full;
+    logic [7:0]            kept;
+    logic [7:0]            kept_next;
+    logic                  above;
+    logic                  below;
+    high_plain = high + high_carry + HIGH_WIDTH'(low[LOW_WIDTH]);
+    high_next = high[7:0] + high_carry[7:0] + 8'({low[LOW_WIDTH], !low[LOW_WIDTH]});
+    negative = high_plain[HIGH_WIDTH-1];
+    low_full = &low[LOW_WIDTH-1:0];
+    round_up = &low[COMB_SHIFT-1:0] && !negative;
+    kept = low[LOW_WIDTH-1:COMB_SHIFT];
+    kept_next = kept + 8'd1;
+    above = !negative && (|high_plain[12:7] || (&high_plain[6:0] && low_full));
+    below = negative && (!(&high_plain[12:7]) || (!(|high_plain[6:0]) && !(|kept)));
+    if (above) begin
+      return 16'sd32767;
+    end
+    if (below) begin
+      return -16'sd32767;
+    end
+    if (round_up && low_full) begin
+      return {high_next, kept_next};
+    end
+    if (round_up) begin
+      return {high_plain[7:0], kept_next};
+    end
+    return {high_plain[7:0], kept};
+  endfunction
+
   // The gain copy carries one bit less than the product operands, so its
   // squares are doubled to keep the gain at the scale of sum h^2 / 512. The
   // gain pair is resolved here, where the narrowing is only a saturation.
@@ -427,8 +462,8 @@ module combiner
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      comb_z.i <= 16'(round_sat(48'(sum_i), COMB_SHIFT, 16));
-      comb_z.q <= 16'(round_sat(48'(sum_q), COMB_SHIFT, 16));
+      comb_z.i <= narrow_sum(sum_high_i, sum_high_carry_i, sum_low_i);
+      comb_z.q <= narrow_sum(sum_high_q, sum_high_carry_q, sum_low_q);
       comb_gain <= 16'(round_sat(48'({gain, 1'b0}), GAIN_SHIFT, 17));
     end
   end

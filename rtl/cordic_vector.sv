@@ -76,6 +76,8 @@ module cordic_vector (
 
   logic [17:0]            atan_first;
   logic [17:0]            atan_second;
+  logic [17:0]            atan_first_negative;
+  logic [17:0]            atan_second_negative;
   logic signed [XY_W-1:0] x_first;
   logic signed [XY_W-1:0] y_first;
   logic signed [XY_W-1:0] x_second;
@@ -86,6 +88,8 @@ module cordic_vector (
   always_comb begin
     atan_first = '0;
     atan_second = '0;
+    atan_first_negative = '0;
+    atan_second_negative = '0;
     x_first = '0;
     y_first = '0;
     x_second = '0;
@@ -96,6 +100,8 @@ module cordic_vector (
       if (pair_hot[step]) begin
         atan_first = atan_first | 18'(ATAN[2 * step - 1]);
         atan_second = atan_second | 18'(ATAN[2 * step]);
+        atan_first_negative = atan_first_negative | 18'(-ATAN[2 * step - 1]);
+        atan_second_negative = atan_second_negative | 18'(-ATAN[2 * step]);
       end
       if (term_hot[0][step]) begin
         x_first = x_first | (x >>> (2 * step - 1));
@@ -121,14 +127,40 @@ module cordic_vector (
   // ---------------------------------------------------------------------------
   // Two micro-rotations per cycle, both signs of the second one computed
   // ---------------------------------------------------------------------------
+  // Every negated term is an inverse plus one. The ones fill the free low bit
+  // of each carry row and the carry-in, taken as a low bit of the final adder,
+  // so no sum needs an extra row.
+  function automatic logic [XY_W-1:0] sum_four(
+    input logic [XY_W-1:0] a,
+    input logic [XY_W-1:0] b,
+    input logic [XY_W-1:0] c,
+    input logic [XY_W-1:0] d,
+    input logic            one_first,
+    input logic            one_second,
+    input logic            one_last
+  );
+    logic [XY_W-1:0] sum_first;
+    logic [XY_W-2:0] majority_first;
+    logic [XY_W-1:0] carry_first;
+    logic [XY_W-1:0] sum_second;
+    logic [XY_W-2:0] majority_second;
+    logic [XY_W-1:0] carry_second;
+    sum_first = a ^ b ^ c;
+    majority_first = (a[XY_W-2:0] & b[XY_W-2:0]) | (a[XY_W-2:0] & c[XY_W-2:0]) | (b[XY_W-2:0] & c[XY_W-2:0]);
+    carry_first = {majority_first, one_first};
+    sum_second = sum_first ^ carry_first ^ d;
+    majority_second = (sum_first[XY_W-2:0] & carry_first[XY_W-2:0]) | (sum_first[XY_W-2:0] & d[XY_W-2:0])
+                    | (carry_first[XY_W-2:0] & d[XY_W-2:0]);
+    carry_second = {majority_second, one_second};
+    return XY_W'(({sum_second, 1'b1} + {carry_second, one_last}) >> 1);
+  endfunction
+
   logic                   up;
   logic                   down;
-  logic signed [XY_W:0]   y_half;
+  logic [XY_W+1:0]        y_half_total;
   logic                   second_up;
   logic [XY_W-1:0]        x_term;
   logic [XY_W-1:0]        y_term;
-  logic [XY_W-1:0]        x_cross_term;
-  logic [XY_W-1:0]        y_cross_term;
   logic signed [XY_W-1:0] x_up;
   logic signed [XY_W-1:0] x_down;
   logic signed [XY_W-1:0] y_up;
@@ -141,24 +173,22 @@ module cordic_vector (
   assign up = !y[XY_W-1];
   assign down = !up;
 
-  assign y_half = (XY_W+1)'(y) + (XY_W+1)'(up ? -x_first : x_first);
-  assign second_up = !y_half[XY_W];
+  // Sign of Y - d0 (X >>> i), with the carry-in as a low bit
+  assign y_term = x_first ^ {XY_W{up}};
+  assign y_half_total = {y[XY_W-1], y, 1'b1} + {y_term[XY_W-1], y_term, up};
+  assign second_up = !y_half_total[XY_W+1];
 
-  // Terms whose sign follows the first direction
-  assign x_term = (y_first ^ {XY_W{down}});
-  assign y_term = (x_first ^ {XY_W{up}});
-  assign x_cross_term = (x_cross ^ {XY_W{down}});
-  assign y_cross_term = (y_cross ^ {XY_W{down}});
+  assign x_term = y_first ^ {XY_W{down}};
 
-  assign x_up = x + x_term + XY_W'(down) + y_second + (x_cross_term ^ {XY_W{1'b1}}) + XY_W'(up);
-  assign x_down = x + x_term + XY_W'(down) + (y_second ^ {XY_W{1'b1}}) + XY_W'(1) + x_cross_term + XY_W'(down);
-  assign y_up = y + y_term + XY_W'(up) + (x_second ^ {XY_W{1'b1}}) + XY_W'(1) + (y_cross_term ^ {XY_W{1'b1}}) + XY_W'(up);
-  assign y_down = y + y_term + XY_W'(up) + x_second + y_cross_term + XY_W'(down);
+  assign x_up = sum_four(x, x_term, y_second, x_cross ^ {XY_W{up}}, 1'b1, 1'b0, 1'b0);
+  assign x_down = sum_four(x, x_term, ~y_second, x_cross ^ {XY_W{down}}, 1'b1, down, down);
+  assign y_up = sum_four(y, y_term, ~x_second, y_cross ^ {XY_W{up}}, 1'b1, up, up);
+  assign y_down = sum_four(y, y_term, x_second, y_cross ^ {XY_W{down}}, 1'b1, 1'b0, 1'b0);
 
   assign adjust = pair_hot[SUBTRACT_PAIR] ? angle_subtract : 18'd0;
-  assign angle_first = up ? atan_first : -atan_first;
+  assign angle_first = up ? atan_first : atan_first_negative;
   assign angle_up = angle + angle_first - adjust + atan_second;
-  assign angle_down = angle + angle_first - adjust - atan_second;
+  assign angle_down = angle + angle_first - adjust + atan_second_negative;
 
   // ---------------------------------------------------------------------------
   // State

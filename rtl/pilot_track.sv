@@ -80,8 +80,11 @@ module pilot_track
   // ---------------------------------------------------------------------------
   // Predicted phase at the pilot: theta now, ramp in the third pair
   // ---------------------------------------------------------------------------
-  logic signed [19:0] ramp_low;
-  logic [11:0]        ramp_high;
+  logic [7:0][23:0]   ramp_rows;
+  logic [23:0]        ramp_tree;
+  logic [23:0]        ramp_tree_carry;
+  logic [23:0]        ramp_partial;
+  logic [23:0]        ramp_partial_carry;
   logic               ramp_sign;
   logic               ramp_negative;
   logic               ramp_product_negative;
@@ -90,15 +93,30 @@ module pilot_track
   logic [17:0]        angle_init;
 
   // Only the product modulo 2^24 and its sign reach the 16-bit ramp, because
-  // round_sat never saturates here and the result wraps at 2^16
+  // round_sat never saturates here and the result wraps at 2^16. The rows take
+  // the index bits as multiplier, the sign bit with negative weight.
   assign ramp_sign = comb_info.index[7] ^ phase_slope[23];
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      ramp_rows[bit_index] = comb_info.index[bit_index] ? phase_slope << bit_index : 24'd0;
+    end
+    ramp_rows[7] = ~ramp_rows[7];
+    ramp_rows[1][0] = 1'b1;
+  end
+
+  combiner_csa #(.ROWS(8), .WIDTH(24)) u_ramp_tree (
+    .rows  (ramp_rows),
+    .sum   (ramp_tree),
+    .carry (ramp_tree_carry)
+  );
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      ramp_low <= comb_info.index * $signed({1'b0, phase_slope[11:0]});
-      ramp_high <= 12'(comb_info.index * $signed(phase_slope[23:12]));
+      ramp_partial <= ramp_tree;
+      ramp_partial_carry <= ramp_tree_carry;
       ramp_negative <= ramp_sign;
-      ramp_product <= 24'(ramp_low) + {ramp_high, 12'd0};
+      ramp_product <= ramp_partial + ramp_partial_carry;
       ramp_product_negative <= ramp_negative;
       ramp <= 16'(round_sat(48'($signed({ramp_product_negative, ramp_product})), 8, 24));
     end
@@ -147,48 +165,91 @@ module pilot_track
   // ---------------------------------------------------------------------------
   // Weighted sums over the symbol
   // ---------------------------------------------------------------------------
-  // The weights are split into 4- and 5-bit slices so that each product is a
-  // short array, and the slices are added with the running sum
-  logic               weigh_valid;
-  logic               weigh_first;
-  logic               weigh_last;
-  logic               weigh_reference;
-  logic signed [22:0] weighted_a_low;
-  logic signed [22:0] weighted_a_high;
-  logic signed [23:0] weighted_b_low;
-  logic signed [23:0] weighted_b_middle;
-  logic signed [21:0] weighted_b_high;
-  logic               sum_valid;
-  logic               sum_reference;
-  logic signed [26:0] sum_a;
-  logic signed [31:0] sum_b;
+  // Each pilot adds the partial products of its error and weights to a
+  // carry-save running sum, which is resolved in the cycle after the last
+  // pilot. The rows take the weight bits as multiplier, the sign bit with
+  // negative weight, and both sums wrap at their width.
+  localparam int SUM_A_WIDTH = 27;
+  localparam int SUM_B_WIDTH = 32;
+  localparam int WEIGHT_A_BITS = 9;
+  localparam int WEIGHT_B_BITS = 14;
+
+  logic [SUM_A_WIDTH-1:0]                   error_a;
+  logic [SUM_B_WIDTH-1:0]                   error_b;
+  logic [WEIGHT_A_BITS+1:0][SUM_A_WIDTH-1:0] rows_a;
+  logic [WEIGHT_B_BITS+1:0][SUM_B_WIDTH-1:0] rows_b;
+  logic [SUM_A_WIDTH-1:0]                   tree_a;
+  logic [SUM_A_WIDTH-1:0]                   tree_carry_a;
+  logic [SUM_B_WIDTH-1:0]                   tree_b;
+  logic [SUM_B_WIDTH-1:0]                   tree_carry_b;
+  logic [SUM_A_WIDTH-1:0]                   running_a;
+  logic [SUM_A_WIDTH-1:0]                   running_carry_a;
+  logic [SUM_B_WIDTH-1:0]                   running_b;
+  logic [SUM_B_WIDTH-1:0]                   running_carry_b;
+  logic                                     running_last;
+  logic                                     running_reference;
+  logic                                     sum_valid;
+  logic                                     sum_reference;
+  logic signed [SUM_A_WIDTH-1:0]            sum_a;
+  logic signed [SUM_B_WIDTH-1:0]            sum_b;
+
+  assign error_a = SUM_A_WIDTH'($signed(pilot_error));
+  assign error_b = SUM_B_WIDTH'($signed(pilot_error));
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < WEIGHT_A_BITS; bit_index++) begin
+      rows_a[bit_index] = pilot_weight_a[bit_index] ? error_a << bit_index : '0;
+    end
+    rows_a[WEIGHT_A_BITS-1] = ~rows_a[WEIGHT_A_BITS-1];
+    rows_a[1][0] = 1'b1;
+    rows_a[WEIGHT_A_BITS] = pilot_first ? '0 : running_a;
+    rows_a[WEIGHT_A_BITS+1] = pilot_first ? '0 : running_carry_a;
+
+    for (int bit_index = 0; bit_index < WEIGHT_B_BITS; bit_index++) begin
+      rows_b[bit_index] = pilot_weight_b[bit_index] ? error_b << bit_index : '0;
+    end
+    rows_b[WEIGHT_B_BITS-1] = ~rows_b[WEIGHT_B_BITS-1];
+    rows_b[1][0] = 1'b1;
+    rows_b[WEIGHT_B_BITS] = pilot_first ? '0 : running_b;
+    rows_b[WEIGHT_B_BITS+1] = pilot_first ? '0 : running_carry_b;
+  end
+
+  combiner_csa #(.ROWS(WEIGHT_A_BITS + 2), .WIDTH(SUM_A_WIDTH)) u_tree_a (
+    .rows  (rows_a),
+    .sum   (tree_a),
+    .carry (tree_carry_a)
+  );
+
+  combiner_csa #(.ROWS(WEIGHT_B_BITS + 2), .WIDTH(SUM_B_WIDTH)) u_tree_b (
+    .rows  (rows_b),
+    .sum   (tree_b),
+    .carry (tree_carry_b)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      weigh_valid <= 1'b0;
+      running_last <= 1'b0;
       sum_valid <= 1'b0;
     end else if (!hold) begin
-      weigh_valid <= cordic_done;
-      sum_valid <= weigh_valid && weigh_last;
+      running_last <= cordic_done && pilot_last;
+      sum_valid <= running_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!hold) begin
-      weighted_a_low <= $signed(pilot_error) * $signed({1'b0, pilot_weight_a[3:0]});
-      weighted_a_high <= $signed(pilot_error) * $signed(pilot_weight_a[8:4]);
-      weighted_b_low <= $signed(pilot_error) * $signed({1'b0, pilot_weight_b[4:0]});
-      weighted_b_middle <= $signed(pilot_error) * $signed({1'b0, pilot_weight_b[9:5]});
-      weighted_b_high <= $signed(pilot_error) * $signed(pilot_weight_b[13:10]);
-      weigh_first <= pilot_first;
-      weigh_last <= pilot_last;
-      weigh_reference <= pilot_reference;
+      if (cordic_done) begin
+        running_a <= tree_a;
+        running_carry_a <= tree_carry_a;
+        running_b <= tree_b;
+        running_carry_b <= tree_carry_b;
+        running_reference <= pilot_reference;
+      end
 
-      if (weigh_valid) begin
-        sum_a <= (weigh_first ? 27'sd0 : sum_a) + 27'(weighted_a_low) + (27'(weighted_a_high) <<< 4);
-        sum_b <= (weigh_first ? 32'sd0 : sum_b) + 32'(weighted_b_low) + (32'(weighted_b_middle) <<< 5)
-               + (32'(weighted_b_high) <<< 10);
-        sum_reference <= weigh_reference;
+      if (running_last) begin
+        sum_a <= signed'(running_a + running_carry_a);
+        sum_b <= signed'(running_b + running_carry_b);
+        sum_reference <= running_reference;
       end
     end
   end
@@ -272,6 +333,18 @@ module pilot_track
   logic               rate_valid;
   logic               step_valid;
 
+  // Both outcomes of the re-reference are summed in parallel, and the
+  // choice follows the adders
+  logic [15:0] theta_next;
+  logic [15:0] theta_restart;
+  logic [23:0] slope_next;
+  logic [23:0] slope_restart;
+
+  assign theta_next = phase_theta + theta_p + theta_step + theta_q;
+  assign theta_restart = theta_step + theta_q;
+  assign slope_next = phase_slope + slope_p + slope_step + slope_q;
+  assign slope_restart = slope_step + slope_q;
+
   always_ff @(posedge clk) begin
     if (rst || (!hold && packet_start)) begin
       phase_theta <= '0;
@@ -291,8 +364,8 @@ module pilot_track
 
       // Re-reference after HE-SIG-A: the HE-LTF estimate holds the phase and slope
       if (gain_valid) begin
-        phase_theta <= (gain_reference ? 16'd0 : phase_theta + theta_p) + theta_step + theta_q;
-        phase_slope <= (gain_reference ? 24'd0 : phase_slope + slope_p) + slope_step + slope_q;
+        phase_theta <= gain_reference ? theta_restart : theta_next;
+        phase_slope <= gain_reference ? slope_restart : slope_next;
         theta_rate <= theta_rate + theta_i;
         slope_rate_sum <= 25'(slope_rate) + 25'(slope_i);
       end

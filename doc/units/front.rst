@@ -81,6 +81,13 @@ symbol's first tone can be transferred in the cycle in which the count reaches z
 ``front_wait`` is high when the last tone taken was inside a symbol, the input register will be empty in the next cycle
 and no gap cycle is pending in the next cycle. It is low during a drain.
 
+The FFT port signals arrive 330 ps into the cycle, so they only select between values formed from registers. The next
+``fft_ready`` is formed four times, for a cycle without a transfer and for a transfer with ``fft_first``, with
+``fft_last`` and with neither, and the transfer and the two flags select among them just ahead of the register. In the
+same way ``front_wait`` is formed for a cycle without a transfer and forced low by a transfer, because a transfer fills
+the input register. The select values carry a keep attribute so that synthesis does not fold the port signals back
+into the logic before them. This adds no cycle, so the timing of section 6.1 is unchanged.
+
 After ``fmt_drop`` has been seen, every tone up to the one with ``fft_last`` is taken at once and discarded, with
 ``tone_valid`` low. Admission conditions other than ``cfg_ready``, the hold and the gap cycles do not apply during the
 drain. ``fmt_drop`` is used only while the last taken tone belongs to HE-SIG-A or a later symbol, so a level that is
@@ -196,12 +203,29 @@ formed as radix-4 Booth rows with six digits each. The common product c takes y_
 multiplicand, and p_I and p_Q take \|h'_Q\| and \|h'_I\| as the multiplier and the sample sums as the multiplicand.
 The estimate sign inverts the sign of every digit, so no negation follows the rounding. Each row is kept as an unsigned
 field with its sign bit inverted, and one constant removes the offset of all rows. The constant is placed in the borrow
-row of antenna 0, because it has no bit below 16 and that row none above 11. The 13 rows of each antenna and output are
-reduced by full adders to a sum word and a carry word. The eight words of the four antennas are reduced to one pair,
-which is resolved in two halves. The low 14 bits and their carry are added in
-cycle 6, and the high 14 bits with that carry in cycle 7, ahead of the narrowing. The gain squares are formed as AND
-rows in which each cross product appears once at twice its weight. Their words are added in cycle 7, where the
+row of antenna 0, because it has no bit below 16 and that row none above 11. The same row carries the rounding bias 31 of
+the z narrowing in bits 0 to 4. The 13 rows of each antenna and output are reduced by full adders to a sum word and a
+carry word. The eight words of the four antennas are reduced to one pair, which is resolved in two halves. The low 14
+bits and their carry are added in cycle 6, and the high 14 bits with that carry in cycle 7. The gain squares are formed
+as AND rows in which each cross product appears once at twice its weight. Their words are added in cycle 7, where the
 narrowing of g is only a saturation.
+
+The biased sum u = z + 31 is the rounded value of a negative z. For z >= 0, ``round_sat`` adds 32 instead, which raises
+the result by one exactly when the six dropped bits of u are all ones. Cycle 7 therefore adds the high half once with
+and once without an extra unit at bit 14, and selects by the sign of u and the low bits, which are already resolved.
+The saturation is decided on the same high half and the registered low bits, with the rules below, where q is u shifted
+right by 6 and L the 14 low bits of u.
+
+=================  ======================================================================================
+Result             Condition
+=================  ======================================================================================
+32767              u >= 0 and either q >= 2\ :sup:`15` or q = 32767 with L all ones
+-32767             u < 0 and q <= -2\ :sup:`15`
+q + 1              u >= 0 and bits 5 to 0 of u all ones
+q                  otherwise
+=================  ======================================================================================
+
+This gives ``round_sat``\ (z, 6, 16) for every z, and the unit test compares it bit for bit.
 
 The pipeline is listed below, with cycle 1 the cycle in which the tone is on ``tone_valid``.
 
@@ -215,8 +239,8 @@ Cycle    Content
 5        Carry-save sum and carry words of c + p_I, c + p_Q and e_I\ :sup:`2` + e_Q\ :sup:`2` per antenna
 6        Sum and carry words of the antenna sums, low 14 bits of z added with their carry, and the sum and carry
          words of the gain sum, 19 bits
-7        Narrowed outputs on ``comb_valid``, ``comb_info``, ``comb_z`` and ``comb_gain``, after the high 14 bits of z
-         and the gain words are added
+7        Narrowed outputs on ``comb_valid``, ``comb_info``, ``comb_z`` and ``comb_gain``, after both candidates of the
+         high 14 bits of z are added and the gain words are added
 =======  ==========================================================================================================
 
 ``comb_valid`` therefore follows ``tone_valid`` after exactly six cycles with ``hold`` low, and a tone in the input

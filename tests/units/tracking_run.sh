@@ -13,7 +13,7 @@ python3 "$root/tests/units/tracking_gen.py" --out "$work/vectors" --seed "${SEED
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tracking_tb --Mdir "$work/obj" -o tracking_tb \
-  "$root/rtl/ersu_pkg.sv" "$root/rtl/cordic_vector.sv" "$root/rtl/cordic_rotate.sv" \
+  "$root/rtl/ersu_pkg.sv" "$root/rtl/combiner_csa.sv" "$root/rtl/cordic_vector.sv" "$root/rtl/cordic_rotate.sv" \
   "$root/rtl/pilot_track.sv" "$root/rtl/rotator.sv" "$root/tests/units/tracking_tb.sv" >"$work/build.log"
 
 "$work/obj/tracking_tb" +vectors="$work/vectors" +hold="${HOLD:-30}" | tee "$work/run.log"
