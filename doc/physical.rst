@@ -264,6 +264,8 @@ check_flow, check_floorplan    Pass                                      Pass
 Early sign-off                 Partial: lock, placement, constrained,    The same
                                exceptions and sdc passed
 check-floorplan-test           The check fails, as required              The same
+Sign-off crossings, equiv and  Not run                                   Pass, on the placed database with scan_en
+structure                                                                held at 0
 Whole CI run                                                             20 min 3 s, bench included
 =============================  ========================================  ========================================
 

@@ -1,0 +1,120 @@
+# ============================================================================
+# Makefile
+# Flow, checks and CI of ersu_rx
+# ============================================================================
+SHELL       := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+DESIGN    := ersu_rx
+CONFIG    := signoff/$(DESIGN).toml
+BUILD     ?= build/$(DESIGN)
+WORK      := $(abspath $(BUILD))
+RESULTS   := $(WORK)/results
+REPORTS   := $(WORK)/reports
+LOGS      := $(WORK)/logs
+STAMPS    := $(WORK)/stamps
+THREADS   ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+
+ERSU_DESIGN ?= $(CURDIR)/design.json
+RTL := $(or $(VERILOG_FILES),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ERSU_DESIGN)))
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin and would otherwise take every flop.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  ERSU_DESIGN=$(ERSU_DESIGN) \
+  WORK_HOME=$(WORK) \
+  RESULTS_DIR=$(RESULTS) \
+  REPORTS_DIR=$(REPORTS) \
+  LOG_DIR=$(LOGS) \
+  OBJECTS_DIR=$(WORK)/objects \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan place detail ci ci-flow check-flow check-floorplan \
+  check-floorplan-test early clean FORCE
+
+all: detail
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+# Each stage runs when the content of its inputs changes (flow/stamp)
+SYNTH_INPUTS     := flow/config.mk flow/synth.tcl constraints/ersu_rx.sdc
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl
+DETAIL_INPUTS    := flow/config.mk
+
+synth:     $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place:     $(RESULTS)/3_3_place_gp.odb
+detail:    $(RESULTS)/3_6_place_repair_timing.odb
+
+$(STAMPS)/synth: $(RTL) $(SYNTH_INPUTS) FORCE
+	@flow/stamp $@ $(RTL) $(SYNTH_INPUTS) <(echo "$(DONT_USE)")
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS) FORCE
+	@flow/stamp $@ $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(FLOORPLAN_INPUTS)
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+# CI places with fewer passes (flow/config.mk), so its setting is an input too
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS) FORCE
+	@flow/stamp $@ $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(PLACE_INPUTS) <(echo "CI=$(CI)")
+
+# The floorplan places every pin, so the two pin steps of ORFS reduce to copies
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_1_place_gp_skip_io.odb
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+
+$(STAMPS)/detail: $(RESULTS)/3_3_place_gp.odb $(DETAIL_INPUTS) FORCE
+	@flow/stamp $@ $(RESULTS)/3_3_place_gp.odb $(DETAIL_INPUTS)
+
+$(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/detail
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+# ============================================================================
+# Checks
+# ============================================================================
+PLACED := $(RESULTS)/3_3_place_gp.odb
+
+# Unconstrained endpoints, constraints that match nothing, macros and supplies
+check-flow: $(PLACED)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow ERSU_CHECK_ODB=$(PLACED)
+
+early: $(PLACED)
+	signoff run $(CONFIG) --early $(PLACED) --out build/signoff/$(DESIGN).early -j $(THREADS)
+
+CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(PLACED)
+
+check-floorplan: $(PLACED)
+	$(CHECK_FLOORPLAN) flow/config.mk
+
+# The check must fail on a settings copy with a wrong utilization
+check-floorplan-test: $(PLACED)
+	mkdir -p $(WORK)/check_test
+	sed 's/^export CORE_UTILIZATION .*/export CORE_UTILIZATION  = 60/' flow/config.mk > $(WORK)/check_test/config.mk
+	if $(CHECK_FLOORPLAN) $(WORK)/check_test/config.mk; then \
+	  echo "check_floorplan passed a broken settings copy"; exit 1; \
+	else \
+	  echo "check_floorplan failed on the broken settings copy, as it must"; \
+	fi
+
+ci-flow: check-flow early check-floorplan check-floorplan-test
+
+ci:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf $(WORK)
+
+FORCE:

@@ -1,0 +1,83 @@
+# ============================================================================
+# config.mk
+# ORFS design settings for ersu_rx on ASAP7
+# ============================================================================
+export ERSU_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export ERSU_FLOW  = $(ERSU_ROOT)/flow
+
+# ============================================================================
+# Design
+# ============================================================================
+ERSU_DESIGN ?= $(ERSU_ROOT)/design.json
+ERSU_READ    = python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print($(1))' $(ERSU_DESIGN)
+
+export PLATFORM      = asap7
+export DESIGN_NAME  := $(shell $(call ERSU_READ,d["top"]))
+export VERILOG_FILES = $(addprefix $(ERSU_ROOT)/,$(shell $(call ERSU_READ," ".join(d["files"]))))
+export SDC_FILE      = $(ERSU_ROOT)/constraints/ersu_rx.sdc
+
+export ERSU_MACROS     = fakeram_256x128 fakeram7_128x64 fakeram7_64x28
+export ADDITIONAL_LEFS = $(foreach macro,$(ERSU_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(ERSU_MACROS),$(LIB_DIR)/$(macro).lib)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The slow corner maps the logic. DONT_USE_CELLS is given on make's command
+# line, because the platform overwrites it.
+export CORNER                    = WC
+export ASAP7_USE_VT              = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND        = slang
+export SYNTH_SCRIPT              = $(ERSU_FLOW)/synth.tcl
+export SYNTH_ARGS                = -noabc
+export ADDER_MAP_FILE            =
+export ABC_AREA                  = 0
+export ABC_CLOCK_PERIOD_IN_PS    = 941
+export ERSU_CLOCK_GATE_MIN_FLOPS = 4
+
+# ============================================================================
+# Timing corners
+# ============================================================================
+# The fake SRAMs have one typical view, which serves both corners
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN       = 2
+export IO_CONSTRAINTS    = $(ERSU_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL           = $(ERSU_FLOW)/pdn.tcl
+
+# Scan flops replace the functional flops once the outline is fixed, so the
+# utilization above counts the synthesized cells
+export PRE_MACRO_PLACE_TCL = $(ERSU_FLOW)/scan_replace.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(ERSU_FLOW)/scan_stitch.tcl
+export ERSU_SCAN_CHAINS       = 16
+
+# CI judges the constraints, macros, supplies, pins and chains of the placed
+# design, none of which needs the timing- and routability-driven passes of
+# global placement. It leaves them out, which saves about ten minutes.
+ifeq ($(CI),true)
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+endif
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,50 @@
+# ============================================================================
+# pdn.tcl
+# Power grid of ersu_rx
+# ============================================================================
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+# Rails on M1 and M2 under every row, straps on M8 and M9, and the block's
+# supply pins on the M9 straps. The M9 pitch of each net is 12 um, less than
+# the 14.4 um of M4 supply stripe in a soft-bit bank minus the strap width,
+# so at least one strap of each net lands on every macro.
+set strap_width 1.6
+set strap_pitch 12.0
+set strap_gap   [expr {$strap_pitch / 2.0 - $strap_width}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset 3.0
+
+# The via stacks and the M8 to M9 vias use a cut pitch of 0.114 um, because
+# pdngen's default arrays break the V6 and V8 spacing rules of the kit's deck
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+
+# The M8 straps form a grid of their own. pdngen joins the rails only to the
+# next layer of their grid, and M8 runs parallel to them.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset 3.0
+add_pdn_stripe -grid mesh -layer M9 -width $strap_width -spacing $strap_gap -pitch $strap_pitch -offset 3.0
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Macro grid
+# ============================================================================
+# The fake SRAMs have horizontal M4 supply stripes and obstruct M1 to M4 only,
+# so the M9 straps above them drop straight to those stripes
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells {fakeram_256x128 fakeram7_128x64 fakeram7_64x28} \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114

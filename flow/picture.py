@@ -1,0 +1,53 @@
+# ============================================================================
+# picture.py
+# PNG picture of a placed or routed DEF
+# ============================================================================
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+def_file = sys.argv[1]
+png_file = sys.argv[2]
+platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+
+# Technology LEF first, then the cells and the three macro kinds
+lef_files = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, name) for name in (
+    "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_L_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "fakeram_256x128.lef",
+    "fakeram7_128x64.lef",
+    "fakeram7_64x28.lef",
+)]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.cell_outline_layer = "OUTLINE"
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.load_layout(def_file, options, True)
+view.max_hier()
+
+# Cell and macro outlines, pins and the top supply straps only
+shown = ("OUTLINE", "M9", "M4.PIN", "M6.PIN", "M5.PIN", "M7.PIN")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = properties.source.split("@")[0].strip()
+    properties.visible = any(name.startswith(prefix) or name == prefix for prefix in shown)
+    if name.startswith("OUTLINE"):
+        properties.fill_color = 0x5577aa
+        properties.frame_color = 0x223355
+        properties.dither_pattern = 1
+    view.set_layer_properties(layer, properties)
+    layer.next()
+view.zoom_fit()
+view.save_image(png_file, 900, 600)
