@@ -111,7 +111,7 @@ check-floorplan-test: $(PLACED)
 ci-flow: check-flow early check-floorplan check-floorplan-test
 
 ci:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) ci-flow
 
 clean:
