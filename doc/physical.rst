@@ -17,23 +17,24 @@ the south edge. The scripts find every macro, port and flop by name pattern, so 
 
 The core is a rectangle with an aspect ratio of 1.6:1, sized for 54% utilization of cells and macros at the floorplan. The
 macro area is fixed by the nine macros. The cell area is that of the synthesized netlist after the floorplan's first sizing and
-before scan insertion, so the outline follows the RTL. The derivation is given below for the first run of the complete RTL.
+before scan insertion, so the outline follows the RTL. The derivation is given below for the run of section 9.11.
 
 ==============================  ===============================================  ==================
 Quantity                        Derivation                                       Value
 ==============================  ===============================================  ==================
-Cell area A_c                   Netlist at the floorplan, 62,051 cells           8,041 um²
+Cell area A_c                   Netlist at the floorplan, 60,124 cells           7,810 um²
 Macro area A_m                  1 x 16.72 x 84.0 + 4 x 16.72 x 21.6 +            3,200 um²
                                 4 x 14.63 x 6.0
-Core area                       (A_c + A_m) / 0.54                               20,817 um²
-Core width x height             sqrt(1.6 x area) x sqrt(area / 1.6), on the      182.20 x 113.67 um
+Core area                       (A_c + A_m) / 0.54                               20,389 um²
+Core width x height             sqrt(1.6 x area) x sqrt(area / 1.6), on the      180.41 x 112.59 um
                                 site grid
 Core margin                     Room for the pins and their first wires          2 um
-Die                             Core and margins, on the site grid               186.27 x 117.92 um
+Die                             Core and margins, on the site grid               184.48 x 116.80 um
 ==============================  ===============================================  ==================
 
-Scan insertion then replaces every functional flop by a scan flop, which adds about 0.07 um² a flop, and placement adds
-buffers. These are expected to raise the utilization by 8 to 10 points before routing.
+Scan insertion then replaces every functional flop by a scan flop, which adds about 0.07 um² a flop, and placement and timing
+repair add buffers. In the flow run of section 9.11 they raised the utilization from 54.2% to 59.4% by the end of detailed
+placement.
 
 9.2 Macros
 ----------
@@ -240,34 +241,39 @@ the check fails.
 9.11 Results
 ------------
 
-Two runs of the complete RTL were made. The first ran the flow as configured, through global placement, and then the checks
-of section 9.10. The second ran ``.ci/run`` on a clean copy of the repository with CI set and an empty home directory. Their
-figures are listed below. The cell counts leave out taps and end caps.
+Two runs of the complete RTL are reported. The flow run took the RTL through detailed placement and timing repair as configured.
+The CI run ran ``.ci/run`` on a clean copy of the repository with CI set and an empty home directory. The RTL changed between
+the two runs, so their cell counts differ. The figures are listed below. Cell counts leave out taps and end caps, and the timing
+is at the slow corner with ideal clocks and placement parasitics.
 
 =============================  ========================================  ========================================
-Figure                         First run                                 CI run
+Figure                         Flow run                                  CI run
 =============================  ========================================  ========================================
-Synthesis                      65,774 cells, 8,389 um², 6 min 30 s       6 min 43 s
-Flops, clock gates             7,228 flops, 84 ICGx1 gates               The same
-SLVT share of the cells        14.6% after synthesis, 9.5% after         Not measured
-                               placement
-Core                           182.20 x 113.67 um                        The same
-Utilization at the floorplan   54.3%                                     54.2%
-Floorplan stages               7 min 35 s, with 4 min 11 s of timing     4 min 30 s
-                               repair before placement
-Scan flops and chains          7,211 scan flops, 8 synchronizer flops    The same
-                               kept out. Chain 0 holds 242 flops, the
-                               others 464 or 465
-Global placement               64,735 cells, 8,801 um², 17 min 24 s      3 min 31 s, without the timing- and
-                               (15 min 8 s of it in global_placement)    routability-driven passes
-check_flow, check_floorplan    Pass                                      Pass
-Early sign-off                 Partial: lock, placement, constrained,    The same
-                               exceptions and sdc passed
-check-floorplan-test           The check fails, as required              The same
-Sign-off crossings, equiv and  Not run                                   Pass, on the placed database with scan_en
-structure                                                                held at 0
+Synthesis                      60,087 cells, 7,481 flops, 87 clock       62,874 cells, 84 clock gates, 6 min 43 s
+                               gates, 6 min 44 s
+Utilization at the floorplan   54.2%                                     54.2%
+Floorplan stages               6 min 45 s, with the first timing         4 min 30 s
+                               repair
+Scan                           7,473 scan flops, 8 synchronizer flops    7,308 scan flops, 8 synchronizer flops
+                               kept out. Chain 0 holds 242 flops, the    kept out
+                               others 482 or 483
+Global placement               10 min 45 s                               3 min 31 s, without the timing- and
+                                                                         routability-driven passes
+Detailed placement and repair  29 min 30 s. 64,709 cells, 8,810 um²,     Not run
+                               59.4% utilization, SLVT 8.5% of the
+                               cells
+Setup after repair             WNS -91 ps, TNS -834 ps, all in the       Not run
+                               CORDIC of pilot_track
+Hold after repair              WNS -1.3 ps                               Not run
+check_flow, check_floorplan    Pass (check_floorplan also on the         Pass
+                               legalized database)
+Early sign-off                 Not run                                   Partial: lock, placement, constrained,
+                                                                         exceptions and sdc passed
+check-floorplan-test           Not run                                   The check fails, as required
+Sign-off crossings, equiv,     Not run                                   Pass, on the placed database with scan_en
+size and structure                                                       held at 0
 Whole CI run                                                             20 min 3 s, bench included
 =============================  ========================================  ========================================
 
-Detailed placement of the first run stopped at the placement check (DPL-0004) with the 50% pin strips described in section 9.3.
-Clock tree synthesis, routing and the full sign-off run were not part of these runs, so no slack is reported here.
+An earlier run held the pin strips of section 9.3 at 50% density, and its detailed placement stopped at the placement check
+(DPL-0004). Clock tree synthesis, routing and the full sign-off run were not part of these runs.
