@@ -20,6 +20,7 @@ module cordic_rotate #(
 );
 
   import ersu_pkg::round_sat;
+  import ersu_pkg::cordic_atan;
 
   localparam int XY_W = 19;
   localparam int PAIRS = 7;
@@ -27,14 +28,20 @@ module cordic_rotate #(
   localparam int STAGES = STEPS + 4;
   localparam int GAIN_W = XY_W + 14;
 
-  // atan(2^-i) in 2^-18 turn, i = 0..14
-  localparam int ATAN [15] = '{
-    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3
-  };
-
   // Residual width before each pair and after the last. The residual after
   // pair p is within +/-(c(2p+2) + 1), so it is held in fewer bits each stage
-  localparam int RESIDUAL_W [PAIRS+1] = '{16, 15, 13, 11, 9, 7, 5, 3};
+  function automatic int residual_width(input int pair);
+    case (pair)
+      0:       residual_width = 16;
+      1:       residual_width = 15;
+      2:       residual_width = 13;
+      3:       residual_width = 11;
+      4:       residual_width = 9;
+      5:       residual_width = 7;
+      6:       residual_width = 5;
+      default: residual_width = 3;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Valid and tag
@@ -71,7 +78,7 @@ module cordic_rotate #(
   logic signed [XY_W-1:0] y_q[PAIRS+1];
 
   logic [1:0]                        quarter;
-  logic signed [RESIDUAL_W[0]-1:0]   residual_in;
+  logic signed [15:0]               residual_in;
   logic signed [16:0]                x_turn;
   logic signed [16:0]                y_turn;
 
@@ -106,9 +113,9 @@ module cordic_rotate #(
 
   for (genvar step = 0; step < STEPS - 1; step++) begin : g_angle
     localparam int PAIR = step / 2;
-    localparam int IN_W = RESIDUAL_W[PAIR];
-    localparam int OUT_W = (step % 2 == 0) ? RESIDUAL_W[PAIR] : RESIDUAL_W[PAIR+1];
-    localparam logic signed [OUT_W-1:0] ATAN_STEP = OUT_W'(ATAN[step + 1]);
+    localparam int IN_W = residual_width(PAIR);
+    localparam int OUT_W = (step % 2 == 0) ? residual_width(PAIR) : residual_width(PAIR + 1);
+    localparam logic signed [OUT_W-1:0] ATAN_STEP = OUT_W'(cordic_atan(step + 1));
 
     logic signed [IN_W-1:0]  residual;
     logic signed [OUT_W-1:0] residual_narrow;

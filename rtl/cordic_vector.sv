@@ -16,14 +16,11 @@ module cordic_vector (
   output logic        [17:0] angle
 );
 
+  import ersu_pkg::cordic_atan;
+
   localparam int XY_W = 20;
   localparam int LAST_PAIR = 7;
   localparam int SUBTRACT_PAIR = 3;
-
-  // atan(2^-i) in 2^-18 turn, i = 0..14
-  localparam int ATAN [15] = '{
-    32768, 19344, 10221, 5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3
-  };
 
   logic signed [XY_W-1:0] x;
   logic signed [XY_W-1:0] y;
@@ -98,10 +95,10 @@ module cordic_vector (
     y_cross = '0;
     for (int step = 1; step <= LAST_PAIR; step++) begin
       if (pair_hot[step]) begin
-        atan_first = atan_first | 18'(ATAN[2 * step - 1]);
-        atan_second = atan_second | 18'(ATAN[2 * step]);
-        atan_first_negative = atan_first_negative | 18'(-ATAN[2 * step - 1]);
-        atan_second_negative = atan_second_negative | 18'(-ATAN[2 * step]);
+        atan_first = atan_first | 18'(cordic_atan(2 * step - 1));
+        atan_second = atan_second | 18'(cordic_atan(2 * step));
+        atan_first_negative = atan_first_negative | 18'(-cordic_atan(2 * step - 1));
+        atan_second_negative = atan_second_negative | 18'(-cordic_atan(2 * step));
       end
       if (term_hot[0][step]) begin
         x_first = x_first | (x >>> (2 * step - 1));

@@ -123,4 +123,28 @@ package ersu_pkg;
     round_sat = rounded;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // CORDIC micro-rotation angles, atan(2^-step) in 2^-18 turn
+  // ---------------------------------------------------------------------------
+  function automatic int cordic_atan(input int step);
+    case (step)
+      0:       cordic_atan = 32768;
+      1:       cordic_atan = 19344;
+      2:       cordic_atan = 10221;
+      3:       cordic_atan = 5188;
+      4:       cordic_atan = 2604;
+      5:       cordic_atan = 1303;
+      6:       cordic_atan = 652;
+      7:       cordic_atan = 326;
+      8:       cordic_atan = 163;
+      9:       cordic_atan = 81;
+      10:      cordic_atan = 41;
+      11:      cordic_atan = 20;
+      12:      cordic_atan = 10;
+      13:      cordic_atan = 5;
+      14:      cordic_atan = 3;
+      default: cordic_atan = 0;
+    endcase
+  endfunction
+
 endpackage

@@ -91,15 +91,17 @@ module pilot_track
   logic [23:0]        ramp_product;
   logic [15:0]        ramp;
   logic [17:0]        angle_init;
+  logic [7:0]         ramp_index;
 
   // Only the product modulo 2^24 and its sign reach the 16-bit ramp, because
   // round_sat never saturates here and the result wraps at 2^16. The rows take
   // the index bits as multiplier, the sign bit with negative weight.
   assign ramp_sign = comb_info.index[7] ^ phase_slope[23];
+  assign ramp_index = comb_info.index;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
-      ramp_rows[bit_index] = comb_info.index[bit_index] ? phase_slope << bit_index : 24'd0;
+      ramp_rows[bit_index] = ramp_index[bit_index] ? phase_slope << bit_index : 24'd0;
     end
     ramp_rows[7] = ~ramp_rows[7];
     ramp_rows[1][0] = 1'b1;

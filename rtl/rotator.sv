@@ -126,6 +126,9 @@ module rotator
   // Rotation
   // ---------------------------------------------------------------------------
   logic [TAG_W-1:0] tag_out;
+  iq16_t            z_last;
+
+  assign z_last = z_q[4];
 
   cordic_rotate #(
     .TAG_W (TAG_W)
@@ -135,8 +138,8 @@ module rotator
     .hold      (hold),
     .in_valid  (valid_q[4]),
     .in_tag    (tag_q[4]),
-    .in_x      (z_q[4].i),
-    .in_y      (z_q[4].q),
+    .in_x      (z_last.i),
+    .in_y      (z_last.q),
     .in_angle  (angle),
     .out_valid (rot_valid),
     .out_tag   (tag_out),
