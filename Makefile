@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan place detail ci ci-flow check-flow check-floorplan \
-  check-floorplan-test early clean FORCE
+  check-floorplan-test early model-check own-checks clean FORCE
 
 all: detail
 
@@ -112,7 +112,20 @@ ci-flow: check-flow early check-floorplan check-floorplan-test
 
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) model-check own-checks
 	$(MAKE) ci-flow
+
+# ============================================================================
+# Reference model and the project's own RTL checks
+# ============================================================================
+model-check:
+	cd model && ./check.sh
+
+own-checks:
+	python3 scripts/fourstate_sim.py
+	python3 scripts/fourstate_sim.py --selftest
+	python3 scripts/pilot_latency.py
+	python3 scripts/pilot_latency.py --selftest
 
 clean:
 	rm -rf $(WORK)

@@ -59,11 +59,9 @@ The results of the last runs are listed below. Each run takes less than 40 secon
 ==============  ========================================================================================  ============
 Check           Result                                                                                    Verdict
 ==============  ========================================================================================  ============
-Four-state      Does not compile. Icarus Verilog 13 rejects ``inside``, the unpacked array parameter of
-simulation      ``cordic_rotate`` and the assignment pattern with member names in ``deinterleaver``.       Cannot run
-                On a copy rewritten for Icarus, 1,362 core and 127 ring cycles were checked, all 496
-                tones were taken and 10 bytes received, with no unknown output
-Four-state      Reset of ``head_valid`` removed: 4,040 unknown samples of ``mac_tvalid``                  Fails, as
+Four-state      Commit 1c063e7: 1,543 core and 144 ring cycles checked, all 496 tones taken and 10 bytes   Pass
+simulation      received with ``mac_tlast``, no unknown control output
+Four-state      Reset of ``head_valid`` removed: ``mac_tvalid`` reported unknown                          Fails, as
 selftest                                                                                                  required
 Pilot loop      22 symbols measured, 20 cycles on each                                                    Pass
 latency
@@ -71,6 +69,7 @@ Pilot loop      Extra update stage: 21 cycles against a limit of 20             
 selftest                                                                                                  required
 ==============  ========================================================================================  ============
 
-Note that the ``admit`` function in ``tone_in`` reads module signals that are not among its arguments. A continuous
-assignment that calls it is not evaluated again when those signals change in an event-driven simulator, so in Icarus the
-first tone of HE-SIG-A symbol 1 is never admitted. The copy used for the result above passes them as arguments.
+The first runs could not compile the RTL in Icarus Verilog 13, which rejects ``inside``, unpacked array parameters, assignment
+patterns with member names and some struct member selects. The RTL was rewritten without them. The same runs showed that the
+``admit`` function in ``tone_in`` read module signals that were not among its arguments, so an event-driven simulator did not
+evaluate it again when they changed. It now takes them as arguments.
