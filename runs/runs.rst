@@ -18,4 +18,6 @@ r01    4f3c6b5+  Detailed placement  -204      -28.4      n/a      n/a       n/a
                  (failed)
 r02    fd0b6ff   Timing repair       -88.6     -3.8       +21 ps   n/a       n/a    8,873           r02_placement.rst
                  after placement
+r03    a24a5bb   Timing repair       +1.0      0          +22 ps   n/a       n/a    8,847           r03_placement_met.rst
+                 after placement
 =====  ========  ==================  ========  =========  =======  ========  =====  ==============  ==========================
