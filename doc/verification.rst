@@ -216,3 +216,22 @@ The following are not checked by this testbench.
   LLRs (6 of 29,900 in noisy2 with every tone's ramp 1 LSB off), so a test that reaches it needs tones made for it.
 - LLR, GAIN_FLOOR and LOOP values other than the reset values and the sets of the noisy and noisy2 cases, and a configuration
   change between two packets.
+
+11.8 Results
+------------
+
+The sign-off command ran the bench, coverage and mutants on commit 935cd8c in a clean checkout (``make ci``). Its results are
+listed below.
+
+==============  ==========================================================================================
+Check           Result
+==============  ==========================================================================================
+bench           All ten runs pass. ``symbol_cycles`` is 703 with 32 ACS units, so the goal figure is -65
+coverage        Passes (90 % of lines and branches over all runs)
+mutants         26 of 30 caught over all modules and 17 of 20 in control logic, both at their bars
+==============  ==========================================================================================
+
+Seven mutants survive. Over all modules they are a low bit of the pilot angle's start value, the rotator's ramp rounding sign at
+the tone where the index changes sign, the hold enable of one odd-state decision register, whose inputs are frozen during the hold
+so it loads the same value, and the QBPSK metric clear, which no legal packet order reaches. In control logic they are the
+``closing`` flag of ``out_stream``, the enable of a combiner carry register and the stray-tone flag of ``tone_in``.

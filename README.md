@@ -22,9 +22,9 @@ recorded in `runs/`. Sign-off figures come from `signoff run signoff/ersu_rx.tom
 | clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off; at placement the aim is a worst slack of -47 ps or better | +1.0 ps after placement repair, ideal clocks, wires estimated from placement | r03 |
 | Hold, after placement repair | 8 ps uncertainty, SS and FF | +22 ps after 2,247 hold buffers, ideal clocks (flow log) | r03 |
 | clk_ring | 10 ns, 300 ps uncertainty | no failing ring path after repair | r03 |
-| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65) | bench workload, commit 1c063e7 |
+| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65) | bench workload, commit 935cd8c |
 | ACS units | 32 to 64 | 32, chosen as nearest the planned cell count | spec section 7.3, run r01 |
-| Pilot loop latency | at most 22 cycles | 20 cycles | `scripts/pilot_latency.py`, commit 1c063e7 |
+| Pilot loop latency | at most 22 cycles | 20 cycles | `scripts/pilot_latency.py`, commit 935cd8c |
 | Insertion delay, skew | at most 350 ps, 80 ps | not measured, no clock tree yet | |
 | Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | constrained in every mode; sign-off timing not run | |
 | SLVT share | at most 32 % of cells | 7.7 % of instances after placement repair | r03 |
@@ -32,9 +32,9 @@ recorded in `runs/`. Sign-off figures come from `signoff run signoff/ersu_rx.tom
 | Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 (floorplan check) | `make check-floorplan` |
 | Static IR drop | at most 3 % per rail | not measured | |
 | Cells | about 50,000 (limit file: 100,000) | 60,367 after synthesis | r03 |
-| Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 10 runs pass; coverage passes | signoff, commit 1c063e7 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit ccd8694 |
-| Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate_sim.py`, commit 1c063e7 |
+| Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 10 runs pass; coverage passes | signoff, commit 935cd8c |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit 935cd8c |
+| Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate_sim.py`, commit 935cd8c |
 
 ## Tools
 
