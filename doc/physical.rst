@@ -125,8 +125,26 @@ in parallel at about 28 ohm/um, a drop of 7 mV (1%) at 6 um would need 14 uA per
 clk_core enters on the west edge and clk_ring on the south edge. The clock gates are ICGx1_ASAP7_75t_R cells inferred by Yosys
 from the register enables, one for each enable that serves at least four flops. A register whose synchronous reset overrides its
 enable is first rewritten so that its enable also covers the reset, which lets it be gated too. The test enable of every clock
-gate is connected to scan_en at synthesis. The clock tree is built after placement to the specification's targets of 350 ps
-insertion delay and 80 ps skew, with a trunk from the west pin to the die centre.
+gate is connected to scan_en at synthesis. The specification limits the clk_core tree to 350 ps of insertion delay and 80 ps of
+skew at the slow corner.
+
+The tree is built after placement by the flow's tree builder from the west pin. Its root buffer (BUFx16f_ASAP7_75t_SL) drives a
+trunk to the centre of the sinks, and BUFx12_ASAP7_75t_SL buffers form the branches. The clock wires are modelled on M5 while the
+tree is built, because the platform's default estimate of 51 ohm/um is nearly three times the resistance of M5. Most of the block
+hangs from one clock gate, the one enabled by the pipeline's hold, which drives about 4,300 flops. The other 87 gates drive from 4
+to about 700 flops each, and 89 flops have no gate.
+
+Three steps follow the builder, in ``flow/cts_post.tcl`` and ``flow/clock_trim.tcl``:
+
+1. The SRAM clock pins are taken off the clock net before the tree is built, because the builder gives macros a tree of their own
+   and balances it against the registers only coarsely. Afterwards each SRAM gets a BUFx12_ASAP7_75t_SL of its own beside its
+   clock pin, driven from the nearest leaf of the ungated register tree.
+2. The builder balances the subtrees of the clock gates with chains of delay buffers and overshoots. In the first run with a tree
+   the registers behind the small gates were clocked up to 90 ps after those behind the hold gate. Each chain is shortened by as
+   many buffers as the earliest register below it can lose without arriving before the body of the tree (the 5th percentile of
+   all register latencies). Chains are trimmed from the root outwards, with the latencies measured again between rounds.
+3. The constraints are read again with ``clock_tree_built`` set, so that the port budgets refer to a register near the mean clock
+   arrival, and setup and hold are repaired at both corners.
 
 9.7 Constraints
 ---------------
@@ -186,11 +204,29 @@ again, so that the port budgets take a reference register near the mean clock ar
 --------
 
 After the floorplan every functional DFFHQN flop is replaced by the SDFH scan flop of the same drive and threshold voltage, with
-its scan enable on scan_en. The reset synchronizers and the first stages of the bit synchronizers keep plain flops and stay out
-of the chains. After global placement the flops are stitched into 16 chains. Chain 0 holds the clk_ring flops. The clk_core
-flops are split by x into 15 chains of equal length, one for each strip of the core, and each chain runs up the west half of its
-strip and down the east half, so that both ends lie near its pins on the south edge. SDFH has only an inverted output, so every
-stage of a chain inverts. Each chain ends through a buffer on its scan_out port.
+its scan enable on scan_en. After global placement the flops are stitched into 16 chains. Chain 0 holds the clk_ring flops. The
+clk_core flops are split by x into 15 chains of equal length, one for each strip of the core, and each chain runs up the west half
+of its strip and down the east half, so that both ends lie near its pins on the south edge. SDFH has only an inverted output, so
+every stage of a chain inverts. Each chain ends through a buffer on its scan_out port.
+
+Eight flops are not scanned. They are listed below.
+
+==================================================  ==========  ===========================================================
+Flop                                                Clock       Reason
+==================================================  ==========  ===========================================================
+u_core_reset_sync.first_stage, .second_stage        clk_core    Reset synchronizer. In test mode the reset input bypasses
+                                                                it, and shifting data through it would reset the block
+u_ring_reset_sync.first_stage, .second_stage        clk_ring    As above, for the ring domain
+u_ring_node.u_cfg_request_sync.first_stage          clk_core    First stage of a bit synchronizer. It samples an
+                                                                asynchronous signal and may go metastable, so it must not
+                                                                feed a scan path or end a chain
+u_ring_node.u_cfg_acknowledge_sync.first_stage      clk_ring    As above
+u_ring_node.u_status_request_sync.first_stage       clk_ring    As above
+u_ring_node.u_status_acknowledge_sync.first_stage   clk_core    As above
+==================================================  ==========  ===========================================================
+
+The second stages of the bit synchronizers are scanned. A shift through every chain is simulated on the final netlist by
+``scripts/scan_shift.py`` (section 12).
 
 9.9 Flow
 --------
@@ -212,7 +248,20 @@ Floorplan            CORE_UTILIZATION 54, CORE_ASPECT_RATIO 0.625, CORE_MARGIN 2
 Global placement     Density 0.62, timing- and routability-driven, chains stitched by ``flow/scan_stitch.tcl``
 Detailed placement   Buffering and sizing for slew and capacitance, legalization, then setup and hold repair at both
                      corners with a hold margin of 10 ps, and legalization again
+Clock tree           From the repaired placement. Clock wires modelled on M5, root buffer BUFx16f_ASAP7_75t_SL,
+                     branch buffers BUFx12_ASAP7_75t_SL, sink clustering. SRAM clock buffers, delay trim, constraints
+                     read again and setup and hold repair at both corners as in section 9.6, then legalization
+Global route         Signals on M2 to M7, clocks on M4 to M7, the platform's layer adjustment of 0.25. Buffering and
+                     sizing, setup and hold repair with global-route parasitics, incremental global route, antenna
+                     check
+Detailed route       Up to 64 iterations, then up to five rounds of antenna repair each followed by detailed route,
+                     filler cells
+Finish               The M8 and M9 straps get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm/um), because the
+                     platform gives them none and the power grid analysis stops without it. Extraction, reports and
+                     the GDS
 ===================  =============================================================================================
+
+The platform has no metal fill rules for ASAP7, so the fill step adds no shapes. Filler cells close every row.
 
 Timing is repaired at the slow and the fast corner together. The fake SRAMs' typical view serves both.
 

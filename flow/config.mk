@@ -81,3 +81,22 @@ endif
 # ============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The tree is built with the SDC of the flow and timed afterwards with the
+# SDC sourced again, whose port budgets follow the registers' arrival. Timing
+# repair after the tree therefore runs in POST_CTS_TCL.
+export ERSU_SDC               = $(ERSU_ROOT)/constraints/ersu_rx.sdc
+export PRE_CTS_TCL            = $(ERSU_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(ERSU_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                                -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_FINAL_REPORT_TCL         = $(ERSU_FLOW)/final_pre.tcl

@@ -1,0 +1,160 @@
+# ============================================================================
+# cts_post.tcl
+# SRAM clocks, delay trim, constraints and repair after the tree
+# ============================================================================
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc clock_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Nets from a net up to the clock port, with the master that drives each step
+proc clock_ancestors {net} {
+  set chain {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst  [$driver getInst]
+    set input [clock_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+    lappend chain [list [$net getName] [[$inst getMaster] getName]]
+  }
+  return $chain
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the
+# nearest register leaf that hangs from the SRAM's own clock net with no clock
+# gate in between. Hanging the pin on the leaf itself would put up to 50 um of
+# wire and the SRAM's pin on a leaf sized for a few registers.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[string match "*DF*" [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaves [list $net [[$driver getInst] getLocation] [clock_ancestors $net]]
+  }
+}
+puts "cts_post: [llength $leaves] register leaf nets"
+
+set sram_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
+set halo [expr {round(3.0 * $micron)}]
+foreach entry $::ersu_sram_clocks {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin  [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net location ancestors
+    set reached [expr {[$net getName] eq $net_name}]
+    set gated 0
+    foreach step $ancestors {
+      lassign $step ancestor master
+      if {$ancestor eq $net_name} {
+        set reached 1
+        break
+      }
+      if {[string match "ICG*" $master]} {
+        set gated 1
+      }
+    }
+    if {!$reached || $gated} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts_post: no register leaf of $net_name for $inst_name"
+  }
+
+  set name   "clkbuf_sram_[string map {. _} $inst_name]"
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set output [odb::dbNet_create $block "clknet_sram_[string map {. _} $inst_name]"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+
+  # Beside the pin, outside the macro's halo
+  set box [$inst getBBox]
+  if {$pin_x <= [$box xMin] + $micron} {
+    set x [expr {$pin_x - $halo - [[$buffer getMaster] getWidth]}]
+  } else {
+    set x [expr {$pin_x + $halo}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_post: %s clk by %s from %s, %.1f um away" $inst_name $name [$best getName] \
+    [expr {$best_distance / double($micron)}]]
+}
+global_connect
+
+# ============================================================================
+# Constraints with the tree built
+# ============================================================================
+# The port budgets count from the registers' mean clock arrival, which needs
+# the built tree
+set ::clock_tree_built 1
+source $::env(ERSU_SDC)
+estimate_parasitics -placement
+
+# ============================================================================
+# Delay trim
+# ============================================================================
+source $::env(ERSU_FLOW)/clock_trim.tcl
+trim_clock_delays clk_core
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+report_tns
+report_wns
+report_worst_slack -min
