@@ -15,6 +15,7 @@ LOGS      := $(WORK)/logs
 STAMPS    := $(WORK)/stamps
 THREADS   ?= 6
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 ERSU_DESIGN ?= $(CURDIR)/design.json
 RTL := $(or $(VERILOG_FILES),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ERSU_DESIGN)))
@@ -34,10 +35,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place detail ci ci-flow check-flow check-floorplan \
-  check-floorplan-test early model-check own-checks clean FORCE
+.PHONY: all synth floorplan place detail cts route final signoff ci ci-flow check-flow check-floorplan \
+  check-floorplan-test early model-check own-checks final-checks pictures clean FORCE
 
-all: detail
+all: final
 
 # ============================================================================
 # Flow stages
@@ -47,11 +48,17 @@ SYNTH_INPUTS     := flow/config.mk flow/synth.tcl constraints/ersu_rx.sdc
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS     := flow/config.mk flow/scan_stitch.tcl
 DETAIL_INPUTS    := flow/config.mk
+CTS_INPUTS       := flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl constraints/ersu_rx.sdc
+ROUTE_INPUTS     := flow/config.mk flow/grt_pre.tcl
+FINAL_INPUTS     := flow/config.mk flow/final_pre.tcl
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_3_place_gp.odb
 detail:    $(RESULTS)/3_6_place_repair_timing.odb
+cts:       $(RESULTS)/4_cts.odb
+route:     $(RESULTS)/5_route.odb
+final:     $(RESULTS)/6_final.gds
 
 $(STAMPS)/synth: $(RTL) $(SYNTH_INPUTS) FORCE
 	@flow/stamp $@ $(RTL) $(SYNTH_INPUTS) <(echo "$(DONT_USE)")
@@ -80,6 +87,28 @@ $(STAMPS)/detail: $(RESULTS)/3_3_place_gp.odb $(DETAIL_INPUTS) FORCE
 
 $(RESULTS)/3_6_place_repair_timing.odb: $(STAMPS)/detail
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+
+# The tree starts from the repaired placement
+$(STAMPS)/cts: $(RESULTS)/3_6_place_repair_timing.odb $(CTS_INPUTS) FORCE
+	@flow/stamp $@ $(RESULTS)/3_6_place_repair_timing.odb $(CTS_INPUTS)
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS) FORCE
+	@flow/stamp $@ $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_INPUTS)
+
+# The layer adjustments are given to the routing stage alone, because the
+# placer reads the global routing settings too
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb $(FINAL_INPUTS) FORCE
+	@flow/stamp $@ $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FINAL_INPUTS)
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(ORFS) do-finish do-gds
 
 # ============================================================================
 # Checks
@@ -126,6 +155,35 @@ own-checks:
 	python3 scripts/fourstate_sim.py --selftest
 	python3 scripts/pilot_latency.py
 	python3 scripts/pilot_latency.py --selftest
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every step runs, and the target fails at the end if any of them failed
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(MAKE) own-checks final-checks || status=1; \
+	exit $$status
+
+# The two scan simulations take about six minutes each and run beside the
+# database checks
+final-checks: $(RESULTS)/6_final.gds
+	status=0; \
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.v > $(WORK)/scan_shift.log 2>&1 & shift_check=$$!; \
+	python3 scripts/scan_shift.py --selftest $(RESULTS)/6_final.v > $(WORK)/scan_shift_selftest.log 2>&1 & shift_selftest=$$!; \
+	scripts/check_final.sh $(RESULTS) $(WORK)/final_checks || status=1; \
+	scripts/check_final.sh --selftest $(RESULTS) || status=1; \
+	wait $$shift_check || status=1; \
+	tail -n 20 $(WORK)/scan_shift.log; \
+	wait $$shift_selftest || status=1; \
+	tail -n 5 $(WORK)/scan_shift_selftest.log; \
+	exit $$status
+
+pictures: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/routed.png
 
 clean:
 	rm -rf $(WORK)
