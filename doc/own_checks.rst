@@ -6,7 +6,8 @@
 12 Project checks
 =================
 
-Two properties of the RTL are not measured by the sign-off command and are checked by scripts of the project. Each script
+Some targets of the hand-off sheet are not measured by the sign-off command and are checked by scripts of the project. Two of
+them judge the RTL, and the others judge the final netlist and database (sections 12.3 and 12.4). Each RTL script
 builds its own harness around ``ersu_rx`` and plays a case from ``tests/cases`` through a stream source that keeps the FFT's
 12-cycle minimum gap and waits for the format outputs before the HE-LTF. Both scripts build under
 ``/var/cache/ersu/checks``.
@@ -73,3 +74,53 @@ The first runs could not compile the RTL in Icarus Verilog 13, which rejects ``i
 patterns with member names and some struct member selects. The RTL was rewritten without them. The same runs showed that the
 ``admit`` function in ``tone_in`` read module signals that were not among its arguments, so an event-driven simulator did not
 evaluate it again when they changed. It now takes them as arguments.
+
+12.3 Final database checks
+--------------------------
+
+``scripts/check_final.sh RESULTS REPORTS`` runs the checks of the final database and writes a log of each into ``REPORTS``.
+``make signoff`` runs it on ``build/ersu_rx/results`` after the flow. A check passes only on exit code 0 with its closing line
+in the log, so that a session cut short is no pass. The timing checks load one corner in each OpenROAD session, extract the
+parasitics of the routed database with the platform's extraction rules and read the functional constraints with
+``clock_tree_built`` set. The checks are listed below.
+
+========================  ==========================================================  ==========================================
+Check                     Measures                                                    Limit
+========================  ==========================================================  ==========================================
+``check_slvt.py``         SLVT cells as a share of the standard cells with logic      32%
+                          (macros and tap cells left out)
+``check_utilization``     Cell and macro area over the core, at the floorplan and at  54% ± 0.5 at the floorplan, below 100% at
+``.py``                   the end (tap, tie, filler and decap cells left out)         the end
+``check_floorplan.py``    Section 9.10, on the final database                         As in section 9.10
+``report_net_slack``      Worst setup and hold slack through the outputs of the hold  Reported at the slow and the fast corner;
+``.tcl``                  register and of the branch-metric registers that feed the   fails only when the nets cannot be found
+                          ACS array, functional mode                                  or timed
+``check_clock``           Latency of the rising clk_core edge from the port to every  Insertion delay 350 ps, skew 80 ps, late
+``_latency.tcl``          flop and SRAM clock pin at the slow corner; clock gates     arrivals
+                          are nodes of the tree and are not counted as sinks
+========================  ==========================================================  ==========================================
+
+The hold register takes the name of the hold wire in the flat netlist (for example ``chan_ram.hold$_SDFF_PP0_``), so the report
+finds it by that pattern and fails unless exactly one register matches. ``scripts/check_final.sh --selftest RESULTS`` runs every
+check on an empty folder, where each must fail, and each check on a copy of the database with one planted fault: SLVT cells
+in place of the others, a core area changed at the floorplan, chan_ram turned to R0, the hold register renamed and a delay on
+one clock leaf.
+
+In this pass the SLVT, utilization and floorplan checks were run on the global-route database of run r05 and passed (9.3% SLVT,
+54.22% and 62.03%). The slack report, the latency check and the self-test need a routed database and were not run on one.
+
+12.4 Scan shift
+---------------
+
+``scripts/scan_shift.py NETLIST`` traces every chain of a gate netlist from ``scan_in[k]`` through the SI and QN pins, buffers
+and inverters to ``scan_out[k]``, which gives each chain's length, its inversion parity and its clock. It then simulates the
+netlist in Icarus Verilog with the platform's cell models and the SRAM models, with scan_en and test_mode high and both resets
+inactive, shifts a random stream into all 16 chains at once and requires every bit at ``scan_out[k]`` after exactly the
+chain's length of clocks, inverted when the parity is odd. An unknown bit, a forked or broken chain, a wrong clock, a scan flop
+in no chain or a missing port fails. The cell models have no delay, so every flop output gets 20 ps in the simulation copy of
+the netlist, which keeps a flop behind a later branch of the tree from taking its neighbour's new value. ``--selftest`` moves
+one scan input onto its neighbour's net in chain 3 and ties one scan enable low in chain 9, and passes only if both are caught.
+
+The check passed on the placed netlist of r03 and on the clock-tree netlist of r04: chain 0 has 242 flops with even parity,
+chains 1 to 14 have 536 flops each and chain 15 has 537 with odd parity, 8,283 scan flops in all, in 1,106 clocks and about
+six minutes. The self-test failed as required on both. The final netlist of a routed run has not been simulated yet.

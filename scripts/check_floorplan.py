@@ -3,6 +3,7 @@
 # Floorplan, pin, scan and layer targets of the placed block
 # ============================================================================
 # Run as: openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb CONFIG.mk
+# PLACED.odb may be any later database too, such as 6_final.odb
 import fnmatch
 import re
 import sys
@@ -215,7 +216,12 @@ def loads(net):
     return [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
 
 
-def reaches(net, target, depth=4):
+# Timing repair after placement puts hold and repair buffers into the chains
+def is_buffer(inst):
+    return inst.getMaster().getName().startswith(("BUF", "HB"))
+
+
+def reaches(net, target, depth=64):
     """Whether the net is the target net or drives it through buffers."""
     if net is None or target is None:
         return False
@@ -225,14 +231,26 @@ def reaches(net, target, depth=4):
         return False
     for iterm in loads(net):
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith("BUF") and reaches(inst.findITerm("Y").getNet(), target, depth - 1):
+        if is_buffer(inst) and reaches(inst.findITerm("Y").getNet(), target, depth - 1):
             return True
     return False
 
 
+def scan_inputs(net, depth=64):
+    """Scan inputs that the net drives directly or through buffers."""
+    found = []
+    for iterm in loads(net):
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            found.append(iterm)
+        elif depth > 0 and is_buffer(inst):
+            found += scan_inputs(inst.findITerm("Y").getNet(), depth - 1)
+    return found
+
+
 def clock_port(inst):
     net = inst.findITerm("CLK").getNet()
-    for _ in range(16):
+    for _ in range(64):
         for bterm in net.getBTerms():
             return bterm.getName()
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
@@ -256,12 +274,9 @@ for chain in range(CHAINS):
         fail(f"chain {chain} has no ports")
         continue
     net = start_term.getNet()
-    for iterm in loads(net):
-        if iterm.getInst().getMaster().getName().startswith("BUF"):
-            net = iterm.getInst().findITerm("Y").getNet()
     flops = []
     while True:
-        stages = [iterm for iterm in loads(net) if iterm.getMTerm().getName() == "SI"]
+        stages = scan_inputs(net)
         if len(stages) != 1:
             break
         flop = stages[0].getInst()

@@ -69,6 +69,13 @@ name  = "fakeram7_64x28"
 model = ["rtl/model/fakeram7_64x28.sv"]
 
 # ============================================================================
+# Power
+# ============================================================================
+[power]
+workload = "test=workload"
+mode     = "func"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
@@ -85,6 +92,12 @@ scheme = "synchroniser"
 from   = ["rst_core_n", "rst_ring_n"]
 modes  = ["func"]
 reason = "asynchronous reset inputs, each through a plain two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "static"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"

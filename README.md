@@ -9,29 +9,31 @@ findings with their covering tests are in `doc/design_review.rst`.
 
 ![Placed layout of run r03](runs/placed.png)
 
-**Status: not signed off.** The flow reaches detailed placement with timing repair. There is no clock tree, routing, GDS or
-whole sign-off run yet, so the sign-off checks of timing with parasitics, layout, power, IR drop, DRC and LVS have not run.
+**Status: not signed off.** The flow runs through the clock tree, global route and detailed route. The first run through
+routing (r05) met setup after the tree and ended global route at -5 ps with no overflow, but its detailed route still had
+10,914 violations after two passes, most of them M3 shorts that point at the power grid's via stacks, and it was stopped
+before the GDS. The whole sign-off run, DRC, LVS, extracted timing, power and IR drop have therefore not run yet.
 
 ## Targets and results
 
-The table gives each target of the hand-off sheet against the latest measurement and the run that made it. Runs r01 to r03 are
+The table gives each target of the hand-off sheet against the latest measurement and the run that made it. Runs r01 to r05 are
 recorded in `runs/`. Sign-off figures come from `signoff run signoff/ersu_rx.toml --only lock,design,bench,coverage,mutants`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off; at placement the aim is a worst slack of -47 ps or better | +1.0 ps after placement repair, ideal clocks, wires estimated from placement | r03 |
-| Hold, after placement repair | 8 ps uncertainty, SS and FF | +22 ps after 2,247 hold buffers, ideal clocks (flow log) | r03 |
-| clk_ring | 10 ns, 300 ps uncertainty | no failing ring path after repair | r03 |
+| clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off | -5.0 ps, TNS -9 ps after global route with repair, propagated clocks, global-route parasitics | r05 |
+| Hold, SS and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +0.6 ps after global route (flow metric); -9.1 ps at an SRAM data input after the tree | r05 |
+| clk_ring | 10 ns, 300 ps uncertainty | not measured separately in r05; no failing ring path after placement repair in r03 | r03 |
 | Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65) | bench workload, commit 935cd8c |
 | ACS units | 32 to 64 | 32, chosen as nearest the planned cell count | spec section 7.3, run r01 |
 | Pilot loop latency | at most 22 cycles | 20 cycles | `scripts/pilot_latency.py`, commit 935cd8c |
-| Insertion delay, skew | at most 350 ps, 80 ps | not measured, no clock tree yet | |
+| Insertion delay, skew | at most 350 ps, 80 ps | 318 to 373 ps at the registers after the tree (placement wires): 373 ps and 55 ps, not yet on a routed database | r05 |
 | Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | constrained in every mode; sign-off timing not run | |
-| SLVT share | at most 32 % of cells | 7.7 % of instances after placement repair | r03 |
-| Outline | rectangle 1.6:1, 54 % starting utilization | 20,716 um2 core at 1.6:1, 54 % at the floorplan, 58 % after placement repair | r03 |
-| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 (floorplan check) | `make check-floorplan` |
+| SLVT share | at most 32 % of cells | 9.3 % of 69,218 cells after global route (`scripts/check_slvt.py`) | r05 |
+| Outline | rectangle 1.6:1, 54 % starting utilization | core 182.412 x 113.670 um (20,735 um2), die 186.498 x 118.061 um; 54.2 % at the floorplan, 62.0 % after global route (`scripts/check_utilization.py`) | r05 |
+| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 (floorplan check, also on the global-route database) | `make check-floorplan`, r05 |
 | Static IR drop | at most 3 % per rail | not measured | |
-| Cells | about 50,000 (limit file: 100,000) | 60,367 after synthesis | r03 |
+| Cells | about 50,000 (limit file: 100,000) | 60,571 after synthesis | r05 |
 | Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 10 runs pass; coverage passes | signoff, commit 935cd8c |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 26 of 30, 17 of 20 | signoff, commit 935cd8c |
 | Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate_sim.py`, commit 935cd8c |
@@ -48,7 +50,8 @@ picture, and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Bench, coverage and mutants through `signoff`, the model and RTL checks, then the flow through global placement with its checks and `signoff run --early` |
-| `make detail` | Synthesis, floorplan, placement and timing repair into `build/ersu_rx`, each stage redone when the content of its inputs changes |
+| `make final` | Synthesis, floorplan, placement, clock tree, routing and the GDS into `build/ersu_rx`, each stage redone when the content of its inputs changes (`make detail`, `cts` and `route` stop earlier) |
+| `make signoff` | `make final`, then `signoff run signoff/ersu_rx.toml`, the RTL checks and the checks of the final database (SLVT share, utilization, pins and macros, hold and branch-metric slack, insertion delay and skew, scan shift), each with its self-test |
 | `make model-check` | Regenerates the test cases from the reference model and compares them with `tests/cases` |
 | `make own-checks` | Four-state simulation and pilot loop latency, each with a planted fault that it must catch |
 
@@ -60,12 +63,12 @@ placement to save about ten minutes, so its placement is not the one that the ru
 | Folder | Contents |
 |---|---|
 | `rtl/` | The RTL, one module per file, with the SRAM, synchronizer and reset wrappers; `rtl/model/` holds the SRAM models |
-| `tb/` | The self-checking top-level bench and its open items (`tb/pending`) |
+| `tb/` | The self-checking top-level bench |
 | `model/` | The bit-exact reference model, transmitter, channel and the generator of `tests/cases/` |
 | `tests/` | Generated test cases and the unit tests of each unit |
 | `constraints/` | SDC by mode, arranged by clock and interface |
-| `flow/` | Synthesis, floorplan, power grid, scan and placement scripts for the flow |
+| `flow/` | Synthesis, floorplan, power grid, scan, placement, clock tree and routing scripts for the flow |
 | `scripts/` | The project's own checks |
-| `signoff/` | The sign-off configuration and the locked limits |
+| `signoff/` | The sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | Specification, interface, review, physical design and verification |
 | `runs/` | The run table, run records and the layout picture |
