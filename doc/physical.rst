@@ -290,39 +290,22 @@ the check fails.
 9.11 Results
 ------------
 
-Two runs of the complete RTL are reported. The flow run took the RTL through detailed placement and timing repair as configured.
-The CI run ran ``.ci/run`` on a clean copy of the repository with CI set and an empty home directory. The RTL changed between
-the two runs, so their cell counts differ. The figures are listed below. Cell counts leave out taps and end caps, and the timing
-is at the slow corner with ideal clocks and placement parasitics.
+The latest run of the complete block is r05, whose record is kept with the run table in ``runs/``. Its main figures at the slow
+corner are listed below. Cell counts leave out taps and end caps.
 
-=============================  ========================================  ========================================
-Figure                         Flow run                                  CI run
-=============================  ========================================  ========================================
-Synthesis                      60,087 cells, 7,481 flops, 87 clock       62,874 cells, 84 clock gates, 6 min 43 s
-                               gates, 6 min 44 s
-Utilization at the floorplan   54.2%                                     54.2%
-Floorplan stages               6 min 45 s, with the first timing         4 min 30 s
-                               repair
-Scan                           7,473 scan flops, 8 synchronizer flops    7,308 scan flops, 8 synchronizer flops
-                               kept out. Chain 0 holds 242 flops, the    kept out
-                               others 482 or 483
-Global placement               10 min 45 s                               3 min 31 s, without the timing- and
-                                                                         routability-driven passes
-Detailed placement and repair  29 min 30 s. 64,709 cells, 8,810 um²,     Not run
-                               59.4% utilization, SLVT 8.5% of the
-                               cells
-Setup after repair             WNS -91 ps, TNS -834 ps, all in the       Not run
-                               CORDIC of pilot_track
-Hold after repair              WNS -1.3 ps                               Not run
-check_flow, check_floorplan    Pass (check_floorplan also on the         Pass
-                               legalized database)
-Early sign-off                 Not run                                   Partial: lock, placement, constrained,
-                                                                         exceptions and sdc passed
-check-floorplan-test           Not run                                   The check fails, as required
-Sign-off crossings, equiv,     Not run                                   Pass, on the placed database with scan_en
-size and structure                                                       held at 0
-Whole CI run                                                             20 min 3 s, bench included
-=============================  ========================================  ========================================
+================================  ===============================================================================
+Figure                            r05
+================================  ===============================================================================
+Synthesis                         60,571 cells, 11,094 um² with the macros, 7 min 29 s
+Utilization                       54.2% at the floorplan, 62.0% after global route
+Scan                              8,283 scan flops in 16 chains, 8 synchronizer flops kept out
+Clock tree                        Register latency 318 to 373 ps with placement wires, 19 delay buffers trimmed
+Setup, hold after the tree        +0.2 ps and TNS 0; -9.1 ps at an SRAM data input after 143 hold buffers
+Global route                      No overflow; setup -5.0 ps, TNS -9 ps; hold +0.6 ps
+Detailed route                    37,285 violations after the first pass and 10,914 after the second, 8,414 of them
+                                  M3 shorts; stopped in the third pass as not converging
+================================  ===============================================================================
 
-An earlier run held the pin strips of section 9.3 at 50% density, and its detailed placement stopped at the placement check
-(DPL-0004). Clock tree synthesis, routing and the full sign-off run were not part of these runs.
+The M3 shorts are traced in the run record to the power grid's via stacks from M2 to M9, which span the full width of each
+strap on M3 and M4 at every rail (section 9.5), so the grid must change before the next routing run. No GDS has been written
+yet, so DRC, LVS, extracted timing, power, IR drop and the checks of section 12.3 on a final database have not run.

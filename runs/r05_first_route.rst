@@ -10,8 +10,8 @@ r05: first run through routing
 The fifth run started from an empty build folder with ``make final`` at commit 495550b plus the clock tree and routing stages
 of commit 30df07e, whose RTL is that of commit 1c063e7. Synthesis, floorplan, placement and the clock tree ran once in that
 invocation. The routing stages were stopped once and redone from the same clock tree database after the global route layer
-adjustments of commit 11e2747 were added, as described below. The run did not reach the GDS within the working session, so the
-whole sign-off run of this pass is still to be made.
+adjustments of commit 11e2747 were added, as described below. The second detailed route did not converge and was stopped in its
+third pass, so the run wrote no GDS, and the whole sign-off run of this pass is still to be made.
 
 Results
 =======
@@ -37,7 +37,8 @@ Worst setup slack after global route        -5.0 ps, TNS -9.0 ps
 Worst hold slack after global route         +0.6 ps (flow metric)
 Utilization after global route              62.0% of the core, cells and macros
 SLVT share after global route               9.3% of 69,218 cells
-Detailed route, first and second pass       37,285 and 10,914 violations, 8,414 of them M3 shorts
+Detailed route, first and second pass       37,285 and 10,914 violations, 8,414 of them M3 shorts;
+                                            10,674 halfway through the third pass
 ==========================================  ===========================================================
 
 Detailed route
@@ -68,7 +69,7 @@ still shorts on M3::
     Short                0     63   8414      0      2      0      0
     eolKeepOut           0    885     46      0     67      0      1
 
-Each pass took about 35 to 40 minutes on 10 threads, and the routing could not end within the session. The router writes the
+Halfway through the third pass the count still stood at 10,674, so the run was stopped there as not converging. Each pass took about 35 to 40 minutes on 10 threads. The router writes the
 places of its markers only from the fifth pass on, so they have not been read. The power grid's vias are the likely cause. The
 grid joins the M2 rails to the M9 straps by via stacks at every crossing, 5,057 of them, and each stack spans the whole 1.5 um
 width of its strap on M3 and M4::
@@ -78,8 +79,15 @@ width of its strap on M3 and M4::
 
 Under each strap of a net, a horizontal M3 bar stands on every second rail, 0.54 um apart, so no vertical M3 wire can cross the
 1.6 um strap column, and the straps cover 27% of the core. Global routing does not see this, because its M3 capacity was
-reduced only by the layer adjustment. The next run will narrow the stacks below M5 (an intermediate strap layer, or fewer via
-columns in each array) and check the DRC markers of the first passes against them.
+reduced only by the layer adjustment. A trial floorplan outside the flow, with ``-max_columns 2`` on the M2 to M9 connection,
+narrowed the stacks to two cuts::
+
+    VIA23_1_2_114_114    5153  M2 0.142 x 0.018 um   M3 0.132 x 0.028 um
+    VIA34_1_2_114_114    5153  M3 0.142 x 0.034 um   M4 0.154 x 0.024 um
+
+In that trial pdngen also dropped 28 via stacks between M4 and M9 over the macros (PDN-0195), which the grid check and the IR
+drop must settle. The next run will narrow the stacks below M5, check the macro connections and compare the DRC markers of the
+first passes with the stacks.
 
 Not checked
 ===========

@@ -24,5 +24,6 @@ r04    495550b+  Clock tree, on the  -30       -0.17      -78 ps   n/a       n/a
                  placement of r03
 r05    11e2747   Detailed route,     -5.0      -0.009     +0.6 ps  0         10,914   9,661           r05_first_route.rst
                  second pass
-                 (stopped)
+                 (stopped, not
+                 converging)
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
