@@ -107,7 +107,11 @@ in place of the others, a core area changed at the floorplan, chan_ram turned to
 one clock leaf.
 
 In this pass the SLVT, utilization and floorplan checks were run on the global-route database of run r05 and passed (9.3% SLVT,
-54.22% and 62.03%). The slack report, the latency check and the self-test need a routed database and were not run on one.
+54.22% and 62.03%), and on the tree database of r04. The slack report, the latency check and their part of the self-test need a
+routed database, which no run has written yet. In a scratch copy that used placement parasitics in place of extraction, on the
+tree database of r04, the renamed hold register and a slow clock leaf were both caught, and the late clk_core arrivals at the
+flops and SRAMs read 347 to 514 ps (the SRAMs hung on register leaves, as in r04). Those figures are estimates and judge nothing.
+The other planted faults (missing databases, SLVT cells, a changed core, chan_ram turned to R0) failed as required on r04.
 
 12.4 Scan shift
 ---------------

@@ -63,7 +63,6 @@ run_checks() {
   verdict net_slack_fast "$(cat "$reports/net_slack_fast.rc")" "$reports" "groups with negative slack"
   verdict clock_latency "$(cat "$reports/clock_latency.rc")" "$reports" "check_clock_latency: PASS"
 
-  cat "$reports/summary.txt"
   ! grep -q FAIL "$reports/summary.txt"
 }
 
@@ -139,7 +138,7 @@ selftest() {
     $OPENROAD -python scripts/check_floorplan.py "$results/2_1_floorplan.odb" "$bad/orientation.odb" flow/config.mk
 
   $OPENROAD -python scripts/bad_copy.py hold_name "$results/6_final.odb" "$bad/hold_name.odb" >"$bad/hold_name_copy.log" 2>&1
-  expect_failure net_slack "$bad/net_slack.log" "0 registers are named after the hold wire" \
+  expect_failure net_slack "$bad/net_slack.log" "no register is named after the hold wire" \
     env ERSU_ODB="$bad/hold_name.odb" ERSU_CORNER=slow ERSU_LIBS="$SLOW_LIBS" ERSU_SPEF="$bad/hold_name.spef" \
     $OPENROAD scripts/report_net_slack.tcl
 

@@ -34,7 +34,11 @@ read_db $::env(ERSU_ODB)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 file mkdir [file dirname $spef]
+file delete -force $spef
 write_spef $spef
+if {![file exists $spef]} {
+  error "final_session: extraction gave no parasitics, so the database is not routed"
+}
 read_spef $spef
 
 # ============================================================================
@@ -49,10 +53,37 @@ set_operating_conditions -analysis_type on_chip_variation
 # model, which a later load does not reach. The parasitics are read again.
 read_spef $spef
 
-# Every driven net must carry extracted parasitics
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated} $annotation] || ![regexp {Found 0 partially} $annotation]} {
-  error "final_session: nets without parasitics: [string trim $annotation]"
+# Every loaded net must carry extracted parasitics. Outputs that drive
+# nothing, such as the spare SN of an adder cell or the tree's dummy loads,
+# have none.
+proc drives_a_load {name} {
+  if {[string first / $name] < 0} {
+    set object [get_ports -quiet $name]
+  } else {
+    set object [sta::find_pin $name]
+  }
+  if {$object eq "" || $object eq "NULL"} {
+    return 1
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq ""} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  expr {[llength $loads] + [llength $ports] > 0}
+}
+
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name ne "" && ![string match Found* $name] && [drives_a_load $name]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  error "final_session: [llength $bare] loaded nets have no parasitics, such as the one driven by [lindex $bare 0]"
 }
 if {[llength [all_clocks]] == 0} {
   error "final_session: the functional SDC created no clock"

@@ -36,12 +36,16 @@ proc output_pins {cells} {
 # The registered pipeline hold (hold_q of hold_ctrl) takes the name of the
 # hold wire that it drives, whichever unit's port that alias came from
 set hold_cells [registers_named {(^|\.)hold(_q)?(\$|$)}]
-if {[llength $hold_cells] != 1} {
-  error "report_net_slack: [llength $hold_cells] registers are named after the hold wire, exactly one is expected: [lmap cell $hold_cells {get_full_name $cell}]"
+if {[llength $hold_cells] == 0} {
+  error "report_net_slack: no register is named after the hold wire"
+}
+if {[llength $hold_cells] > 1} {
+  error "report_net_slack: several registers are named after the hold wire: [lmap cell $hold_cells {get_full_name $cell}]"
 }
 
-# Branch metric copies, their deltas and force flags: every register of
-# viterbi_branch, each feeding the ACS units of its group
+# The two branch groups hold every register of viterbi_branch, that is the
+# metric copies and their deltas and force flags, each copy feeding the ACS
+# units of its group
 set groups [dict create \
   hold          $hold_cells \
   branch        [registers_named {^u_viterbi\.u_acs_array\.branch\[\d+\]}] \

@@ -27,7 +27,7 @@ recorded in `runs/`. Sign-off figures come from `signoff run signoff/ersu_rx.tom
 | Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65) | bench workload, commit 935cd8c |
 | ACS units | 32 to 64 | 32, chosen as nearest the planned cell count | spec section 7.3, run r01 |
 | Pilot loop latency | at most 22 cycles | 20 cycles | `scripts/pilot_latency.py`, commit 935cd8c |
-| Insertion delay, skew | at most 350 ps, 80 ps | 318 to 373 ps at the registers after the tree (placement wires): 373 ps and 55 ps, not yet on a routed database | r05 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 318 to 373 ps at the flops after the tree, midway between early and late arrival, placement wires: 373 ps and 55 ps. The project check judges late arrivals with the SRAMs, which read higher; not yet run on a routed database | r05 |
 | Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | constrained in every mode; sign-off timing not run | |
 | SLVT share | at most 32 % of cells | 9.3 % of 69,218 cells after global route (`scripts/check_slvt.py`) | r05 |
 | Outline | rectangle 1.6:1, 54 % starting utilization | core 182.412 x 113.670 um (20,735 um2), die 186.498 x 118.061 um; 54.2 % at the floorplan, 62.0 % after global route (`scripts/check_utilization.py`) | r05 |
