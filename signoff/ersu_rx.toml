@@ -82,7 +82,7 @@ mode     = "func"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are inserted after the floorplan; scan_en is low in functional operation"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched at placement; scan_en, also the clock gates' test enable, is low in functional operation"
 
 # ============================================================================
 # Crossings
