@@ -6,6 +6,11 @@
 # must run in separate sessions because extract_parasitics rewrites the
 # wires of every net and drops the router's patches, so the session that
 # routes and writes the database never extracts.
+# The timing session mends what it can by swapping cells to another
+# threshold voltage of the same footprint: drivers of slow nets to a faster
+# one, cells on a failing hold path to a slower one. Those swaps need no
+# routing. Only misses that remain go to the repair with new cells and the
+# incremental route.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set step        $::env(ECO_STEP)
@@ -167,9 +172,9 @@ proc vt_swaps {pins} {
   set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
   set swaps [dict create]
   foreach pin $pins {
-    set split [string last / $pin]
-    set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    # The database escapes the brackets of a name, so the pin is looked up
+    # through the timer and not by its printed name
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
     foreach driver [[$iterm getNet] getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -189,6 +194,179 @@ proc vt_swaps {pins} {
         error "eco: no faster cell of the same footprint for [$cell getName] ($master)"
       }
       dict set swaps [$cell getName] [$swap getName]
+    }
+  }
+  return $swaps
+}
+
+# Placed cells whose place, orientation and master are those recorded
+# before the repair are locked; the list is returned so that they can be
+# released after legalization
+proc lock_unchanged {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set name [$inst getName]
+    set now  [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+# The detailed router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the repair did not touch. The net's wire is then
+# removed and the route run again, at most three times; any other error, or
+# the same pin twice, stops the stage.
+proc route_with_retries {route_args} {
+  set block [ord::get_db_block]
+  set seen  {}
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231} $message]} {
+      error "eco: detailed_route failed: $message"
+    }
+    # The router prints the database's names, brackets escaped
+    set pins [lmap {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      set pin
+    }]
+    set pins [lsort -unique $pins]
+    if {$pins eq "" || $attempt > 3} {
+      error "eco: detailed_route stopped with DRT-1231 after $attempt attempts ($pins)"
+    }
+    foreach pin $pins {
+      if {$pin in $seen} {
+        error "eco: pin $pin has no access point after its net was routed again"
+      }
+      lappend seen $pin
+      set split [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names an unknown instance in $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      set net   [$iterm getNet]
+      set wire  [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: attempt $attempt stopped on $pin; wire of [$net getName] removed"
+    }
+  }
+}
+
+# A hold miss is first mended by moving cells of its failing path to a
+# slower threshold voltage of the same footprint. The routed wires stay as
+# they are, so no net is routed again. Candidates are the path's drivers from
+# the endpoint back to the launching register, clock cells excluded. A swap
+# is kept only if it raises the endpoint's slack, keeps every setup check and
+# every other hold check at least where it was or at 0 ps, and puts no pin
+# over its slew limit; otherwise it is undone.
+proc slower_master {master} {
+  set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  dict for {from to} $slower {
+    if {[string match *$from $master]} {
+      set swap [[ord::get_db] findMaster [string range $master 0 end-[string length $from]]$to]
+      set old  [[ord::get_db] findMaster $master]
+      if {$swap ne "NULL" && [$swap getWidth] == [$old getWidth] && [$swap getHeight] == [$old getHeight]} {
+        return $swap
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+proc hold_path_cells {endpoint corner} {
+  set target [get_ports -quiet $endpoint]
+  if {$target eq ""} {
+    set target [get_pins $endpoint]
+  }
+  set end   [lindex [find_timing_paths -path_delay min -corner $corner -to $target] 0]
+  set cells {}
+  foreach pin [lrange [[$end path] pins] 1 end] {
+    if {![$pin is_driver]} {
+      continue
+    }
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      break
+    }
+  }
+  return $cells
+}
+
+# Worst slack of each corner and check, and the hold checks under 0 ps
+proc timing_state {} {
+  set hold_misses [dict create]
+  dict for {key slack} [endpoint_slacks 0] {
+    if {[lindex $key 2] eq "hold"} {
+      dict set hold_misses $key $slack
+    }
+  }
+  return [list [worst_slacks] $hold_misses [llength [slew_violators]]]
+}
+
+proc swap_is_better {endpoint corner before_slack before after} {
+  lassign $before worst_before misses_before slews_before
+  lassign $after  worst_after  misses_after  slews_after
+  if {[endpoint_slack $endpoint $corner hold] <= $before_slack || $slews_after > $slews_before} {
+    return 0
+  }
+  dict for {key slack} $worst_after {
+    if {[lindex $key 1] eq "setup" && $slack < min(0.0, [dict get $worst_before $key])} {
+      return 0
+    }
+  }
+  dict for {key slack} $misses_after {
+    if {[lindex $key 0] ne $endpoint
+        && (![dict exists $misses_before $key] || $slack < [dict get $misses_before $key])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc hold_swaps {misses} {
+  set swaps [dict create]
+  dict for {key slack} $misses {
+    lassign $key endpoint corner check
+    if {$check ne "hold"} {
+      continue
+    }
+    foreach inst [hold_path_cells $endpoint $corner] {
+      set before_slack [endpoint_slack $endpoint $corner hold]
+      if {$before_slack >= 0} {
+        break
+      }
+      set old [[$inst getMaster] getName]
+      set new [slower_master $old]
+      if {$new eq ""} {
+        continue
+      }
+      set before [timing_state]
+      replace_cell [get_cells [$inst getName]] [$new getName]
+      if {[swap_is_better $endpoint $corner $before_slack $before [timing_state]]} {
+        dict set swaps [$inst getName] [$new getName]
+        puts [format "eco: hold swap %s %s to %s, %s %s %.2f to %.2f" [$inst getName] $old [$new getName] \
+          $endpoint $corner $before_slack [endpoint_slack $endpoint $corner hold]]
+      } else {
+        replace_cell [get_cells [$inst getName]] $old
+        puts "eco: hold swap [$inst getName] to [$new getName] undone"
+      }
     }
   }
   return $swaps
@@ -235,7 +413,16 @@ if {$step eq "timing"} {
   puts "eco: [llength $slow_pins] pins over their slew limit, [dict size $swaps] drivers to swap"
   dict for {name master} $swaps {
     puts "eco: swap $name to $master"
+    replace_cell [get_cells $name] $master
   }
+
+  # Hold misses left after the slew swaps are mended by slower cells where
+  # that suffices; what is still missing goes to the repair and the route
+  set hold_swapped [hold_swaps [endpoint_slacks 0]]
+  set swaps  [dict merge $swaps $hold_swapped]
+  set misses [endpoint_slacks 0]
+  puts "eco: [dict size $hold_swapped] cells swapped to a slower threshold voltage for hold,\
+    [dict size $misses] endpoint checks still miss"
 
   set channel [open $before_file w]
   puts $channel [list set slow_pins $slow_pins]
@@ -298,10 +485,18 @@ if {$step eq "repair"} {
     repair_timing_helper -$check
   }
 
+  # Only new and resized cells may move: every other placed cell is locked
+  # while the placer legalizes, so that no untouched net loses its pin
+  # access and the router meets no moved neighbour
+  set locked [lock_unchanged $places]
+  puts "eco: [llength $locked] unchanged cells locked for legalization"
   set_placement_padding -global \
     -left  $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   log_cmd detailed_placement -incremental
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
@@ -338,7 +533,7 @@ if {$step eq "repair"} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend route_args -output_drc $drc_report -verbose 1
-  log_cmd detailed_route {*}$route_args
+  route_with_retries $route_args
 
   if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_passes 1
