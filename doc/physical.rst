@@ -309,13 +309,22 @@ Global route         Signals on M2 to M7, clocks on M4 to M7, the platform's lay
 Detailed route       Up to 64 iterations, then up to five rounds of antenna repair each followed by detailed route,
                      filler cells
 ECO                  ``flow/eco.tcl`` in three sessions. The first extracts the routed database with the platform's
-                     rules and lists the endpoints that miss setup (0 ps) or hold (10 ps) at either corner; without one
-                     it copies the database unchanged. The second loads the database again, reads that SPEF, repairs,
-                     legalizes, routes incrementally and fails on any router violation. The third extracts the result
-                     and logs each repaired endpoint with its slack before and after. The session that routes never
-                     extracts, because extraction drops the router's patches. Pins over their slew limit are fixed by
-                     moving their driver to a faster Vt of the same footprint, without routing (used in r08). The
-                     routing path stopped on a pin without access point in its only trial, on r07's database
+                     rules, lists the endpoints that miss setup (0 ps) or hold (0 ps) at either corner, and mends what
+                     it can by swapping cells to another threshold voltage of the same footprint, which needs no
+                     routing. The driver of a pin over its slew limit moves to a faster Vt (used in r08). The cells of a
+                     failing hold path, from the endpoint back to the launching register and without clock cells, move
+                     one by one to a slower Vt; a swap stays only if the endpoint gains, no setup check falls below 0 ps
+                     or below its start, no other hold check worsens and no pin goes over its slew limit (used in r09
+                     and r10). With no miss and no swap it copies the database unchanged. The second session applies the
+                     swaps. For misses that remain it repairs with new cells (setup margin 0 ps, hold margin 10 ps),
+                     legalizes with the unchanged cells locked, routes incrementally, runs the router again after a pin
+                     access stop (DRT-1231) with that pin's wire removed, and fails on any router violation. The third
+                     extracts the result, logs each endpoint under the flow's margins with its slack before and after,
+                     and fails if any check misses or any pin is over its slew limit. The session that routes never
+                     extracts, because extraction drops the router's patches. The path with new cells has not completed
+                     on this design: on r07's database it stopped on DRT-1231 in the router's third pass, and in r09 it
+                     was stopped after two passes of about 13 minutes that left 694 router violations, most of them M1
+                     and M2 spacing; the locking and the retry came after both and have not been run
 Finish               The M8 and M9 straps get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm/um), because the
                      platform gives them none and the power grid analysis stops without it. Extraction, reports and
                      the GDS
