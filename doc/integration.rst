@@ -15,9 +15,8 @@ its east side, on the same baseband clock, and joins the register ring on its so
 level with nine SRAM macros and is handed over as GDS, LEF abstract, Liberty, netlist, SPEF and SDC. The functions, ports and
 registers are given in the ersu_rx specification and the ersu_rx interface document.
 
-The figures in this document come from run r08, the latest run to the GDS and the whole sign-off run. They are not signed off
-(section 10), and they were taken before the ECO stage's threshold-voltage swap, which removes the slew miss of section 10 when
-the stage runs again on this database. Timing figures are in the functional mode with the sign-off run's extracted parasitics,
+The figures in this document come from run r10, the closing run, which signs off (section 10). Timing figures are in the
+functional mode with the sign-off run's extracted parasitics,
 at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner (FF) for hold, with 5% OCV, unless a table says
 otherwise.
 
@@ -27,7 +26,7 @@ otherwise.
 2.1 Outline
 -----------
 
-The block is a rectangle with an aspect ratio of 1.6:1. In r08 the die is 187.056 x 116.910 um and the core 183.276 x 113.130 um,
+The block is a rectangle with an aspect ratio of 1.6:1. In r10 the die is 187.056 x 116.910 um and the core 183.276 x 113.130 um,
 with its lower-left corner at (1.890, 1.890) um. The block uses every routing layer from M1 to M9 (signals on M2 to M7, the power
 grid on M1, M2, M8 and M9), so the top should route no signal across it.
 
@@ -36,7 +35,7 @@ grid on M1, M2, M8 and M9), so the top should route no signal across it.
 
 Every signal pin is a rectangle 0.2 um deep on the die edge, as wide as its layer's wire (0.032 um on M6 and M7, 0.024 um on M5).
 Positions are pin centres along the edge, measured from the south-west corner of the die, and a bus runs from its lowest bit to
-its highest. clk_core and rst_core_n sit between fft_data[55] and fft_data[56]. The pins of r08 are listed below. The table is
+its highest. clk_core and rst_core_n sit between fft_data[55] and fft_data[56]. The pins of r10 are listed below. The table is
 generated from the final database by ``scripts/pin_table.py`` (section 11). Exact shapes come from the LEF abstract.
 
 ====================  ======  ====  =====  =====  =================  ==========
@@ -88,18 +87,18 @@ delay of the assumed port driver. The first four rows come from the project's la
 others from the sign-off's clocks check.
 
 ===========================================  ==========  ==========  =========
-Figure (clk_core, r08)                       SS          FF          Limit
+Figure (clk_core, r10)                       SS          FF          Limit
 ===========================================  ==========  ==========  =========
-Insertion delay, latest sink                 301.4 ps    211.1 ps    350 ps
-Skew over all 8,054 sinks                    63.8 ps     52.6 ps     80 ps
-Earliest sink                                237.5 ps    158.5 ps
-SRAM clock pins                              256.7 to    171.2 to
-                                             272.7 ps    187.8 ps
-Mean arrival, to which the budgets refer     237.1 ps    161.6 ps
-Skew at the 211 port registers               42.5 ps     34.1 ps     47.05 ps
+Insertion delay, latest sink                 289.3 ps    202.7 ps    350 ps
+Skew over all 8,054 sinks                    54.6 ps     45.4 ps     80 ps
+Earliest sink                                234.7 ps    157.3 ps
+SRAM clock pins                              269.4 to    181.4 to
+                                             279.7 ps    191.1 ps
+Mean arrival, to which the budgets refer     236.5 ps    160.7 ps
+Skew at the 211 port registers               31.5 ps     27.1 ps     47.05 ps
 ===========================================  ==========  ==========  =========
 
-clk_ring enters on the south edge and clocks the ring node and scan chain 0. Its mean arrival is 143.1 ps at SS and 91.3 ps at
+clk_ring enters on the south edge and clocks the ring node and scan chain 0. Its mean arrival is 145.4 ps at SS and 92.8 ps at
 FF. It is asynchronous to clk_core. The paths between the two clocks lie inside the block and are bounded by its own
 constraints (one core period, no hold check), so a top that times the block flat must keep these exceptions.
 
@@ -117,29 +116,30 @@ The port budgets of the hand-off sheet are written in ``constraints/ersu_rx.sdc`
 from the mean clock arrival of section 3.1, and every input and output also has a minimum delay of 0. The constraints take that
 arrival from the sign-off installation's ``sdc.tcl``, so ``make views`` also writes each mode's constraints with the budgets
 resolved to numbers, referenced to a register clock pin at the mean arrival (``views/timing/ersu_rx_MODE_CORNER.sdc``). The
-table gives each port group's budget and the worst slack measured inside the block in r08, setup at SS and hold at FF.
+table gives each port group's budget and the worst slack measured inside the block in r10, setup at SS and hold at FF.
 
 ===================================  ==========  ========  ==========  =========  ===============================================
 Ports                                Clock       Budget    Setup, SS   Hold, FF   Worst path
 ===================================  ==========  ========  ==========  =========  ===============================================
-fft_valid, fft_data, fft_index,      clk_core    330 ps    92.9 ps     16.8 ps    Setup fft_first to an input register, hold
-fft_first, fft_last                                                               fft_data[75] to its input register
-fft_ready, fft_fmt_*                 clk_core    330 ps    180.7 ps    56.0 ps    Setup from the core reset synchronizer to
+fft_valid, fft_data, fft_index,      clk_core    330 ps    52.8 ps     16.2 ps    Setup fft_first to an input register, hold
+fft_first, fft_last                                                               fft_data[94] to its input register
+fft_ready, fft_fmt_*                 clk_core    330 ps    169.5 ps    60.3 ps    Setup from the core reset synchronizer to
                                                                                   fft_fmt_valid
-mac_tready                           clk_core    470 ps    31.1 ps     57.7 ps    Setup to a clock gate enable, hold to its
+mac_tready                           clk_core    470 ps    42.2 ps     53.3 ps    Setup to a clock gate enable, hold to its
                                                                                   input register
-mac_tdata, mac_tvalid, mac_tlast     clk_core    470 ps    166.2 ps    45.1 ps    Setup from the core reset synchronizer to
+mac_tdata, mac_tvalid, mac_tlast     clk_core    470 ps    168.5 ps    58.2 ps    Setup from the core reset synchronizer to
                                                                                   mac_tvalid
-ring_in_valid, ring_in_data          clk_ring    4,500 ps  4,127.9 ps  9.7 ps     Into the ring node's address register
-ring_out_valid, ring_out_data        clk_ring    4,500 ps  4,005.1 ps  81.3 ps    From the ring output registers
-scan_in[0], scan_out[0]              clk_ring    4,500 ps  4,122.2 ps  23.4 ps    Setup to the scan input of a ring output
+ring_in_valid, ring_in_data          clk_ring    4,500 ps  4,127.5 ps  8.0 ps     Into the ring node's address register
+ring_out_valid, ring_out_data        clk_ring    4,500 ps  3,968.8 ps  81.0 ps    Setup from the ring reset synchronizer to
+                                                                                  ring_out_valid, hold from an output register
+scan_in[0], scan_out[0]              clk_ring    4,500 ps  4,134.7 ps  21.8 ps    Setup to the scan input of a ring output
                                                                                   register, hold from one to scan_out[0]
-scan_in[1..15], scan_out[1..15]      clk_core    330 ps    302.3 ps    14.9 ps    Setup to a scan input in the decoder, hold to
+scan_in[1..15], scan_out[1..15]      clk_core    330 ps    292.9 ps    9.4 ps     Setup to a scan input in the decoder, hold to
                                                                                   the scan input of a combiner flop
 ===================================  ==========  ========  ==========  =========  ===============================================
 
 The outputs fft_ready, fft_fmt_valid, fft_fmt_drop, mac_tvalid and ring_out_valid are also gated by their domain's synchronized
-reset, which is why the worst output setup paths start at the core reset synchronizer. mac_tready has the smallest setup slack of
+reset, which is why the worst output setup paths start at a reset synchronizer. mac_tready has the smallest setup slack of
 the stream inputs, because its path ends at the enable of a clock gate. The hold figures are small because the minimum external
 delay is 0, so the top must deliver at least that much delay on every input after the block's mean clock arrival (section 10).
 
@@ -151,7 +151,7 @@ delay is 0, so the top must deliver at least that much delay on every input afte
 
 The block's supply pins are its M9 straps, which run vertically over the full height of the core. Inside the block they feed
 horizontal M8 straps (1.62 um wide on an 11.88 um pitch of each net), the M1 and M2 rails of every row through via stacks, and the
-M4 supply stripes of the macros. The grid is given in the physical design, section 9.5. The pins of r08 are listed below,
+M4 supply stripes of the macros. The grid is given in the physical design, section 9.5. The pins of r10 are listed below,
 generated by ``scripts/pin_table.py`` with the signal pins. Offsets are strap centres from the west die edge, and extents are from
 the south die edge.
 
@@ -169,24 +169,25 @@ strap, not only at the ends.
 ---------------------------
 
 The limit of 3% of the supply (21 mV at 0.7 V) holds for the sum of the drops of the top and the block, so the top must keep its
-own drop at the block's straps within what the block leaves. The block's figures in r08 are listed below. They come from the
+own drop at the block's straps within what the block leaves. The block's figures in r10 are listed below. They come from the
 sign-off's power and IR checks on the sustained workload at the typical corner, with the SRAM powers of the specification (4 mW,
 2 mW and 1 mW for the three macro sizes).
 
 ===========================================  ==================  ==================
-Figure (r08)                                 VDD                 VSS
+Figure (r10)                                 VDD                 VSS
 ===========================================  ==================  ==================
 Power, workload at TT                        67.5 mW             67.5 mW
 Mean current (power over 0.7 V)              96 mA               96 mA
-Worst drop                                   13.8 mV (1.97%),    13.9 mV (1.99%),
+Worst drop                                   14.7 mV (2.11%),    14.5 mV (2.07%),
                                              soft_ram_e1         soft_ram_e1
-Worst drop at a standard cell                7.6 mV (1.09%)      7.7 mV (1.10%)
-Mean drop                                    0.53 mV             0.53 mV
+Worst drop at a standard cell                7.6 mV (1.08%)      10.0 mV (1.43%)
+Mean drop over every supply terminal         0.56 mV             0.55 mV
 ===========================================  ==================  ==================
 
-The worst drop lies at the soft-bit banks, whose columns are each centred on a VDD strap. There the block uses 1.99%, which
-leaves 1.01% (7.1 mV) to the top. At the standard cells it uses at most 1.10%, which leaves 1.90% (13.3 mV). The SRAM share of
-these figures is an estimate (section 8).
+The worst drop lies at the soft-bit banks, whose columns are each centred on a VDD strap and fed through via stacks with four
+cut columns. There the block uses 2.11%, which leaves 0.89% (6.2 mV) to the top. At the standard cells it uses at most 1.43%,
+which leaves 1.57% (11.0 mV). The other macros drop at most 5.2 mV (0.74%); the figures of every macro are in the record of
+r10. The SRAM share of these figures is an estimate (section 8).
 
 6 Resets, format outputs and the ring
 =====================================
@@ -225,7 +226,7 @@ The block has 16 scan chains, stitched after placement, and shifts with both clo
 shift path at every scan flop and is also the test enable of every clock gate. test_mode bypasses the reset synchronizers, so
 the tester controls the resets directly, and both resets must be held inactive while the chains shift. In functional operation
 scan_en and test_mode must be held low. Every stage inverts, because the scan flop has only an inverted output. The chains of
-r08 are listed below, with the lengths that the floorplan check counted in its final database.
+r10 are listed below, with the lengths that the floorplan check counted in its final database.
 
 ==================  ==================  ==========  ======  =======
 Chain               Ports               Clock       Flops   Parity
@@ -255,7 +256,7 @@ power and of the IR drop of section 5. The top should keep the same derate on th
 Two sets of nets carry the block's main timing risks. The registered pipeline hold (hold_q, which the flat netlist names
 ``chan_ram.hold$_SDFF_PP0_``) must reach every flop, SRAM enable and path metric in the next cycle. The branch metric copies and
 their sums and differences fan out to the 32 ACS units of the decoder every cycle. The worst path through each group's register
-outputs in r08 is listed below, as ``scripts/report_net_slack.tcl`` reports it on the final database with the sign-off run's
+outputs in r10 is listed below, as ``scripts/report_net_slack.tcl`` reports it on the final database with the sign-off run's
 parasitics. Logic levels count every cell between the launching register and the endpoint, buffers included. Fanout is the load
 count of the register's own output net on the path. In the branch rows, register names leave out the common prefix
 ``u_viterbi.u_acs_array``.
@@ -263,22 +264,22 @@ count of the register's own output net on the path. In the branch rows, register
 ============  ===========  ========  ======  ======  =================================  ====================================
 Group         Check        Slack     Levels  Fanout  Start                              End
 ============  ===========  ========  ======  ======  =================================  ====================================
-hold          Setup, SS    120.5 ps  15      4       chan_ram.hold (QN)                 u_tone_in.ready_q (D)
-hold          Hold, FF     41.0 ps   0       4       chan_ram.hold (QN)                 u_tone_in.take_busy (SI)
-hold          Hold, FF, D  54.8 ps   2       4       chan_ram.hold (QN)                 dcm_ram.u_sram (ce_in)
-branch        Setup, SS    181.3 ps  11      10      branch[42] (QN)                    g_unit[15].u_acs.pending[9] (D)
-branch        Hold, FF     8.6 ps    0       5       branch[76] (QN)                    g_unit[19].u_acs.pending[6] (SI)
-branch        Hold, FF, D  32.1 ps   1       5       branch[76] (QN)                    branch[69] (D)
-branch_delta  Setup, SS    28.2 ps   19      4       delta_difference[27] (QN)          g_unit[5].u_acs.pending[6] (D)
-branch_delta  Hold, FF     7.5 ps    0       3       delta_difference[14] (QN)          g_unit[8].u_acs.pending[6] (SI)
-branch_delta  Hold, FF, D  43.6 ps   2       5       g_branch[3].u_branch.force_q (QN)  g_unit[30].u_acs.decision_even (D)
+hold          Setup, SS    60.1 ps   9       3       chan_ram.hold (QN)                 tb_ram1.u_sram (addr_in[1])
+hold          Hold, FF     29.8 ps   2       3       chan_ram.hold (QN)                 chan_ram.u_sram (we_in)
+hold          Hold, FF, D  29.8 ps   2       3       chan_ram.hold (QN)                 chan_ram.u_sram (we_in)
+branch        Setup, SS    168.2 ps  11      10      branch[70] (QN)                    g_unit[22].u_acs.pending[9] (D)
+branch        Hold, FF     17.7 ps   0       10      branch[28] (QN)                    g_unit[14].u_acs.metric_zero[0] (SI)
+branch        Hold, FF, D  44.1 ps   1       10      branch[9] (QN)                     branch[16] (D)
+branch_delta  Setup, SS    40.0 ps   19      3       delta_sum[9] (QN)                  g_unit[23].u_acs.pending[2] (D)
+branch_delta  Hold, FF     2.0 ps    0       3       delta_sum[4] (QN)                  g_unit[13].u_acs.metric_odd[4] (SI)
+branch_delta  Hold, FF, D  25.8 ps   2       5       g_branch[3].u_branch.force_q (QN)  g_unit[29].u_acs.decision_odd (D)
 ============  ===========  ========  ======  ======  =================================  ====================================
 
-Every group meets setup and hold in r08. The worst hold of each group ends on the scan input of a neighbouring flop in its chain,
-which keeps its hold check in the functional mode, so the rows marked D give the worst hold into a functional data or SRAM pin.
-The hold register's worst functional hold ends on an SRAM enable, where the slack rests on the SRAM's typical view (section 8).
-The ``branch_delta`` paths carry the smallest setup slack, 28.2 ps over 19 levels, because they pass through the add, compare and
-select of an ACS unit. The same script also gives hold at SS and setup at FF, which are larger in every group. No timing
+Every group meets setup and hold in r10. The worst hold of the branch groups ends on the scan input of a neighbouring flop in
+its chain, which keeps its hold check in the functional mode, so the rows marked D give the worst hold into a functional data
+or SRAM pin. The hold register's worst hold, functional or not, ends on an SRAM write enable, where the slack rests on the
+SRAM's typical view (section 8). The ``branch_delta`` paths carry the smallest setup slack, 40.0 ps over 19 levels, because
+they pass through the add, compare and select of an ACS unit. The same script also gives hold at SS and setup at FF, which are larger in every group. No timing
 exception touches either group.
 
 10 Margins for the top level
@@ -289,33 +290,33 @@ The block leaves the following margins, which the top should keep when it places
 ======================  ===========================================================================================
 Margin                  What the top should keep
 ======================  ===========================================================================================
-Clock balance           The clocks of the FFT and MAC port registers close to the block's mean arrival (237.1 ps at
-                        SS, 161.6 ps at FF). A neighbour's clock that arrives early spends the hold slack of
+Clock balance           The clocks of the FFT and MAC port registers close to the block's mean arrival (236.5 ps at
+                        SS, 160.7 ps at FF). A neighbour's clock that arrives early spends the hold slack of
                         section 4, and one that arrives late spends the setup budget.
 Hold at the ports       At least the 0 ps minimum delay on every input after the mean arrival, plus the top's own
-                        clock uncertainty and OCV beyond the block's 8 ps and 5%. The ring inputs have 9.7 ps, the
-                        scan inputs of chains 1 to 15 have 14.9 ps, the FFT inputs 16.8 ps and mac_tready 57.7 ps.
-Hold inside the block   6.1 ps at FF over the whole block, into a scan input in the rotator, and 7.5 ps from a
-                        branch-metric difference into a scan input. A top that adds clock uncertainty or OCV to
-                        the block's own analysis must repair hold inside the block first.
-Setup                   22.2 ps at SS over the whole block and 31.1 ps at mac_tready, which leaves little for a
+                        clock uncertainty and OCV beyond the block's 8 ps and 5%. The ring inputs have 8.0 ps, the
+                        scan inputs of chains 1 to 15 have 9.4 ps, the FFT inputs 16.2 ps and mac_tready 53.3 ps.
+Hold inside the block   0.7 ps at FF over the whole block, on the clk_ring scan path from a status register into
+                        the scan input of ring_out_data[6], and 2.0 ps from a branch-metric sum into a scan input.
+                        Flat timing in a larger design can read hold inside a block a few ps worse than the block
+                        alone, so a top that times the block flat, or adds clock uncertainty or OCV to its own
+                        analysis, must repair hold inside the block first.
+Setup                   22.6 ps at SS over the whole block and 42.2 ps at mac_tready, which leaves little for a
                         larger derate.
-Insertion delay         48.6 ps up to the 350 ps limit at SS.
-Static IR drop          1.01% at the soft-bit banks and 1.90% at the standard cells (section 5.2).
+Insertion delay         60.7 ps up to the 350 ps limit at SS.
+Static IR drop          0.89% at the soft-bit banks and 1.57% at the standard cells (section 5.2).
 Driver and load         A BUFx4_ASAP7_75t_R or stronger on every input and at most 4 fF on every output.
 ======================  ===========================================================================================
 
-In the r08 sign-off run, setup, hold, the IR drop, the routing and LVS meet their limits. Two items miss and stand in
-``signoff/pending``. The first is the slew limit at the slow corner, exceeded at 11 pins of the net driven by the hold buffer
-hold9145 (333.7 ps against 320 ps). The ECO stage's threshold-voltage swap removes this miss without routing again. The second is
-DRC rule M5.W.3, with 78 markers on the M5 pads of the SRAM via stacks over the soft-bit banks. The grid scripts now build those
-stacks with four cut columns instead of five, which the physical design (section 9.5) expects to raise the VDD drop there to
-about 14.5 mV (2.1%).
+In the r10 sign-off run every check passes and the verdict is SIGNOFF PASS, with nothing on the pending list. The thinnest
+margin is hold at FF: the route stage left two scan paths at -6.8 ps and -0.3 ps on extracted parasitics, and the ECO stage
+moved their launching registers to RVT, which gives +0.7 ps and +7.4 ps without routing again (physical design, section
+9.9). Hold at TT is 9.2 ps.
 
 11 Sources of the figures
 =========================
 
-Each figure of this document comes from one of the commands below, run on r08's final database
+Each figure of this document comes from one of the commands below, run on r10's final database
 (``build/ersu_rx/results/6_final.odb``) and the sign-off run's parasitics (``build/signoff/ersu_rx/parasitics/SS.spef`` and
 ``FF.spef``).
 
@@ -325,8 +326,8 @@ Figures                 Command
 Pins, supply straps     ``openroad -python -no_splash -exit scripts/pin_table.py build/ersu_rx/results/6_final.odb``
 Latency, slack, chains  ``scripts/check_final.sh build/ersu_rx/results build/ersu_rx/final_checks``
                         ``build/signoff/ersu_rx/parasitics``
-Arrival, skew, power    ``signoff run signoff/ersu_rx.toml`` (clocks, power and IR checks, with the voltage files
-                        of the IR check)
+Arrival, skew, power    ``signoff run signoff/ersu_rx.toml`` (clocks, power and IR checks)
+Drop of each macro      ``python3 scripts/ir_groups.py build/signoff/ersu_rx/ir`` on the IR check's voltage files
 ======================  ==========================================================================================
 
 The timing scripts read the functional constraints with one corner in each OpenROAD session. Given the folder of the sign-off

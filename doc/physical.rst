@@ -157,7 +157,9 @@ and about 11 mV on those 3.1 um of stripe, about 5 ohm/um. The grid is therefore
 - The larger memories have two or more straps of each net and draw less current per stripe.
 
 The expected drop at the soft-bit banks is therefore about 2%, which leaves about 1% to the level above. Run r08, with five
-columns, measured 13.8 mV (1.97%) on VDD and 13.9 mV (1.99%) on VSS, both at soft_ram_e1.
+columns, measured 13.8 mV (1.97%) on VDD and 13.9 mV (1.99%) on VSS, both at soft_ram_e1. Run r10, with four, measured
+14.7 mV (2.11%) on VDD and 14.5 mV (2.07%) on VSS there, against 14.5 mV and 14.3 mV expected; every macro group's figure
+is in its record (``scripts/ir_groups.py``).
 
 9.6 Clocking
 ------------
@@ -323,8 +325,9 @@ ECO                  ``flow/eco.tcl`` in three sessions. The first extracts the 
                      and fails if any check misses or any pin is over its slew limit. The session that routes never
                      extracts, because extraction drops the router's patches. The path with new cells has not completed
                      on this design: on r07's database it stopped on DRT-1231 in the router's third pass, and in r09 it
-                     was stopped after two passes of about 13 minutes that left 694 router violations, most of them M1
-                     and M2 spacing; the locking and the retry came after both and have not been run
+                     was stopped after two passes of about 13 minutes each, which left 694 and then 546 router
+                     violations, most of them M1 and M2 spacing; the locking and the retry came after both and have not
+                     been run
 Finish               The M8 and M9 straps get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm/um), because the
                      platform gives them none and the power grid analysis stops without it. Extraction, reports and
                      the GDS
@@ -359,26 +362,31 @@ the check fails.
 9.11 Results
 ------------
 
-The latest run of the block is r08, the first of the 1.6:1 die and the grid of section 9.5. Its record is kept with the run
-table in ``runs/``, beside those of r06 and r07. The main figures of r06 and r08 are listed below, at the slow corner unless
-noted. Cell counts leave out taps, fillers and decaps.
+The closing run of the block is r10, one make run from a clean checkout of commit 53c81e3, which was moved to 204d517 (the
+pending list emptied, no stage input changed) before its sign-off step (record ``runs/r10_closing.rst``). It has the same die
+and grid as r08 but four cut columns in the SRAM stacks and the ECO stage's hold swaps. It signs off. Run r09 built
+the same database up to the filler cells and is recorded in ``runs/r09_hold_swap.rst``. The main figures of r08 and r10 are
+listed below, at the slow corner unless noted. Cell counts leave out taps, fillers and decaps.
 
 ================================  =======================================  =======================================
-Figure                            r06                                      r08
+Figure                            r08                                      r10
 ================================  =======================================  =======================================
-Die                               186.431 x 118.019 um                     187.056 x 116.910 um
-Utilization                       54.2% at the floorplan, 62.4% at the     54.2% at the floorplan, 61.3% at the
+Die                               187.056 x 116.910 um                     187.056 x 116.910 um
+Utilization                       54.2% at the floorplan, 61.3% at the     54.2% at the floorplan, 61.3% at the
                                   end                                      end
 Scan                              8,283 scan flops in 16 chains            8,283 scan flops in 16 chains
-Clock tree                        Insertion delay 404.7 ps, skew 87.4 ps   Insertion delay 301.4 ps, skew 63.8 ps
-Hold buffers                      not counted                              4,347 (2,261 at placement, 1,896 in the
-                                                                           tree stage, 190 at global route)
-Detailed route                    2 M4 spacing violations left             0 after the sixth pass
-Sign-off timing                   Setup +13.6 ps, hold -7.9 ps at FF       Setup +22.2 ps, hold +6.1 ps at FF
-Power, IR drop                    68.0 mW; 4.99% VDD, 4.58% VSS            67.5 mW; 1.97% VDD, 1.99% VSS
-DRC, LVS                          Grid markers on M7, M8 and V8; a VDD to  M5.W.3 on the SRAM stacks' M5 pads; LVS
-                                  VSS short on M8                          clean
+Clock tree                        Insertion delay 301.4 ps, skew 63.8 ps   Insertion delay 289.3 ps, skew 54.6 ps
+Hold buffers                      4,347 (2,261 at placement, 1,896 in the  4,421 cells named hold*, 4,173 of them
+                                  tree stage, 190 at global route)         HB4xp67; the repair logs report 2,249 at
+                                                                           placement, 912 in the tree stage and 239
+                                                                           at global route
+Detailed route                    0 after the sixth pass                   0 after the seventh pass, 53 min
+ECO stage                         One hold buffer to LVT for slew          Two launching registers to RVT for hold
+Sign-off timing                   Setup +22.2 ps, hold +6.1 ps at FF       Setup +22.6 ps, hold +0.7 ps at FF
+Power, IR drop                    67.5 mW; 1.97% VDD, 1.99% VSS            67.5 mW; 2.11% VDD, 2.07% VSS
+DRC, LVS                          M5.W.3 on the SRAM stacks' M5 pads; LVS  Clean; LVS clean
+                                  clean
+Verdict                           SIGNOFF OPEN                             SIGNOFF PASS
 ================================  =======================================  =======================================
 
-In r08 the ECO stage found no timing miss and swapped one hold buffer to LVT for slew. The M5.W.3 markers come from the
-five-column SRAM stacks and are removed in the scripts by four columns (section 9.5), which no routed run has used yet.
+The IR drop at the soft-bit banks rose from 1.97% to 2.11%, as section 9.5 expected for four cut columns instead of five.

@@ -79,9 +79,10 @@ symbol are measured as for the throughput figure, leaving out the one interval t
 and a 20 ps delay on every flop output and every input but the clocks, and fails unless every run passes and prints its
 figures. Its ``--selftest`` makes the byte packer ignore the hold, and both stalls runs must then fail.
 
-The figures measured on the RTL and on the routed netlist of run r07 are listed below. The two agree cycle for cycle. The
-gate-level run of the workload and both stalls runs takes about 11 minutes after a build of about 16 minutes, so it runs
-outside CI.
+The figures measured on the RTL and on the final netlists of runs r07 and r10 are listed below. They agree cycle for cycle.
+The gate-level run of the workload and both stalls runs takes about 11 minutes after a build of 16 to 26 minutes, so it runs
+outside CI. The r10 rows come from a run of ``scripts/stall_run.py`` on r09's final netlist, which is the same file as r10's
+(r10 repeats r09 from the same stage inputs and settings).
 
 ==============  ============  =============  ==============  ==================
 Run             Netlist       fft_valid low  mac_tready low  Cycles per symbol
@@ -90,6 +91,8 @@ stalls seed 1   RTL           29.7%          32.9%           862.0
 stalls seed 2   RTL           30.6%          31.1%           860.3
 stalls seed 1   r07, routed   29.7%          32.9%           862.0
 stalls seed 2   r07, routed   30.6%          31.1%           860.3
+stalls seed 1   r10, final    29.7%          32.9%           862.0
+stalls seed 2   r10, final    30.6%          31.1%           860.3
 ==============  ============  =============  ==============  ==================
 
 Because the hold also freezes the Viterbi decoder, a 242-tone MCS2 symbol takes about 861 cycles under these stalls, against

@@ -11,7 +11,7 @@ Each flow run of the complete block is listed below with the stage it reached. S
 of the stage reached (placement estimates up to the clock tree, global route after it, extracted wires from r06 on, where the
 figures are the sign-off run's and hold is at the fast corner). The DRC column gives the detailed
 router's violation count where routing ran. A record of each run that decided something sits beside this table.
-``signoff.csv`` holds the main sign-off figures of r08, written by ``signoff run --record``; the sign-off run's record check
+``signoff.csv`` holds the main sign-off figures of r10, written by ``signoff run --record``; the sign-off run's record check
 compares each later run with it.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
@@ -46,4 +46,15 @@ r08    bc0e273,  GDS and the whole   +22.2     0          +6.1 ps  0         0  
        05913f2   and checks from
                  a55266c and
                  05913f2)
+r09    c1e0e1d,  GDS and the whole   +22.6     0          +0.7 ps  0         0        9,443           r09_hold_swap.rst
+       53c81e3   sign-off run (ECO
+                 and checks from
+                 53c81e3; drc failed
+                 only on its pending
+                 row)
+r10    53c81e3   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           r10_closing.rst
+       (204d517  sign-off run, own
+       from the  checks and views;
+       sign-off  SIGNOFF PASS
+       step)
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

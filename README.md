@@ -12,50 +12,49 @@ cells, with 3,200 um² of macros). At 54% in the core and a die of 1.6:1 with th
 187.056 x 116.910 um and a core of 183.276 x 113.130 um (specification, section 1; physical design, section 9.1). An RTL change from now on needs a reason from a report, a review
 finding or a failing test.
 
-**Status: not signed off.** Run r08 (record `runs/r08_closure.rst`) is the first run of the 1.6:1 die and of the reworked
-power grid. It reached the GDS and the whole sign-off run in both modes, and after its ECO stage had swapped one hold buffer to
-a faster Vt, 25 checks pass. Setup is met with 22.2 ps to spare, hold with 6.1 ps, the static IR drop is 2.0%, and the VDD to
-VSS short, the grid's M7, M8 and V8 markers and the slew miss are gone. Sign-off still fails on the DRC rule M5.W.3, with 78
-markers on the M5 pads of the SRAM stacks, which stands in `signoff/pending`. The grid now uses four cut columns in those
-stacks, which the floorplan's shapes show to clear the rule, but that change has not been through a routed run. r08 also ran
-in three make runs on one checkout rather than in one from a clean checkout. The ECO stage's path that inserts cells and routes
-again stopped on a pin access error in its only trial, on r07's database. The project's own checks of r08's final database
-passed before and after the swap, and `make views` built and read back every hand-off view (`runs/r08_views.rst`).
+**Status: signed off.** Run r10 (record `runs/r10_closing.rst`) gives `SIGNOFF PASS` for `ersu_rx` in both modes with
+nothing on the pending list. It is one `make signoff THREADS=11 SIGNOFF_ARGS=--record` from a clean checkout of commit
+53c81e3; the checkout moved to commit 204d517, which empties the pending list and changes no stage input, before the sign-off
+step. Setup is met with 22.6 ps to spare at SS, hold with 0.7 ps at FF after the ECO stage moved two launching registers to a
+slower Vt, the static IR drop is 2.11%, and DRC and LVS are clean. The project's own checks of the final database and their
+self-tests pass, and `make views` built and read back every hand-off view. Release 1.0 is recorded in
+`runs/release_1_0.rst`. The ECO stage's path that inserts cells and routes again has not completed on this design (physical
+design, section 9.9); the closing run did not need it.
 
-![Routed layout of run r08](runs/routed.png)
+![Routed layout of run r10](runs/routed.png)
 
 The placement coloured by unit is in `runs/placed_units.png`; the unit of unnamed gates is inferred from their named
 neighbours, so the colouring is approximate.
 
 ## Targets and results
 
-The table gives each target of the hand-off sheet against the latest measurement and the run that made it. The r08 figures
-come from its last whole sign-off run, at commit 05913f2 after the ECO stage's swap (`runs/r08_closure.rst`), and from the
-project's checks of that final database; the runs are listed in `runs/runs.rst`.
+The table gives each target of the hand-off sheet against its measurement in the closing run r10 and the run that made it.
+The r10 figures come from its sign-off run and from the project's checks of its final database in the same make run; the
+runs are listed in `runs/runs.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off | +22.2 ps, TNS 0, extracted, both modes | r08 |
-| Hold, SS and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +6.1 ps at the fast corner, both modes | r08 |
-| clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner (sign-off slack check) | r08 |
-| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65) | bench workload, r08 |
-| Stalls | valid and ready dropped about 30% of the time, bit-exact | fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol, bit-exact on the RTL and the routed netlist (`scripts/stall_run.py`) | RTL, r07 netlist |
+| clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off | +22.6 ps, TNS 0, extracted, both modes | r10 |
+| Hold, SS and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +0.7 ps at FF, +9.2 ps at TT, +21.9 ps at SS, both modes | r10 |
+| clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner (sign-off slack check) | r10 |
+| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65) | bench workload, r10 |
+| Stalls | valid and ready dropped about 30% of the time, bit-exact | fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol, bit-exact on the RTL and the final netlist (`scripts/stall_run.py`) | RTL, r10 netlist |
 | ACS units | 32 to 64 | 32, chosen as nearest the planned cell count | spec section 7.3, run r01 |
-| Pilot loop latency | at most 22 cycles | 20 cycles | `scripts/pilot_latency.py`, r08 |
-| Insertion delay, skew | at most 350 ps, 80 ps | 301.4 ps and 63.8 ps, late arrivals at the slow corner on the sign-off SPEF (`scripts/check_clock_latency.tcl`) | r08 |
-| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | constrained in every mode and met at sign-off; port register skew 42.5 ps at SS against 47.05 ps | r08 |
-| SLVT share | at most 32 % of cells | 9.0 % of 66,270 cells (`scripts/check_slvt.py`) | r08 |
-| Outline | rectangle 1.6:1, 54 % starting utilization | die 187.056 x 116.910 um (1.600:1, 21,869 um²), core 183.276 x 113.130 um; 54.18 % at the floorplan, 61.25 % at the end | r08 |
-| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 (floorplan check on the final database) | r08 |
-| Static IR drop | at most 3 % per rail | VDD 1.97 %, VSS 1.99 %, both at soft_ram_e1 | r08 |
-| DRC | no class beyond a stock block's | M5.W.3: 78 markers on the SRAM stacks' M5 pads, open; four cut columns since commit 3b94889, not yet run | r08 |
-| Slew | 320 ps | 309.4 ps worst after the ECO stage swapped the driver of one hold buffer net (11 pins at 333.7 ps before) | r08 |
-| Power | no limit | 67.5 mW on the workload at TT | r08 |
-| Cells | about 50,000 (limit file: 100,000) | 60,527 after synthesis; 66,270 at the end, 4,347 of them hold buffers | r08 |
-| Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 15 bench items pass, coverage passes; gate simulation passes on the final netlist | r08 |
-| Mutants | 85 % over all modules, 70 % in control | 28 of 30 and 19 of 20 caught; three survivors argued equal in the verification document, section 11.8 | r08 |
-| Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate_sim.py`, r08 |
-| CI time | about 20 minutes | 19 min 23 s for a dry run of `.ci/run` from a clean clone with an empty HOME, beside a flow run on the same machine | commit 3b94889 |
+| Pilot loop latency | at most 22 cycles | 20 cycles | `scripts/pilot_latency.py`, r10 |
+| Insertion delay, skew | at most 350 ps, 80 ps | 289.3 ps and 54.6 ps, late arrivals at the slow corner on the sign-off SPEF (`scripts/check_clock_latency.tcl`) | r10 |
+| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | constrained in every mode and met at sign-off; port register skew 31.5 ps at SS against 47.05 ps | r10 |
+| SLVT share | at most 32 % of cells | 9.3 % of 66,367 cells (`scripts/check_slvt.py`) | r10 |
+| Outline | rectangle 1.6:1, 54 % starting utilization | die 187.056 x 116.910 um (1.600:1, 21,869 um²), core 183.276 x 113.130 um; 54.18 % at the floorplan, 61.28 % at the end | r10 |
+| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 (floorplan check on the final database) | r10 |
+| Static IR drop | at most 3 % per rail | VDD 2.11 %, VSS 2.07 %, both at soft_ram_e1; 1.08 % and 1.43 % at the standard cells | r10 |
+| DRC | no class beyond a stock block's | 0 markers in the judged rules, in the deck's 46 of 228 windows; 19,744 markers in 21 rules that stock blocks also break are not judged by the sign-off | r10 |
+| Slew | 320 ps | 304.2 ps worst at SS | r10 |
+| Power | no limit | 67.5 mW on the workload at TT | r10 |
+| Cells | about 50,000 (limit file: 100,000) | 60,527 after synthesis; 66,367 placed at the end, 4,421 of them named hold* | r10 |
+| Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 15 bench items pass; lines 100 %, branches 99.8 %; gate simulation passes on the final netlist | r10 |
+| Mutants | 85 % over all modules, 70 % in control | 28 of 30 and 19 of 20 caught; three survivors argued equal in the verification document, section 11.8 | r10 |
+| Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate_sim.py`, r10 |
+| CI time | about 20 minutes | 1,014 s (16 min 54 s) for CI on commit c1e0e1d | CI |
 
 ## Tools
 
