@@ -80,11 +80,11 @@ read 1.97% on VDD and 1.99% on VSS, both at soft_ram_e1, against 3%, so R10's co
 in the table passed in r08 as in r06. The first fix of R10, a pitch below 14 um, had left one stack about 3 um from the middle
 of each stripe and read 4.99% in r06 and r07.
 
-4 Results of the closing run r10
+4 Results of the closing run r11
 ================================
 
-Run r10 is the closing run, with four cut columns in the SRAM stacks. Its sign-off IR drop check read 2.11% on VDD and 2.07% on
+Run r11 is the closing run, with four cut columns in the SRAM stacks. Its sign-off IR drop check read 2.11% on VDD and 2.07% on
 VSS, both at soft_ram_e1, so R10's covering check passes with the stacks that also clear the DRC rule M5.W.3. The bench runs and
-sign-off checks that the table names passed in r10's sign-off run, and the RTL checks (with the latency script) and the
+sign-off checks that the table names passed in r11's sign-off run, and the RTL checks (with the latency script) and the
 floorplan check passed in the same make run; the model enumerations and the unit tests run in CI on the same RTL. The verdict is
-SIGNOFF PASS (record ``runs/r10_closing.rst``).
+SIGNOFF PASS (record ``runs/r11_closing.rst``).

@@ -121,7 +121,7 @@ place of every third leaf buffer, changed the cells' footprints, so extraction l
 parasitics guard instead of judging skew, and the self-test failed. The fault was then changed to the Vt swap above, which on
 r06's database read 555.9 ps and 239.0 ps of skew and failed as required.
 
-The same checks, with their self-test, passed on the final database of the closing run r10 (9.3% SLVT, 54.18% and 61.28%,
+The same checks, with their self-test, passed on the final database of the closing run r11 (9.3% SLVT, 54.18% and 61.28%,
 every slack group positive, insertion delay 289.3 ps and skew 54.6 ps).
 
 ``scripts/ir_groups.py IR_FOLDER`` is a report, not a check: it reads the voltage files of the sign-off IR check and prints the

@@ -157,7 +157,7 @@ and about 11 mV on those 3.1 um of stripe, about 5 ohm/um. The grid is therefore
 - The larger memories have two or more straps of each net and draw less current per stripe.
 
 The expected drop at the soft-bit banks is therefore about 2%, which leaves about 1% to the level above. Run r08, with five
-columns, measured 13.8 mV (1.97%) on VDD and 13.9 mV (1.99%) on VSS, both at soft_ram_e1. Run r10, with four, measured
+columns, measured 13.8 mV (1.97%) on VDD and 13.9 mV (1.99%) on VSS, both at soft_ram_e1. Run r11, with four, measured
 14.7 mV (2.11%) on VDD and 14.5 mV (2.07%) on VSS there, against 14.5 mV and 14.3 mV expected; every macro group's figure
 is in its record (``scripts/ir_groups.py``).
 
@@ -317,7 +317,7 @@ ECO                  ``flow/eco.tcl`` in three sessions. The first extracts the 
                      failing hold path, from the endpoint back to the launching register and without clock cells, move
                      one by one to a slower Vt; a swap stays only if the endpoint gains, no setup check falls below 0 ps
                      or below its start, no other hold check worsens and no pin goes over its slew limit (used in r09
-                     and r10). With no miss and no swap it copies the database unchanged. The second session applies the
+                     and r11). With no miss and no swap it copies the database unchanged. The second session applies the
                      swaps. For misses that remain it repairs with new cells (setup margin 0 ps, hold margin 10 ps),
                      legalizes with the unchanged cells locked, routes incrementally, runs the router again after a pin
                      access stop (DRT-1231) with that pin's wire removed, and fails on any router violation. The third
@@ -362,14 +362,15 @@ the check fails.
 9.11 Results
 ------------
 
-The closing run of the block is r10, one make run from a clean checkout of commit 53c81e3, which was moved to 204d517 (the
-pending list emptied, no stage input changed) before its sign-off step (record ``runs/r10_closing.rst``). It has the same die
-and grid as r08 but four cut columns in the SRAM stacks and the ECO stage's hold swaps. It signs off. Run r09 built
-the same database up to the filler cells and is recorded in ``runs/r09_hold_swap.rst``. The main figures of r08 and r10 are
+The closing run of the block is r11, one make run from a clean checkout of commit e0f3389 (record
+``runs/r11_closing.rst``). It has the same die and grid as r08 but four cut columns in the SRAM stacks and the ECO stage's
+hold swaps. It signs off. Run r09 built the same database up to the filler cells and is recorded in
+``runs/r09_hold_swap.rst``. Run r10, one make run from commit 53c81e3 with the same stage inputs, signed off with the same
+figures, but its build and logs were lost with its machine before its record was written. The main figures of r08 and r11 are
 listed below, at the slow corner unless noted. Cell counts leave out taps, fillers and decaps.
 
 ================================  =======================================  =======================================
-Figure                            r08                                      r10
+Figure                            r08                                      r11
 ================================  =======================================  =======================================
 Die                               187.056 x 116.910 um                     187.056 x 116.910 um
 Utilization                       54.2% at the floorplan, 61.3% at the     54.2% at the floorplan, 61.3% at the
@@ -380,7 +381,7 @@ Hold buffers                      4,347 (2,261 at placement, 1,896 in the  4,421
                                   tree stage, 190 at global route)         HB4xp67; the repair logs report 2,249 at
                                                                            placement, 912 in the tree stage and 239
                                                                            at global route
-Detailed route                    0 after the sixth pass                   0 after the seventh pass, 53 min
+Detailed route                    0 after the sixth pass                   0 after the seventh pass, 35.5 min
 ECO stage                         One hold buffer to LVT for slew          Two launching registers to RVT for hold
 Sign-off timing                   Setup +22.2 ps, hold +6.1 ps at FF       Setup +22.6 ps, hold +0.7 ps at FF
 Power, IR drop                    67.5 mW; 1.97% VDD, 1.99% VSS            67.5 mW; 2.11% VDD, 2.07% VSS

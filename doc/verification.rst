@@ -79,10 +79,10 @@ symbol are measured as for the throughput figure, leaving out the one interval t
 and a 20 ps delay on every flop output and every input but the clocks, and fails unless every run passes and prints its
 figures. Its ``--selftest`` makes the byte packer ignore the hold, and both stalls runs must then fail.
 
-The figures measured on the RTL and on the final netlists of runs r07 and r10 are listed below. They agree cycle for cycle.
-The gate-level run of the workload and both stalls runs takes about 11 minutes after a build of 16 to 26 minutes, so it runs
-outside CI. The r10 rows come from a run of ``scripts/stall_run.py`` on r09's final netlist, which is the same file as r10's
-(r10 repeats r09 from the same stage inputs and settings).
+The figures measured on the RTL and on the final netlists of runs r07 and r11 are listed below. They agree cycle for cycle.
+The gate-level run of the workload and both stalls runs takes about 4 to 11 minutes after a build of 10 to 26 minutes, so it
+runs outside CI. The r11 rows come from a run of ``scripts/stall_run.py`` on r11's final netlist (``STALL RUN PASS  6 runs,
+903 s``; the netlist built in 616 s); the workload run on that netlist took 703 cycles per symbol, as on the RTL.
 
 ==============  ============  =============  ==============  ==================
 Run             Netlist       fft_valid low  mac_tready low  Cycles per symbol
@@ -91,8 +91,8 @@ stalls seed 1   RTL           29.7%          32.9%           862.0
 stalls seed 2   RTL           30.6%          31.1%           860.3
 stalls seed 1   r07, routed   29.7%          32.9%           862.0
 stalls seed 2   r07, routed   30.6%          31.1%           860.3
-stalls seed 1   r10, final    29.7%          32.9%           862.0
-stalls seed 2   r10, final    30.6%          31.1%           860.3
+stalls seed 1   r11, final    29.7%          32.9%           862.0
+stalls seed 2   r11, final    30.6%          31.1%           860.3
 ==============  ============  =============  ==============  ==================
 
 Because the hold also freezes the Viterbi decoder, a 242-tone MCS2 symbol takes about 861 cycles under these stalls, against

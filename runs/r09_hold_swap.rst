@@ -12,7 +12,7 @@ the first routed run with four cut columns in the SRAM stacks (physical design, 
 cells ran as planned. The ECO stage found two hold misses and took its path with new cells and an incremental route, which was
 stopped by hand during the router's third pass. The stage was then changed (commit 53c81e3), and a second
 ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` ran in the same checkout, where only the ECO stage, the finish and the checks
-ran again. r09 is therefore no single make run; the closing run from one clean checkout is r10 (``r10_closing.rst``).
+ran again. r09 is therefore no single make run; the closing run from one clean checkout is r11 (``r11_closing.rst``).
 
 Stage times at 11 threads
 -------------------------

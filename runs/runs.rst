@@ -11,8 +11,8 @@ Each flow run of the complete block is listed below with the stage it reached. S
 of the stage reached (placement estimates up to the clock tree, global route after it, extracted wires from r06 on, where the
 figures are the sign-off run's and hold is at the fast corner). The DRC column gives the detailed
 router's violation count where routing ran. A record of each run that decided something sits beside this table.
-``signoff.csv`` holds the main sign-off figures of r10, written by ``signoff run --record``; the sign-off run's record check
-compares each later run with it.
+``signoff.csv`` holds the main sign-off figures written by ``signoff run --record``; r09, r10 and r11 wrote the same file,
+and the sign-off run's record check compares each later run with it.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record
@@ -52,9 +52,14 @@ r09    c1e0e1d,  GDS and the whole   +22.6     0          +0.7 ps  0         0  
                  53c81e3; drc failed
                  only on its pending
                  row)
-r10    53c81e3   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           r10_closing.rst
-       (204d517  sign-off run, own
-       from the  checks and views;
-       sign-off  SIGNOFF PASS
+r10    53c81e3   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           none: build and logs
+       (e0f3389  sign-off run, own                                                                 lost with the machine
+       from the  checks and views;                                                                 before the record was
+       sign-off  SIGNOFF PASS                                                                      written
        step)
+r11    e0f3389   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           r11_closing.rst
+                 sign-off run, own
+                 checks and views;
+                 SIGNOFF PASS;
+                 release run
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
