@@ -135,11 +135,11 @@ noisy2      242-tone MCS 2 with 16 data symbols, MCS 1 with 10, MCS 0 with 10 an
             all with a 4x HE-LTF. Data symbols at -2, -3, -7 and -1 dB. Carrier offset +/-0.02 turn
             and sampling-clock offset +/-4e-4 turn per tone per symbol. LLR shift 11, other fields
             at their reset values
-holds       Two upper 106-tone MCS 1 packets with one data symbol whose HE-SIG-A symbol 1 sits on the    30,   4781   210
-            QBPSK decision boundary (below), then 106-tone MCS 1 with 1 data symbol, 242-tone MCS 2   20
-            with a 2x HE-LTF and 2, 106-tone MCS 0 with 2, 106-tone MCS 1 with DCM, a 2x HE-LTF and
-            2, and 242-tone MCS 1 with 3. Data symbols of the last five at -2, 6, -6, -5 and 2 dB,
-            rms 100. Gain floor 1100, other fields at their reset values
+holds       Two upper 106-tone MCS 1 packets with one data symbol whose HE-SIG-A symbol 1 sits on    30,   4781   210
+            the QBPSK decision boundary (below), then 106-tone MCS 1 with 1 data symbol, 242-tone    20
+            MCS 2 with a 2x HE-LTF and 2, 106-tone MCS 0 with 2, 106-tone MCS 1 with DCM, a 2x
+            HE-LTF and 2, and 242-tone MCS 1 with 3. Data symbols of the last five at -2, 6, -6, -5
+            and 2 dB, rms 100. Gain floor 1100, other fields at their reset values
 ==========  =======================================================================================  ====  =====  =====
 
 The CRC, MCS and 1x HE-LTF packets of ``siga`` end 8 tones after HE-SIG-A, and the tone that carries ``fft_last`` is also marked

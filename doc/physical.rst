@@ -326,8 +326,11 @@ ECO                  ``flow/eco.tcl`` in three sessions. The first extracts the 
                      extracts, because extraction drops the router's patches. The path with new cells has not completed
                      on this design: on r07's database it stopped on DRT-1231 in the router's third pass, and in r09 it
                      was stopped after two passes of about 13 minutes each, which left 694 and then 546 router
-                     violations, most of them M1 and M2 spacing; the locking and the retry came after both and have not
-                     been run
+                     violations, most of them M1 and M2 spacing. In the trial r11e, with the locking and the retry, no
+                     unchanged cell moved, but the router stopped on DRT-1231 at untouched scan inputs in its second
+                     iteration three times, with more violations after each restart (677, 1,222, 1,771), and was stopped
+                     (``runs/r11e_eco_route_trial.rst``). A hold miss that the swaps cannot mend therefore stops the
+                     stage
 Finish               The M8 and M9 straps get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm/um), because the
                      platform gives them none and the power grid analysis stops without it. Extraction, reports and
                      the GDS

@@ -3,9 +3,9 @@
 .. Second run, through timing repair after placement
 .. ============================================================================
 
-===============================================
+=================================================
 r02: placement with 32 ACS units and timing fixes
-===============================================
+=================================================
 
 The second run used the RTL of commit fd0b6ff (32 ACS units, registered RL-SIG read-modify-write, one-hot pilot CORDIC selects) and
 went through synthesis, floorplan, global and detailed placement, and timing repair at the slow and fast corners. It is the first

@@ -49,17 +49,22 @@ r08    bc0e273,  GDS and the whole   +22.2     0          +6.1 ps  0         0  
 r09    c1e0e1d,  GDS and the whole   +22.6     0          +0.7 ps  0         0        9,443           r09_hold_swap.rst
        53c81e3   sign-off run (ECO
                  and checks from
-                 53c81e3; drc failed
-                 only on its pending
-                 row)
+                 53c81e3; drc
+                 failed only on its
+                 pending row)
 r10    53c81e3   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           none: build and logs
-       (e0f3389  sign-off run, own                                                                 lost with the machine
-       from the  checks and views;                                                                 before the record was
-       sign-off  SIGNOFF PASS                                                                      written
+       (e0f3389  sign-off run, own                                                                    lost with the machine
+       from the  checks and views;                                                                    before the record was
+       sign-off  SIGNOFF PASS                                                                         written
        step)
 r11    e0f3389   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           r11_closing.rst
                  sign-off run, own
                  checks and views;
                  SIGNOFF PASS;
                  release run
+r11e   e0f3389+  ECO stage with the  +22.6     0          -6.8 ps  n/a       1,771    n/a             r11e_eco_route_trial.rst
+                 hold swaps off, on                                          stopped
+                 r11's database:
+                 DRT-1231 three
+                 times, stopped
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

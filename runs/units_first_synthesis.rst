@@ -3,9 +3,9 @@
 .. Cell count of each unit at the first synthesis
 .. ============================================================================
 
-=====================================
+=======================================
 Unit cell counts at the first synthesis
-=====================================
+=======================================
 
 The units were counted in a hierarchical synthesis of commit 87351d3 (Yosys with read_slang and its hierarchy kept, the flow's
 Kogge-Stone adder map and speed script, ASAP7 LVT cells at SS, clock gates inferred). A hierarchical count does not optimize

@@ -19,8 +19,8 @@ spare at SS, hold with 0.7 ps at FF after the ECO stage moved two launching regi
 2.11%, and DRC and LVS are clean. The project's own checks of the final database and their self-tests pass, and `make views`
 built and read back every hand-off view. Release 1.0 is recorded in `runs/release_1_0.rst`. Run r10, made the same way from
 commit 53c81e3, also signed off with the same figures, but its build and logs were lost with its machine before its record
-was written, so r11 stands in its place. The ECO stage's path that inserts cells and routes again has not completed on this
-design (physical design, section 9.9); the closing run did not need it.
+was written, so r11 stands in its place. The ECO stage's path that inserts cells and routes again does not complete on this
+design (trial r11e, physical design, section 9.9); the closing run did not need it.
 
 ![Routed layout of run r11](runs/routed.png)
 
