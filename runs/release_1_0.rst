@@ -96,7 +96,28 @@ The notes under each line are left out above; they are those of the sign-off run
 sampled DRC windows (46 of 228), the typical-only SRAM views and the three mutant survivors. The record check compared the
 run with ``runs/signoff.csv`` and passed, so the release figures are those of the README's table.
 
-4 What the release leaves open
+4 Confirmation run on the tag
+=============================
+
+Run r12 is a second ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone checked out at ``v1.0`` itself
+(started 2026-12-21 04:31:10, ended 06:36:50; its detailed route was paused for about 15 minutes while the ECO trial r11e
+held the memory, so its times are not comparable). Its closing lines, as printed:
+
+::
+
+   SIGNOFF PASS ersu_rx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   check_final: PASS
+   check_final: selftest PASS
+   SCAN SHIFT PASS  16 chains, 8283 flops, 1106 clocks, 212 s
+   views_readback: PASS
+   views_netlist: PASS ersu_rx.v with ersu_rx_SS.spef
+   views_netlist: PASS ersu_rx.v with ersu_rx_FF.spef
+   MAKE_RC=0
+
+Its ``6_final.def``, ``6_final.v`` and ``6_final.odb`` are byte for byte those of r11, its ``figures:`` line and port table
+are the same, and the checkout stayed clean after ``--record``. The release run was not repeated on r12's build.
+
+5 What the release leaves open
 ==============================
 
 - Hold at FF is met by 0.7 ps on one clk_ring scan path (integration notes, section 10); a top that times the block flat

@@ -62,6 +62,12 @@ r11    e0f3389   GDS, the whole      +22.6     0          +0.7 ps  0         0  
                  checks and views;
                  SIGNOFF PASS;
                  release run
+r12    23b90c3   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           release_1_0.rst,
+       (v1.0)    sign-off run, own                                                                    section 4
+                 checks and views;
+                 SIGNOFF PASS;
+                 database equal to
+                 r11's
 r11e   e0f3389+  ECO stage with the  +22.6     0          -6.8 ps  n/a       1,771    n/a             r11e_eco_route_trial.rst
                  hold swaps off, on                                          stopped
                  r11's database:

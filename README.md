@@ -12,14 +12,15 @@ cells, with 3,200 um² of macros). At 54% in the core and a die of 1.6:1 with th
 187.056 x 116.910 um and a core of 183.276 x 113.130 um (specification, section 1; physical design, section 9.1). An RTL change from now on needs a reason from a report, a review
 finding or a failing test.
 
-**Status: signed off.** Run r11 (record `runs/r11_closing.rst`) gives `SIGNOFF PASS` for `ersu_rx` in both modes with
-nothing on the pending list. It is one `make signoff THREADS=11 SIGNOFF_ARGS=--record` from a clean checkout of commit
-e0f3389, which left the checkout clean: the recorded figures equal those in `runs/signoff.csv`. Setup is met with 22.6 ps to
-spare at SS, hold with 0.7 ps at FF after the ECO stage moved two launching registers to a slower Vt, the static IR drop is
-2.11%, and DRC and LVS are clean. The project's own checks of the final database and their self-tests pass, and `make views`
-built and read back every hand-off view. Release 1.0 is recorded in `runs/release_1_0.rst`. Run r10, made the same way from
-commit 53c81e3, also signed off with the same figures, but its build and logs were lost with its machine before its record
-was written, so r11 stands in its place. The ECO stage's path that inserts cells and routes again does not complete on this
+**Status: signed off.** Run r11 (record `runs/r11_closing.rst`) gives `SIGNOFF PASS` for `ersu_rx` in both modes with nothing on
+the pending list. It is one `make signoff THREADS=11 SIGNOFF_ARGS=--record` from a clean checkout of commit e0f3389, which left
+the checkout clean: the recorded figures equal those in `runs/signoff.csv`. Setup is met with 22.6 ps to spare at SS, hold with
+0.7 ps at FF after the ECO stage moved two launching registers to a slower Vt, the static IR drop is 2.11%, and DRC and LVS are
+clean. The project's own checks of the final database and their self-tests pass, and `make views` built and read back every
+hand-off view. Release 1.0 is recorded in `runs/release_1_0.rst`. Run r10, made the same way from commit 53c81e3, also signed
+off with the same figures, but its build and logs were lost with its machine before its record was written, so r11 stands in its
+place. Run r12, the same make run from a clean checkout of the tag `v1.0`, signed off with a final database byte for byte equal
+to r11's (`runs/release_1_0.rst`, section 4). The ECO stage's path that inserts cells and routes again does not complete on this
 design (trial r11e, physical design, section 9.9); the closing run did not need it.
 
 ![Routed layout of run r11](runs/routed.png)
