@@ -154,13 +154,15 @@ check-floorplan-test: $(PLACED)
 
 ci-flow: check-flow early check-floorplan check-floorplan-test
 
-# The bench runs beside the flow on the machine's 15 cores: eight for the
-# bench and its mutants, six for the flow and one for the RTL checks
-CI_BENCH_THREADS := 8
+# The bench runs beside the flow on the machine's 15 cores: seven for the
+# bench and its mutants, six for the flow, one for the RTL checks and one for
+# ECO 1
+CI_BENCH_THREADS := 7
 CI_FLOW_THREADS  := 6
+CI_ECO1_THREADS  := 1
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-bench ci-rtl-checks ci-flow-pinned
+	$(MAKE) -j 4 --output-sync=target ci-bench ci-rtl-checks ci-flow-pinned ci-eco1
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_THREADS)
@@ -338,6 +340,151 @@ final-checks: $(RESULTS)/6_final.gds
 	wait $$shift_selftest || status=1; \
 	tail -n 5 $(WORK)/scan_shift_selftest.log; \
 	exit $$status
+
+# ============================================================================
+# ECO 1 sources
+# ============================================================================
+# ECO 1 makes the packet counters saturate. Its RTL, model and bench changes
+# are patches applied to a copy, so that the sources of release 1.0 stay as
+# they are and make still rebuilds the 1.0 database.
+ECO1_SOURCE  := build/eco1
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_bench.patch
+ECO1_CONFIG  := signoff/ersu_rx_eco1.toml
+ECO1_THREADS ?= 4
+ECO1_NETLIST ?= build/ersu_rx_eco1/results/6_final.v
+
+.PHONY: eco1-source eco1-model-check eco1-saturation eco1-saturation-netlist ci-eco1
+
+eco1-source:
+	python3 scripts/eco_apply.py $(ECO1_SOURCE) $(ECO1_PATCHES)
+
+eco1-model-check: eco1-source
+	$(ECO1_SOURCE)/model/check.sh
+
+# The saturation bench presets the counters from inside the design, which the
+# sign-off bench may not do, so it runs here and not in signoff
+eco1-saturation: eco1-source
+	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS)
+	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --selftest
+
+eco1-saturation-netlist: eco1-source
+	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --netlist $(ECO1_NETLIST)
+
+# CI's part of ECO 1, one step at a time on its own threads
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-model-check
+	$(MAKE) --no-print-directory eco1-saturation ECO1_THREADS=$(CI_ECO1_THREADS)
+	signoff run $(ECO1_CONFIG) --only design,bench --out build/signoff/ersu_rx_eco1.bench -j $(CI_ECO1_THREADS)
+
+# ============================================================================
+# ECO 1 layout
+# ============================================================================
+# The ECO starts from release 1.0's final database as make final builds it
+# (ECO1_START) and never runs the flow's placement or tree again. Its stages
+# write their own folder and stamps.
+ECO1_BUILD     ?= build/ersu_rx_eco1
+ECO1_WORK      := $(abspath $(ECO1_BUILD))
+ECO1_RESULTS   := $(ECO1_WORK)/results
+ECO1_STAMPS    := $(ECO1_WORK)/stamps
+ECO1_START     ?= $(RESULTS)
+ECO1_SIGNOFF   := build/signoff/ersu_rx_eco1
+ECO1_REGISTERS := 'status\[(6\d|[7-9]\d|1[01]\d|12[0-3])\]\$$_SDFF_PP0_'
+ECO1_DESIGN     = $(abspath $(ECO1_SOURCE)/design.json)
+
+ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  ERSU_DESIGN=$(ECO1_DESIGN) \
+  WORK_HOME=$(ECO1_WORK) \
+  RESULTS_DIR=$(ECO1_RESULTS) \
+  REPORTS_DIR=$(ECO1_WORK)/reports \
+  LOG_DIR=$(ECO1_WORK)/logs \
+  OBJECTS_DIR=$(ECO1_WORK)/objects \
+  NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: eco1 eco1-synth eco1-signoff eco1-views eco1-final-checks
+
+eco1:       $(ECO1_RESULTS)/6_final.gds
+eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+
+# Synthesis of the patched RTL, with the flow's own script
+$(ECO1_STAMPS)/synth: FORCE
+	@$(MAKE) --no-print-directory eco1-source > /dev/null
+	@flow/stamp $@ $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN)) \
+	  $(SYNTH_INPUTS) <(echo "$(DONT_USE)")
+
+$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_STAMPS)/synth
+	$(ECO1_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Cones of the changed registers into 1.0's routed database, placement of the
+# new cells with every other cell locked, and the route
+$(ECO1_STAMPS)/patch: $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_START)/6_final.gds FORCE
+	@flow/stamp $@ $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_START)/6_final.odb $(ECO1_START)/5_route.sdc \
+	  flow/config.mk flow/eco_cones.py flow/eco_patch.tcl <(echo $(ECO1_REGISTERS))
+
+$(ECO1_RESULTS)/5_3_fillcell.odb: $(ECO1_STAMPS)/patch
+	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/5_0_eco_start.odb
+	cp $(ECO1_START)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	mkdir -p $(ECO1_WORK)/logs
+	python3 flow/eco_cones.py $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/eco_cones.tcl \
+	  --registers $(ECO1_REGISTERS) \
+	  --liberty $$($(ECO1_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p') \
+	  | tee $(ECO1_WORK)/logs/eco_cones.log
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
+	  ECO_CONES=$(ECO1_RESULTS)/eco_cones.tcl
+
+# The timing session of make final, on extracted parasitics
+$(ECO1_STAMPS)/eco: $(ECO1_RESULTS)/5_3_fillcell.odb FORCE
+	@flow/stamp $@ $(ECO1_RESULTS)/5_3_fillcell.odb $(ECO1_RESULTS)/5_route.sdc $(ECO_INPUTS)
+
+$(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/eco
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_timing ECO_STEP=timing
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_STEP=report
+
+$(ECO1_STAMPS)/final: $(ECO1_RESULTS)/5_route.odb FORCE
+	@flow/stamp $@ $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc $(FINAL_INPUTS)
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/final
+	$(ECO1_ORFS) do-finish do-gds
+
+# The [frozen] table lists the cells that the patch removed. It is generated
+# from the patch log into the ECO's folder, and the committed copy must equal
+# it (make eco1-frozen-update renews the committed copy).
+ECO1_FROZEN = python3 flow/eco_frozen.py $(ECO1_WORK)/logs/5_0_eco_patch.log $(1) \
+  --start build/ersu_rx/results/6_final.odb
+
+.PHONY: eco1-frozen eco1-frozen-update
+
+eco1-frozen: $(ECO1_RESULTS)/5_3_fillcell.odb
+	$(call ECO1_FROZEN,$(ECO1_WORK)/ersu_rx_eco1_frozen.toml)
+	cmp $(ECO1_WORK)/ersu_rx_eco1_frozen.toml signoff/ersu_rx_eco1_frozen.toml
+
+eco1-frozen-update: $(ECO1_RESULTS)/5_3_fillcell.odb
+	$(call ECO1_FROZEN,signoff/ersu_rx_eco1_frozen.toml)
+
+# Sign-off of the ECO, its own checks and its views. The shared recipes run
+# with the ECO's folders, and -o keeps them from rebuilding its database
+# through the 1.0 stages.
+ECO1_OWN = RESULTS=$(ECO1_RESULTS) WORK=$(ECO1_WORK) SIGNOFF_OUT=$(ECO1_SIGNOFF) -o $(ECO1_RESULTS)/6_final.gds
+
+eco1-signoff: eco1
+	status=0; \
+	$(MAKE) eco1-frozen || status=1; \
+	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco1-final-checks || status=1; \
+	$(MAKE) eco1-views || status=1; \
+	exit $$status
+
+eco1-final-checks: eco1
+	status=0; \
+	$(MAKE) final-checks $(ECO1_OWN) || status=1; \
+	$(MAKE) eco1-saturation || status=1; \
+	$(MAKE) eco1-saturation-netlist ECO1_NETLIST=$(ECO1_RESULTS)/6_final.v || status=1; \
+	exit $$status
+
+eco1-views: eco1
+	$(MAKE) views $(ECO1_OWN) VIEWS=$(ECO1_WORK)/views
 
 pictures: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/routed.png

@@ -178,7 +178,7 @@ Address  Name             Type  Reset     Description
 0x02     LLR              RW    0x0008    Bits 3:0: LLR shift
 0x03     GAIN_FLOOR       RW    0x0000    Tones whose combined gain is below this value give zero LLRs
 0x04     LOOP             RW    0x0659    Bits 2:0 phase Kp shift, 5:3 phase Ki shift, 8:6 slope Kp shift, 11:9 slope Ki shift
-0x10     PKT_OK           RO    0x0000    ER SU packets decoded, modulo 2^16
+0x10     PKT_OK           RO    0x0000    ER SU packets decoded
 0x11     PKT_NOT_ERSU     RO    0x0000    Packets dropped because HE-SIG-A symbol 1 was not QBPSK
 0x12     PKT_CRC_FAIL     RO    0x0000    Packets dropped on the HE-SIG-A CRC
 0x13     PKT_UNSUPPORTED  RO    0x0000    Packets dropped on an unsupported field
@@ -188,6 +188,11 @@ Address  Name             Type  Reset     Description
 0x17     SIGA2_HI         RO    0x0000    HE-SIG-A2 bits 25:16
 0x18     DATA_SYMBOLS     RO    0x0000    Data symbols of the last accepted packet
 =======  ===============  ====  ========  ==================================================================
+
+The four packet counters (0x10 to 0x13) count in the core. In release 1.0 they wrap from 0xFFFF to 0x0000. From release 1.1
+each counter stops at 0xFFFF and holds that value over further packets of its kind until a core reset clears it, so that
+software reading at long intervals can tell an overflow from a quiet period. A ring reset alone clears only the ring's copy,
+which the next status transfer fills again with the core's counts. Nothing else differs between the two releases.
 
 The read-write registers are held on the ring side and reach the core through the configuration transfer. A write takes effect in
 the core at the first packet boundary after the next completed transfer, which takes at most about ten ring cycles. The read-only

@@ -10,7 +10,7 @@ Some targets of the hand-off sheet are not measured by the sign-off command and 
 them judge the RTL, and the others judge the final netlist and database (sections 12.3 and 12.4). Each RTL script
 builds its own harness around ``ersu_rx`` and plays a case from ``tests/cases`` through a stream source that keeps the FFT's
 12-cycle minimum gap and waits for the format outputs before the HE-LTF. Both scripts build under
-``/var/cache/ersu/checks``.
+``/var/cache/ersu/checks``. The saturation check of ECO 1 judges the patched RTL and its netlists (section 12.5).
 
 12.1 Checks
 -----------
@@ -144,3 +144,97 @@ one scan input onto its neighbour's net in chain 3 and ties one scan enable low 
 The check passed on the final netlist of r06, as on the placed netlist of r03 and the clock-tree netlist of r04: chain 0 has
 242 flops with even parity, chains 1 to 14 have 536 flops each and chain 15 has 537 with odd parity, 8,283 scan flops in all,
 in 1,106 clocks and about six minutes. The self-test failed as required on each.
+
+12.5 Counter saturation of ECO 1
+--------------------------------
+
+ECO 1 makes the packet counters PKT_OK, PKT_NOT_ERSU, PKT_CRC_FAIL and PKT_UNSUPPORTED stop at 0xFFFF and hold that value
+until a core reset clears them (ersu_rx interface, section 7). The change is carried by three patches in ``eco/``, which
+``make eco1-source`` applies to a copy of the sources in ``build/eco1``. The RTL patch changes ``format_ctrl``, the model
+patch makes the counters of the reference model saturate in the same way, and the bench patch adds the saturation testbench
+``tb/ersu_rx_saturation_tb.sv``. The patched model regenerates every case of ``tests/cases`` unchanged, and its
+``check.sh`` also runs ``python3 -m ersu.format_ctrl --check-saturation``, which fails on a model whose counters wrap.
+
+A counter needs 65,535 packets to reach the top, about 65 million core cycles with the short packets of the ``siga`` case.
+The testbench therefore presets the counter under test to 0xFFFD and then plays real packets of its kind. The preset
+reaches inside the design, which the sign-off bench may not do, so the testbench is run by
+``scripts/eco_saturation.py`` and not by the sign-off command. On the RTL the preset forces the counter register in
+``format_ctrl`` for 1 ps and releases it. On a netlist it forces the D pin of each of the counter's 16 flops
+(``\status[N]$_SDFF_PP0_``, PKT_OK at bits 123 to 108 down to PKT_UNSUPPORTED at bits 75 to 60) and gives their clock
+pins one forced pulse while ``clk_core`` is low. The packets that follow reach the flops through the clock gate as usual.
+
+Each run takes one counter, named by ``+counter``, and plays packets of the ``siga`` case as listed below.
+
+================  ============================  ============================================================
+Counter           Packets of the case           Kind
+================  ============================  ============================================================
+PKT_OK            Packet 4, four times          Accepted, every byte compared with the case
+PKT_NOT_ERSU      Packet 0, four times          HE-SIG-A symbol 1 not QBPSK
+PKT_CRC_FAIL      Packet 1, four times          HE-SIG-A CRC failure
+PKT_UNSUPPORTED   Packets 2 and 3, twice each   MCS 3, and a 1x HE-LTF
+================  ============================  ============================================================
+
+The counter under test is preset to 0xFFFD and each of the other three to 0xFFF0 plus its register offset from PKT_OK.
+After each packet the run waits 20 ring cycles for the status transfer and reads the counter with a read frame on the ring ports.
+It must read 0xFFFE, 0xFFFF, 0xFFFF and 0xFFFF after the four packets, and the other three counters must then still read
+their preset values. The run then holds ``rst_core_n`` low for 20 cycles while the ring reset stays inactive, and all four
+counters must read 0x0000 within 20 ring cycles. The last line is ``SATURATION PASS`` or ``SATURATION FAIL`` with the
+name of the counter. A run also fails on a byte that the case does not expect, on an unknown ``fft_ready``,
+``fft_fmt_valid``, ``fft_fmt_drop``, ``mac_tvalid`` or ``ring_out_valid`` out of reset, on a ring read without a reply and
+on a packet that is not taken within 20,000 cycles.
+
+The script compiles the testbench with Icarus Verilog and runs the four counters in parallel (``--jobs``, four by
+default). Its RTL run also measures Verilator line, branch and toggle coverage of ``format_ctrl`` over the same four runs
+and writes ``build/eco_saturation/coverage.txt``, which gives the points of every line that the RTL patch changes. A
+continuous assignment has no line point, so its line counts as hit when its target has toggled both ways.
+
+With ``--netlist PATH`` the same testbench runs on a gate netlist, either the synthesized netlist that Yosys writes or a
+netlist written by OpenROAD. It is built as for the scan shift simulation and the stall runs, with the platform's cell
+models and a 20 ps delay on every flop output and every input but the clocks. Icarus starts every cell model unknown, and
+the control outputs then stay unknown after the reset. Every flop is therefore loaded once at 100 ps, before the first clock
+edge, with a value drawn from a fixed seed (``--seed``).
+
+The option ``--selftest`` runs the RTL with each of the mutants below applied to all four counters, and passes only if
+every run fails on a counter reading.
+
+==================  ===================================================  ==========================================
+Mutant              Change in ``format_ctrl``                            Expected result
+==================  ===================================================  ==========================================
+Compare at 0xFFFE   The saturation compare tests 0xFFFE                  Each counter reads 0xFFFE after packet 2
+Compare removed     The increment is always one, so the counter wraps    Each counter reads 0x0000 after packet 3
+==================  ===================================================  ==========================================
+
+The make targets are ``eco1-saturation`` (the RTL run with coverage, then the selftest), ``eco1-saturation-netlist``
+(``NETLIST`` names the netlist, by default the final netlist of ECO 1) and ``ci-eco1``. CI runs ``ci-eco1`` beside its
+other jobs on one thread. It runs the patched model's ``check.sh``, the RTL run with its selftest and the sign-off
+command's design and bench checks on the patched copy.
+
+The results of the runs are listed below. The times are wall times on a machine shared with a flow run, with four jobs
+except for ``make ci-eco1``, which ran on one thread as in CI.
+
+================================  ====================================================================  ======  ==========
+Run                               Result                                                                Time    Verdict
+================================  ====================================================================  ======  ==========
+RTL                               All four runs pass                                                    32 s    Pass
+Coverage                          Each increment is hit four times, and every ``step_*`` is seen high           Reported
+                                  and low, so every changed line with a point is hit
+RTL selftest                      Both mutants fail every run on the expected reading                   23 s    Fails, as
+                                                                                                                required
+Synthesized netlist of ECO 1      All four runs pass                                                    168 s   Pass
+Final netlist of release 1.0      Each counter reads 0x0000 after packet 3, as release 1.0 wraps        268 s   Fails, as
+                                                                                                                expected
+``make ci-eco1``                  The model check, the RTL run, the selftest and the sign-off design    168 s   Pass
+                                  and bench checks pass
+================================  ====================================================================  ======  ==========
+
+The run on release 1.0's netlist shows that the check fails on counters that wrap. It is not part of CI. The final
+netlist of ECO 1 had not been built when these runs were made, so the check has not yet run on it.
+
+The runs leave some cases unchecked.
+
+- Only the two lowest bits change between 0xFFFD and 0xFFFF, so the carry into the upper bits is not exercised near the
+  top. Counting from zero is covered by the status registers of every run of the sign-off bench.
+- No pipeline hold falls on the cycle of a counter event, because the FFT and MAC never stall in these runs.
+- A core reset inside a packet while a counter is at 0xFFFF, and a ring reset alone, are not played.
+- The preset itself bypasses the clock gate and the synchronous reset of the counter flops.
+- On a netlist the SRAM contents are not loaded and stay unknown until written.

@@ -394,3 +394,51 @@ Verdict                           SIGNOFF OPEN                             SIGNO
 ================================  =======================================  =======================================
 
 The IR drop at the soft-bit banks rose from 1.97% to 2.11%, as section 9.5 expected for four cut columns instead of five.
+
+9.12 ECO 1: saturating packet counters
+--------------------------------------
+
+Release 1.1 changes the four packet counters (interface, section 7) by a functional ECO on release 1.0's final database. The
+RTL, model and bench changes are patches in ``eco/`` that ``make eco1-source`` applies to a copy in ``build/eco1``, so that
+``rtl/``, ``model/``, ``tb/``, the flow scripts and the 1.0 sign-off configuration stay as they are and ``make signoff`` still
+builds and signs off release 1.0. The ECO's stages write ``build/ersu_rx_eco1`` and keep their own content stamps, and
+``make eco1`` runs them in order.
+
+===================  =============================================================================================
+Stage                Work
+===================  =============================================================================================
+Synthesis            The patched RTL through the flow's own synthesis script and settings. Its netlist is the ECO's
+                     ``files.synth``, so that the equivalence check proves the change
+Cones                ``flow/eco_cones.py`` takes the combinational fan-in of each changed register's data input in
+                     that netlist back to registers, macros and ports. Register and port names are kept through
+                     the flow, so each leaf is found in the database by instance and pin, while the gates and their
+                     nets get new names (``eco1_*``)
+Patch                ``flow/eco_patch.tcl`` on 1.0's ``6_final.odb``: fillers removed, the cone's cells created and
+                     connected, the registers' data inputs moved to them, and every gate of the old cones that no
+                     longer drives anything removed back to the first gate that still has a load. Registers,
+                     macros and clock cells are never removed
+Placement            Each new cell starts at the mean place of the cells that share a net with it. Every cell of 1.0
+                     is locked while the placer legalizes, and the stage fails if any of them moved
+Route                Incremental global route of the changed nets, then a detailed route from the global routes with
+                     every signal wire removed first (below), antenna repair as in the route stage, filler cells
+Timing               The ECO stage of ``make final`` (section 9.9) on extracted parasitics, then the finish stage and
+                     the GDS
+===================  =============================================================================================
+
+The changed registers are the 64 counter bits (``status[60]`` to ``status[123]``). The RTL change keeps each counter's enable
+as its packet event and takes the step as the counter compared with 0xFFFF, so the clock gates and the clock tree are those of
+1.0 and only the data inputs change.
+
+The detailed router rips up and routes again every net of each window in its first three passes (RipUpMode::ALL in the stock
+strategy), whatever wires the database holds, so an incremental call still routes the whole block. Started with the wires of
+1.0 in place, as in the trial r11e, it stopped three times on DRT-1231 at scan inputs that the ECO did not touch, with more
+violations after each restart. Started from the global routes with no signal wire, as the route stage itself starts, it has
+the pin access of a first route. The ECO therefore removes every signal wire and keeps the guides: every net whose connections
+did not change keeps the global route of 1.0, and the router's result is judged by its violation count after each pass against
+the route stage's.
+
+``make eco1-signoff`` runs ``signoff run signoff/ersu_rx_eco1.toml``, the checks of the final database and the scan shift on
+the ECO's netlist, and the ECO's views. The configuration includes the same locked limits as 1.0. Its ``[frozen]`` table,
+generated from the patch log into ``signoff/ersu_rx_eco1_frozen.toml``, keeps the ports, pins, pin order, outline, clock tree
+and the placement of every cell of 1.0 except those that the patch removed. Its goals bound the cells added by the 234 cells of
+the patched netlist's cones and the cells moved by 0, and record the cells removed and the nets routed again.

@@ -7,10 +7,11 @@
 ersu_rx release 1.0
 =====================
 
-Release 1.0 is the commit tagged ``v1.0``. Its block was built and signed off by run r11 (``r11_closing.rst``) from a clean
-checkout of commit e0f3389. The tagged commit adds to e0f3389 only run records, documents, the README and the run table:
-``git diff --stat e0f3389 v1.0`` lists files under ``runs/`` and ``doc/`` and ``README.md`` only, none of them a stage input,
-a constraint, a check or the sign-off configuration. A checkout of the tag therefore builds the same database.
+Release 1.0 is commit 23b90c3 on main. Its figures come from run r11 (``r11_closing.rst``), which built and signed off the
+block from a clean checkout of commit e0f3389. Commit 23b90c3 adds to e0f3389 only run records, documents, the README and the
+run table: ``git diff --stat e0f3389 23b90c3`` lists files under ``runs/`` and ``doc/`` and ``README.md`` only, none of them a
+stage input, a constraint, a check or the sign-off configuration. A checkout of 23b90c3 therefore builds the same database,
+which run r12 confirmed (section 4). Releases are named by their commit, because only branch main is kept.
 
 1 make signoff
 ==============
@@ -96,10 +97,10 @@ The notes under each line are left out above; they are those of the sign-off run
 sampled DRC windows (46 of 228), the typical-only SRAM views and the three mutant survivors. The record check compared the
 run with ``runs/signoff.csv`` and passed, so the release figures are those of the README's table.
 
-4 Confirmation run on the tag
-=============================
+4 Confirmation run on the release commit
+========================================
 
-Run r12 is a second ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone checked out at ``v1.0`` itself
+Run r12 is a second ``make signoff THREADS=11 SIGNOFF_ARGS=--record`` in a clean clone checked out at 23b90c3 itself
 (started 2026-12-21 04:31:10, ended 06:36:50; its detailed route was paused for about 15 minutes while the ECO trial r11e
 held the memory, so its times are not comparable). Its closing lines, as printed:
 

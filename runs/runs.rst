@@ -63,7 +63,7 @@ r11    e0f3389   GDS, the whole      +22.6     0          +0.7 ps  0         0  
                  SIGNOFF PASS;
                  release run
 r12    23b90c3   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           release_1_0.rst,
-       (v1.0)    sign-off run, own                                                                    section 4
+       (1.0)     sign-off run, own                                                                    section 4
                  checks and views;
                  SIGNOFF PASS;
                  database equal to
