@@ -476,7 +476,9 @@ eco1-signoff: eco1
 	$(MAKE) eco1-views || status=1; \
 	exit $$status
 
+# The floorplan checks compare the end with 1.0's floorplan, which the ECO keeps
 eco1-final-checks: eco1
+	cp $(ECO1_START)/2_1_floorplan.odb $(ECO1_RESULTS)/2_1_floorplan.odb
 	status=0; \
 	$(MAKE) final-checks $(ECO1_OWN) || status=1; \
 	$(MAKE) eco1-saturation || status=1; \
