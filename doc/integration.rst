@@ -334,3 +334,32 @@ The timing scripts read the functional constraints with one corner in each OpenR
 parasitics, ``scripts/check_final.sh`` passes each session the SPEF of its corner (``ERSU_PARASITICS``) in place of its own
 extraction. It runs ``check_clock_latency.tcl`` at the slow corner and ``report_port_slack.tcl`` and ``report_net_slack.tcl`` at
 both. The fast-corner latency of section 3.1 was measured with the same latency script in a session of its own.
+
+12 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, by which the four packet counters saturate at 0xFFFF (ersu_rx interface document,
+section 7). The ECO added 234 cells and removed 176 near the counters, moved no cell of 1.0, and kept the ports, pins, pin
+order, outline and clock tree, which the sign-off run's frozen check confirms (physical design, section 9.12). The ECO routed
+the block again from 1.0's global routes, so the wires of many nets differ from 1.0 although their cells and connections do
+not.
+
+For the top level, 1.1 changes no port, pin or timing arc. The views of the ECO's run r14 were compared with those of r11 as
+listed below.
+
+===========================  ================================================================================
+View                         Difference from 1.0
+===========================  ================================================================================
+LEF abstract                 None: the file is byte for byte that of 1.0, because its obstructions cover whole
+                             layers over the core
+Liberty, each mode and       The same 180 pins and the same timing groups (313 in the functional mode, 311 in
+corner                       the shift mode)
+Port timing (section 4)      Within 8.7 ps. The largest change is the MAC outputs' clock to output, 529.4 to
+                             538.1 ps at SS in the functional mode; insertion delay fell 0.6 ps
+===========================  ================================================================================
+
+The sign-off figures that the margins of section 10 rest on changed as follows: setup at SS from 22.6 ps to 16.3 ps, now on a
+counter path through the new compare, and hold at FF from 0.7 ps to 0.56 ps, now from a counter bit into the ring's status
+snapshot. The port register skew (31.2 ps), the insertion delay (236.4 ps mean at the port registers at SS), the static drop
+(2.11%) and the workload power (67.5 mW) are as in 1.0. A top built against the 1.0 views needs no change for 1.1, but its
+timing should be run again with the 1.1 views because of the thinner setup margin.

@@ -73,4 +73,15 @@ r11e   e0f3389+  ECO stage with the  +22.6     0          -6.8 ps  n/a       1,7
                  r11's database:
                  DRT-1231 three
                  times, stopped
+r13    89093d9   GDS, the whole      +22.6     0          +0.7 ps  0         0        9,443           release_1_1.rst,
+       (1.0      sign-off run, own                                                                    section 1
+       inputs)   checks and views;
+                 SIGNOFF PASS;
+                 database equal to
+                 r11's
+r14    19b3d54   ECO 1 on r11's      +16.3     0          +0.6 ps  n/a       0        9,448           r14_eco1.rst
+                 database: GDS, its
+                 sign-off run, own
+                 checks and views;
+                 SIGNOFF PASS
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
