@@ -402,7 +402,7 @@ ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: eco1 eco1-synth eco1-signoff eco1-views eco1-final-checks
+.PHONY: eco1 eco1-synth eco1-signoff eco1-views eco1-final-checks eco1-picture
 
 eco1:       $(ECO1_RESULTS)/6_final.gds
 eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
@@ -487,6 +487,9 @@ eco1-final-checks: eco1
 
 eco1-views: eco1
 	$(MAKE) views $(ECO1_OWN) VIEWS=$(ECO1_WORK)/views
+
+eco1-picture: eco1
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO1_RESULTS)/6_final.def runs/eco1_cells.png eco1_
 
 pictures: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/routed.png

@@ -205,7 +205,7 @@ Compare removed     The increment is always one, so the counter wraps    Each co
 ==================  ===================================================  ==========================================
 
 The make targets are ``eco1-saturation`` (the RTL run with coverage, then the selftest), ``eco1-saturation-netlist``
-(``NETLIST`` names the netlist, by default the final netlist of ECO 1) and ``ci-eco1``. CI runs ``ci-eco1`` beside its
+(``ECO1_NETLIST`` names the netlist, by default the final netlist of ECO 1) and ``ci-eco1``. CI runs ``ci-eco1`` beside its
 other jobs on one thread. It runs the patched model's ``check.sh``, the RTL run with its selftest and the sign-off
 command's design and bench checks on the patched copy.
 
@@ -227,8 +227,8 @@ Final netlist of release 1.0      Each counter reads 0x0000 after packet 3, as r
                                   and bench checks pass
 ================================  ====================================================================  ======  ==========
 
-The run on release 1.0's netlist shows that the check fails on counters that wrap. It is not part of CI. The final
-netlist of ECO 1 had not been built when these runs were made, so the check has not yet run on it.
+The run on release 1.0's netlist shows that the check fails on counters that wrap. It is not part of CI. On the final
+netlist of ECO 1 from run r14 (``runs/r14_eco1.rst``) all four runs passed in 397 s, as part of ``make eco1-signoff``.
 
 The runs leave some cases unchecked.
 

@@ -435,7 +435,11 @@ strategy), whatever wires the database holds, so an incremental call still route
 violations after each restart. Started from the global routes with no signal wire, as the route stage itself starts, it has
 the pin access of a first route. The ECO therefore removes every signal wire and keeps the guides: every net whose connections
 did not change keeps the global route of 1.0, and the router's result is judged by its violation count after each pass against
-the route stage's.
+the route stage's. In run r14 they were 13,673, 1,348, 841, 5, 1, 1 and 0 against the route stage's 13,361, 1,359, 811, 10,
+2, 2 and 0, with no DRT-1231 (``runs/r14_eco1.rst``). The cost is that the wires of 21,292 nets differ from 1.0's, although
+their cells and connections do not, and that setup at SS fell from 22.6 ps to 16.3 ps, now on a counter path. The ECO stage of
+``make final`` still routes its own repairs by the older method with 1.0's wires in place, because changing it would change
+an input of the 1.0 flow.
 
 ``make eco1-signoff`` runs ``signoff run signoff/ersu_rx_eco1.toml``, the checks of the final database and the scan shift on
 the ECO's netlist, and the ECO's views. The configuration includes the same locked limits as 1.0. Its ``[frozen]`` table,

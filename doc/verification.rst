@@ -290,3 +290,25 @@ up on them only because of the size of the design.
   tone of the previous packet, whose own ``pkt_end`` has already cleared the flags. The flags are set again only by the
   decision of a packet that opened later with ``fft_first``, and that decision comes before the packet's ``fft_last``,
   because the FFT may end a packet early only after ``fft_fmt_drop`` (interface document, section 3).
+
+11.9 Release 1.1
+----------------
+
+ECO 1 makes the packet counters saturate (interface document, section 7). The sign-off bench is that of 1.0, unchanged, and
+passes on 1.0's RTL and on the patched RTL: no run of it brings a counter near 0xFFFF. Its sign-off run on the ECO
+(``runs/r14_eco1.rst``) gave the results below.
+
+==============  ==========================================================================================
+Check           Result
+==============  ==========================================================================================
+bench           All eleven runs pass on the patched RTL, with ``symbol_cycles`` 703 as in 1.0
+gatesim         Every run passes on the patched RTL's synthesis and on the ECO's final netlist
+coverage        Passes, 100 % of lines and 99.8 % of branches
+mutants         28 of 30 caught over all modules and 19 of 20 in control logic; the three survivors are those of
+                section 11.8
+==============  ==========================================================================================
+
+The saturation itself is checked by a testbench of its own, which presets each counter near the top from inside the design
+and then plays real packets of its kind, on the patched RTL and on the ECO's netlist (project checks, section 12.5). A
+mutant of the saturation compare is caught there by its self-test. The mutants that the sign-off command draws include none
+in the saturation logic.

@@ -75,3 +75,6 @@ which the flow's tool notes report as routing clean on a smaller block; give the
 keep them off the rows of the scan flops' pins; or route only the touched nets in a scratch session from the DEF and splice
 their wires back. Until one of them completes on this design, a hold miss that the swaps cannot mend stops the ECO stage
 (its report session fails), and the block would need a new route-stage run with a larger hold margin.
+
+The functional ECO of release 1.1 (``r14_eco1.rst``) took the first candidate: with every signal wire removed and the global
+routes kept, its route completed with no DRT-1231.
