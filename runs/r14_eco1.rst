@@ -128,7 +128,7 @@ hold path at FF is the swapped counter bit into the ring snapshot. Both are met.
 Not done in this run
 --------------------
 
-- The run started from r11's files, not from a ``make final`` in the same checkout. The release run of 1.1
-  (``release_1_1.rst``) repeats the ECO from its own 1.0 build.
+- The run started from r11's files, not from a ``make final`` in the same checkout. The release run r15 of 1.1
+  (``release_1_1.rst``) repeated the ECO from its own 1.0 build at eight threads and wrote the same database, byte for byte.
 - The route is not metal-incremental: every signal net was routed again from its global route, and 21,292 nets differ from
   1.0. A route of the changed nets alone (by making the held nets special in a scratch session) was not tried.

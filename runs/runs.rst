@@ -12,7 +12,8 @@ of the stage reached (placement estimates up to the clock tree, global route aft
 figures are the sign-off run's and hold is at the fast corner). The DRC column gives the detailed
 router's violation count where routing ran. A record of each run that decided something sits beside this table.
 ``signoff.csv`` holds the main sign-off figures written by ``signoff run --record``; r09, r10 and r11 wrote the same file,
-and the sign-off run's record check compares each later run with it.
+and the sign-off run's record check compares each later run with it. Its ``ersu_rx_eco1`` rows are those of ECO 1, written
+by r14.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record
@@ -84,4 +85,12 @@ r14    19b3d54   ECO 1 on r11's      +16.3     0          +0.6 ps  n/a       0  
                  sign-off run, own
                  checks and views;
                  SIGNOFF PASS
+r15    a7baf2b,  ECO 1 on r13's      +16.3     0          +0.6 ps  n/a       0        9,448           release_1_1.rst,
+       d30b0c4   database: GDS, its                                                                   sections 2 to 4
+                 sign-off run, own
+                 checks, views and
+                 release run;
+                 SIGNOFF PASS;
+                 database equal to
+                 r14's
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
