@@ -10,7 +10,8 @@ ersu_rx release 1.1
 Release 1.1 is release 1.0 with ECO 1, by which the four packet counters saturate at 0xFFFF (interface, section 7; physical
 design, section 9.12). Its build inputs are those of commit d30b0c4 on main: the 1.0 sources and flow, the patches in ``eco/``,
 the ECO's scripts, the sign-off configurations ``signoff/ersu_rx.toml`` and ``signoff/ersu_rx_eco1.toml`` and the recorded
-figures in ``runs/signoff.csv``. The commits after d30b0c4 add only run records, documents and the README. Releases are named
+figures in ``runs/signoff.csv``. The commits after d30b0c4 add only run records, documents, the README and the picture of the ECO's new cells with its
+script (``flow/eco_picture.py``) and make target (``eco1-picture``), which no stage or check reads. Releases are named
 by their commit, because only branch main is kept.
 
 The release was built in one clone of main, run r13, with ``build`` a link to an empty folder and HOME set to an empty folder.
