@@ -441,8 +441,11 @@ their cells and connections do not, and that setup at SS fell from 22.6 ps to 16
 ``make final`` still routes its own repairs by the older method with 1.0's wires in place, because changing it would change
 an input of the 1.0 flow.
 
-``make eco1-signoff`` runs ``signoff run signoff/ersu_rx_eco1.toml``, the checks of the final database and the scan shift on
-the ECO's netlist, and the ECO's views. The configuration includes the same locked limits as 1.0. Its ``[frozen]`` table,
+``make eco1-signoff`` compares the committed ``[frozen]`` table with the patch log, then runs ``signoff run
+signoff/ersu_rx_eco1.toml``, the checks of the final database and the scan shift on the ECO's netlist, the saturation bench on
+the patched RTL and on the ECO's netlist, and the ECO's views. The configuration includes the same locked limits as 1.0. Its ``[frozen]`` table,
 generated from the patch log into ``signoff/ersu_rx_eco1_frozen.toml``, keeps the ports, pins, pin order, outline, clock tree
-and the placement of every cell of 1.0 except those that the patch removed. Its goals bound the cells added by the 234 cells of
+and the placement of every cell of 1.0 except those that the patch removed. ``make eco1-frozen`` regenerates the table from the
+patch log and fails unless the committed copy equals it; it failed, as it must, on a copy with one removed cell left out, and
+the generator fails on a log whose count of removed cells differs from its list. Its goals bound the cells added by the 234 cells of
 the patched netlist's cones and the cells moved by 0, and record the cells removed and the nets routed again.

@@ -132,3 +132,5 @@ Not done in this run
   (``release_1_1.rst``) repeated the ECO from its own 1.0 build at eight threads and wrote the same database, byte for byte.
 - The route is not metal-incremental: every signal net was routed again from its global route, and 21,292 nets differ from
   1.0. A route of the changed nets alone (by making the held nets special in a scratch session) was not tried.
+- The patch session's own guard, which stops the stage if legalization moved a cell of 1.0, was never seen to fail, because no
+  cell moved. The sign-off run's frozen check judges the same placement and passed.
