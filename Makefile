@@ -353,7 +353,7 @@ ECO1_CONFIG  := signoff/ersu_rx_eco1.toml
 ECO1_THREADS ?= 4
 ECO1_NETLIST ?= build/ersu_rx_eco1/results/6_final.v
 
-.PHONY: eco1-source eco1-model-check eco1-saturation eco1-saturation-netlist ci-eco1
+.PHONY: eco1-source eco1-model-check eco1-saturation eco1-saturation-netlist eco1-saturation-count ci-eco1
 
 eco1-source:
 	python3 scripts/eco_apply.py $(ECO1_SOURCE) $(ECO1_PATCHES)
@@ -369,6 +369,10 @@ eco1-saturation: eco1-source
 
 eco1-saturation-netlist: eco1-source
 	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --netlist $(ECO1_NETLIST)
+
+# The count from zero takes minutes, so CI does not run it
+eco1-saturation-count: eco1-source
+	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --count
 
 # CI's part of ECO 1, one step at a time on its own threads
 ci-eco1:

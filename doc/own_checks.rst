@@ -194,6 +194,16 @@ models and a 20 ps delay on every flop output and every input but the clocks. Ic
 the control outputs then stay unknown after the reset. Every flop is therefore loaded once at 100 ps, before the first clock
 edge, with a value drawn from a fixed seed (``--seed``).
 
+With ``--count`` the testbench skips the preset (plusarg ``+from_zero``) and each counter counts from its reset value over
+65,537 real packets of its kind, so it must reach 0xFFFF at packet 65,535 and hold it over the last two. The script builds
+the testbench with Verilator on the patched RTL and runs the four counters in parallel. The counter under test is read
+after packet 2\ :sup:`k` - 1 and packet 2\ :sup:`k` for every k from 1 to 16, which shows the carry into each of bits
+1 to 15, and after every packet from 65,534 on, 34 readings in all. The other three counters must then read 0x0000, and the
+core reset must clear all four as in the preset run. The run waits for the status transfer only before a reading, so
+between readings a packet follows the previous one after the 50 drain cycles. A testbench without the count mode ignores
+the plusarg and passes on its preset, so the script also fails when a log lacks the readings after packets 255, 256,
+65,534, 65,535 and 65,537 or after the core reset. The plusarg ``+packets`` shortens the count for a trial by hand.
+
 The option ``--selftest`` runs the RTL with each of the mutants below applied to all four counters, and passes only if
 every run fails on a counter reading.
 
@@ -205,9 +215,9 @@ Compare removed     The increment is always one, so the counter wraps    Each co
 ==================  ===================================================  ==========================================
 
 The make targets are ``eco1-saturation`` (the RTL run with coverage, then the selftest), ``eco1-saturation-netlist``
-(``ECO1_NETLIST`` names the netlist, by default the final netlist of ECO 1) and ``ci-eco1``. CI runs ``ci-eco1`` beside its
-other jobs on one thread. It runs the patched model's ``check.sh``, the RTL run with its selftest and the sign-off
-command's design and bench checks on the patched copy.
+(``ECO1_NETLIST`` names the netlist, by default the final netlist of ECO 1), ``eco1-saturation-count`` (the count from
+zero, which CI does not run) and ``ci-eco1``. CI runs ``ci-eco1`` beside its other jobs on one thread. It runs the patched
+model's ``check.sh``, the RTL run with its selftest and the sign-off command's design and bench checks on the patched copy.
 
 The results of the runs are listed below. The times are wall times on a machine shared with a flow run, with four jobs
 except for ``make ci-eco1``, which ran on one thread as in CI.
@@ -225,15 +235,22 @@ Final netlist of release 1.0      Each counter reads 0x0000 after packet 3, as r
                                                                                                                 expected
 ``make ci-eco1``                  The model check, the RTL run, the selftest and the sign-off design    168 s   Pass
                                   and bench checks pass
+Count from zero on the RTL        Each counter reads the packet count at all 34 readings, 0xFFFF after  501 s   Pass
+                                  packets 65,535 to 65,537, and the core reset clears all four
+Count from zero, compare removed  Each counter reads 0x0000 after packet 65,536                         493 s   Fails, as
+                                                                                                                required
 ================================  ====================================================================  ======  ==========
 
 The run on release 1.0's netlist shows that the check fails on counters that wrap. It is not part of CI. On the final
 netlist of ECO 1 from run r14 (``runs/r14_eco1.rst``) all four runs passed in 397 s, as part of ``make eco1-signoff``.
 
+In the count from zero the PKT_OK run takes 492 s of the 501 s, because its accepted packets are the longest, and the other
+three take 188 s to 237 s. The failing count ran on a copy of the patched sources with the selftest's second mutant applied.
+
 The runs leave some cases unchecked.
 
-- Only the two lowest bits change between 0xFFFD and 0xFFFF, so the carry into the upper bits is not exercised near the
-  top. Counting from zero is covered by the status registers of every run of the sign-off bench.
+- The count from zero runs on the RTL only, and between its readings a counter value is not checked.
+- Verilator has no unknown values, so the checks for unknown outputs cannot fail in the count from zero.
 - No pipeline hold falls on the cycle of a counter event, because the FFT and MAC never stall in these runs.
 - A core reset inside a packet while a counter is at 0xFFFF, and a ring reset alone, are not played.
 - The preset itself bypasses the clock gate and the synchronous reset of the counter flops.

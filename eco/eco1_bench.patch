@@ -1,6 +1,6 @@
 --- /dev/null
 +++ b/tb/ersu_rx_saturation_tb.sv
-@@ -0,0 +1,429 @@
+@@ -0,0 +1,449 @@
 +// ============================================================================
 +// ersu_rx_saturation_tb.sv
 +// Packet counters held at 0xFFFF, one counter per run
@@ -24,6 +24,7 @@
 +  localparam int PACKET_TIMEOUT = 20000;
 +  localparam int RUN_TIMEOUT    = 100000;
 +  localparam int REPEATS        = 4;
++  localparam int COUNT_PACKETS  = 32'h10001;
 +
 +  localparam logic [7:0]  REG_ID      = 8'h00;
 +  localparam logic [7:0]  REG_PKT_OK  = 8'h10;
@@ -77,6 +78,7 @@
 +  int     counter = -1;
 +  longint core_cycle = 0;
 +  longint ring_cycle = 0;
++  longint run_timeout = RUN_TIMEOUT;
 +
 +  task automatic fail(input string message);
 +    $display("saturation: %s (core cycle %0d, ring cycle %0d)", message, core_cycle, ring_cycle);
@@ -247,7 +249,7 @@
 +        byte_pointer++;
 +      end
 +    end
-+    if (core_cycle > RUN_TIMEOUT) begin
++    if (core_cycle > run_timeout) begin
 +      fail("watchdog, run too long");
 +    end
 +  end
@@ -314,7 +316,7 @@
 +  // ---------------------------------------------------------------------------
 +  // Packets and resets
 +  // ---------------------------------------------------------------------------
-+  task automatic play(input int packet);
++  task automatic play(input int packet, input bit settle);
 +    int waited;
 +    @(negedge clk_core);
 +    bytes_expected = packet_of(0, 0) == packet;
@@ -336,7 +338,9 @@
 +    if (bytes_expected && byte_pointer != byte_count) begin
 +      fail($sformatf("%0d bytes received, %0d expected", byte_pointer, byte_count));
 +    end
-+    repeat (STATUS_SETTLE) @(negedge clk_ring);
++    if (settle) begin
++      repeat (STATUS_SETTLE) @(negedge clk_ring);
++    end
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
@@ -348,12 +352,19 @@
 +    int          core_period_ps;
 +    logic [15:0] value;
 +    logic [15:0] expected;
++    bit          counting;
++    int          packet_count;
++    bit          reading;
 +
 +    case_dir = "tests/cases/";
 +    period_ns = 0.941;
 +    void'($value$plusargs("counter=%s", counter_name));
 +    void'($value$plusargs("cases=%s", case_dir));
 +    void'($value$plusargs("period_ns=%f", period_ns));
++    counting = $test$plusargs("from_zero");
++    packet_count = counting ? COUNT_PACKETS : REPEATS;
++    void'($value$plusargs("packets=%d", packet_count));
++    run_timeout = longint'(RUN_TIMEOUT) * (packet_count + REPEATS - 1) / REPEATS;
 +    core_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
 +    for (int i = 0; i < 4; i++) begin
 +      if (register_name(i) == counter_name) begin
@@ -393,25 +404,34 @@
 +      fail($sformatf("ID reads %04h", value));
 +    end
 +
-+    // counter under test near the top, the others at distinct values
++    // start values of the counters
 +    @(negedge clk_core);
-+    for (int i = 0; i < 4; i++) begin
-+      preset.load(i, i == counter ? NEAR_FULL : OTHER_START + 16'(i));
++    if (counting) begin
++      $display("saturation: %s counts from zero over %0d packets", counter_name, packet_count);
++    end else begin
++      for (int i = 0; i < 4; i++) begin
++        preset.load(i, i == counter ? NEAR_FULL : OTHER_START + 16'(i));
++      end
++      $display("saturation: %s preset to %04h", counter_name, NEAR_FULL);
 +    end
-+    $display("saturation: %s preset to %04h", counter_name, NEAR_FULL);
 +
-+    // two packets up to 0xFFFF, then two more that must leave it there
-+    expected = NEAR_FULL;
-+    for (int n = 0; n < REPEATS; n++) begin
-+      play(packet_of(counter, n));
++    // packets up to 0xFFFF, then at least two more that must leave it there
++    expected = counting ? 16'h0000 : NEAR_FULL;
++    for (int n = 1; n <= packet_count; n++) begin
++      // A count from zero is read at 2**k - 1 and 2**k, which shows the carry
++      // into every bit, and after every packet from 0xFFFE on
++      reading = !counting || n >= FULL - 1 || n == packet_count || $countones(n) == 1 || $countones(n + 1) == 1;
++      play(packet_of(counter, n - 1), reading);
 +      if (expected != FULL) begin
 +        expected++;
 +      end
-+      expect_counter(counter, expected, $sformatf("after packet %0d", n + 1));
++      if (reading) begin
++        expect_counter(counter, expected, $sformatf("after packet %0d", n));
++      end
 +    end
 +    for (int i = 0; i < 4; i++) begin
 +      if (i != counter) begin
-+        expect_counter(i, OTHER_START + 16'(i), "after the packets of another kind");
++        expect_counter(i, counting ? 16'h0000 : OTHER_START + 16'(i), "after the packets of another kind");
 +      end
 +    end
 +

@@ -11,7 +11,11 @@ Release 1.1 is release 1.0 with ECO 1, by which the four packet counters saturat
 design, section 9.12). Its build inputs are those of commit d30b0c4 on main: the 1.0 sources and flow, the patches in ``eco/``,
 the ECO's scripts, the sign-off configurations ``signoff/ersu_rx.toml`` and ``signoff/ersu_rx_eco1.toml`` and the recorded
 figures in ``runs/signoff.csv``. The commits after d30b0c4 add only run records, documents, the README and the picture of the ECO's new cells with its
-script (``flow/eco_picture.py``) and make target (``eco1-picture``), which no stage or check reads. Releases are named
+script (``flow/eco_picture.py``) and make target (``eco1-picture``), which no stage or check reads, and a count mode of the
+saturation bench (``make eco1-saturation-count``, a new version of ``eco/eco1_bench.patch`` and of
+``scripts/eco_saturation.py``), which the release runs did not use. The new bench patch changes no file that the ECO's
+synthesis or layout reads. With it, ``make eco1-saturation`` and ``make eco1-saturation-netlist`` were
+run again in the work tree, on r14's final netlist, which equals r15's, and passed (project checks, section 12.5). Releases are named
 by their commit, because only branch main is kept.
 
 The release was built in one clone of main, run r13, with ``build`` a link to an empty folder and HOME set to an empty folder.
@@ -142,8 +146,9 @@ Both printed the same ``figures:`` lines as the sign-off runs of section 3. The 
 - Setup at SS is met by 22.6 ps in 1.0 and by 16.3 ps in 1.1, where the worst path runs through the new compare of a counter.
 - The ECO route is not metal-incremental: every signal net was routed again from the global routes that 1.0 left, and about a
   third of the nets (21,292 in r14) have wires that differ from 1.0. A route of the changed nets alone was not tried.
-- The saturation test presets each counter to 0xFFFD from inside the design, so the carry into the upper bits near the top is
-  not exercised, and it runs as an own check and not in the sign-off bench (project checks, section 12.5).
+- The saturation test presets each counter to 0xFFFD from inside the design and runs as an own check, not in the sign-off
+  bench. The count from zero with no preset, added after the release runs, covers the carries on the RTL alone (project
+  checks, section 12.5).
 - The SRAM views are typical-only; the SS and FF figures that rest on them are estimates.
 - The DRC deck ran on 46 of the die's 228 windows in each run.
 - 66,425 placed cells in 1.1 and 66,367 in 1.0, against the 50,000 of the plan (the limit file allows 100,000).

@@ -31,12 +31,15 @@ COMPILE_SECONDS = 600
 RTL_RUN_SECONDS = 300
 NETLIST_RUN_SECONDS = 3600
 COVERAGE_BUILD_SECONDS = 600
+COUNT_BUILD_SECONDS = 600
+COUNT_RUN_SECONDS = 3600
 
 TOP = "ersu_rx_saturation_tb"
 BENCH = "tb/ersu_rx_saturation_tb.sv"
 RTL_PRESET = "tb/ersu_rx_saturation_preset.sv"
 CHANGED_FILE = "rtl/format_ctrl.sv"
 COUNTERS = ("PKT_OK", "PKT_NOT_ERSU", "PKT_CRC_FAIL", "PKT_UNSUPPORTED")
+COUNT_PACKETS = 0x10001
 
 # Counter flops of the flat netlist, lowest bit of each counter in register order
 COUNTER_FLOP = "\\status[{}]$_SDFF_PP0_"
@@ -130,6 +133,43 @@ def check_rtl(source, work, jobs):
     root = ROOT / source
     image = compile_bench(design_files(source, root) + [root / BENCH, root / RTL_PRESET], work)
     results = play_all(["vvp", "-n", str(image)], source, work, RTL_RUN_SECONDS, jobs, f"rtl {source}")
+    return any(result["error"] for result in results)
+
+
+# ============================================================================
+# Count from zero
+# ============================================================================
+def count(source, work, jobs):
+    root = ROOT / source
+    sources = require(design_files(source, root) + [root / BENCH, root / RTL_PRESET])
+    work.mkdir(parents=True, exist_ok=True)
+    shutil.rmtree(work / "obj", ignore_errors=True)
+    _, taken = run(["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
+                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+                    "--top-module", TOP, "-Mdir", str(work / "obj"), "-o", "bench"] + [str(path) for path in sources],
+                   COUNT_BUILD_SECONDS, work / "build.log")
+    print(f"verilator build of {source} took {taken:.0f} s")
+    results = play_all([str(work / "obj" / "bench"), "+from_zero"], source, work, COUNT_RUN_SECONDS, jobs,
+                       f"count from zero, {source}")
+
+    # A bench without the count mode ignores +from_zero and passes on its preset,
+    # so a pass also needs the readings of the count
+    for result in results:
+        if result["error"]:
+            continue
+        text = result["log"].read_text()
+        counter = result["counter"]
+        needed = [f"saturation: {counter} counts from zero over {COUNT_PACKETS} packets",
+                  f"saturation: {counter} reads 00ff after packet 255",
+                  f"saturation: {counter} reads 0100 after packet 256",
+                  f"saturation: {counter} reads fffe after packet 65534",
+                  f"saturation: {counter} reads ffff after packet 65535",
+                  f"saturation: {counter} reads ffff after packet {COUNT_PACKETS}",
+                  f"saturation: {counter} reads 0000 after a core reset"]
+        missing = [line for line in needed if line not in text.splitlines()]
+        if missing:
+            raise CannotRun(f"{counter}: no line '{missing[0]}' in {result['log']}")
+        print(f"  {counter}: {text.count(f'saturation: {counter} reads ')} readings of {counter}")
     return any(result["error"] for result in results)
 
 
@@ -376,6 +416,7 @@ def main():
     parser.add_argument("--netlist", nargs="?", type=pathlib.Path, const=DEFAULT_NETLIST,
                         help="run on this netlist instead of the RTL")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--count", action="store_true", help="count from zero with Verilator, no preset")
     parser.add_argument("--jobs", type=int, default=JOBS)
     parser.add_argument("--seed", type=int, default=SEED, help="seed of the flop start values of a netlist")
     args = parser.parse_args()
@@ -386,7 +427,9 @@ def main():
     try:
         if args.selftest:
             return selftest(args.source, WORK / "selftest", args.jobs)
-        if args.netlist:
+        if args.count:
+            failed = count(args.source, WORK / "count", args.jobs)
+        elif args.netlist:
             work = WORK / "netlist" / f"{args.netlist.parent.parent.name}_{args.netlist.stem}"
             failed = check_netlist(args.netlist, args.source, work, args.jobs, args.seed)
         else:

@@ -57,7 +57,7 @@ What each release leaves open:
 | Hold at FF | 0.7 ps, on a clk_ring scan path | 0.56 ps, from a counter bit into the ring's status snapshot |
 | Setup at SS | 22.6 ps | 16.3 ps, on a counter path through the new compare |
 | ECO route | The insert-and-route path stopped on DRT-1231 (trial r11e) | Completes by routing every signal net again from the kept global routes (21,292 nets differ from 1.0); a route of the changed nets alone was not tried |
-| Counter saturation test | not applicable | The bench presets each counter to 0xFFFD through a force inside the design, which the sign-off bench may not do, so it runs as an own check (`make eco1-saturation`); the carry into the upper bits near the top is not exercised |
+| Counter saturation test | not applicable | The bench presets each counter to 0xFFFD through a force inside the design, which the sign-off bench may not do, so it runs as an own check (`make eco1-saturation`, also on the ECO netlist). A count from zero over 65,537 real packets of each kind, with no preset, runs on the RTL alone (`make eco1-saturation-count`, 501 s, outside CI) |
 | SRAM views | typical only, so SS and FF figures that rest on them are estimates | the same |
 | DRC | 46 of 228 windows per draw | the same |
 | Cells | 66,367 placed against the 50,000 of the plan | 66,425 |
@@ -115,7 +115,7 @@ with the same figure.
 | Nets routed again | recorded | - | 21,292 nets with other wires than in 1.0 |
 | Frozen ports, pins, pin order, outline, clock tree | unchanged | - | unchanged (sign-off frozen check) |
 | Equivalence with the patched RTL's synthesis | every register | - | 8,291 of 8,291 registers proved |
-| Counter saturation | each counter stops at 0xFFFF until a core reset | wraps | passes on the patched RTL and the ECO netlist (`make eco1-saturation`, `eco1-saturation-netlist`) |
+| Counter saturation | each counter stops at 0xFFFF until a core reset | wraps | passes on the patched RTL and the ECO netlist from a preset (`make eco1-saturation`, `eco1-saturation-netlist`), and on the RTL from zero (`make eco1-saturation-count`) |
 | Insertion delay, skew, port skew | 350 ps, 80 ps, 47.05 ps | 289.3 ps, 54.6 ps, 31.5 ps | 288.7 ps, 54.3 ps, 31.2 ps |
 | SLVT share, utilization | 32 %; 54 % at the start | 9.3 %; 61.28 % at the end | 9.3 %; 61.31 % at the end |
 | Static IR drop, power | 3 % | 2.11 %, 67.5 mW | 2.11 %, 67.5 mW |
@@ -142,6 +142,7 @@ picture, Python 3 with NumPy, and GNU patch for the ECO's sources.
 | `make eco1` | ECO 1 from release 1.0's final database (`ECO1_START`, default `build/ersu_rx/results`, which `make final` builds): patched synthesis, cones, patch, placement, route, timing and finish into `build/ersu_rx_eco1` |
 | `make eco1-signoff` | `make eco1`, the check of the committed `[frozen]` table against the patch log, `signoff run signoff/ersu_rx_eco1.toml`, the final-database checks and scan shift on the ECO, the saturation bench on the patched RTL (with its mutant self-test) and on the ECO netlist, then `make eco1-views` |
 | `make eco1-saturation` | The saturation bench on the patched RTL, its self-test with two mutants of the saturation, and the coverage of the changed lines |
+| `make eco1-saturation-count` | The saturation bench on the patched RTL in Verilator, each counter counted from zero over 65,537 real packets with no preset (about 8 minutes) |
 | `make eco1-source` | The patched copy of the sources in `build/eco1` |
 
 `build/` may be a link to a folder elsewhere. The CI placement skips the timing- and routability-driven passes of global
