@@ -98,7 +98,7 @@ in `runs/runs.rst`.
 | Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 15 bench items pass; lines 100 %, branches 99.8 %; gate simulation passes on the final netlist | r11 |
 | Mutants | 85 % over all modules, 70 % in control | 28 of 30 and 19 of 20 caught; three survivors argued equal in the verification document, section 11.8 | r11 |
 | Four-state simulation | no unknown control output after reset | passes | `scripts/fourstate_sim.py`, r11 |
-| CI time | about 20 minutes | 1,014 s (16 min 54 s) for CI on commit c1e0e1d; 774 s (12 min 54 s) for `.ci/run` in a clean clone of e0f3389 with an empty HOME, beside the start of r11; 622 s (10 min 22 s) in the same way for 678c77b on an otherwise idle machine; 585 s (9 min 45 s) in the same way for 19b3d54 with ECO 1's CI job, beside the ECO run r14; 600 s (10 min) for b7137f7 | CI, r11, r14 |
+| CI time | about 20 minutes | 1,014 s (16 min 54 s) for CI on commit c1e0e1d; 774 s (12 min 54 s) for `.ci/run` in a clean clone of e0f3389 with an empty HOME, beside the start of r11; 622 s (10 min 22 s) in the same way for 678c77b on an otherwise idle machine; 585 s (9 min 45 s) in the same way for 19b3d54 with ECO 1's CI job, beside the ECO run r14; 600 s (10 min) for b7137f7 and 488 s (8 min 8 s) for 9a7a094, on an otherwise idle machine | CI, r11, r14 |
 
 ### Release 1.1
 
