@@ -3,178 +3,37 @@
 # Placement picture coloured by top-level unit
 # ============================================================================
 import collections
-import glob
 import math
 import os
-import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_units
+
 def_file = sys.argv[1]
 png_file = sys.argv[2]
-lef_folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 
 
 def fail(message):
     sys.exit("unit_picture: " + message)
 
 
-# ============================================================================
-# Cell sizes from the LEF
-# ============================================================================
-sizes = {}
-for lef_file in sorted(glob.glob(os.path.join(lef_folder, "*.lef"))):
-    master = None
-    with open(lef_file) as lef:
-        for line in lef:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                master = words[1]
-            elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                sizes[master] = (float(words[1]), float(words[3].rstrip(";")))
-                master = None
-if not sizes:
-    fail("no LEF macros found under " + lef_folder)
+sizes = def_units.lef_sizes()
+design = def_units.read_def(def_file)
+units_found = def_units.label_units(design, sizes)
 
-
-# ============================================================================
-# Components and nets from the DEF
-# ============================================================================
-design_name = None
-units_per_micron = None
-die = None
-components = {}
-nets = []
-reading_pins = False
-connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-placement = re.compile(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-
-with open(def_file) as design:
-    section = None
-    statement = ""
-    for line in design:
-        words = line.split()
-        if not words:
-            continue
-
-        if section is None:
-            if words[0] == "DESIGN":
-                design_name = words[1]
-            elif words[0] == "UNITS":
-                units_per_micron = float(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [int(word) for word in words if word.lstrip("-").isdigit()]
-                die = db.Box(min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif words[0] in ("COMPONENTS", "NETS"):
-                section = words[0]
-            continue
-
-        if words[0] == "END":
-            section = None
-            continue
-
-        if section == "COMPONENTS":
-            statement += " " + line.strip()
-            if not statement.rstrip().endswith(";"):
-                continue
-            fields = statement.split()
-            found = placement.search(statement)
-            source = re.search(r"\+\s*SOURCE\s+(\w+)", statement)
-            statement = ""
-            if fields[0] != "-" or not found:
-                continue
-            components[fields[1]] = (fields[2], int(found.group(1)), int(found.group(2)), found.group(3),
-                                     source.group(1) if source else "NETLIST")
-
-        elif section == "NETS":
-            # Only the connection list is read, since routing follows the first '+'.
-            if words[0] == "-":
-                nets.append((words[1], []))
-                line = line.split(None, 2)[2] if len(words) > 2 else ""
-                reading_pins = True
-            if not reading_pins:
-                continue
-            nets[-1][1].extend(connection.findall(line.split("+")[0].split(";")[0]))
-            reading_pins = "+" not in line and ";" not in line
-
-if design_name is None or units_per_micron is None or die is None:
-    fail("no DESIGN, UNITS or DIEAREA in " + def_file)
-if not components:
-    fail("no placed components in " + def_file)
-missing = sorted({master for master, *_ in components.values() if master not in sizes})
-if missing:
-    fail("no LEF size for " + ", ".join(missing[:5]))
-
-
-# ============================================================================
-# Unit of each cell
-# ============================================================================
-flow_prefixes = ("FILLER_", "TAP_", "PHY_EDGE_", "ANTENNA_", "clkbuf_", "clkload", "delaybuf_", "scan_out_buffer_")
-repair_buffer = re.compile(r"^(hold|place|rebuffer|input|output|clone|split|wire)\d+$")
-hierarchy = re.compile(r"^(.*?)(?<!\\)[./]")
-anonymous = re.compile(r"^_\d+_$")
-macro_width = 5.0
-
-unit_of = {}
-flow_cells = set()
-unknown = set()
-macros = {}
-for name, (master, x, y, orient, source) in components.items():
-    width, height = sizes[master]
-    if width > macro_width and height > macro_width:
-        macros[name] = master
-    elif source in ("TIMING", "DIST") or name.startswith(flow_prefixes) or repair_buffer.match(name):
-        flow_cells.add(name)
-    elif hierarchy.match(name):
-        unit_of[name] = hierarchy.match(name).group(1)
-    elif anonymous.match(name):
-        unknown.add(name)
-    else:
-        unit_of[name] = design_name
-
-# Synthesis leaves most gates without a hierarchical name, so each one takes
-# the unit of its nearest named cells through signal nets. Clock, scan and
-# high-fanout nets are left out because they cross every unit.
-skipped_pins = {"CLK", "GCLK", "SE", "SI"}
-fanout_limit = 24
-neighbours = collections.defaultdict(list)
-for name, pins in nets:
-    cells = sorted({cell for cell, pin in pins if cell != "PIN" and pin not in skipped_pins and cell not in macros})
-    if len(cells) < 2 or len(cells) > fanout_limit or name.startswith("clknet"):
-        continue
-    for cell in cells:
-        neighbours[cell].extend(other for other in cells if other != cell)
-
-# Breadth-first labelling, one ring of neighbours at a time, majority vote
-labels = dict(unit_of)
-frontier = set(labels)
-open_cells = unknown | flow_cells
-while frontier:
-    candidates = {other for cell in frontier for other in neighbours[cell] if other in open_cells}
-    new_labels = {}
-    for cell in candidates:
-        votes = collections.Counter(labels[other] for other in neighbours[cell] if other in labels)
-        new_labels[cell] = votes.most_common(1)[0][0]
-    labels.update(new_labels)
-    open_cells -= set(new_labels)
-    frontier = set(new_labels)
-for name in unknown:
-    unit_of[name] = labels.get(name, design_name)
-
-# Memory wrappers join the unit that their logic talks to most
-wrappers = {hierarchy.match(name).group(1) for name in macros if hierarchy.match(name)}
-owner = {}
-for wrapper in wrappers:
-    votes = collections.Counter()
-    for name, unit in unit_of.items():
-        if unit == wrapper:
-            others = (unit_of.get(other, design_name) for other in neighbours[name])
-            votes.update(other for other in others if other not in wrappers and other != design_name)
-    owner[wrapper] = votes.most_common(1)[0][0] if votes else wrapper
-for name, unit in unit_of.items():
-    unit_of[name] = owner.get(unit, unit)
+design_name = design.name
+units_per_micron = design.units_per_micron
+die = db.Box(*design.die)
+components = design.components
+hierarchy = def_units.hierarchy
+unit_of = units_found.unit_of
+flow_cells = units_found.flow_cells
+macros = units_found.macros
+owner = units_found.owner
 
 
 # ============================================================================
