@@ -37,7 +37,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place detail cts route eco final signoff ci ci-bench ci-rtl-checks ci-flow-pinned ci-flow \
   check-flow check-floorplan \
-  check-floorplan-test early model-check own-checks final-checks pictures clean FORCE
+  check-floorplan-test early model-check own-checks saturation saturation-netlist saturation-count final-checks \
+  pictures clean FORCE
 
 all: final
 
@@ -156,13 +157,14 @@ ci-flow: check-flow early check-floorplan check-floorplan-test
 
 # The bench runs beside the flow on the machine's 15 cores: seven for the
 # bench and its mutants, six for the flow, one for the RTL checks and one for
-# ECO 1
-CI_BENCH_THREADS := 7
-CI_FLOW_THREADS  := 6
-CI_ECO1_THREADS  := 1
+# the saturation bench
+CI_BENCH_THREADS      := 7
+CI_FLOW_THREADS       := 6
+CI_SATURATION_THREADS := 1
 
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-bench ci-rtl-checks ci-flow-pinned ci-eco1
+	$(MAKE) -j 4 --output-sync=target ci-bench ci-rtl-checks ci-flow-pinned saturation \
+	  SATURATION_JOBS=$(CI_SATURATION_THREADS)
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_THREADS)
@@ -184,6 +186,22 @@ own-checks:
 	python3 scripts/fourstate_sim.py --selftest
 	python3 scripts/pilot_latency.py
 	python3 scripts/pilot_latency.py --selftest
+
+# The saturation bench presets the packet counters from inside the design,
+# which the sign-off bench may not do, so it runs as an own check
+SATURATION_JOBS    ?= 4
+SATURATION_NETLIST ?= $(RESULTS)/6_final.v
+
+saturation:
+	python3 scripts/saturation.py --jobs $(SATURATION_JOBS)
+	python3 scripts/saturation.py --jobs $(SATURATION_JOBS) --selftest
+
+saturation-netlist:
+	python3 scripts/saturation.py --jobs $(SATURATION_JOBS) --netlist $(SATURATION_NETLIST)
+
+# The count from zero takes about eight minutes, so CI does not run it
+saturation-count:
+	python3 scripts/saturation.py --jobs $(SATURATION_JOBS) --count
 
 # ============================================================================
 # Hand-off views
@@ -323,18 +341,21 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks final-checks || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) saturation || status=1; \
+	$(MAKE) final-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
 # The two scan simulations take about six minutes each and run beside the
-# database checks
+# database checks and the saturation bench on the final netlist
 final-checks: $(RESULTS)/6_final.gds
 	status=0; \
 	python3 scripts/scan_shift.py $(RESULTS)/6_final.v > $(WORK)/scan_shift.log 2>&1 & shift_check=$$!; \
 	python3 scripts/scan_shift.py --selftest $(RESULTS)/6_final.v > $(WORK)/scan_shift_selftest.log 2>&1 & shift_selftest=$$!; \
 	scripts/check_final.sh $(RESULTS) $(WORK)/final_checks $(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
 	scripts/check_final.sh --selftest $(RESULTS) || status=1; \
+	$(MAKE) --no-print-directory saturation-netlist SATURATION_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	wait $$shift_check || status=1; \
 	tail -n 20 $(WORK)/scan_shift.log; \
 	wait $$shift_selftest || status=1; \
@@ -342,158 +363,135 @@ final-checks: $(RESULTS)/6_final.gds
 	exit $$status
 
 # ============================================================================
-# ECO 1 sources
+# Functional ECO
 # ============================================================================
-# ECO 1 makes the packet counters saturate. Its RTL, model and bench changes
-# are patches applied to a copy, so that the sources of release 1.0 stay as
-# they are and make still rebuilds the 1.0 database.
-ECO1_SOURCE  := build/eco1
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_model.patch eco/eco1_bench.patch
-ECO1_CONFIG  := signoff/ersu_rx_eco1.toml
-ECO1_THREADS ?= 4
-ECO1_NETLIST ?= build/ersu_rx_eco1/results/6_final.v
+# A late functional change is made as an ECO on the released final database
+# (ECO_START), so that the release's sources and flow stay as they are and
+# make still rebuilds its database. ECO_NAME names the ECO. Its settings
+# file eco/ECO_NAME.mk gives the patches that make applies to a copy of the
+# sources (ECO_PATCHES), the regular expressions of the registers whose data
+# inputs change (ECO_REGISTERS) and the reason for the cells that the patch
+# removes (ECO_REASON). Its sign-off configuration is
+# signoff/ersu_rx_ECO_NAME.toml.
+ECO_NAME ?=
 
-.PHONY: eco1-source eco1-model-check eco1-saturation eco1-saturation-netlist eco1-saturation-count ci-eco1
+ifneq ($(filter functional-eco%,$(MAKECMDGOALS)),)
+ifeq ($(ECO_NAME),)
+$(error ECO_NAME must name the ECO, as in make functional-eco ECO_NAME=eco2)
+endif
+include eco/$(ECO_NAME).mk
+endif
 
-eco1-source:
-	python3 scripts/eco_apply.py $(ECO1_SOURCE) $(ECO1_PATCHES)
+ECO_SOURCE  := build/$(ECO_NAME)
+ECO_BUILD   ?= build/$(DESIGN)_$(ECO_NAME)
+ECO_WORK    := $(abspath $(ECO_BUILD))
+ECO_RESULTS := $(ECO_WORK)/results
+ECO_STAMPS  := $(ECO_WORK)/stamps
+ECO_START   ?= $(RESULTS)
+ECO_CONFIG  := signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_SIGNOFF := build/signoff/$(DESIGN)_$(ECO_NAME)
+ECO_DESIGN   = $(abspath $(ECO_SOURCE)/design.json)
 
-eco1-model-check: eco1-source
-	$(ECO1_SOURCE)/model/check.sh
-
-# The saturation bench presets the counters from inside the design, which the
-# sign-off bench may not do, so it runs here and not in signoff
-eco1-saturation: eco1-source
-	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS)
-	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --selftest
-
-eco1-saturation-netlist: eco1-source
-	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --netlist $(ECO1_NETLIST)
-
-# The count from zero takes minutes, so CI does not run it
-eco1-saturation-count: eco1-source
-	python3 scripts/eco_saturation.py --source $(ECO1_SOURCE) --jobs $(ECO1_THREADS) --count
-
-# CI's part of ECO 1, one step at a time on its own threads
-ci-eco1:
-	$(MAKE) --no-print-directory eco1-model-check
-	$(MAKE) --no-print-directory eco1-saturation ECO1_THREADS=$(CI_ECO1_THREADS)
-	signoff run $(ECO1_CONFIG) --only design,bench --out build/signoff/ersu_rx_eco1.bench -j $(CI_ECO1_THREADS)
-
-# ============================================================================
-# ECO 1 layout
-# ============================================================================
-# The ECO starts from release 1.0's final database as make final builds it
-# (ECO1_START) and never runs the flow's placement or tree again. Its stages
-# write their own folder and stamps.
-ECO1_BUILD     ?= build/ersu_rx_eco1
-ECO1_WORK      := $(abspath $(ECO1_BUILD))
-ECO1_RESULTS   := $(ECO1_WORK)/results
-ECO1_STAMPS    := $(ECO1_WORK)/stamps
-ECO1_START     ?= $(RESULTS)
-ECO1_SIGNOFF   := build/signoff/ersu_rx_eco1
-ECO1_REGISTERS := 'status\[(6\d|[7-9]\d|1[01]\d|12[0-3])\]\$$_SDFF_PP0_'
-ECO1_DESIGN     = $(abspath $(ECO1_SOURCE)/design.json)
-
-ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  ERSU_DESIGN=$(ECO1_DESIGN) \
-  WORK_HOME=$(ECO1_WORK) \
-  RESULTS_DIR=$(ECO1_RESULTS) \
-  REPORTS_DIR=$(ECO1_WORK)/reports \
-  LOG_DIR=$(ECO1_WORK)/logs \
-  OBJECTS_DIR=$(ECO1_WORK)/objects \
+  ERSU_DESIGN=$(ECO_DESIGN) \
+  WORK_HOME=$(ECO_WORK) \
+  RESULTS_DIR=$(ECO_RESULTS) \
+  REPORTS_DIR=$(ECO_WORK)/reports \
+  LOG_DIR=$(ECO_WORK)/logs \
+  OBJECTS_DIR=$(ECO_WORK)/objects \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: eco1 eco1-synth eco1-signoff eco1-views eco1-final-checks eco1-picture
+.PHONY: functional-eco functional-eco-source functional-eco-synth functional-eco-frozen functional-eco-frozen-update \
+  functional-eco-signoff functional-eco-final-checks functional-eco-views functional-eco-picture
 
-eco1:       $(ECO1_RESULTS)/6_final.gds
-eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v
+functional-eco:       $(ECO_RESULTS)/6_final.gds
+functional-eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+functional-eco-source:
+	python3 scripts/eco_apply.py $(ECO_SOURCE) $(ECO_PATCHES)
 
 # Synthesis of the patched RTL, with the flow's own script
-$(ECO1_STAMPS)/synth: FORCE
-	@$(MAKE) --no-print-directory eco1-source > /dev/null
-	@flow/stamp $@ $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN)) \
+$(ECO_STAMPS)/synth: FORCE
+	@$(MAKE) --no-print-directory functional-eco-source > /dev/null
+	@flow/stamp $@ $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)) \
 	  $(SYNTH_INPUTS) <(echo "$(DONT_USE)")
 
-$(ECO1_RESULTS)/1_2_yosys.v: $(ECO1_STAMPS)/synth
-	$(ECO1_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth
+	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-# Cones of the changed registers into 1.0's routed database, placement of the
-# new cells with every other cell locked, and the route
-$(ECO1_STAMPS)/patch: $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_START)/6_final.gds FORCE
-	@flow/stamp $@ $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_START)/6_final.odb $(ECO1_START)/5_route.sdc \
-	  flow/config.mk flow/eco_cones.py flow/eco_patch.tcl <(echo $(ECO1_REGISTERS))
+# Cones of the changed registers into the released routed database, placement
+# of the new cells with every other cell locked, and the route. The ECO never
+# runs the flow's placement or tree again.
+$(ECO_STAMPS)/patch: $(ECO_RESULTS)/1_2_yosys.v $(ECO_START)/6_final.gds FORCE
+	@flow/stamp $@ $(ECO_RESULTS)/1_2_yosys.v $(ECO_START)/6_final.odb $(ECO_START)/5_route.sdc \
+	  flow/config.mk flow/eco_cones.py flow/eco_patch.tcl <(echo $(ECO_REGISTERS))
 
-$(ECO1_RESULTS)/5_3_fillcell.odb: $(ECO1_STAMPS)/patch
-	cp $(ECO1_START)/6_final.odb $(ECO1_RESULTS)/5_0_eco_start.odb
-	cp $(ECO1_START)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	mkdir -p $(ECO1_WORK)/logs
-	python3 flow/eco_cones.py $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/eco_cones.tcl \
-	  --registers $(ECO1_REGISTERS) \
-	  --liberty $$($(ECO1_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p') \
-	  | tee $(ECO1_WORK)/logs/eco_cones.log
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
-	  ECO_CONES=$(ECO1_RESULTS)/eco_cones.tcl
+$(ECO_RESULTS)/5_3_fillcell.odb: $(ECO_STAMPS)/patch
+	cp $(ECO_START)/6_final.odb $(ECO_RESULTS)/5_0_eco_start.odb
+	cp $(ECO_START)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	mkdir -p $(ECO_WORK)/logs
+	python3 flow/eco_cones.py $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/eco_cones.tcl \
+	  --registers $(ECO_REGISTERS) --prefix $(ECO_NAME)_ \
+	  --liberty $$($(ECO_ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: *//p') \
+	  | tee $(ECO_WORK)/logs/eco_cones.log
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_0_eco_patch \
+	  ECO_CONES=$(ECO_RESULTS)/eco_cones.tcl
 
 # The timing session of make final, on extracted parasitics
-$(ECO1_STAMPS)/eco: $(ECO1_RESULTS)/5_3_fillcell.odb FORCE
-	@flow/stamp $@ $(ECO1_RESULTS)/5_3_fillcell.odb $(ECO1_RESULTS)/5_route.sdc $(ECO_INPUTS)
+$(ECO_STAMPS)/eco: $(ECO_RESULTS)/5_3_fillcell.odb FORCE
+	@flow/stamp $@ $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/5_route.sdc $(ECO_INPUTS)
 
-$(ECO1_RESULTS)/5_route.odb: $(ECO1_STAMPS)/eco
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_timing ECO_STEP=timing
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_STEP=report
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_timing ECO_STEP=timing
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_repair ECO_STEP=repair
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_report ECO_STEP=report
 
-$(ECO1_STAMPS)/final: $(ECO1_RESULTS)/5_route.odb FORCE
-	@flow/stamp $@ $(ECO1_RESULTS)/5_route.odb $(ECO1_RESULTS)/5_route.sdc $(FINAL_INPUTS)
+$(ECO_STAMPS)/final: $(ECO_RESULTS)/5_route.odb FORCE
+	@flow/stamp $@ $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(FINAL_INPUTS)
 
-$(ECO1_RESULTS)/6_final.gds: $(ECO1_STAMPS)/final
-	$(ECO1_ORFS) do-finish do-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/final
+	$(ECO_ORFS) do-finish do-gds
 
 # The [frozen] table lists the cells that the patch removed. It is generated
 # from the patch log into the ECO's folder, and the committed copy must equal
-# it (make eco1-frozen-update renews the committed copy).
-ECO1_FROZEN = python3 flow/eco_frozen.py $(ECO1_WORK)/logs/5_0_eco_patch.log $(1) \
-  --start build/ersu_rx/results/6_final.odb
+# it (make functional-eco-frozen-update renews the committed copy). The table
+# names the released database by its path in the checkout.
+ECO_FROZEN = python3 flow/eco_frozen.py $(ECO_WORK)/logs/5_0_eco_patch.log $(1) \
+  --start $(patsubst $(CURDIR)/%,%,$(ECO_START))/6_final.odb --reason $(ECO_REASON)
 
-.PHONY: eco1-frozen eco1-frozen-update
+functional-eco-frozen: $(ECO_RESULTS)/5_3_fillcell.odb
+	$(call ECO_FROZEN,$(ECO_WORK)/$(DESIGN)_$(ECO_NAME)_frozen.toml)
+	cmp $(ECO_WORK)/$(DESIGN)_$(ECO_NAME)_frozen.toml signoff/$(DESIGN)_$(ECO_NAME)_frozen.toml
 
-eco1-frozen: $(ECO1_RESULTS)/5_3_fillcell.odb
-	$(call ECO1_FROZEN,$(ECO1_WORK)/ersu_rx_eco1_frozen.toml)
-	cmp $(ECO1_WORK)/ersu_rx_eco1_frozen.toml signoff/ersu_rx_eco1_frozen.toml
-
-eco1-frozen-update: $(ECO1_RESULTS)/5_3_fillcell.odb
-	$(call ECO1_FROZEN,signoff/ersu_rx_eco1_frozen.toml)
+functional-eco-frozen-update: $(ECO_RESULTS)/5_3_fillcell.odb
+	$(call ECO_FROZEN,signoff/$(DESIGN)_$(ECO_NAME)_frozen.toml)
 
 # Sign-off of the ECO, its own checks and its views. The shared recipes run
 # with the ECO's folders, and -o keeps them from rebuilding its database
-# through the 1.0 stages.
-ECO1_OWN = RESULTS=$(ECO1_RESULTS) WORK=$(ECO1_WORK) SIGNOFF_OUT=$(ECO1_SIGNOFF) -o $(ECO1_RESULTS)/6_final.gds
+# through the release's stages.
+ECO_OWN = RESULTS=$(ECO_RESULTS) WORK=$(ECO_WORK) SIGNOFF_OUT=$(ECO_SIGNOFF) -o $(ECO_RESULTS)/6_final.gds
 
-eco1-signoff: eco1
+functional-eco-signoff: functional-eco
 	status=0; \
-	$(MAKE) eco1-frozen || status=1; \
-	signoff run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco1-final-checks || status=1; \
-	$(MAKE) eco1-views || status=1; \
+	$(MAKE) functional-eco-frozen || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) functional-eco-final-checks || status=1; \
+	$(MAKE) functional-eco-views || status=1; \
 	exit $$status
 
-# The floorplan checks compare the end with 1.0's floorplan, which the ECO keeps
-eco1-final-checks: eco1
-	cp $(ECO1_START)/2_1_floorplan.odb $(ECO1_RESULTS)/2_1_floorplan.odb
-	status=0; \
-	$(MAKE) final-checks $(ECO1_OWN) || status=1; \
-	$(MAKE) eco1-saturation || status=1; \
-	$(MAKE) eco1-saturation-netlist ECO1_NETLIST=$(ECO1_RESULTS)/6_final.v || status=1; \
-	exit $$status
+# The floorplan checks compare the end with the released floorplan, which the
+# ECO keeps. The final checks include the saturation bench on the ECO's netlist.
+functional-eco-final-checks: functional-eco
+	cp $(ECO_START)/2_1_floorplan.odb $(ECO_RESULTS)/2_1_floorplan.odb
+	$(MAKE) final-checks $(ECO_OWN)
 
-eco1-views: eco1
-	$(MAKE) views $(ECO1_OWN) VIEWS=$(ECO1_WORK)/views
+functional-eco-views: functional-eco
+	$(MAKE) views $(ECO_OWN) VIEWS=$(ECO_WORK)/views
 
-eco1-picture: eco1
-	$(PYTHON_EXE) flow/eco_picture.py $(ECO1_RESULTS)/6_final.def runs/eco1_cells.png eco1_
+functional-eco-picture: functional-eco
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO_RESULTS)/6_final.def runs/$(ECO_NAME)_cells.png $(ECO_NAME)_
 
 pictures: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/routed.png

@@ -97,7 +97,7 @@ def main():
     parser.add_argument("--registers", nargs="+", required=True,
                         help="regular expressions that match the changed registers' instance names")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", required=True, help="prefix of the new gates and nets, such as eco2_")
     args = parser.parse_args()
 
     outputs = read_directions(args.liberty)

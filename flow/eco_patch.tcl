@@ -281,7 +281,7 @@ log_cmd global_route -end_incremental \
 # wires the database holds, and on a database with wires it lost the pin
 # access of untouched scan inputs (DRT-1231). Every signal wire is therefore
 # removed and the router starts from the global routes, which are those of
-# release 1.0 for every net that the patch does not touch.
+# the released database for every net that the patch does not touch.
 set cut 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -12,6 +12,9 @@ cd "$root/model"
 python3 -m ersu.deinterleaver --check-banks
 python3 -m ersu.viterbi --check-banks
 
+# Packet counters held at 0xFFFF
+python3 -m ersu.format_ctrl --check-saturation
+
 # Regenerated cases against the committed ones
 mkdir -p "$root/build"
 scratch=$(mktemp -d "$root/build/model_cases.XXXXXX")

@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_saturation.py
-# Packet counter saturation of ECO 1 on RTL and netlists
+# saturation.py
+# Packet counter saturation on the RTL and netlists
 # ============================================================================
 import argparse
-import difflib
 import json
 import pathlib
 import random
@@ -21,9 +20,8 @@ sys.path.insert(0, str(SCRIPTS))
 from scan_shift import CannotRun, Netlist, flavour_wrappers, kit_modules, simulation_copy  # noqa: E402
 from stall_run import delayed_inputs, run  # noqa: E402
 
-DEFAULT_SOURCE = pathlib.PurePath("build/eco1")
-DEFAULT_NETLIST = ROOT / "build" / "ersu_rx_eco1" / "results" / "6_final.v"
-WORK = ROOT / "build" / "eco_saturation"
+DEFAULT_NETLIST = ROOT / "build" / "ersu_rx" / "results" / "6_final.v"
+WORK = ROOT / "build" / "saturation"
 JOBS = 4
 SEED = 1
 
@@ -35,10 +33,12 @@ COUNT_BUILD_SECONDS = 600
 COUNT_RUN_SECONDS = 3600
 
 TOP = "ersu_rx_saturation_tb"
-BENCH = "tb/ersu_rx_saturation_tb.sv"
-RTL_PRESET = "tb/ersu_rx_saturation_preset.sv"
-CHANGED_FILE = "rtl/format_ctrl.sv"
+BENCH = ROOT / "tb" / "ersu_rx_saturation_tb.sv"
+RTL_PRESET = ROOT / "tb" / "ersu_rx_saturation_preset.sv"
+CASES = ROOT / "tests" / "cases"
+COUNTER_FILE = "format_ctrl.sv"
 COUNTERS = ("PKT_OK", "PKT_NOT_ERSU", "PKT_CRC_FAIL", "PKT_UNSUPPORTED")
+STEPS = ("step_ok", "step_not_ersu", "step_crc_fail", "step_unsupported")
 COUNT_PACKETS = 0x10001
 
 # Counter flops of the flat netlist, lowest bit of each counter in register order
@@ -61,17 +61,16 @@ MUTANTS = (
 # ============================================================================
 # Sources
 # ============================================================================
-def design_files(source, root):
-    design_json = ROOT / source / "design.json"
-    if not design_json.is_file():
-        raise CannotRun(f"missing {design_json}, run make eco1-source first")
+# The design's files are taken from the folder rtl, which is rtl/ itself or a
+# mutant's copy of it
+def design_files(rtl):
     files = []
-    for name in json.loads(design_json.read_text())["files"]:
-        try:
-            files.append(root / pathlib.PurePath(name).relative_to(source))
-        except ValueError:
-            raise CannotRun(f"{name} of {design_json} is not inside {source}")
-    return files + sorted((root / "rtl" / "model").glob("*.sv"))
+    for name in json.loads((ROOT / "design.json").read_text())["files"]:
+        path = pathlib.PurePath(name)
+        if path.parts[0] != "rtl":
+            raise CannotRun(f"{name} of design.json is not under rtl/")
+        files.append(rtl.joinpath(*path.parts[1:]))
+    return files + sorted((rtl / "model").glob("*.sv"))
 
 
 def require(paths):
@@ -115,8 +114,8 @@ def play(command, counter, seconds, log):
     return result
 
 
-def play_all(command, source, work, seconds, jobs, label):
-    command = command + [f"+cases={source}/tests/cases/"]
+def play_all(command, work, seconds, jobs, label):
+    command = command + [f"+cases={CASES}/"]
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = [pool.submit(play, command, counter, seconds, work / f"{counter}.log") for counter in COUNTERS]
         results = [future.result() for future in futures]
@@ -129,28 +128,25 @@ def play_all(command, source, work, seconds, jobs, label):
     return results
 
 
-def check_rtl(source, work, jobs):
-    root = ROOT / source
-    image = compile_bench(design_files(source, root) + [root / BENCH, root / RTL_PRESET], work)
-    results = play_all(["vvp", "-n", str(image)], source, work, RTL_RUN_SECONDS, jobs, f"rtl {source}")
+def check_rtl(work, jobs):
+    image = compile_bench(design_files(ROOT / "rtl") + [BENCH, RTL_PRESET], work)
+    results = play_all(["vvp", "-n", str(image)], work, RTL_RUN_SECONDS, jobs, "rtl")
     return any(result["error"] for result in results)
 
 
 # ============================================================================
 # Count from zero
 # ============================================================================
-def count(source, work, jobs):
-    root = ROOT / source
-    sources = require(design_files(source, root) + [root / BENCH, root / RTL_PRESET])
+def count(work, jobs):
+    sources = require(design_files(ROOT / "rtl") + [BENCH, RTL_PRESET])
     work.mkdir(parents=True, exist_ok=True)
     shutil.rmtree(work / "obj", ignore_errors=True)
     _, taken = run(["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
                     "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
                     "--top-module", TOP, "-Mdir", str(work / "obj"), "-o", "bench"] + [str(path) for path in sources],
                    COUNT_BUILD_SECONDS, work / "build.log")
-    print(f"verilator build of {source} took {taken:.0f} s")
-    results = play_all([str(work / "obj" / "bench"), "+from_zero"], source, work, COUNT_RUN_SECONDS, jobs,
-                       f"count from zero, {source}")
+    print(f"verilator build took {taken:.0f} s")
+    results = play_all([str(work / "obj" / "bench"), "+from_zero"], work, COUNT_RUN_SECONDS, jobs, "count from zero")
 
     # A bench without the count mode ignores +from_zero and passes on its preset,
     # so a pass also needs the readings of the count
@@ -232,7 +228,7 @@ def netlist_preset(netlist, seed):
     return "\n".join(lines), len(flops)
 
 
-def check_netlist(path, source, work, jobs, seed):
+def check_netlist(path, work, jobs, seed):
     started = time.monotonic()
     if not path.is_file():
         raise CannotRun(f"missing netlist {path}")
@@ -246,9 +242,9 @@ def check_netlist(path, source, work, jobs, seed):
         netlist = Netlist(path)
 
     cell_files, modules = kit_modules()
-    srams = sorted((ROOT / source / "rtl" / "model").glob("*.sv"))
+    srams = sorted((ROOT / "rtl" / "model").glob("*.sv"))
     if not srams:
-        raise CannotRun(f"no SRAM models in {source}/rtl/model")
+        raise CannotRun("no SRAM models in rtl/model")
     (work / "netlist_sim.v").write_text(delayed_inputs(netlist, simulation_copy(netlist)))
     (work / "flavours.v").write_text(flavour_wrappers(netlist, modules, {sram.stem for sram in srams}))
     preset, flops = netlist_preset(netlist, seed)
@@ -256,8 +252,8 @@ def check_netlist(path, source, work, jobs, seed):
     print(f"netlist {path}: {len(netlist.cells)} cells, {flops} flops loaded at {FLOP_LOAD_PS} ps")
 
     sources = [work / "netlist_sim.v", work / "flavours.v", work / "preset.sv"] + srams + cell_files
-    image = compile_bench(sources + [ROOT / source / BENCH], work)
-    results = play_all(["vvp", "-n", str(image)], source, work, NETLIST_RUN_SECONDS, jobs, f"netlist {path}")
+    image = compile_bench(sources + [BENCH], work)
+    results = play_all(["vvp", "-n", str(image)], work, NETLIST_RUN_SECONDS, jobs, f"netlist {path}")
     print(f"netlist runs took {time.monotonic() - started:.0f} s")
     return any(result["error"] for result in results)
 
@@ -265,21 +261,20 @@ def check_netlist(path, source, work, jobs, seed):
 # ============================================================================
 # Selftest
 # ============================================================================
-def selftest(source, work, jobs):
+def selftest(work, jobs):
     problems = []
     for number, (label, pattern, replacement) in enumerate(MUTANTS):
         copy = work / f"mutant_{number}"
         shutil.rmtree(copy, ignore_errors=True)
-        shutil.copytree(ROOT / source / "rtl", copy / "rtl")
-        changed = copy / CHANGED_FILE
+        shutil.copytree(ROOT / "rtl", copy / "rtl")
+        changed = copy / "rtl" / COUNTER_FILE
         text, count = re.subn(pattern, replacement, changed.read_text())
         if count != len(COUNTERS):
             raise CannotRun(f"the saturation compare was found {count} times in {changed}, not {len(COUNTERS)}")
         changed.write_text(text)
 
-        root = ROOT / source
-        image = compile_bench(design_files(source, copy) + [root / BENCH, root / RTL_PRESET], copy)
-        results = play_all(["vvp", "-n", str(image)], source, copy, RTL_RUN_SECONDS, jobs, f"mutant: {label}")
+        image = compile_bench(design_files(copy / "rtl") + [BENCH, RTL_PRESET], copy)
+        results = play_all(["vvp", "-n", str(image)], copy, RTL_RUN_SECONDS, jobs, f"mutant: {label}")
         missed = [result["counter"] for result in results if " reads " not in (result["error"] or "")]
         if missed:
             problems.append(f"{label}: {', '.join(missed)} passed or failed on something other than a counter read")
@@ -292,17 +287,20 @@ def selftest(source, work, jobs):
 # ============================================================================
 # Coverage
 # ============================================================================
-def changed_lines(source):
-    original = (ROOT / CHANGED_FILE).read_text().splitlines()
-    patched = (ROOT / source / CHANGED_FILE).read_text().splitlines()
+# The saturation lines are those that name a counter's step signal: its
+# declaration, its compare and the increment that adds it
+def saturation_lines():
+    text = (ROOT / "rtl" / COUNTER_FILE).read_text().splitlines()
     lines = []
-    for tag, _, _, first, last in difflib.SequenceMatcher(None, original, patched).get_opcodes():
-        if tag in ("replace", "insert"):
-            lines += [number for number in range(first + 1, last + 1)
-                      if patched[number - 1].strip() and not patched[number - 1].strip().startswith("//")]
-    if not lines:
-        raise CannotRun(f"{source}/{CHANGED_FILE} does not differ from {CHANGED_FILE}")
-    return lines, patched
+    for step in STEPS:
+        found = [number for number, line in enumerate(text, 1)
+                 if re.search(rf"\b{step}\b", line) and not line.strip().startswith("//")]
+        compare = any(re.match(rf"\s*assign {step}\s*=", text[number - 1]) for number in found)
+        increment = any(f"16'({step})" in text[number - 1] for number in found)
+        if not (compare and increment):
+            raise CannotRun(f"no compare or no increment of {step} in rtl/{COUNTER_FILE}")
+        lines += found
+    return sorted(set(lines)), text
 
 
 def coverage_points(path, target):
@@ -330,13 +328,12 @@ def spans(numbers):
     return ", ".join(f"{first}" if first == last else f"{first}-{last}" for first, last in ranges) or "none"
 
 
-def coverage(source, work, jobs):
-    root = ROOT / source
-    sources = require(design_files(source, root) + [root / BENCH, root / RTL_PRESET])
+def coverage(work, jobs):
+    sources = require(design_files(ROOT / "rtl") + [BENCH, RTL_PRESET])
     work.mkdir(parents=True, exist_ok=True)
     config = work / "coverage.vlt"
     config.write_text("`verilator_config\n" + "".join(f'coverage_off -file "{path}"\n' for path in sources
-                                                      if not str(path).endswith(CHANGED_FILE)))
+                                                      if path.name != COUNTER_FILE))
     shutil.rmtree(work / "obj", ignore_errors=True)
     run(["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", "1ns/1ps",
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--coverage-line", "--coverage-toggle",
@@ -344,7 +341,7 @@ def coverage(source, work, jobs):
         COVERAGE_BUILD_SECONDS, work / "build.log")
     for counter in COUNTERS:
         (work / f"{counter}.dat").unlink(missing_ok=True)
-    command = [str(work / "obj" / "bench"), f"+cases={source}/tests/cases/"]
+    command = [str(work / "obj" / "bench"), f"+cases={CASES}/"]
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(lambda counter: play(command + [f"+verilator+coverage+file+{work / counter}.dat"],
                                                      counter, RTL_RUN_SECONDS, work / f"{counter}.log"), COUNTERS))
@@ -355,12 +352,12 @@ def coverage(source, work, jobs):
     run(["verilator_coverage", "--write", str(merged)] + [str(work / f"{counter}.dat") for counter in COUNTERS],
         60, work / "merge.log")
 
-    # A point belongs to a changed line when it sits on it or its block spans it.
-    # An assign has no point of its own and is judged by the toggles of its target.
-    lines, text = changed_lines(source)
-    points = coverage_points(merged, CHANGED_FILE)
+    # A point belongs to a line when it sits on it or its block spans it. An
+    # assign has no point of its own and is judged by the toggles of its target.
+    lines, text = saturation_lines()
+    points = coverage_points(merged, COUNTER_FILE)
     if not points:
-        raise CannotRun(f"no coverage point of {CHANGED_FILE} in {merged}")
+        raise CannotRun(f"no coverage point of {COUNTER_FILE} in {merged}")
     report = []
     hit = []
     missed = []
@@ -393,15 +390,15 @@ def coverage(source, work, jobs):
         if not owned:
             report.append(f"{number:5d}  {'-':7s} {'':5s}  {'':28s} {'':8s}  {source_line}")
 
-    summary = [f"changed lines hit:             {spans(hit)}",
-               f"changed lines not hit:         {spans(missed)}",
-               f"changed lines without a point: {spans(bare)}"]
+    summary = [f"saturation lines hit:             {spans(hit)}",
+               f"saturation lines not hit:         {spans(missed)}",
+               f"saturation lines without a point: {spans(bare)}"]
     output = WORK / "coverage.txt"
-    output.write_text(f"Coverage of the lines that ECO 1 changes in {source}/{CHANGED_FILE}\n"
+    output.write_text(f"Coverage of the saturation lines of rtl/{COUNTER_FILE}\n"
                       f"Verilator line, branch and toggle points over the runs {', '.join(COUNTERS)}\n\n"
                       f"{'Line':>5s}  {'Point':7s} {'at':>5s}  {'':28s} {'Count':>8s}  Source\n"
                       + "\n".join(report) + "\n\n" + "\n".join(summary) + "\n")
-    print(f"coverage of the changed lines of {CHANGED_FILE}, written to {output.relative_to(ROOT)}")
+    print(f"coverage of the saturation lines of rtl/{COUNTER_FILE}, written to {output.relative_to(ROOT)}")
     for line in summary:
         print(f"  {line}")
 
@@ -411,8 +408,6 @@ def coverage(source, work, jobs):
 # ============================================================================
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--source", type=pathlib.PurePath, default=DEFAULT_SOURCE,
-                        help="patched copy of the sources, relative to the project root")
     parser.add_argument("--netlist", nargs="?", type=pathlib.Path, const=DEFAULT_NETLIST,
                         help="run on this netlist instead of the RTL")
     parser.add_argument("--selftest", action="store_true")
@@ -420,26 +415,24 @@ def main():
     parser.add_argument("--jobs", type=int, default=JOBS)
     parser.add_argument("--seed", type=int, default=SEED, help="seed of the flop start values of a netlist")
     args = parser.parse_args()
-    if args.source.is_absolute():
-        parser.error("--source must be relative to the project root")
 
     started = time.monotonic()
     try:
         if args.selftest:
-            return selftest(args.source, WORK / "selftest", args.jobs)
+            return selftest(WORK / "selftest", args.jobs)
         if args.count:
-            failed = count(args.source, WORK / "count", args.jobs)
+            failed = count(WORK / "count", args.jobs)
         elif args.netlist:
             work = WORK / "netlist" / f"{args.netlist.parent.parent.name}_{args.netlist.stem}"
-            failed = check_netlist(args.netlist, args.source, work, args.jobs, args.seed)
+            failed = check_netlist(args.netlist, work, args.jobs, args.seed)
         else:
-            failed = check_rtl(args.source, WORK / "rtl", args.jobs)
+            failed = check_rtl(WORK / "rtl", args.jobs)
             if not failed:
-                coverage(args.source, WORK / "coverage", args.jobs)
+                coverage(WORK / "coverage", args.jobs)
     except CannotRun as error:
-        print(f"ECO SATURATION FAIL {error}")
+        print(f"COUNTER SATURATION FAIL {error}")
         return 2
-    print(f"ECO SATURATION {'FAIL' if failed else 'PASS'}  {time.monotonic() - started:.0f} s")
+    print(f"COUNTER SATURATION {'FAIL' if failed else 'PASS'}  {time.monotonic() - started:.0f} s")
     return 1 if failed else 0
 
 
