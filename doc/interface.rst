@@ -189,10 +189,12 @@ Address  Name             Type  Reset     Description
 0x18     DATA_SYMBOLS     RO    0x0000    Data symbols of the last accepted packet
 =======  ===============  ====  ========  ==================================================================
 
-The four packet counters (0x10 to 0x13) count in the core. In release 1.0 they wrap from 0xFFFF to 0x0000. From release 1.1
-each counter stops at 0xFFFF and holds that value over further packets of its kind until a core reset clears it, so that
-software reading at long intervals can tell an overflow from a quiet period. A ring reset alone clears only the ring's copy,
-which the next status transfer fills again with the core's counts. Nothing else differs between the two releases.
+The four packet counters (0x10 to 0x13) count in the core. Each counter stops at 0xFFFF and holds that value over further
+packets of its kind until a core reset clears it, so that software reading at long intervals can tell an overflow from a quiet
+period. A ring reset alone clears only the ring's copy, which the next status transfer fills again with the core's counts.
+
+Release 1.0 differs from later releases only in that its counters wrap from 0xFFFF to 0x0000. Releases 1.1 and 1.2 behave
+alike at every port and register.
 
 The read-write registers are held on the ring side and reach the core through the configuration transfer. A write takes effect in
 the core at the first packet boundary after the next completed transfer, which takes at most about ten ring cycles. The read-only

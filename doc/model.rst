@@ -285,5 +285,9 @@ File                  Line
 ====================  ===================================================================================================
 
 The cases are written by ``python3 -m ersu.cases`` from ``model/``. ``model/check.sh`` runs the bank enumerations of the
-deinterleaver and the Viterbi decoder, regenerates every case into a scratch folder under ``build/`` and fails on any
-difference from ``tests/cases``.
+deinterleaver and the Viterbi decoder and the saturation check of the packet counters, regenerates every case into a scratch
+folder under ``build/`` and fails on any difference from ``tests/cases``. The saturation check (``python3 -m
+ersu.format_ctrl --check-saturation``) starts each counter at 0xFFFD, steps it four times and fails unless it reads 0xFFFE,
+0xFFFF, 0xFFFF and 0xFFFF with the other counters unchanged. With the wrapping step of release 1.0 put back in place of
+``count_up`` it read 0x0000 and 0x0001 after the third and fourth steps and failed, as it must. No case brings a counter near
+0xFFFF, so the cases are the same whether the counters wrap or saturate.

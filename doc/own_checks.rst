@@ -10,7 +10,7 @@ Some targets of the hand-off sheet are not measured by the sign-off command and 
 them judge the RTL, and the others judge the final netlist and database (sections 12.3 and 12.4). Each RTL script
 builds its own harness around ``ersu_rx`` and plays a case from ``tests/cases`` through a stream source that keeps the FFT's
 12-cycle minimum gap and waits for the format outputs before the HE-LTF. Both scripts build under
-``/var/cache/ersu/checks``. The saturation check of ECO 1 judges the patched RTL and its netlists (section 12.5).
+``/var/cache/ersu/checks``. The counter saturation check judges the RTL and the final netlist (section 12.5).
 
 12.1 Checks
 -----------
@@ -145,20 +145,17 @@ The check passed on the final netlist of r06, as on the placed netlist of r03 an
 242 flops with even parity, chains 1 to 14 have 536 flops each and chain 15 has 537 with odd parity, 8,283 scan flops in all,
 in 1,106 clocks and about six minutes. The self-test failed as required on each.
 
-12.5 Counter saturation of ECO 1
---------------------------------
+12.5 Counter saturation
+-----------------------
 
-ECO 1 makes the packet counters PKT_OK, PKT_NOT_ERSU, PKT_CRC_FAIL and PKT_UNSUPPORTED stop at 0xFFFF and hold that value
-until a core reset clears them (ersu_rx interface, section 7). The change is carried by three patches in ``eco/``, which
-``make eco1-source`` applies to a copy of the sources in ``build/eco1``. The RTL patch changes ``format_ctrl``, the model
-patch makes the counters of the reference model saturate in the same way, and the bench patch adds the saturation testbench
-``tb/ersu_rx_saturation_tb.sv``. The patched model regenerates every case of ``tests/cases`` unchanged, and its
-``check.sh`` also runs ``python3 -m ersu.format_ctrl --check-saturation``, which fails on a model whose counters wrap.
+The packet counters PKT_OK, PKT_NOT_ERSU, PKT_CRC_FAIL and PKT_UNSUPPORTED stop at 0xFFFF and hold that value until a core
+reset clears them (ersu_rx interface, section 7). The reference model's counters saturate in the same way, and its
+``check.sh`` checks them (reference model, section 10). The saturation testbench is ``tb/ersu_rx_saturation_tb.sv``.
 
 A counter needs 65,535 packets to reach the top, about 65 million core cycles with the short packets of the ``siga`` case.
 The testbench therefore presets the counter under test to 0xFFFD and then plays real packets of its kind. The preset
-reaches inside the design, which the sign-off bench may not do, so the testbench is run by
-``scripts/eco_saturation.py`` and not by the sign-off command. On the RTL the preset forces the counter register in
+reaches inside the design, which the sign-off bench may not do, so the testbench is run by ``scripts/saturation.py`` and not
+by the sign-off command. On the RTL the preset (``tb/ersu_rx_saturation_preset.sv``) forces the counter register in
 ``format_ctrl`` for 1 ps and releases it. On a netlist it forces the D pin of each of the counter's 16 flops
 (``\status[N]$_SDFF_PP0_``, PKT_OK at bits 123 to 108 down to PKT_UNSUPPORTED at bits 75 to 60) and gives their clock
 pins one forced pulse while ``clk_core`` is low. The packets that follow reach the flops through the clock gate as usual.
@@ -183,20 +180,22 @@ name of the counter. A run also fails on a byte that the case does not expect, o
 ``fft_fmt_valid``, ``fft_fmt_drop``, ``mac_tvalid`` or ``ring_out_valid`` out of reset, on a ring read without a reply and
 on a packet that is not taken within 20,000 cycles.
 
-The script compiles the testbench with Icarus Verilog and runs the four counters in parallel (``--jobs``, four by
-default). Its RTL run also measures Verilator line, branch and toggle coverage of ``format_ctrl`` over the same four runs
-and writes ``build/eco_saturation/coverage.txt``, which gives the points of every line that the RTL patch changes. A
-continuous assignment has no line point, so its line counts as hit when its target has toggled both ways.
+The script compiles the testbench with Icarus Verilog on the files of ``design.json`` and runs the four counters in parallel
+(``--jobs``, four by default). Its RTL run also measures Verilator line, branch and toggle coverage of ``format_ctrl`` over
+the same four runs and writes ``build/saturation/coverage.txt``, which gives the points of every saturation line, that is
+every line that names one of the ``step_*`` signals (declaration, compare and increment). A continuous assignment has no
+line point, so its line counts as hit when its target has toggled both ways. The script cannot run when a counter's compare
+or increment is not found.
 
 With ``--netlist PATH`` the same testbench runs on a gate netlist, either the synthesized netlist that Yosys writes or a
-netlist written by OpenROAD. It is built as for the scan shift simulation and the stall runs, with the platform's cell
-models and a 20 ps delay on every flop output and every input but the clocks. Icarus starts every cell model unknown, and
-the control outputs then stay unknown after the reset. Every flop is therefore loaded once at 100 ps, before the first clock
-edge, with a value drawn from a fixed seed (``--seed``).
+netlist written by OpenROAD (by default ``build/ersu_rx/results/6_final.v``). It is built as for the scan shift simulation
+and the stall runs, with the platform's cell models and a 20 ps delay on every flop output and every input but the clocks.
+Icarus starts every cell model unknown, and the control outputs then stay unknown after the reset. Every flop is therefore
+loaded once at 100 ps, before the first clock edge, with a value drawn from a fixed seed (``--seed``).
 
 With ``--count`` the testbench skips the preset (plusarg ``+from_zero``) and each counter counts from its reset value over
 65,537 real packets of its kind, so it must reach 0xFFFF at packet 65,535 and hold it over the last two. The script builds
-the testbench with Verilator on the patched RTL and runs the four counters in parallel. The counter under test is read
+the testbench with Verilator on the RTL and runs the four counters in parallel. The counter under test is read
 after packet 2\ :sup:`k` - 1 and packet 2\ :sup:`k` for every k from 1 to 16, which shows the carry into each of bits
 1 to 15, and after every packet from 65,534 on, 34 readings in all. The other three counters must then read 0x0000, and the
 core reset must clear all four as in the preset run. The run waits for the status transfer only before a reading, so
@@ -204,8 +203,8 @@ between readings a packet follows the previous one after the 50 drain cycles. A 
 the plusarg and passes on its preset, so the script also fails when a log lacks the readings after packets 255, 256,
 65,534, 65,535 and 65,537 or after the core reset. The plusarg ``+packets`` shortens the count for a trial by hand.
 
-The option ``--selftest`` runs the RTL with each of the mutants below applied to all four counters, and passes only if
-every run fails on a counter reading.
+The option ``--selftest`` runs the RTL with each of the mutants below applied to all four counters in a copy of ``rtl/``,
+and passes only if every run fails on a counter reading.
 
 ==================  ===================================================  ==========================================
 Mutant              Change in ``format_ctrl``                            Expected result
@@ -214,39 +213,54 @@ Compare at 0xFFFE   The saturation compare tests 0xFFFE                  Each co
 Compare removed     The increment is always one, so the counter wraps    Each counter reads 0x0000 after packet 3
 ==================  ===================================================  ==========================================
 
-The make targets are ``eco1-saturation`` (the RTL run with coverage, then the selftest), ``eco1-saturation-netlist``
-(``ECO1_NETLIST`` names the netlist, by default the final netlist of ECO 1), ``eco1-saturation-count`` (the count from
-zero, which CI does not run) and ``ci-eco1``. CI runs ``ci-eco1`` beside its other jobs on one thread. It runs the patched
-model's ``check.sh``, the RTL run with its selftest and the sign-off command's design and bench checks on the patched copy.
+The make targets are listed below. ``SATURATION_JOBS`` sets the parallel runs, four by default.
 
-The results of the runs are listed below. The times are wall times on a machine shared with a flow run, with four jobs
-except for ``make ci-eco1``, which ran on one thread as in CI.
+======================  ==========================================================================================
+Target                  Runs
+======================  ==========================================================================================
+``saturation``          The RTL run with its coverage, then the self-test. CI runs it beside its other jobs on one
+                        thread, and ``make signoff`` runs it after the other RTL checks
+``saturation-netlist``  The netlist run on ``SATURATION_NETLIST``, by default the final netlist. ``make signoff``
+                        runs it inside the checks of the final database, beside the scan shift
+``saturation-count``    The count from zero, which CI does not run
+======================  ==========================================================================================
+
+The runs on the RTL of release 1.2 are listed below (commit 158c826). The times are wall times on a machine shared with
+other runs, with four jobs except for the run on one thread as in CI.
 
 ================================  ====================================================================  ======  ==========
 Run                               Result                                                                Time    Verdict
 ================================  ====================================================================  ======  ==========
-RTL                               All four runs pass                                                    32 s    Pass
+RTL                               All four runs pass                                                    23 s    Pass
 Coverage                          Each increment is hit four times, and every ``step_*`` is seen high           Reported
-                                  and low, so every changed line with a point is hit
-RTL selftest                      Both mutants fail every run on the expected reading                   23 s    Fails, as
+                                  and low, so every saturation line is hit
+RTL selftest                      Both mutants fail every run on the expected reading                   18 s    Fails, as
                                                                                                                 required
+RTL and selftest on one thread    ``make saturation SATURATION_JOBS=1`` as in CI, both pass             98 s    Pass
+Count from zero on the RTL        Each counter reads the packet count at all 34 readings, 0xFFFF after  475 s   Pass
+                                  packets 65,535 to 65,537, and the core reset clears all four
+================================  ====================================================================  ======  ==========
+
+In the count from zero the PKT_OK run takes 467 s of the 475 s, because its accepted packets are the longest, and the other
+three take 182 s to 232 s. No netlist of release 1.2 has been built yet, so the netlist run has not been made on it.
+
+In release 1.1 the same testbench ran on a copy of the sources with ECO 1's patches applied, which held the same
+``format_ctrl`` as the RTL of 1.2 but for one comment. Its results are listed below.
+
+================================  ====================================================================  ======  ==========
+Run                               Result                                                                Time    Verdict
+================================  ====================================================================  ======  ==========
 Synthesized netlist of ECO 1      All four runs pass                                                    168 s   Pass
+Final netlist of ECO 1, run r14   All four runs pass, in the ECO's sign-off, and again with the count   397 s,  Pass
+                                  mode in the testbench                                                 280 s
 Final netlist of release 1.0      Each counter reads 0x0000 after packet 3, as release 1.0 wraps        268 s   Fails, as
                                                                                                                 expected
-``make ci-eco1``                  The model check, the RTL run, the selftest and the sign-off design    168 s   Pass
-                                  and bench checks pass
-Count from zero on the RTL        Each counter reads the packet count at all 34 readings, 0xFFFF after  501 s   Pass
-                                  packets 65,535 to 65,537, and the core reset clears all four
 Count from zero, compare removed  Each counter reads 0x0000 after packet 65,536                         493 s   Fails, as
                                                                                                                 required
 ================================  ====================================================================  ======  ==========
 
-The run on release 1.0's netlist shows that the check fails on counters that wrap. It is not part of CI. On the final
-netlist of ECO 1 from run r14 (``runs/r14_eco1.rst``) all four runs passed in 397 s, as part of ``make eco1-signoff``, and
-again in 280 s with the bench patch that adds the count from zero.
-
-In the count from zero the PKT_OK run takes 492 s of the 501 s, because its accepted packets are the longest, and the other
-three take 188 s to 237 s. The failing count ran on a copy of the patched sources with the selftest's second mutant applied.
+The run on release 1.0's netlist shows that the check fails on counters that wrap. The failing count ran with the
+self-test's second mutant applied.
 
 The runs leave some cases unchecked.
 

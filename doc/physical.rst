@@ -395,14 +395,18 @@ Verdict                           SIGNOFF OPEN                             SIGNO
 
 The IR drop at the soft-bit banks rose from 1.97% to 2.11%, as section 9.5 expected for four cut columns instead of five.
 
-9.12 ECO 1: saturating packet counters
---------------------------------------
+9.12 Functional ECO
+-------------------
 
-Release 1.1 changes the four packet counters (interface, section 7) by a functional ECO on release 1.0's final database. The
-RTL, model and bench changes are patches in ``eco/`` that ``make eco1-source`` applies to a copy in ``build/eco1``, so that
-``rtl/``, ``model/``, ``tb/``, the flow scripts and the 1.0 sign-off configuration stay as they are and ``make signoff`` still
-builds and signs off release 1.0. The ECO's stages write ``build/ersu_rx_eco1`` and keep their own content stamps, and
-``make eco1`` runs them in order.
+A late functional change can be made as an ECO on a released final database, so that the release's sources, flow and
+database stay as they are and ``make signoff`` still builds and signs off the release. Release 1.1 was built this way, with
+ECO 1 (the saturating packet counters, interface section 7) on release 1.0's database in run r14 (``runs/r14_eco1.rst``).
+Release 1.2 takes that change into the RTL, and the method stays in place for the next late change on 1.2's database.
+
+The ECO's RTL, model and bench changes are patches in ``eco/`` that ``scripts/eco_apply.py`` applies to a copy of the sources
+in ``build/NAME``, where NAME is the ECO's name. The ECO's stages write ``build/ersu_rx_NAME`` and keep their own content
+stamps, and ``make functional-eco ECO_NAME=NAME`` runs them in order from the release's database (``ECO_START``, by default
+``build/ersu_rx/results``).
 
 ===================  =============================================================================================
 Stage                Work
@@ -412,40 +416,59 @@ Synthesis            The patched RTL through the flow's own synthesis script and
 Cones                ``flow/eco_cones.py`` takes the combinational fan-in of each changed register's data input in
                      that netlist back to registers, macros and ports. Register and port names are kept through
                      the flow, so each leaf is found in the database by instance and pin, while the gates and their
-                     nets get new names (``eco1_*``)
-Patch                ``flow/eco_patch.tcl`` on 1.0's ``6_final.odb``: fillers removed, the cone's cells created and
-                     connected, the registers' data inputs moved to them, and every gate of the old cones that no
-                     longer drives anything removed back to the first gate that still has a load. Registers,
-                     macros and clock cells are never removed
-Placement            Each new cell starts at the mean place of the cells that share a net with it. Every cell of 1.0
-                     is locked while the placer legalizes, and the stage fails if any of them moved
+                     nets get new names with the ECO's prefix (``NAME_*``)
+Patch                ``flow/eco_patch.tcl`` on the release's ``6_final.odb``: fillers removed, the cone's cells
+                     created and connected, the registers' data inputs moved to them, and every gate of the old
+                     cones that no longer drives anything removed back to the first gate that still has a load.
+                     Registers, macros and clock cells are never removed
+Placement            Each new cell starts at the mean place of the cells that share a net with it. Every cell of the
+                     release is locked while the placer legalizes, and the stage fails if any of them moved
 Route                Incremental global route of the changed nets, then a detailed route from the global routes with
                      every signal wire removed first (below), antenna repair as in the route stage, filler cells
 Timing               The ECO stage of ``make final`` (section 9.9) on extracted parasitics, then the finish stage and
                      the GDS
 ===================  =============================================================================================
 
-The changed registers are the 64 counter bits (``status[60]`` to ``status[123]``). The RTL change keeps each counter's enable
-as its packet event and takes the step as the counter compared with 0xFFFF, so the clock gates and the clock tree are those of
-1.0 and only the data inputs change.
+The clock tree is kept, so the change must leave every clock gate and its enable as they are and reach only data inputs.
+ECO 1 changed the 64 counter bits (``status[60]`` to ``status[123]``). It kept each counter's enable as its packet event and
+took the step as the counter compared with 0xFFFF, so its clock gates and tree were those of 1.0.
 
 The detailed router rips up and routes again every net of each window in its first three passes (RipUpMode::ALL in the stock
 strategy), whatever wires the database holds, so an incremental call still routes the whole block. Started with the wires of
 1.0 in place, as in the trial r11e, it stopped three times on DRT-1231 at scan inputs that the ECO did not touch, with more
 violations after each restart. Started from the global routes with no signal wire, as the route stage itself starts, it has
 the pin access of a first route. The ECO therefore removes every signal wire and keeps the guides: every net whose connections
-did not change keeps the global route of 1.0, and the router's result is judged by its violation count after each pass against
-the route stage's. In run r14 they were 13,673, 1,348, 841, 5, 1, 1 and 0 against the route stage's 13,361, 1,359, 811, 10,
-2, 2 and 0, with no DRT-1231 (``runs/r14_eco1.rst``). The cost is that the wires of 21,292 nets differ from 1.0's, although
-their cells and connections do not, and that setup at SS fell from 22.6 ps to 16.3 ps, now on a counter path. The ECO stage of
-``make final`` still routes its own repairs by the older method with 1.0's wires in place, because changing it would change
-an input of the 1.0 flow.
+did not change keeps the global route of the release, and the router's result is judged by its violation count after each
+pass against the route stage's. In run r14 they were 13,673, 1,348, 841, 5, 1, 1 and 0 against the route stage's 13,361,
+1,359, 811, 10, 2, 2 and 0, with no DRT-1231. The cost is that the wires of 21,292 nets differed from 1.0's, although their
+cells and connections did not, and that setup at SS fell from 22.6 ps to 16.3 ps, then on a counter path. The ECO stage of
+``make final`` still routes its own repairs by the older method with the wires in place, because changing it would change an
+input of the release's flow.
 
-``make eco1-signoff`` compares the committed ``[frozen]`` table with the patch log, then runs ``signoff run
-signoff/ersu_rx_eco1.toml``, the checks of the final database and the scan shift on the ECO's netlist, the saturation bench on
-the patched RTL and on the ECO's netlist, and the ECO's views. The configuration includes the same locked limits as 1.0. Its ``[frozen]`` table,
-generated from the patch log into ``signoff/ersu_rx_eco1_frozen.toml``, keeps the ports, pins, pin order, outline, clock tree
-and the placement of every cell of 1.0 except those that the patch removed. ``make eco1-frozen`` regenerates the table from the
-patch log and fails unless the committed copy equals it; it failed, as it must, on a copy with one removed cell left out, and
-the generator fails on a log whose count of removed cells differs from its list. Its goals bound the cells added by the 234 cells of
-the patched netlist's cones and the cells moved by 0, and record the cells removed and the nets routed again.
+``make functional-eco-signoff ECO_NAME=NAME`` compares the committed ``[frozen]`` table with the patch log, then runs
+``signoff run signoff/ersu_rx_NAME.toml``, the checks of the final database (the scan shift and the saturation bench on the
+ECO's netlist among them) and the ECO's views. The ``[frozen]`` table is generated from the patch log by
+``flow/eco_frozen.py`` into ``signoff/ersu_rx_NAME_frozen.toml``. It keeps the ports, pins, pin order, outline, clock tree and
+the placement of every cell of the release except those that the patch removed. ``make functional-eco-frozen`` regenerates
+the table and fails unless the committed copy equals it. For ECO 1 that check failed, as it must, on a copy with one removed
+cell left out, and the generator fails on a log whose count of removed cells differs from its list. ECO 1's configuration
+took the locked limits of 1.0 and bounded the cells added by the 234 cells of the patched netlist's cones and the cells moved
+by 0, and recorded the cells removed and the nets routed again.
+
+A next functional ECO is made in the steps below.
+
+1. The change is written as patches against the release's sources (``patch -p1`` from the project root) in ``eco/``, with a
+   settings file ``eco/NAME.mk`` that sets ``ECO_PATCHES``, ``ECO_REGISTERS`` (regular expressions, quoted for the shell,
+   that match the changed registers' instance names in the synthesized netlist) and ``ECO_REASON`` (the reason for the
+   removed cells, quoted for the shell).
+2. ``signoff/ersu_rx_NAME.toml`` is written from ``signoff/ersu_rx.toml``, with the design ``build/NAME/design.json``, the
+   files of ``build/ersu_rx_NAME/results``, the frozen table among its includes, and goals on ``cells_added`` (the cone cells
+   that ``flow/eco_cones.py`` reports), ``cells_moved`` (0), ``cells_removed`` and ``nets_rerouted``.
+3. ``make functional-eco ECO_NAME=NAME`` builds the ECO, and ``make functional-eco-frozen-update ECO_NAME=NAME`` writes the
+   frozen table, which is reviewed and committed with the patches.
+4. ``make functional-eco-signoff ECO_NAME=NAME`` signs it off, and ``make functional-eco-picture ECO_NAME=NAME`` draws the
+   new cells into ``runs/NAME_cells.png``.
+
+The make targets of this section are ECO 1's rules of runs r14 and r15 with the ECO's name made a parameter. Under these
+names only ``functional-eco-source`` (the patched copy) has been run, on a trial patch, and the layout targets have not been
+run since ECO 1.

@@ -31,12 +31,14 @@ Phase                      16 bits per turn
 LLR                        6 bits, positive for a coded 1
 Traceback depth            48
 Outline                    Die 187.056 x 116.910 um (1.6:1), core 183.276 x 113.130 um (54% at the floorplan)
-RTL                        Frozen at commit 15cfaef
+RTL                        Frozen at commit 15cfaef for release 1.0, changed for release 1.2
 =========================  ===================================================================
 
-The RTL is frozen. The outline above was sized by run r06 from the cell area of the frozen RTL's netlist, as derived in the
-physical design document, section 9.1. From the freeze on, an RTL change needs a reason from a report, a review finding or a
-failing test, and its commit names that reason.
+The RTL was frozen at commit 15cfaef. The outline above was sized by run r06 from the cell area of the frozen RTL's netlist, as
+derived in the physical design document, section 9.1. From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. Release 1.1 left the RTL as it was and made its one change, the
+saturating packet counters, by an ECO on the released database. Release 1.2 is a new base revision that takes this change into
+the RTL of ``format_ctrl`` (interface document, section 7). A power revision follows with a reason of its own.
 
 2 Numeric conventions
 =====================

@@ -291,24 +291,19 @@ up on them only because of the size of the design.
   decision of a packet that opened later with ``fft_first``, and that decision comes before the packet's ``fft_last``,
   because the FFT may end a packet early only after ``fft_fmt_drop`` (interface document, section 3).
 
-11.9 Release 1.1
-----------------
+11.9 Counter saturation
+-----------------------
 
-ECO 1 makes the packet counters saturate (interface document, section 7). The sign-off bench is that of 1.0, unchanged, and
-passes on 1.0's RTL and on the patched RTL: no run of it brings a counter near 0xFFFF. Its sign-off run on the ECO
-(``runs/r14_eco1.rst``) gave the results below.
-
-==============  ==========================================================================================
-Check           Result
-==============  ==========================================================================================
-bench           All eleven runs pass on the patched RTL, with ``symbol_cycles`` 703 as in 1.0
-gatesim         Every run passes on the patched RTL's synthesis and on the ECO's final netlist
-coverage        Passes, 100 % of lines and 99.8 % of branches
-mutants         28 of 30 caught over all modules and 19 of 20 in control logic; the three survivors are those of
-                section 11.8
-==============  ==========================================================================================
+The packet counters saturate at 0xFFFF (interface document, section 7). The sign-off bench is unchanged from release 1.0 and
+no run of it brings a counter near 0xFFFF, so it passes whether the counters wrap or saturate. On the RTL with saturating
+counters (commit 158c826) the sign-off command's CI checks (``--only lock,design,bench,coverage,mutants``) gave the results of
+section 11.8: all eleven runs pass with ``symbol_cycles`` 703, coverage is 100 % of lines and 99.8 % of branches (905 of 907),
+and 28 of 30 mutants and 19 of 20 in control logic are caught, with the same three survivors. In release 1.1, where the
+saturation was an ECO on 1.0's database, the ECO's sign-off run r14
+(``runs/r14_eco1.rst``) gave the bench, coverage and mutant results of section 11.8 on the patched RTL, and gate simulation
+passed on the patched RTL's synthesis and on the ECO's final netlist.
 
 The saturation itself is checked by a testbench of its own, which presets each counter near the top from inside the design
-and then plays real packets of its kind, on the patched RTL and on the ECO's netlist (project checks, section 12.5). A
-mutant of the saturation compare is caught there by its self-test. The mutants that the sign-off command draws include none
-in the saturation logic.
+and then plays real packets of its kind, on the RTL in CI and on the RTL and the final netlist in ``make signoff`` (project
+checks, section 12.5). Mutants of the saturation compare are caught there by its self-test. The mutants that the sign-off
+command draws include none in the saturation logic.

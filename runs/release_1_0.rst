@@ -11,7 +11,9 @@ Release 1.0 is commit 23b90c3 on main. Its figures come from run r11 (``r11_clos
 block from a clean checkout of commit e0f3389. Commit 23b90c3 adds to e0f3389 only run records, documents, the README and the
 run table: ``git diff --stat e0f3389 23b90c3`` lists files under ``runs/`` and ``doc/`` and ``README.md`` only, none of them a
 stage input, a constraint, a check or the sign-off configuration. A checkout of 23b90c3 therefore builds the same database,
-which run r12 confirmed (section 4). Releases are named by their commit, because only branch main is kept.
+which run r12 confirmed (section 4). Run r10, made the same way from commit 53c81e3, also signed off with the same figures,
+but its build and logs were lost with its machine before its record was written. Releases are named by their commit, because
+only branch main is kept.
 
 1 make signoff
 ==============
@@ -129,3 +131,17 @@ are the same, and the checkout stayed clean after ``--record``. The release run 
 - The ECO stage's path with new cells and an incremental route is not proven on this design (physical design, section
   9.9).
 - The cell count, 66,367 placed, is above the 50,000 of the plan (the limit file allows 100,000).
+
+6 Rebuild and CI
+================
+
+Release 1.0 is rebuilt by ``make signoff`` in a clone checked out at 23b90c3, as in run r12. The CI of the 1.0 sources took
+the times below, each the whole of ``.ci/run``.
+
+=========  ================================================================  =====================
+Commit     How it ran                                                        Time
+=========  ================================================================  =====================
+c1e0e1d    CI on the commit                                                  1,014 s (16 min 54 s)
+e0f3389    Clean clone with an empty HOME, beside the start of r11           774 s (12 min 54 s)
+678c77b    Clean clone with an empty HOME, on an otherwise idle machine      622 s (10 min 22 s)
+=========  ================================================================  =====================

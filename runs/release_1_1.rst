@@ -141,6 +141,9 @@ Both printed the same ``figures:`` lines as the sign-off runs of section 3. The 
 5 What each release leaves open
 ===============================
 
+Release 1.1 closes the counters' wrap and, for a functional ECO, the insert-and-route path that stopped in trial r11e. It
+leaves the rest of 1.0's list open, as listed below.
+
 - Hold at FF is met by 0.7 ps in 1.0 and by 0.56 ps in 1.1 (integration notes, sections 10 and 12); a top that times the
   block flat must repair hold inside it first.
 - Setup at SS is met by 22.6 ps in 1.0 and by 16.3 ps in 1.1, where the worst path runs through the new compare of a counter.
@@ -152,3 +155,58 @@ Both printed the same ``figures:`` lines as the sign-off runs of section 3. The 
 - The SRAM views are typical-only; the SS and FF figures that rest on them are estimates.
 - The DRC deck ran on 46 of the die's 228 windows in each run.
 - 66,425 placed cells in 1.1 and 66,367 in 1.0, against the 50,000 of the plan (the limit file allows 100,000).
+
+6 Figures
+=========
+
+The figures of release 1.1 that differ from 1.0 or that the ECO adds are listed below, from the ECO's sign-off run r14
+(``r14_eco1.rst``), which the release run r15 repeated to the last digit. Every other target figure of 1.0 holds for 1.1 with
+the same value. The insertion delay, skew, SLVT share and utilization come from the project's checks of the ECO's final
+database in ``make eco1-signoff``.
+
+=================================  ==========================  =====================  ========================================
+Target                             Limit                       1.0 (r11)              1.1 (r14)
+=================================  ==========================  =====================  ========================================
+clk_core setup, SS                 met at sign-off             +22.6 ps               +16.3 ps, on a counter path
+Hold, FF                           met at sign-off             +0.7 ps                +0.56 ps, counter bit into the ring's
+                                                                                      status snapshot
+Cells added by the ECO             at most 234, the cones of   \-                     234
+                                   the patched synthesis
+Cells of 1.0 moved                 0                           \-                     0, with 176 removed as dead logic and 1
+                                                                                      swapped to RVT for hold
+Nets routed again                  recorded                    \-                     21,292 nets with other wires than in 1.0
+Frozen ports, pins, pin order,     unchanged                   \-                     unchanged (sign-off frozen check)
+outline, clock tree
+Equivalence with the patched       every register              \-                     8,291 of 8,291 registers proved
+RTL's synthesis
+Counter saturation                 each counter stops at       wraps                  passes on the patched RTL and the ECO
+                                   0xFFFF until a core reset                          netlist from a preset, and on the RTL
+                                                                                      from zero
+Insertion delay, skew, port skew   350 ps, 80 ps, 47.05 ps     289.3 ps, 54.6 ps,     288.7 ps, 54.3 ps, 31.2 ps
+                                                               31.5 ps
+SLVT share, utilization            32%, 54% at the start       9.3%, 61.28% at the    9.3%, 61.31% at the end
+                                                               end
+Static IR drop, power              3%                          2.11%, 67.5 mW         2.11%, 67.5 mW
+Cells                              limit file 100,000          60,527 after           60,265 after synthesis, 66,425 placed
+                                                               synthesis, 66,367
+                                                               placed
+=================================  ==========================  =====================  ========================================
+
+7 Rebuild, CI and later commits
+===============================
+
+Release 1.1 is rebuilt in a clone checked out at d30b0c4 by ``make signoff``, which builds and signs off 1.0's database, and
+then ``make eco1-signoff``, which builds the ECO on it and signs it off. The CI of the 1.1 sources took the times below, each
+the whole of ``.ci/run`` in a clean clone with an empty HOME.
+
+=========  ================================================================  =====================
+Commit     How it ran                                                        Time
+=========  ================================================================  =====================
+19b3d54    With ECO 1's CI job, beside the ECO run r14                       585 s (9 min 45 s)
+b7137f7    On an otherwise idle machine                                      600 s (10 min)
+9a7a094    On an otherwise idle machine                                      488 s (8 min 8 s)
+=========  ================================================================  =====================
+
+Release 1.2 took ECO 1's change into the RTL at commit 158c826. That commit removed from main the patches in ``eco/``, the
+``eco1`` make targets and CI job, ``signoff/ersu_rx_eco1.toml``, its frozen table and the ``ersu_rx_eco1`` rows of
+``signoff.csv``, whose figures are quoted in ``r14_eco1.rst``. They remain in every commit up to 6fb75d3.

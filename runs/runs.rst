@@ -12,8 +12,9 @@ of the stage reached (placement estimates up to the clock tree, global route aft
 figures are the sign-off run's and hold is at the fast corner). The DRC column gives the detailed
 router's violation count where routing ran. A record of each run that decided something sits beside this table.
 ``signoff.csv`` holds the main sign-off figures written by ``signoff run --record``; r09, r10 and r11 wrote the same file,
-and the sign-off run's record check compares each later run with it. Its ``ersu_rx_eco1`` rows are those of ECO 1, written
-by r14.
+and the sign-off run's record check compares each later run with it. It holds the figures of release 1.0. The
+``ersu_rx_eco1`` rows that r14 wrote for ECO 1 left it when release 1.2 took the change into the RTL, and
+``r14_eco1.rst`` quotes them.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record

@@ -104,15 +104,16 @@ new values appear.
 Event                           Status change
 ==============================  ===============================================================================
 End of a core reset             No change. ``status_update`` is high in the second cycle with ``rst`` low
-Packet dropped                  The counter of its outcome increments, three cycles after the last HE-SIG-A bit
-Last data bit of an accepted    ``pkt_ok`` increments, ``siga1``, ``siga2`` and ``data_symbols`` take the packet's
+Packet dropped                  The counter of its outcome steps, three cycles after the last HE-SIG-A bit
+Last data bit of an accepted    ``pkt_ok`` steps, ``siga1``, ``siga2`` and ``data_symbols`` take the packet's
 packet (``dec_last``)           values, two cycles after that bit
 ==============================  ===============================================================================
 
-The counters are 16 bits wide. In release 1.0 they wrap modulo 2^16. Release 1.1 changes them by ECO (``eco/eco1_rtl.patch``)
-so that a counter at 0xFFFF adds zero and holds its value until ``rst``. The increment is taken as the counter compared with
-0xFFFF, and the enable of each counter stays its packet event, so the change reaches only the counters' data inputs and leaves
-their clock gates as they are.
+The counters are 16 bits wide and saturate. A step adds one to a counter below 0xFFFF and zero to a counter at 0xFFFF, which
+then holds its value until ``rst``. The increment is the counter compared with 0xFFFF (``step_ok``, ``step_not_ersu``,
+``step_crc_fail`` and ``step_unsupported``), and the enable of each counter stays its packet event, so that each counter's
+clock gate is opened by its packet event alone. Compared with the wrapping counters of release 1.0, only the counters' data
+inputs differ.
 
 SIG-A2 bits 20..25 are the tail, which the decoder does not deliver, so they read as 0 in SIGA2_HI.
 
