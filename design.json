@@ -4,6 +4,7 @@
     "rtl/ersu_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_bit.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_64x28.sv",

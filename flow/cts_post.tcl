@@ -94,9 +94,10 @@ puts "cts_post: [$port_buffer getName] drives [llength $trunk_loads] loads of th
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM gets a buffer of its own beside its clock pin, which takes the
-# place of a leaf buffer. It is driven from the net above the nearest register
-# leaf that hangs from the SRAM's own clock net with no clock gate in between.
+# Each SRAM's clock gate is placed beside its clock pin, where it takes the
+# place of a leaf buffer, and an SRAM without a gate gets a buffer there. It
+# is driven from the net above the nearest register leaf that hangs from the
+# SRAM's own clock net with no clock gate in between.
 # Hanging it on the leaf itself would clock the SRAM one stage after the
 # registers.
 set leaves {}
@@ -124,7 +125,7 @@ puts "cts_post: [llength $leaves] register leaf nets"
 set sram_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set halo [expr {round(3.0 * $micron)}]
 foreach entry $::ersu_sram_clocks {
-  lassign $entry inst_name net_name
+  lassign $entry inst_name gate_name net_name
   set inst [$block findInst $inst_name]
   set pin  [$inst findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -158,13 +159,19 @@ foreach entry $::ersu_sram_clocks {
     error "cts_post: no register leaf of $net_name for $inst_name"
   }
 
-  set name   "clkbuf_sram_[string map {. _} $inst_name]"
-  set buffer [odb::dbInst_create $block $sram_buffer $name]
-  set output [odb::dbNet_create $block "clknet_sram_[string map {. _} $inst_name]"]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
+  if {$gate_name ne ""} {
+    set buffer [$block findInst $gate_name]
+    [$buffer findITerm CLK] connect $best
+    [[$buffer findITerm GCLK] getNet] setSigType CLOCK
+  } else {
+    set name   "clkbuf_sram_[string map {. _} $inst_name]"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set output [odb::dbNet_create $block "clknet_sram_[string map {. _} $inst_name]"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+  }
 
   # Beside the pin, outside the macro's halo
   set box [$inst getBBox]
@@ -175,7 +182,7 @@ foreach entry $::ersu_sram_clocks {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "cts_post: %s clk by %s from %s, %.1f um away" $inst_name $name [$best getName] \
+  puts [format "cts_post: %s clk by %s from %s, %.1f um away" $inst_name [$buffer getName] [$best getName] \
     [expr {$best_distance / double($micron)}]]
 }
 global_connect

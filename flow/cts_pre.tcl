@@ -17,15 +17,22 @@ set_wire_rc -clock -layer M5
 # The tree builder gives macros a tree of their own and balances it against
 # the registers coarsely. The SRAM clock pins are taken off the clock net here
 # and joined to the register tree's leaves after the tree is built, so that
-# each SRAM is clocked with the registers around it.
+# each SRAM is clocked with the registers around it. Each SRAM's clock gate
+# is taken off in its place, with the macro still behind it.
 set ::ersu_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  lappend ::ersu_sram_clocks [list [$inst getName] [$net getName]]
+  set pin  [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+      set pin  [[$iterm getInst] findITerm CLK]
+    }
+  }
+  lappend ::ersu_sram_clocks [list [$inst getName] $gate [[$pin getNet] getName]]
   $pin disconnect
 }
 puts "cts_pre: [llength $::ersu_sram_clocks] SRAM clock pins taken off the clock net"

@@ -1,6 +1,6 @@
 // ============================================================================
 // sram_64x28.sv
-// Wrapper of one fakeram7_64x28 macro with hold repeat
+// Wrapper of one fakeram7_64x28 macro with its clock gate
 // ============================================================================
 module sram_64x28 (
   input  logic        clk,
@@ -12,29 +12,25 @@ module sram_64x28 (
   output logic [27:0] rdata
 );
 
-  logic [5:0]  last_addr;
-  logic        macro_ce;
-  logic        macro_we;
-  logic [5:0]  macro_addr;
+  logic macro_ce;
+  logic macro_clk;
 
-  always_ff @(posedge clk) begin
-    if (!hold && ce) begin
-      last_addr <= addr;
-    end
-  end
+  // The macro is clocked only in cycles with an access, so a held or idle
+  // cycle leaves its read data as the last access left it
+  assign macro_ce = ce & !hold;
 
-  // A held cycle repeats the last access as a read, because the macro
-  // drives unknown read data after any cycle with ce low
-  assign macro_ce   = hold | ce;
-  assign macro_we   = !hold & we;
-  assign macro_addr = hold ? last_addr : addr;
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (macro_ce),
+    .gated_clk (macro_clk)
+  );
 
   fakeram7_64x28 u_sram (
     .rd_out  (rdata),
-    .addr_in (macro_addr),
-    .we_in   (macro_we),
+    .addr_in (addr),
+    .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 

@@ -12,6 +12,8 @@ import sys
 
 SCRIPTS = pathlib.Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
+sys.path.insert(0, str(SCRIPTS))
+from scan_shift import GATE_MODEL  # noqa: E402
 WORK = ROOT / "build" / "checks" / "fourstate"
 COMPILE_SECONDS = 60
 RUN_SECONDS = 100
@@ -45,6 +47,7 @@ def simulate(rtl_root, work, cycles, tones):
     sources = [rtl_root / name for name in design["files"]]
     sources += sorted((rtl_root / "rtl" / "model").glob("*.sv"))
     sources += [SCRIPTS / "case_player.sv", SCRIPTS / "fourstate_tb.sv"]
+    sources.append(GATE_MODEL)
     for source in sources + [tones]:
         if not source.is_file():
             raise CannotRun(f"missing {source}")

@@ -13,6 +13,8 @@ import sys
 
 SCRIPTS = pathlib.Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
+sys.path.insert(0, str(SCRIPTS))
+from scan_shift import GATE_MODEL  # noqa: E402
 WORK = ROOT / "build" / "checks" / "pilot_latency"
 LIMIT = 22
 BUDGET = 20
@@ -66,6 +68,7 @@ def measure(rtl_root, work, limit, tones):
     sources = [rtl_root / name for name in design["files"]]
     sources += sorted((rtl_root / "rtl" / "model").glob("*.sv"))
     sources += [SCRIPTS / "case_player.sv", SCRIPTS / "pilot_latency_tb.sv"]
+    sources.append(GATE_MODEL)
     for source in sources + [tones]:
         if not source.is_file():
             raise CannotRun(f"missing {source}")

@@ -15,6 +15,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 import numpy
 
@@ -25,6 +26,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("signoff_folder", help="the run's --out folder (holds report.json, power/, activity/)")
 parser.add_argument("def_file", help="the final DEF of the same database")
 parser.add_argument("--clock", default="clk_core")
+parser.add_argument("--limits", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff",
+                                                     "ersu_rx.limits.toml"))
 arguments = parser.parse_args()
 
 
@@ -186,6 +189,15 @@ for name, (master, internal_mw, switching_mw, leakage_mw) in power.items():
 cells_total = sum(row[1] + row[2] + row[3] for row in groups.values())
 specified_sram = figures["power_mw"] - cells_total
 
+# The rest of power_mw must be the specification's SRAM power, else the
+# table is not the whole design
+with open(arguments.limits, "rb") as handle:
+    macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+expected_sram = sum(macro_mw.get(value[0], 0.0) for value in power.values())
+if not macro_mw or abs(specified_sram - expected_sram) > 0.01:
+    fail("power_mw %.3f less the table's %.3f leaves %.3f mW, but the SRAMs' specified power is %.3f mW" % (
+        figures["power_mw"], cells_total, specified_sram, expected_sram))
+
 
 def line(label, count, internal_mw, switching_mw, leakage_mw, share_of):
     total = internal_mw + switching_mw + leakage_mw
@@ -253,8 +265,8 @@ print()
 # ============================================================================
 # Clock gates
 # ============================================================================
-# Each gate's share of enabled cycles is its output's toggle rate over the
-# clock's. The registers behind it are found through the tree's buffers.
+# Each gate's share of enabled cycles is its output's toggle rate over its
+# input's, so a gate of the ring clock counts ring cycles. The registers behind it are found through the tree's buffers.
 def sinks_below(net):
     found = []
     pending = [net]
@@ -299,9 +311,10 @@ for gate, net in gclk_net.items():
     registers = [cell for cell in sinks if is_register(components[cell][0])]
     gated.update(registers)
     toggles = activity.get(gate + ".GCLK")
-    if toggles is None:
-        fail("no GCLK activity for " + gate)
-    share = toggles[0] / clock_toggles
+    source = activity.get(gate + ".CLK")
+    if toggles is None or source is None or source[0] == 0:
+        fail("no clock activity at " + gate)
+    share = toggles[0] / source[0]
     register_mw = sum(sum(power[cell][1:]) for cell in registers if cell in power)
     rows.append((share, gate, len(registers), register_mw, common_name(registers),
                  [cell for cell in sinks if is_sram(components[cell][0])]))

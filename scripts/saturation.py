@@ -17,7 +17,7 @@ SCRIPTS = pathlib.Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
 sys.path.insert(0, str(SCRIPTS))
 
-from scan_shift import CannotRun, Netlist, flavour_wrappers, kit_modules, simulation_copy  # noqa: E402
+from scan_shift import GATE_MODEL, CannotRun, Netlist, flavour_wrappers, kit_modules, simulation_copy  # noqa: E402
 from stall_run import delayed_inputs, run  # noqa: E402
 
 DEFAULT_NETLIST = ROOT / "build" / "ersu_rx" / "results" / "6_final.v"
@@ -70,7 +70,7 @@ def design_files(rtl):
         if path.parts[0] != "rtl":
             raise CannotRun(f"{name} of design.json is not under rtl/")
         files.append(rtl.joinpath(*path.parts[1:]))
-    return files + sorted((rtl / "model").glob("*.sv"))
+    return files + sorted((rtl / "model").glob("*.sv")) + [GATE_MODEL]
 
 
 def require(paths):

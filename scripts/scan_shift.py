@@ -20,6 +20,8 @@ WORK = ROOT / "build" / "scan_shift" / "check"
 SELFTEST_WORK = ROOT / "build" / "scan_shift" / "selftest"
 FLOW_HOME = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 CELL_MODELS = FLOW_HOME / "platforms" / "asap7" / "verilog" / "stdcell"
+# The RTL instantiates the kit's clock gate cell, whose model is in this file
+GATE_MODEL = CELL_MODELS / "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 COMPILE_SECONDS = 300
 RUN_SECONDS = 1500
 

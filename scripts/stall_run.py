@@ -16,7 +16,7 @@ SCRIPTS = pathlib.Path(__file__).resolve().parent
 ROOT = SCRIPTS.parent
 sys.path.insert(0, str(SCRIPTS))
 
-from scan_shift import CannotRun, Netlist, flavour_wrappers, kit_modules, simulation_copy  # noqa: E402
+from scan_shift import GATE_MODEL, CannotRun, Netlist, flavour_wrappers, kit_modules, simulation_copy  # noqa: E402
 
 DEFAULT_NETLIST = ROOT / "build" / "ersu_rx" / "results" / "6_final.v"
 WORK = ROOT / "build" / "stall_run"
@@ -86,6 +86,9 @@ def build_rtl(rtl_root, work):
     sources = [rtl_root / name for name in design["files"]]
     sources += sorted((rtl_root / "rtl" / "model").glob("*.sv"))
     sources += bench_sources(rtl_root)
+    if not GATE_MODEL.is_file():
+        raise CannotRun(f"missing {GATE_MODEL}")
+    sources.append(GATE_MODEL)
     return verilate(sources, work, RTL_BUILD_SECONDS)
 
 

@@ -5,6 +5,11 @@
 include = "signoff/ersu_rx.limits.toml"
 design  = "design.json"
 
+# Workload of the power run. -D power_workload=test=stalls,seed=1 measures
+# the same database on the stall run
+[vars]
+power_workload = "test=workload"
+
 [files]
 synth = "build/ersu_rx/results/1_2_yosys.v"
 odb   = "build/ersu_rx/results/6_final.odb"
@@ -72,8 +77,13 @@ model = ["rtl/model/fakeram7_64x28.sv"]
 # Power
 # ============================================================================
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 mode     = "func"
+
+# Release 1.2: 5 mW below release 1.1's 67.54 mW on the workload
+[[goal]]
+figure = "power_mw"
+max    = 62.5
 
 # ============================================================================
 # Scan

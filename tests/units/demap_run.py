@@ -10,6 +10,8 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 BUILD = os.environ.get("DEMAP_BUILD", os.path.join(ROOT, "build", "units", "demap"))
 
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+GATE_MODEL = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 BENCHES = {
     "demap_tb": ["rtl/dcm_demap.sv", "rtl/sram_128x64.sv", "rtl/model/fakeram7_128x64.sv"],
     "demap_deint_tb": ["rtl/deinterleaver.sv", "rtl/depuncture.sv", "rtl/sram_64x28.sv",
@@ -24,7 +26,8 @@ def main():
     failed = False
     for bench, sources in BENCHES.items():
         objects = os.path.join(BUILD, bench)
-        files = [os.path.join(ROOT, f) for f in ["rtl/ersu_pkg.sv"] + sources + ["tests/units/%s.sv" % bench]]
+        files = [os.path.join(ROOT, f) for f in ["rtl/ersu_pkg.sv", "rtl/clock_gate.sv"] + sources
+                 + ["tests/units/%s.sv" % bench]] + [GATE_MODEL]
         subprocess.run(["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                         "-j", "2", "--top-module", bench, "-I" + vectors, "--Mdir", objects, "-o", bench] + files,
                        check=True, stdout=subprocess.DEVNULL)

@@ -27,8 +27,10 @@ for count in $counts; do
 
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3 \
     -I"$root/rtl" --top-module viterbi_tb -Mdir "$build/obj" -o viterbi_tb \
-    "$build/ersu_pkg.sv" "$root"/rtl/viterbi*.sv "$root/rtl/sram_128x64.sv" \
-    "$root/rtl/model/fakeram7_128x64.sv" "$root/tests/units/viterbi_tb.sv" > "$build/build.log" 2>&1
+    "$build/ersu_pkg.sv" "$root"/rtl/viterbi*.sv "$root/rtl/clock_gate.sv" "$root/rtl/sram_128x64.sv" \
+    "$root/rtl/model/fakeram7_128x64.sv" "$root/tests/units/viterbi_tb.sv" \
+    "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+    > "$build/build.log" 2>&1
 
   for run in "+seed=1" "+seed=2 +stall=30 +hold=10" "+seed=3 +stall=60 +hold=25"; do
     # shellcheck disable=SC2086
