@@ -166,8 +166,9 @@ is in its record (``scripts/ir_groups.py``).
 
 clk_core enters on the west edge and clk_ring on the south edge. The clock gates are ICGx1_ASAP7_75t_R cells inferred by Yosys
 from the register enables, one for each enable that serves at least four flops. A register whose synchronous reset overrides its
-enable is first rewritten so that its enable also covers the reset, which lets it be gated too. The test enable of every clock
-gate is connected to scan_en at synthesis. The specification limits the clk_core tree to 350 ps of insertion delay and 80 ps of
+enable is first rewritten so that its enable also covers the reset, which lets it be gated too. Nine more gates of the same
+cell are instantiated in the SRAM wrappers, one in front of each macro (section 9.13). The test enable of every clock gate is
+connected to scan_en at synthesis. The specification limits the clk_core tree to 350 ps of insertion delay and 80 ps of
 skew at the slow corner.
 
 The tree is built after placement by the flow's tree builder from the west pin. Its root buffer (BUFx16f_ASAP7_75t_SL) drives a
@@ -185,10 +186,10 @@ tools from resizing them, and the x1 RVT gate cost each gated branch about 15 ps
    it. It is moved onto the root buffer's net, since both stand near the centre of the block.
 2. A BUFx16f_ASAP7_75t_SL at the clk_core port drives the trunk to the root buffer, which the port's driving cell would
    otherwise carry.
-3. The SRAM clock pins are taken off the clock net before the tree is built, because the builder gives macros a tree of their own
-   and balances it against the registers only coarsely. Afterwards each SRAM gets a BUFx12_ASAP7_75t_SL of its own beside its
-   clock pin, which takes the place of a leaf buffer: it is driven from the net above the nearest leaf of the ungated register
-   tree.
+3. The SRAMs' clock gates are taken off the clock net before the tree is built, each with its macro behind it, because the
+   builder gives macros a tree of their own and balances it against the registers only coarsely. Afterwards each gate is placed
+   beside its macro's clock pin, where it takes the place of a leaf buffer, and is driven from the net above the nearest leaf of
+   the ungated register tree. Up to release 1.1 each SRAM had a BUFx12_ASAP7_75t_SL of its own there.
 4. The builder balances the subtrees of the clock gates with chains of delay buffers and overshoots. Each chain is shortened by
    as many buffers as the earliest register below it can lose without arriving before the body of the tree (the 5th percentile
    of all register latencies). Chains are trimmed from the root outwards, with the latencies measured again between rounds.
@@ -472,3 +473,76 @@ A next functional ECO is made in the steps below.
 The make targets of this section are ECO 1's rules of runs r14 and r15 with the ECO's name made a parameter. Under these
 names only ``functional-eco-source`` (the patched copy) has been run, on a trial patch, and the layout targets have not been
 run since ECO 1.
+
+9.13 Power
+----------
+
+The sign-off power figure is taken at TT on the activity of the sustained workload run, with the parasitics of the final
+database. The command adds the specification's SRAM power (4 mW for the 256x128 macro, 2 mW for each 128x64 and 1 mW for
+each 64x28, 16 mW in all) to each macro instance, on top of the kit's Liberty power of that macro. Release 1.1 draws 67.54 mW
+in this figure (run r15), and release 1.2 has the goal of 62.5 mW at most, set in ``signoff/ersu_rx.toml``.
+
+``scripts/power_breakdown.py`` adds up the command's own instance table by kind and by group, labels each gate with its unit,
+and gives the share of cycles in which each clock gate is open. The clock pins' share of the registers' internal power is not
+in the instance table, so it is fitted over all registers from their clock and output toggle rates (0.584 fJ per clock
+transition, 4% rms error). ``flow/power_estimate.tcl`` gives the same table before routing, with placement parasitics and the
+activity of the sign-off workload on that database, so that each measure can be judged after the clock tree. On release 1.0's
+clock tree database it read 67.67 mW, against 67.53 mW at sign-off. The breakdown of release 1.1's final database on two
+activities (run r16) is given below in mW.
+
+=============================  ==========  =========  ==========================================================
+Group                          Workload    Stall run  Note
+=============================  ==========  =========  ==========================================================
+SRAMs, specification           16.00       16.00      Added by the command, fixed
+SRAMs, kit Liberty             27.05       27.06      25.8 mW internal, charged on every clock edge
+Clock tree buffers             9.13        7.66       1,099 buffers, 5.88 mW of them below the hold gate
+Registers                      8.84        7.32       6.79 mW of it at the clock pins (fit), 8,291 registers
+Combinational logic            6.28        5.43       Combiner 2.20, Viterbi 2.07, rotator 0.89, rest 1.12
+Clock gates                    0.13        0.12       88 gates
+Hold buffers                   0.12        0.10       4,421 cells
+Total                          67.54       63.67
+=============================  ==========  =========  ==========================================================
+
+Two lines of the breakdown stand out.
+
+1. The kit's SRAM views charge 1.345 pJ on each clock edge, whether ``ce_in`` is high or not, so each macro draws 2.86 mW at
+   1.0625 GHz even when idle. On the workload the macros are enabled in 28% to 35% of cycles (the DCM memory in none), and in
+   41% to 47% on the stall run, where held cycles repeated the last read.
+2. The pipeline hold gate is open in every workload cycle and clocks 4,345 registers, 1,535 of them in the rotation CORDIC and
+   1,439 in the combiner. Each costs about 2.6 uW in clock power (1.24 uW at its clock pin and 1.35 uW of tree buffers),
+   although a new tone enters the tone path in only 31% of workload cycles and 25% of stall-run cycles.
+
+The measures, with the saving expected from the breakdown, are given in the next table in mW.
+
+===  ====================================================  =========  =========  ==========================================
+No.  Measure                                               Workload   Stall run  Basis
+===  ====================================================  =========  =========  ==========================================
+P1   A clock gate in front of each SRAM, enabled by its    18.9       20.2       2.86 mW per macro times its share of
+     access (``ce`` and not ``hold``)                                            cycles without an access
+P2   Stage-valid enables in the rotation CORDIC and the    5.1        4.1        2,974 registers at 2.6 uW each, open in
+     combiner: a stage's data registers load only when                           31% of cycles instead of 100% (25%
+     the stage before holds a valid tone                                         instead of 81% on the stall run), less
+                                                                                 0.19 mW for about 24 new gates
+===  ====================================================  =========  =========  ==========================================
+
+Together they are expected to save about 24 mW on the workload, to about 43.5 mW. P1 rests on the kit's SRAM views, which
+charge the full access energy on every clock edge. A compiled SRAM draws much less in a cycle without ``ce``, so against such
+a macro P1 would save less. P2 alone leaves only about 0.1 mW of margin to the goal, which is less than the error of the fit,
+so the goal needs P1. Neither measure changes what is seen at the ports or in the ring registers.
+
+P1 also drops the wrappers' repeat of the last read in a held cycle, since a closed gate keeps the read data as well (section
+5.4 of the specification). On the stall run the macros were clocked in every held cycle for that repeat, 18.7% of cycles,
+which is 4.8 mW of P1's saving there. The gate is the kit's ICG in ``rtl/clock_gate.sv``, so the project's own RTL
+simulations read the kit's model of that cell. In the clock tree stage it takes the place of the buffer that each SRAM had of
+its own (section 9.6).
+
+P2 qualifies each data register of the two units with the valid bit of the stage that feeds it, and with the hold as before.
+The valid bits keep the hold alone as their enable. In the CORDIC the angle path runs one stage ahead of the x/y path, so the
+direction registers of pair p load on the valid of angle step 2p-1. Synthesis gives each new enable a gate of its own, which
+leaves the hold gate with about 1,400 registers. The block's tightest setup paths run between neighbouring stages of these
+two units, and both ends now sit behind different gates. They lose part of the common clock path (6 to 10 ps of pessimism
+removal) and gain the skew between the two gates' subtrees, so P2 is judged on a clock tree trial before it is taken.
+
+Measures that the breakdown does not support are not taken. The hold buffers draw 0.12 mW, the clock gates 0.13 mW, and the
+registers on the free clock 0.12 mW. The clock tree itself is kept, because its insertion delay and skew are set by the
+limits, and power recovery on positive slack is not tried, because setup and hold at the corners have little margin.

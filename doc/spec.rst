@@ -243,9 +243,14 @@ status_update
 --------
 
 ``hold_q`` is set in the cycle after ``front_wait`` or ``back_wait``. While it is high, every pipeline register keeps its value,
-the ACS path metrics included, and every SRAM wrapper turns its access into a repeat of its last read (``ce`` high, ``we`` low,
-the last address), because the kit's SRAM models make the read data unknown when ``ce`` is low. Clock gates are inferred from
-these enables at synthesis.
+the ACS path metrics included, and every SRAM wrapper drops its access. Clock gates are inferred from these enables at
+synthesis.
+
+Each SRAM wrapper clocks its macro through a clock gate of its own (``rtl/clock_gate.sv``), enabled by the macro's ``ce_in``,
+which is the wrapper's ``ce`` while ``hold`` is low. A held or idle cycle therefore gives the macro no clock edge, and its read
+data keeps the value of its last access. The kit's SRAM models make the read data unknown after an edge with ``ce_in`` low,
+which the gate never passes outside scan shift. Up to release 1.1 a held cycle repeated the last read instead, with the macro
+clocked in every cycle.
 
 5.5 Memories
 ------------

@@ -170,7 +170,7 @@ decision is registered as the next read, presented to the memories in the follow
 ``rdata`` one cycle later, added and registered as the step output. ``step_valid`` is therefore high 4 enabled cycles after
 the sequencer decides a step, and ``vit_valid`` one cycle later. In a cycle with ``vit_ready`` low and ``hold`` low, each
 memory repeats the read of the last enabled cycle, so the data waiting for the fetch stays on ``rdata``. During a hold the
-memory wrapper repeats it.
+wrapper's clock gate is closed, so ``rdata`` keeps it.
 
 Reads and writes never meet in one memory, because the write side only writes a half whose ``busy`` flag was clear when its
 symbol started. Three assertions check this in simulation: no memory sees a read and a write in one unheld cycle, no
