@@ -20,9 +20,11 @@ ID    Failing case                                                     Severity 
 R1    The skid is full and mac_tready low for four cycles inside a     high      Input register with a full flag. fft_ready is low while the   stalls run with mac_tready low for 1 to 8 cycles inside
       data symbol. The hold freezes the pipeline, but fft_ready stays            hold is active and the register is full.                      data symbols; RTL assertion in tone_in that every accepted
       high, so three of four tones are lost.                                                                                                   tone enters the pipeline exactly once
-R2    A chan_ram read is followed by a hold. With ce low the macro     high      A held cycle repeats the last access as a read in every SRAM  stalls run on RTL and in gate simulation with macro models
-      model makes the read data unknown, and the frozen capture                  wrapper, so read data survives any hold.                      that drive unknown data when ce is low
-      register takes it later.
+R2    A chan_ram read is followed by a hold. With ce low the macro     high      Up to release 1.1 a held cycle repeated the last access as a  stalls run on RTL and in gate simulation with macro models
+      model makes the read data unknown, and the frozen capture                  read in every SRAM wrapper. From release 1.2 the clock gate   that drive unknown data when ce is low
+      register takes it later.                                                   in front of each macro closes in a held cycle (enable ce and
+                                                                                 not hold), so the macro sees no edge and keeps its read data
+                                                                                 (section 5 below, W5).
 R3    Two ring writes inside one packet while the core waits for a     high      Four-phase request and acknowledge with a stable ring-side    ring run with back-to-back writes; resets run with each
       boundary. A toggle scheme returns to 0 and a core reset then               snapshot, repeated after every transfer. The core copies      reset alone and a write and read back afterwards; sign-off
       never sees an edge.                                                        into a shadow and applies it at a packet boundary.            crossings
@@ -88,3 +90,53 @@ VSS, both at soft_ram_e1, so R10's covering check passes with the stacks that al
 sign-off checks that the table names passed in r11's sign-off run, and the RTL checks (with the latency script) and the
 floorplan check passed in the same make run; the model enumerations and the unit tests run in CI on the same RTL. The verdict is
 SIGNOFF PASS (record ``runs/r11_closing.rst``).
+
+5 Review of the power revision
+==============================
+
+The power plan of release 1.2 (physical design, section 9.13) and the specification were reviewed before the RTL of the two
+measures was written, working the cases below. Measure P1 is the clock gate in front of each SRAM, P2 the stage-valid enables
+in the combiner and the CORDIC rotator. Rows W7 to W10 are the cases that the review was asked to work, and found no fault in.
+
+====  ===============================================================  ========  ============================================================  ============================================================
+ID    Failing case                                                     Severity  Fix                                                           Covered by
+====  ===============================================================  ========  ============================================================  ============================================================
+W1    The project's own simulations (four-state, pilot latency, stall  medium    Each of them reads the kit's Verilog model of the cell, the   four-state simulation, pilot latency script, saturation
+      run, saturation, demapper and decoder unit tests) compile the              same file that the scan shift simulation reads.               bench, demapper and decoder unit tests on the 1.2 RTL; stall
+      RTL from their own file lists. The new clock_gate module                                                                                 run on the final netlist
+      instantiates the kit's ICGx1 cell, which none of them read, so
+      each stops at elaboration.
+W2    P2 gives each combiner and CORDIC stage a clock gate of its      medium    P2 is judged on a clock-tree trial against P1 alone before    trial r18 (clock tree with P1 and P2) against the clock tree
+      own. The tightest setup paths of release 1.1 (combiner and                 it is taken (physical design, section 9.13). Trial r18        database of the closing run r17
+      CORDIC stage to stage, +24.7 to +27.9 ps) then start and end on            spread the register arrivals over 102.7 ps, against the 80
+      different gated branches, lose 6 to 10 ps of clock                         ps skew cap, so P2 is not in release 1.2.
+      reconvergence credit and take the skew between the branches.
+W3    P2 alone was expected to save 5.1 mW, 0.1 mW more than the goal  medium    The goal rests on P1; P2 is an addition.                      power estimate of each trial after the clock tree; sign-off
+      needs, which is less than the error of the clock-pin fit.                                                                                power check
+W4    The plan's first stall-run saving for P2 assumed the hold gate   low       The stall-run figure of P2 was corrected to 4.1 mW.           breakdown r16 on the stall run
+      open in every stall-run cycle; it is open in 81.3% of them.
+W5    With the macro's clock gated by its access, the wrappers'        low       The repeat is dropped; a held cycle closes the gate           stalls runs on the RTL and stall run on the final netlist,
+      repeat of the last read in a held cycle would keep the gate                (specification, section 5.4). Row R2 above changes with it.   with macro models that drive unknown data when ce is low;
+      open in every held cycle (18.7% of stall-run cycles) for no                                                                              saturation bench on both
+      purpose, since a closed gate already keeps the read data.
+W6    In the CORDIC, step s reads the residual held one stage ahead    high      Enable table: tag and x, y of stage 0, the step-0 residual    tracking unit test with a packet of empty slots, one alone
+      of the x and y path. A data register that loads on the valid of            and directions on in_valid; residual step s on the valid of   and three to eight in a row, on the trial's RTL (r18); P2 is
+      its own stage, as the x and y registers do, would drop the                 stage s - 1; direct terms of pair p on the valid of stage     not in release 1.2
+      direction bits of the tone in the stage before after an empty              2p, cross term on 2p + 1; output stages on the last three
+      slot.                                                                      valids.
+W7    The registered hold must still reach every flop, SRAM enable     none      No fault found: the SRAM gate's enable is ce and not hold,    stalls runs with mac_tready low for 1 to 8 cycles inside
+      and path metric in the next cycle while a gate is closed.                  sampled by the gate's latch while the clock is low, so the    data symbols, bit-exact on the RTL and the final netlist
+                                                                                 held cycle closes it; the hold gate and its registers are
+                                                                                 unchanged.
+W8    Scan shift through the new gates, with their test enable.        none      No fault found: synthesis connects the test enable of every   scan shift simulation of the final netlist, with its self-
+                                                                                 gate, the nine new ones included, to scan_en, so each opens   test
+                                                                                 in shift; no chain passes through an SRAM.
+W9    A reset of each domain alone.                                    none      No fault found: a gate holds no state beyond its latch,       resets run (each reset alone, then a write and read back)
+                                                                                 which follows ce and hold in every low clock phase, so a
+                                                                                 reset of either domain leaves nothing in it to clear; the
+                                                                                 ring domain has no new gate.
+W10   The 18-cycle gap after the last pilot, in which no SRAM is read  none      No fault found: chan_ram's gate is closed in the gap and      pilot latency script (20 cycles on the RTL); tracking unit
+      for tracking.                                                              opens with the next access; with P2 (trial r18 only) the      test with empty slots
+                                                                                 CORDIC stages would hold their last values until the next
+                                                                                 valid tone.
+====  ===============================================================  ========  ============================================================  ============================================================

@@ -546,3 +546,21 @@ removal) and gain the skew between the two gates' subtrees, so P2 is judged on a
 Measures that the breakdown does not support are not taken. The hold buffers draw 0.12 mW, the clock gates 0.13 mW, and the
 registers on the free clock 0.12 mW. The clock tree itself is kept, because its insertion delay and skew are set by the
 limits, and power recovery on positive slack is not tried, because setup and hold at the corners have little margin.
+
+Both measures were judged after the clock tree, with placement parasitics, on the activity of the workload and of the stall
+run (in mW; records ``r17_closing.rst`` and ``r18_p2_trial.rst``).
+
+=================================  ==========  =========  ====================================================
+Clock tree database                Workload    Stall run  Note
+=================================  ==========  =========  ====================================================
+Release 1.0 (r13), estimate        67.67       n/a        Sign-off 67.53 on its final database
+r17, P1                            48.30       42.78      SRAMs' kit power 27.05 to 8.01 on the workload
+r18, P1 and P2                     42.74       38.27      Register arrivals spread over 102.7 ps, 885 to 2,787
+                                                          hold buffers at the tree
+=================================  ==========  =========  ====================================================
+
+Against release 1.0's estimate P1 saves 19.4 mW on the workload, and the stall run reads 20.9 mW below release 1.1's sign-off
+figure of 63.67 mW. Both are as expected, and P1 is taken. P2 saves a further 5.6 mW
+and 4.5 mW, also as expected, but its 24 gates are balanced only coarsely by the tree builder: the register clock arrivals
+spread over 102.7 ps against 59.2 ps with P1 alone and the 80 ps skew cap of the specification. P2 is therefore not taken
+into release 1.2. The figures of the routed and signed-off database are in section 9.14.

@@ -94,4 +94,14 @@ r15    a7baf2b,  ECO 1 on r13's      +16.3     0          +0.6 ps  n/a       0  
                  SIGNOFF PASS;
                  database equal to
                  r14's
+r16    d30b0c4   Power breakdown of  n/a       n/a        n/a      n/a       n/a      n/a             r16_power_breakdown.rst
+                 r15's final
+                 database on the
+                 workload and the
+                 stall run; no flow
+                 stage
+r18    e69e96d+  Clock tree with P1  -0.36     n/a        +9.85    n/a       n/a      9,257           r18_p2_trial.rst
+                 and P2; power                            ps
+                 estimate; P2 not
+                 taken
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

@@ -92,7 +92,8 @@ def clip16(value):
 # One packet: tones on comb_* with the model run alongside
 # ---------------------------------------------------------------------------
 class Packet:
-    def __init__(self, rng, ru106, gains, data_symbols, cfo_data, sco_slope, noise, amplitude, random_phase):
+    def __init__(self, rng, ru106, gains, data_symbols, cfo_data, sco_slope, noise, amplitude, random_phase,
+                 sparse=False):
         self.rng = rng
         self.ru106 = ru106
         self.gains = gains
@@ -102,6 +103,7 @@ class Packet:
         self.noise = noise
         self.amplitude = amplitude
         self.random_phase = random_phase
+        self.sparse = sparse
 
     def true_phase(self, kind, number):
         # Phase in turns and slope in turns per tone, against the channel estimate in use
@@ -134,6 +136,7 @@ def build(args):
         Packet(rng, False, Gains(0, 0, 0, 0), 8, 0, 0, 200.0, 3000, True),
         Packet(rng, True, Gains(7, 7, 7, 7), 4, 0, 0, 200.0, 20000, True),
         Packet(rng, False, Gains(1, 3, 1, 3), 6, 0, 0, 100.0, 32767, True),
+        Packet(rng, False, Gains(1, 3, 1, 3), 6, 0, 0, 100.0, 12000, True, sparse=True),
     ]
 
     slots = []
@@ -196,6 +199,18 @@ def build(args):
                 if is_pilot:
                     pilot_list.append((k, z, bool(negative)))
                     last_pilot_slot = len(slots) - 1
+
+                # Empty slots inside the symbol, one alone or several in a row. They repeat the tone with
+                # comb_valid low, as the combiner leaves its outputs between tones.
+                if packet.sparse and not last:
+                    draw = rng.random()
+                    if draw < 0.3:
+                        empty = 1
+                    elif draw < 0.4:
+                        empty = rng.randint(3, 8)
+                    else:
+                        empty = 0
+                    slots.extend([word & ~(1 << 81)] * empty)
 
                 # rot_info leaves first, pilot_neg, index and the upper symbol bits at zero
                 rotated = rotator.tone(z, k, bool(first), kind == "siga" and symbol == 0 and bool(first))

@@ -7,7 +7,7 @@
 module tracking_tb;
   import ersu_pkg::*;
 
-  localparam int MAX_SLOTS = 40000;
+  localparam int MAX_SLOTS = 50000;
   localparam int MAX_UPDATES = 400;
   localparam int MAX_OUTPUTS = 40000;
   localparam int LATENCY_LIMIT = 15;
