@@ -37,7 +37,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place detail cts route eco final signoff ci ci-bench ci-rtl-checks ci-flow-pinned ci-flow \
   check-flow check-floorplan \
-  check-floorplan-test early model-check own-checks saturation saturation-netlist saturation-count final-checks \
+  check-floorplan-test early model-check own-checks unit-tests saturation saturation-netlist saturation-count final-checks \
   pictures clean FORCE
 
 all: final
@@ -169,7 +169,7 @@ ci:
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_THREADS)
 
-ci-rtl-checks: model-check own-checks
+ci-rtl-checks: model-check own-checks unit-tests
 
 # The flow's goals must run in order, so the parallel jobs end here
 ci-flow-pinned:
@@ -186,6 +186,15 @@ own-checks:
 	python3 scripts/fourstate_sim.py --selftest
 	python3 scripts/pilot_latency.py
 	python3 scripts/pilot_latency.py --selftest
+
+# Unit tests of the tone path, tracking, demapper, decoder and control units,
+# about two minutes on one or two threads
+unit-tests:
+	bash tests/units/front_run.sh 1
+	sh tests/units/tracking_run.sh
+	bash tests/units/control_run.sh
+	python3 tests/units/demap_run.py
+	sh tests/units/viterbi_run.sh
 
 # The saturation bench presets the packet counters from inside the design,
 # which the sign-off bench may not do, so it runs as an own check

@@ -88,7 +88,8 @@ of each stripe and read 4.99% in r06 and r07.
 Run r11 is the closing run, with four cut columns in the SRAM stacks. Its sign-off IR drop check read 2.11% on VDD and 2.07% on
 VSS, both at soft_ram_e1, so R10's covering check passes with the stacks that also clear the DRC rule M5.W.3. The bench runs and
 sign-off checks that the table names passed in r11's sign-off run, and the RTL checks (with the latency script) and the
-floorplan check passed in the same make run; the model enumerations and the unit tests run in CI on the same RTL. The verdict is
+floorplan check passed in the same make run; the model enumerations ran in CI on the same RTL. The unit tests were not part of CI
+then; CI runs them from release 1.2 on. The verdict is
 SIGNOFF PASS (record ``runs/r11_closing.rst``).
 
 5 Review of the power revision

@@ -7,7 +7,7 @@
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 SEED=${1:-1}
-shift || true
+if [ $# -gt 0 ]; then shift; fi
 WORK=${FRONT_WORK:-$(cd "$(dirname "$0")/../.." && pwd)/build/units/front}
 RTL=${FRONT_RTL:-$ROOT/rtl}
 

@@ -83,13 +83,14 @@ picture, Python 3 with NumPy, and GNU patch for the sources of a functional ECO.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Bench, coverage and mutants through `signoff` (7 threads), beside the model and RTL checks, the flow through global placement with its checks and `signoff run --early` (6 threads), and the saturation bench on the RTL with its self-test (1 thread) |
+| `make ci` | The test command. Bench, coverage and mutants through `signoff` (7 threads), beside the model and RTL checks and the unit tests, the flow through global placement with its checks and `signoff run --early` (6 threads), and the saturation bench on the RTL with its self-test (1 thread) |
 | `make final` | Synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS into `build/ersu_rx`, each stage redone when the content of its inputs changes (`make detail`, `cts`, `route` and `eco` stop earlier) |
 | `make signoff` | `make final`, then `signoff run signoff/ersu_rx.toml`, the RTL checks, the saturation bench on the RTL and the checks of the final database (SLVT share, utilization, pins and macros, hold and branch-metric slack, port slack, insertion delay and skew, scan shift, saturation bench on the final netlist), each with its self-test, then `make views`. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make views` | The hand-off views from the final database into `build/ersu_rx/views`: GDS, LEF abstract, Liberty for each mode at SS and FF, netlists, SPEF, SDC with resolved port budgets and SS/FF timing summaries, each read back once |
 | `make pictures` | The routed layout and the placement coloured by unit, into `runs/` |
 | `make model-check` | The model's own checks, then the test cases regenerated from the reference model and compared with `tests/cases` |
 | `make own-checks` | Four-state simulation and pilot loop latency, each with a planted fault that it must catch |
+| `make unit-tests` | The unit tests of the tone path, tracking, demapper, decoder and control units (about two minutes) |
 | `make saturation` | The saturation bench on the RTL from a preset, the coverage of its lines and its self-test with two mutants of the saturation |
 | `make saturation-netlist` | The saturation bench on a gate netlist (`SATURATION_NETLIST`, by default the final netlist) |
 | `make saturation-count` | The saturation bench on the RTL in Verilator, each counter counted from zero over 65,537 real packets with no preset (about 8 minutes) |
