@@ -12,7 +12,7 @@ of the stage reached (placement estimates up to the clock tree, global route aft
 figures are the sign-off run's and hold is at the fast corner). The DRC column gives the detailed
 router's violation count where routing ran. A record of each run that decided something sits beside this table.
 ``signoff.csv`` holds the main sign-off figures written by ``signoff run --record``; r09, r10 and r11 wrote the same file,
-and the sign-off run's record check compares each later run with it. It holds the figures of release 1.0. The
+and the sign-off run's record check compares each later run with it. Run r17 wrote the figures of release 1.2 into it. The
 ``ersu_rx_eco1`` rows that r14 wrote for ECO 1 left it when release 1.2 took the change into the RTL, and
 ``r14_eco1.rst`` quotes them.
 
@@ -100,6 +100,12 @@ r16    d30b0c4   Power breakdown of  n/a       n/a        n/a      n/a       n/a
                  workload and the
                  stall run; no flow
                  stage
+r17    e69e96d   GDS, the whole      +23.5     0          +0.9 ps  n/a       0        9,350.5         r17_closing.rst
+                 sign-off run, own
+                 checks and views
+                 (release 1.2, P1);
+                 SIGNOFF PASS at
+                 48.0 mW
 r18    e69e96d+  Clock tree with P1  -0.36     n/a        +9.85    n/a       n/a      9,257           r18_p2_trial.rst
                  and P2; power                            ps
                  estimate; P2 not

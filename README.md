@@ -27,10 +27,10 @@ leaves open and its CI times.
 | 1.1 | d30b0c4 | ECO 1 on 1.0's final database: the four packet counters saturate at 0xFFFF instead of wrapping. `SIGNOFF PASS` in runs r14 and r15 | `make signoff`, then `make eco1-signoff` | `runs/release_1_1.rst` |
 | 1.2 | main, in progress | New base revision: ECO 1's counters in the RTL, then a power revision. Not built or signed off yet | `make signoff` | none yet |
 
-`runs/signoff.csv` still holds the figures of 1.0, so the record check of a 1.2 sign-off compares with them until a 1.2 run
-writes its own (`SIGNOFF_ARGS=--record`).
+`runs/signoff.csv` holds the figures of 1.2, written by its closing run r17 (`SIGNOFF_ARGS=--record`), and the record check
+of each later sign-off compares with them.
 
-![Routed layout of run r11](runs/routed.png)
+![Routed layout of run r17](runs/routed.png)
 
 The placement coloured by unit is in `runs/placed_units.png`; the unit of unnamed gates is inferred from their named
 neighbours, so the colouring is approximate. The 234 cells that ECO 1 added in release 1.1 are marked on the die in
