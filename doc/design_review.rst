@@ -141,3 +141,15 @@ W10   The 18-cycle gap after the last pilot, in which no SRAM is read  none     
                                                                                  CORDIC stages would hold their last values until the next
                                                                                  valid tone.
 ====  ===============================================================  ========  ============================================================  ============================================================
+
+6 Results of the closing run r17
+================================
+
+Run r17 closed release 1.2 with measure P1 and gave SIGNOFF PASS (``runs/r17_closing.rst``). The covering runs of section 5
+passed on its RTL and its final netlist: the eleven bench runs with the resets and stalls runs, the four-state simulation,
+the pilot latency script (20 cycles), the saturation bench on the RTL and on the final netlist, the scan shift simulation of
+the final netlist with its self-test, and the stall run of the final netlist, bit-exact with the RTL. The demapper and
+decoder unit tests and the tracking unit test with its packet of empty slots passed on the same RTL, outside r17. Trial r18
+(``runs/r18_p2_trial.rst``) judged W2: P2's gates spread the register clock arrivals over 102.7 ps after the clock tree,
+against 59.2 ps with P1 alone and the 80 ps cap, so P2 is not in release 1.2, and W6's enable table was run only on the
+trial's RTL.

@@ -363,3 +363,46 @@ counter path through the new compare, and hold at FF from 0.7 ps to 0.56 ps, now
 snapshot. The port register skew (31.2 ps), the insertion delay (236.4 ps mean at the port registers at SS), the static drop
 (2.11%) and the workload power (67.5 mW) are as in 1.0. A top built against the 1.0 views needs no change for 1.1, but its
 timing should be run again with the 1.1 views because of the thinner setup margin.
+
+13 Release 1.2
+==============
+
+Release 1.2 is a new base revision. ECO 1's saturating counters are part of the RTL, and a clock gate in front of each SRAM
+stops the macro's clock in every cycle without an access (physical design, section 9.13). The block behaves at its ports and
+in its ring registers as release 1.1 does, and the top sees the same pins, outline and port budgets. The figures below come
+from the closing run r17, its sign-off run, the project's checks of its final database and its views, and are compared with
+the figures of this document (r11, release 1.0) and of section 12 (release 1.1).
+
+===========================  ================================================================================
+View                         Difference from 1.0 and 1.1
+===========================  ================================================================================
+LEF abstract                 The same 180 signal pins and the supply pins VDD and VSS, read back. The pin
+                             table generated from r17's final database equals the table of section 2.2 row for
+                             row, and the supply straps equal those of section 5.1. The LEF files of 1.0 and 1.1
+                             are not on the machine that built 1.2, so no byte comparison was made
+Liberty, each mode and       The same 180 pins and the same timing groups (313 in the functional mode, 311 in
+corner                       the shift mode)
+Port timing                  Changed by up to 84 ps, within the budgets of section 4; see below
+===========================  ================================================================================
+
+For the top level, what changes is the following.
+
+- **Power.** The sustained workload draws 48.0 mW at TT (sign-off power check of r17), against 67.5 mW in 1.0 and 1.1, of
+  which 16 mW is the SRAM power of the specification in every release. On the stall run (``test=stalls,seed=1``) it draws
+  42.6 mW, against 63.7 mW. The static drop at sign-off is 1.02% on VDD and 1.05% on VSS, against 2.11% and 2.07%.
+- **Clock.** The latest sink is now an SRAM clock pin, reached through its gate: insertion delay 299.5 ps at SS (289.3 ps in
+  1.0), skew 63.0 ps over all sinks and 54.7 ps over the flops. The SRAM clock pins arrive at 280.7 to 299.5 ps at SS. The mean
+  arrival at the port registers, to which the budgets refer, is 235.7 ps at SS and 160.4 ps at FF (236.5 and 160.7 ps in
+  1.0), and the skew at the 211 port registers is 27.6 ps at SS against the limit of 47.05 ps (31.5 ps in 1.0).
+- **Port slack.** The worst slacks measured inside the block, setup at SS and hold at FF (1.0's in brackets): FFT inputs
+  102.2 ps (52.8) and 6.9 ps (16.2), FFT outputs 145.9 ps (169.5) and 65.3 ps (60.3), mac_tready 55.5 ps (42.2) and 27.4 ps
+  (53.3), MAC outputs 84.8 ps (168.5) and 51.4 ps (58.2), ring inputs 4,151.6 ps and 8.1 ps (8.0), scan inputs of chains 1
+  to 15 298.8 ps and 9.6 ps (9.4). The MAC outputs leave later than in 1.0 and 1.1 (611.8 ps latest clock to output at
+  SS in the timing summary of the views, against 538.1 ps in 1.1), on the path from ``head_valid`` to mac_tvalid, and keep
+  84.8 ps of their 470 ps budget. The hold margin of the FFT inputs is now the smallest of the stream inputs: the top must
+  still deliver at least the 0 ps minimum delay after the mean arrival, plus its own uncertainty (section 10).
+- **Margins inside the block.** Setup 23.5 ps at SS, on a combiner path; hold 0.89 ps at FF, from an input register into
+  chan_ram's write data, after the ECO stage moved one hold buffer to RVT. Hold at TT is 11.0 ps.
+
+A top built against the 1.0 or 1.1 views needs no change of floorplan or wiring for 1.2, but its timing should be run again
+with the 1.2 views, because the port times and the block's clock latency have moved by a few tens of ps.

@@ -123,6 +123,8 @@ r06's database read 555.9 ps and 239.0 ps of skew and failed as required.
 
 The same checks, with their self-test, passed on the final database of the closing run r11 (9.3% SLVT, 54.18% and 61.28%,
 every slack group positive, insertion delay 289.3 ps and skew 54.6 ps).
+On the final database of release 1.2's closing run r17 they passed again with their self-test (9.9% SLVT, 53.89% and
+60.84%, every slack group positive, insertion delay 299.5 ps and skew 63.0 ps; ``r17_closing.rst``).
 
 ``scripts/ir_groups.py IR_FOLDER`` is a report, not a check: it reads the voltage files of the sign-off IR check and prints the
 worst drop of each SRAM and of the standard cells, and the mean drop, for the run records and the integration notes. It fails
@@ -143,7 +145,10 @@ one scan input onto its neighbour's net in chain 3 and ties one scan enable low 
 
 The check passed on the final netlist of r06, as on the placed netlist of r03 and the clock-tree netlist of r04: chain 0 has
 242 flops with even parity, chains 1 to 14 have 536 flops each and chain 15 has 537 with odd parity, 8,283 scan flops in all,
-in 1,106 clocks and about six minutes. The self-test failed as required on each.
+in 1,106 clocks and about six minutes. The self-test failed as required on each. On the final netlist of release 1.2's closing run
+r17 it passed with chain 0 at 242 flops, chains 1 to 14 at 532 each and chain 15 at 533 with odd parity, 8,223 scan flops in
+1,098 clocks and 193 s, and its self-test passed. Release 1.2 has 60 flops fewer than 1.1; measure P1 removed the SRAM
+wrappers' registers of the last access (physical design, section 9.13).
 
 12.5 Counter saturation
 -----------------------
@@ -242,7 +247,8 @@ Count from zero on the RTL        Each counter reads the packet count at all 34 
 ================================  ====================================================================  ======  ==========
 
 In the count from zero the PKT_OK run takes 467 s of the 475 s, because its accepted packets are the longest, and the other
-three take 182 s to 232 s. No netlist of release 1.2 has been built yet, so the netlist run has not been made on it.
+three take 182 s to 232 s. In the closing run r17 of release 1.2, ``make signoff`` ran the RTL run and its self-test again
+(both passed) and the netlist run on r17's final netlist, where all four runs passed in 317 s (``COUNTER SATURATION PASS``).
 
 In release 1.1 the same testbench ran on a copy of the sources with ECO 1's patches applied, which held the same
 ``format_ctrl`` as the RTL of 1.2 but for one comment. Its results are listed below.

@@ -564,3 +564,53 @@ figure of 63.67 mW. Both are as expected, and P1 is taken. P2 saves a further 5.
 and 4.5 mW, also as expected, but its 24 gates are balanced only coarsely by the tree builder: the register clock arrivals
 spread over 102.7 ps against 59.2 ps with P1 alone and the 80 ps skew cap of the specification. P2 is therefore not taken
 into release 1.2. The figures of the routed and signed-off database are in section 9.14.
+
+9.14 Results of release 1.2
+---------------------------
+
+Release 1.2 was closed by run r17 (``r17_closing.rst``) with P1 alone. Its sign-off run reads 48.05 mW on the workload, 14.5
+mW inside the goal of 62.5 mW, and its flow needed no change beyond the SRAM gates' handling in the clock tree stage (section
+9.6). The table compares release 1.1 (sign-off runs r14 and r15, breakdown r16) with release 1.2 (r17, and the command's
+power check on r17's database with ``-D 'power_workload=test=stalls,seed=1'``). Power is in mW at TT, split by
+``scripts/power_breakdown.py``.
+
+=========================================  ==============  ==============
+Figure                                     1.1             1.2
+=========================================  ==============  ==============
+Workload power                             67.54           48.05
+- internal, switching, leakage             42.89, 23.34,   23.61, 23.13,
+                                           1.31            1.31
+- clock tree buffers                       9.13            8.76
+- clock gates                              0.13            0.16
+- registers (of it at the clock pins)      8.84 (6.79)     8.79 (6.79)
+- combinational logic                      6.28            6.13
+- hold buffers                             0.12            0.14
+- SRAMs, kit Liberty                       27.05           8.07
+- SRAMs, specification                     16.00           16.00
+Stall-run power                            63.67           42.56
+- internal, switching, leakage             not recorded    19.37, 21.88,
+                                                           1.31
+- clock tree buffers                       7.66            7.31
+- clock gates                              0.12            0.14
+- registers                                7.32            7.20
+- combinational logic                      5.43            5.02
+- hold buffers                             0.10            0.12
+- SRAMs, kit Liberty                       27.06           6.78
+- SRAMs, specification                     16.00           16.00
+Setup WNS, SS                              +16.3 ps        +23.5 ps
+Hold WNS, FF                               +0.56 ps        +0.89 ps
+Standard cells (taps and fill aside)       66,425          65,416
+Cell area                                  9,448.1 um²     9,350.5 um²
+Hold buffers                               4,421           4,670
+Clock gates                                88              88 (79 inferred,
+                                                           9 SRAM gates)
+Insertion delay, SS                        288.7 ps        299.5 ps
+Skew, SS (all sinks)                       54.3 ps         63.0 ps
+Static drop, VDD                           2.11%           1.02%
+=========================================  ==============  ==============
+
+The stall run's split by kind was not written down for release 1.1 in r16, and release 1.1's database is not on the machine
+that built 1.2, so that cell stays empty. Nearly all of the saving is in the SRAMs' kit power, as planned: 19.0 mW on the
+workload and 20.3 mW on the stall run. The rest of the block moved by less than 0.5 mW in each group. The SRAMs, now clocked
+through their gates, are the latest sinks of the tree, which raised the insertion delay by 10.8 ps and the skew by 8.7 ps;
+over the flops alone the skew is 54.7 ps, as before.

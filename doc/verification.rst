@@ -82,7 +82,9 @@ figures. Its ``--selftest`` makes the byte packer ignore the hold, and both stal
 The figures measured on the RTL and on the final netlists of runs r07 and r11 are listed below. They agree cycle for cycle.
 The gate-level run of the workload and both stalls runs takes about 4 to 11 minutes after a build of 10 to 26 minutes, so it
 runs outside CI. The r11 rows come from a run of ``scripts/stall_run.py`` on r11's final netlist (``STALL RUN PASS  6 runs,
-903 s``; the netlist built in 616 s); the workload run on that netlist took 703 cycles per symbol, as on the RTL.
+903 s``; the netlist built in 616 s); the workload run on that netlist took 703 cycles per symbol, as on the RTL. The r17 rows
+(release 1.2) come from the same script on r17's final netlist (``STALL RUN PASS  6 runs, 855 s``), and its RTL runs of
+release 1.2 gave the RTL rows again.
 
 ==============  ============  =============  ==============  ==================
 Run             Netlist       fft_valid low  mac_tready low  Cycles per symbol
@@ -93,6 +95,8 @@ stalls seed 1   r07, routed   29.7%          32.9%           862.0
 stalls seed 2   r07, routed   30.6%          31.1%           860.3
 stalls seed 1   r11, final    29.7%          32.9%           862.0
 stalls seed 2   r11, final    30.6%          31.1%           860.3
+stalls seed 1   r17, final    29.7%          32.9%           862.0
+stalls seed 2   r17, final    30.6%          31.1%           860.3
 ==============  ============  =============  ==============  ==================
 
 Because the hold also freezes the Viterbi decoder, a 242-tone MCS2 symbol takes about 861 cycles under these stalls, against
@@ -302,6 +306,11 @@ and 28 of 30 mutants and 19 of 20 in control logic are caught, with the same thr
 saturation was an ECO on 1.0's database, the ECO's sign-off run r14
 (``runs/r14_eco1.rst``) gave the bench, coverage and mutant results of section 11.8 on the patched RTL, and gate simulation
 passed on the patched RTL's synthesis and on the ECO's final netlist.
+
+In release 1.2, with the SRAM clock gates, the closing run r17 gave the same results: all eleven runs pass with
+``symbol_cycles`` 703, coverage is 100 % of lines (1,652 of 1,652) and 99.8 % of branches (893 of 895, the same two
+branches uncovered; the wrappers' repeat logic left with twelve branches), and 28 of 30 mutants and 19 of 20 in control
+logic are caught, with the same three survivors (``runs/r17_closing.rst``).
 
 The saturation itself is checked by a testbench of its own, which presets each counter near the top from inside the design
 and then plays real packets of its kind, on the RTL in CI and on the RTL and the final netlist in ``make signoff`` (project

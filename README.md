@@ -41,32 +41,33 @@ neighbours, so the colouring is approximate. The 234 cells that ECO 1 added in r
 The table gives each target of the hand-off sheet against each release. The 1.0 figures come from the closing run r11, its
 sign-off run and the project's checks of its final database in the same make run, which the release run of 1.0 repeated. The
 1.1 figures come from the ECO's sign-off run r14, which the release run r15 repeated to the last digit, and "as 1.0" marks a
-figure that the ECO left unchanged. Release 1.2 has no database yet, and its column gives only what was measured on its RTL at
-commit 158c826. The runs are listed in `runs/runs.rst`.
+figure that the ECO left unchanged. The 1.2 figures come from its closing run r17, its sign-off run and the project's checks
+of its final database in the same make run, and the stall run and stall-run power on that database. The runs are listed in
+`runs/runs.rst`.
 
-| Target | Limit | 1.0 (r11) | 1.1 (r14) | 1.2 |
+| Target | Limit | 1.0 (r11) | 1.1 (r14) | 1.2 (r17) |
 |---|---|---|---|---|
-| clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off | +22.6 ps, TNS 0, extracted, both modes | +16.3 ps, on a counter path | in progress |
-| Hold, SS and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +0.7 ps at FF, +9.2 ps at TT, +21.9 ps at SS, both modes | +0.56 ps at FF, +9.1 ps at TT, +22.1 ps at SS | in progress |
-| clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner | as 1.0 | in progress |
-| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65), bench workload | as 1.0 | 703 cycles, bench workload on the RTL |
-| Stalls | valid and ready dropped about 30% of the time, bit-exact | fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol, bit-exact on the RTL and the final netlist (`scripts/stall_run.py`) | as 1.0 | bench stall runs pass on the RTL; `scripts/stall_run.py` not run |
+| clk_core setup, SS | 941 ps with 28 ps uncertainty, met at sign-off | +22.6 ps, TNS 0, extracted, both modes | +16.3 ps, on a counter path | +23.5 ps, TNS 0, extracted, both modes (r17) |
+| Hold, SS and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +0.7 ps at FF, +9.2 ps at TT, +21.9 ps at SS, both modes | +0.56 ps at FF, +9.1 ps at TT, +22.1 ps at SS | +0.89 ps at FF, +11.0 ps at TT, +20.2 ps at SS |
+| clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner | as 1.0 | met in both modes at every corner |
+| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65), bench workload | as 1.0 | 703 cycles, bench workload |
+| Stalls | valid and ready dropped about 30% of the time, bit-exact | fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol, bit-exact on the RTL and the final netlist (`scripts/stall_run.py`) | as 1.0 | the same figures as 1.0, bit-exact on the RTL and the final netlist |
 | ACS units | 32 to 64 | 32, chosen as nearest the planned cell count (spec section 7.3, run r01) | 32 | 32 |
-| Pilot loop latency | at most 22 cycles | 20 cycles (`scripts/pilot_latency.py`) | as 1.0 | 20 cycles on the RTL |
-| Insertion delay, skew | at most 350 ps, 80 ps | 289.3 ps and 54.6 ps, late arrivals at the slow corner on the sign-off SPEF | 288.7 ps and 54.3 ps | in progress |
-| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | met at sign-off in every mode; port register skew 31.5 ps at SS against 47.05 ps | met; 31.2 ps | in progress |
-| SLVT share | at most 32 % of cells | 9.3 % of 66,367 cells (`scripts/check_slvt.py`) | 9.3 % | in progress |
-| Outline | rectangle 1.6:1, 54 % starting utilization | die 187.056 x 116.910 um (1.600:1, 21,869 um²), core 183.276 x 113.130 um; 54.18 % at the floorplan, 61.28 % at the end | same outline; 61.31 % at the end | in progress |
-| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 | as 1.0 | in progress |
-| Static IR drop | at most 3 % per rail | VDD 2.11 %, VSS 2.07 %, both at soft_ram_e1; 1.08 % and 1.43 % at the standard cells | VDD 2.11 % | in progress |
-| DRC | no class beyond a stock block's | 0 markers in the judged rules, in the deck's 46 of 228 windows; runs with `--seed 2` and `--seed 3` drew other windows and found none | 0 markers in 46 of 228 windows | in progress |
-| Slew | 320 ps | 304.2 ps worst at SS | as 1.0 | in progress |
-| Power | no limit | 67.5 mW on the workload at TT | 67.5 mW | **Power of 1.2: not yet measured. The figures of the power revision go in this cell.** |
-| Cells | about 50,000 (limit file: 100,000) | 60,527 after synthesis; 66,367 placed, 4,421 of them named hold* | 60,265 after synthesis; 66,425 placed | in progress |
-| Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 15 bench items pass; lines 100 %, branches 99.8 %; gate simulation passes on the final netlist | as 1.0, gate simulation also on the ECO's netlist | 15 bench items pass; lines 100 %, branches 99.8 %; no netlist yet |
+| Pilot loop latency | at most 22 cycles | 20 cycles (`scripts/pilot_latency.py`) | as 1.0 | 20 cycles |
+| Insertion delay, skew | at most 350 ps, 80 ps | 289.3 ps and 54.6 ps, late arrivals at the slow corner on the sign-off SPEF | 288.7 ps and 54.3 ps | 299.5 ps and 63.0 ps (SRAM pins now the latest sinks; 54.7 ps over the flops) |
+| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | met at sign-off in every mode; port register skew 31.5 ps at SS against 47.05 ps | met; 31.2 ps | met at sign-off in every mode; port register skew 27.6 ps |
+| SLVT share | at most 32 % of cells | 9.3 % of 66,367 cells (`scripts/check_slvt.py`) | 9.3 % | 9.9 % of 65,416 cells |
+| Outline | rectangle 1.6:1, 54 % starting utilization | die 187.056 x 116.910 um (1.600:1, 21,869 um²), core 183.276 x 113.130 um; 54.18 % at the floorplan, 61.28 % at the end | same outline; 61.31 % at the end | same outline; 53.89 % at the floorplan, 60.84 % at the end |
+| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 | as 1.0 | as 1.0 |
+| Static IR drop | at most 3 % per rail | VDD 2.11 %, VSS 2.07 %, both at soft_ram_e1; 1.08 % and 1.43 % at the standard cells | VDD 2.11 % | VDD 1.02 %, VSS 1.05 % |
+| DRC | no class beyond a stock block's | 0 markers in the judged rules, in the deck's 46 of 228 windows; runs with `--seed 2` and `--seed 3` drew other windows and found none | 0 markers in 46 of 228 windows | 0 markers in 46 of 228 windows |
+| Slew | 320 ps | 304.2 ps worst at SS | as 1.0 | 288.0 ps worst at SS |
+| Power | no limit | 67.5 mW on the workload at TT | 67.5 mW | **48.0 mW** on the workload (goal 62.5 mW), 42.6 mW on the stall run; SRAM clock gates (physical design, sections 9.13 and 9.14) |
+| Cells | about 50,000 (limit file: 100,000) | 60,527 after synthesis; 66,367 placed, 4,421 of them named hold* | 60,265 after synthesis; 66,425 placed | 59,910 after synthesis; 65,416 placed, 4,670 of them hold buffers |
+| Bench, coverage | every run bit-exact to the model; 90 % lines and branches | 15 bench items pass; lines 100 %, branches 99.8 %; gate simulation passes on the final netlist | as 1.0, gate simulation also on the ECO's netlist | 15 bench items pass; lines 100 %, branches 99.8 % (893 of 895); gate simulation passes on the final netlist |
 | Mutants | 85 % over all modules, 70 % in control | 28 of 30 and 19 of 20 caught; three survivors argued equal in the verification document, section 11.8 | as 1.0 | 28 of 30 and 19 of 20, the same three survivors |
-| Four-state simulation | no unknown control output after reset | passes (`scripts/fourstate_sim.py`) | as 1.0 | passes on the RTL |
-| Counter saturation | each counter stops at 0xFFFF until a core reset (interface, section 7) | wraps | passes on the patched RTL and the ECO's netlist from a preset, and on the RTL from zero | passes on the RTL from a preset and from zero (`make saturation`, `make saturation-count`); no netlist yet |
+| Four-state simulation | no unknown control output after reset | passes (`scripts/fourstate_sim.py`) | as 1.0 | passes |
+| Counter saturation | each counter stops at 0xFFFF until a core reset (interface, section 7) | wraps | passes on the patched RTL and the ECO's netlist from a preset, and on the RTL from zero | passes on the RTL and the final netlist from a preset, and on the RTL from zero |
 | CI time | about 20 minutes | | 488 s (8 min 8 s) for `.ci/run` in a clean clone of 9a7a094 with an empty HOME | in progress |
 
 The figures that the ECO of 1.1 adds (cells added, moved and removed, nets routed again, frozen layout, equivalence) are
