@@ -160,3 +160,48 @@ Stall run on the final netlist
    test=stalls,seed=1    pass  fft_valid low  29.7%  mac_tready low  32.9%   862.0 cycles per symbol    96.2 s
    test=stalls,seed=2    pass  fft_valid low  30.6%  mac_tready low  31.1%   860.3 cycles per symbol   104.9 s
    STALL RUN PASS  6 runs, 855 s
+
+Power
+-----
+
+``scripts/power_breakdown.py`` split the sign-off power check's instance table of the workload run, and that of the same
+check run on r17's database with ``-D 'power_workload=test=stalls,seed=1'`` (``figures: power_mw=42.564``), by group (in
+mW). The workload:
+
+::
+
+   Group                                 Cells  Internal Switching   Leakage     Total      %
+   --------------------------------------------------------------------------------------------
+   clock tree buffers                    1,059     5.445     3.253     0.060     8.758   18.2
+   clock gates                              88     0.102     0.053     0.004     0.159    0.3
+   registers                             8,231     7.992     0.775     0.022     8.789   18.3
+   combinational                        51,368     3.144     2.928     0.060     6.131   12.8
+   hold buffers                          4,670     0.070     0.072     0.000     0.143    0.3
+   fill and taps                        76,053     0.000     0.000     0.000     0.000    0.0
+   SRAMs (kit Liberty)                       9     6.852     0.053     1.160     8.065   16.8
+   SRAMs (specification, added)                    0.000    16.000     0.000    16.000   33.3
+   --------------------------------------------------------------------------------------------
+   total                               141,478    23.606    23.134     1.306    48.045  100.0
+   Clock network: tree buffers and gates 8.917 mW, registers' clock pins 6.793 mW (fit), together 15.710 mW
+
+The stall run:
+
+::
+
+   Group                                 Cells  Internal Switching   Leakage     Total      %
+   --------------------------------------------------------------------------------------------
+   clock tree buffers                    1,059     4.534     2.710     0.062     7.306   17.2
+   clock gates                              88     0.096     0.043     0.004     0.143    0.3
+   registers                             8,231     6.545     0.631     0.023     7.198   16.9
+   combinational                        51,368     2.564     2.398     0.059     5.021   11.8
+   hold buffers                          4,670     0.057     0.059     0.000     0.116    0.3
+   fill and taps                        76,053     0.000     0.000     0.000     0.000    0.0
+   SRAMs (kit Liberty)                       9     5.575     0.043     1.160     6.779   15.9
+   SRAMs (specification, added)                    0.000    16.000     0.000    16.000   37.6
+   --------------------------------------------------------------------------------------------
+   total                               141,478    19.373    21.883     1.308    42.564  100.0
+   Clock network: tree buffers and gates 7.449 mW, registers' clock pins 5.550 mW (fit), together 12.999 mW
+   _107164_      81.3%       4345      5.347  (mixed)
+
+The kit's SRAM power fell from 27.05 mW to 8.07 mW on the workload and from 27.06 mW to 6.78 mW on the stall run, against
+release 1.1 (r16). The hold gate ``_107164_`` still clocks 4,345 registers and is open in every workload cycle.
