@@ -248,7 +248,9 @@ Count from zero on the RTL        Each counter reads the packet count at all 34 
 
 In the count from zero the PKT_OK run takes 467 s of the 475 s, because its accepted packets are the longest, and the other
 three take 182 s to 232 s. In the closing run r17 of release 1.2, ``make signoff`` ran the RTL run and its self-test again
-(both passed) and the netlist run on r17's final netlist, where all four runs passed in 317 s (``COUNTER SATURATION PASS``).
+(both passed) and the netlist run on r17's final netlist, where all four runs passed in 317 s (``COUNTER SATURATION PASS``). The count from zero
+(``make saturation-count``) ran again on the RTL of release 1.2's closing commit e27af2e, with the SRAM clock gates, and
+passed in 540 s on four jobs.
 
 In release 1.1 the same testbench ran on a copy of the sources with ECO 1's patches applied, which held the same
 ``format_ctrl`` as the RTL of 1.2 but for one comment. Its results are listed below.

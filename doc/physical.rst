@@ -512,17 +512,21 @@ Two lines of the breakdown stand out.
    1,439 in the combiner. Each costs about 2.6 uW in clock power (1.24 uW at its clock pin and 1.35 uW of tree buffers),
    although a new tone enters the tone path in only 31% of workload cycles and 25% of stall-run cycles.
 
-The measures, with the saving expected from the breakdown, are given in the next table in mW.
+The measures, with the saving expected from the breakdown and the line of the breakdown that gives each its reason, are
+given in the next table in mW.
 
 ===  ====================================================  =========  =========  ==========================================
 No.  Measure                                               Workload   Stall run  Basis
 ===  ====================================================  =========  =========  ==========================================
-P1   A clock gate in front of each SRAM, enabled by its    18.9       20.2       2.86 mW per macro times its share of
-     access (``ce`` and not ``hold``)                                            cycles without an access
-P2   Stage-valid enables in the rotation CORDIC and the    5.1        4.1        2,974 registers at 2.6 uW each, open in
-     combiner: a stage's data registers load only when                           31% of cycles instead of 100% (25%
-     the stage before holds a valid tone                                         instead of 81% on the stall run), less
-                                                                                 0.19 mW for about 24 new gates
+P1   A clock gate in front of each SRAM, enabled by its    18.9       20.2       Line "SRAMs, kit Liberty": 2.86 mW per
+     access (``ce`` and not ``hold``)                                            macro times its share of cycles without
+                                                                                 an access
+P2   Stage-valid enables in the rotation CORDIC and the    5.1        4.1        Lines "Clock tree buffers" and "Registers"
+     combiner: a stage's data registers load only when                           below the hold gate: 2,974 registers at
+     the stage before holds a valid tone                                         2.6 uW each, open in 31% of cycles
+                                                                                 instead of 100% (25% instead of 81% on
+                                                                                 the stall run), less 0.19 mW for about
+                                                                                 24 new gates
 ===  ====================================================  =========  =========  ==========================================
 
 Together they are expected to save about 24 mW on the workload, to about 43.5 mW. P1 rests on the kit's SRAM views, which
