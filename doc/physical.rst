@@ -174,8 +174,9 @@ skew at the slow corner.
 The tree is built after placement by the flow's tree builder from the west pin. Its root buffer (BUFx16f_ASAP7_75t_SL) drives a
 trunk to the centre of the sinks, and BUFx12_ASAP7_75t_SL buffers form the branches. The clock wires are modelled on M5 while the
 tree is built, because the platform's default estimate of 51 ohm/um is nearly three times the resistance of M5. Most of the block
-hangs from one clock gate, the one enabled by the pipeline's hold, which drives about 4,300 flops. The other 87 gates drive from 4
-to about 700 flops each, and 89 flops have no gate.
+hangs from one clock gate, the one enabled by the pipeline's hold, which drives about 4,300 flops. In release 1.2 the other 78
+inferred gates drive from 4 to about 700 flops each, the nine SRAM gates one macro each, and 120 flops have no gate (89 of
+them clocked at the full rate; run r17). Up to release 1.1 there were 88 inferred gates and no SRAM gate.
 
 The clock gates are swapped to ICGx4_ASAP7_75t_SL before the tree is built (``flow/cts_pre.tcl``). The dont-use list keeps the
 tools from resizing them, and the x1 RVT gate cost each gated branch about 15 ps. Five steps follow the builder, in

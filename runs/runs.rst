@@ -110,4 +110,11 @@ r18    e69e96d+  Clock tree with P1  -0.36     n/a        +9.85    n/a       n/a
                  and P2; power                            ps
                  estimate; P2 not
                  taken
+r19    e27af2e   Release 1.2: fresh  +23.5     0          +0.9 ps  n/a       0        9,350.5         release_1_2.rst
+                 clone, make
+                 signoff and the
+                 release run;
+                 SIGNOFF PASS;
+                 database equal to
+                 r17's
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

@@ -7,14 +7,15 @@ decoder, and sends the decoded bytes to the MAC on an 8-bit AXI4-Stream. Configu
 100 MHz clock. The specification is `doc/spec.rst`, the ports, framing and registers are in `doc/interface.rst`, and the review
 findings with their covering tests are in `doc/design_review.rst`.
 
-Main builds release 1.2 while it is in progress. The last signed-off release is 1.1, built from commit d30b0c4.
+The last signed-off release is 1.2, built from commit e27af2e, and main builds it.
 
 **RTL freeze.** The RTL was frozen at commit 15cfaef. Run r06 measured its cell area at the floorplan (8,032 um² in 60,525
 cells, with 3,200 um² of macros). At 54% in the core and a die of 1.6:1 with the core inset by whole rows, that gives a die of
 187.056 x 116.910 um and a core of 183.276 x 113.130 um (specification, section 1; physical design, section 9.1). An RTL change
 from then on needs a reason from a report, a review finding or a failing test. Release 1.1 changed no RTL file and made its one
 change, the saturating packet counters, as ECO 1 on 1.0's database. Release 1.2 changes the RTL: it takes ECO 1's counters
-into `rtl/format_ctrl.sv` (interface, section 7), and a power revision follows with its own reason.
+into `rtl/format_ctrl.sv` (interface, section 7), and its power revision gates each SRAM's clock by the macro's access
+(physical design, section 9.13), the measure that the power breakdown of 1.1 gave the reason for.
 
 ## Releases
 
@@ -25,7 +26,7 @@ leaves open and its CI times.
 |---|---|---|---|---|
 | 1.0 | 23b90c3 | The block as specified. `SIGNOFF PASS` in run r11 from e0f3389, whose stage inputs 23b90c3 leaves unchanged, and in r12 from 23b90c3 with a byte-equal database | `make signoff` | `runs/release_1_0.rst` |
 | 1.1 | d30b0c4 | ECO 1 on 1.0's final database: the four packet counters saturate at 0xFFFF instead of wrapping. `SIGNOFF PASS` in runs r14 and r15 | `make signoff`, then `make eco1-signoff` | `runs/release_1_1.rst` |
-| 1.2 | main, in progress | New base revision: ECO 1's counters in the RTL, then a power revision. Not built or signed off yet | `make signoff` | none yet |
+| 1.2 | e27af2e | New base revision: ECO 1's counters in the RTL and a clock gate in front of each SRAM; 48.0 mW on the workload against 67.5 mW. `SIGNOFF PASS` in the closing run r17 and in the release run r19 from a fresh clone, with a byte-equal database | `make signoff` | `runs/release_1_2.rst` |
 
 `runs/signoff.csv` holds the figures of 1.2, written by its closing run r17 (`SIGNOFF_ARGS=--record`), and the record check
 of each later sign-off compares with them.
