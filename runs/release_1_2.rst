@@ -103,3 +103,47 @@ its checks and the early sign-off, and the saturation bench on the RTL.
 
 Release 1.2 is rebuilt in a clone checked out at e27af2e by ``make signoff`` and signed off again by ``signoff run
 signoff/ersu_rx.toml --release``, with the clone beside the locked copies.
+
+7 Before and after
+==================
+
+Release 1.1 (sign-off runs r14 and r15, breakdown r16) against release 1.2 (r17, repeated by r19, and the command's power
+check on r17's database with ``-D 'power_workload=test=stalls,seed=1'``). Power is in mW at TT, split by
+``scripts/power_breakdown.py``; the same table stands in physical design, section 9.14.
+
+=========================================  ==============  ==============
+Figure                                     1.1             1.2
+=========================================  ==============  ==============
+Workload power                             67.54           48.05
+- internal, switching, leakage             42.89, 23.34,   23.61, 23.13,
+                                           1.31            1.31
+- clock tree buffers                       9.13            8.76
+- clock gates                              0.13            0.16
+- registers (of it at the clock pins)      8.84 (6.79)     8.79 (6.79)
+- combinational logic                      6.28            6.13
+- hold buffers                             0.12            0.14
+- SRAMs, kit Liberty                       27.05           8.07
+- SRAMs, specification                     16.00           16.00
+Stall-run power                            63.67           42.56
+- internal, switching, leakage             not recorded    19.37, 21.88,
+                                                           1.31
+- clock tree buffers                       7.66            7.31
+- clock gates                              0.12            0.14
+- registers                                7.32            7.20
+- combinational logic                      5.43            5.02
+- hold buffers                             0.10            0.12
+- SRAMs, kit Liberty                       27.06           6.78
+- SRAMs, specification                     16.00           16.00
+Setup WNS, SS                              +16.3 ps        +23.5 ps
+Hold WNS, FF                               +0.56 ps        +0.89 ps
+Standard cells (taps and fill aside)       66,425          65,416
+Cell area                                  9,448.1 um²     9,350.5 um²
+Hold buffers                               4,421           4,670
+Clock gates                                88              88 (79 inferred,
+                                                           9 SRAM gates)
+Insertion delay, SS                        288.7 ps        299.5 ps
+Skew, SS (all sinks)                       54.3 ps         63.0 ps
+Static drop, VDD                           2.11%           1.02%
+=========================================  ==============  ==============
+
+The stall run's split by kind was not written down for release 1.1 (section 5).
