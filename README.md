@@ -7,6 +7,8 @@ decoder, and sends the decoded bytes to the MAC on an 8-bit AXI4-Stream. Configu
 100 MHz clock. The specification is `doc/spec.rst`, the ports, framing and registers are in `doc/interface.rst`, and the review
 findings with their covering tests are in `doc/design_review.rst`.
 
+![Routed layout of run r17](runs/routed.png)
+
 The last signed-off release is 1.2, built from commit e27af2e, and main builds it.
 
 **RTL freeze.** The RTL was frozen at commit 15cfaef. Run r06 measured its cell area at the floorplan (8,032 um² in 60,525
@@ -30,8 +32,6 @@ leaves open and its CI times.
 
 `runs/signoff.csv` holds the figures of 1.2, written by its closing run r17 (`SIGNOFF_ARGS=--record`), and the record check
 of each later sign-off compares with them.
-
-![Routed layout of run r17](runs/routed.png)
 
 The placement coloured by unit is in `runs/placed_units.png`; the unit of unnamed gates is inferred from their named
 neighbours, so the colouring is approximate. The 234 cells that ECO 1 added in release 1.1 are marked on the die in
