@@ -76,7 +76,9 @@ The checkout stayed clean through both runs (``git status`` printed nothing).
 ``.ci/run`` in another fresh clone of e27af2e, with an empty HOME and ``build`` a link to an empty folder, passed in 634 s
 (10 min 34 s, 18:43:34 to 18:54:08), beside the first eleven minutes of the release's ``make signoff``. It ran the lock,
 design, bench, coverage and mutant checks, the model and RTL checks, the unit tests, the flow through global placement with
-its checks and the early sign-off, and the saturation bench on the RTL.
+its checks and the early sign-off, and the saturation bench on the RTL. After the release record, ``.ci/run`` in a fresh clone of
+7f138a6, which differs from e27af2e only in documents and records, passed in 566 s (9 min 26 s) on an otherwise idle
+machine.
 
 5 What the release leaves open
 ==============================
