@@ -135,10 +135,7 @@ r21    d1300a2   Trial of ECO 2's    n/a       n/a        n/a      n/a       0  
                  passed on copies
                  with tie nets
                  renamed
-r22    79134ac   ECO stage with      +18.1     0          +1.0 ps  0         0        n/a             r22_spare_base.rst
-                 nothing to mend
-                 (final stage and
-                 sign-off still
-                 running when
-                 recorded)
+r22    79134ac   SIGNOFF PASS (1.3   +18.1     0          +0.98    0         0        9,426           r22_spare_base.rst
+                 base with spare                          ps
+                 cells)
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

@@ -1,17 +1,17 @@
 name,figure,value
 ersu_rx,bench_acs_units,32
 ersu_rx,bench_symbol_cycles,703
-ersu_rx,cell_area_um2,9350.5
+ersu_rx,cell_area_um2,9426.13
 ersu_rx,core_area_um2,20734
 ersu_rx,die_area_um2,21868.7
 ersu_rx,excepted_endpoints,760
 ersu_rx,exceptions,11
-ersu_rx,hold_slack_ns,0.000888
+ersu_rx,hold_slack_ns,0.000976
 ersu_rx,max_delays_ns,10.941
 ersu_rx,period_ns,0.941
-ersu_rx,power_mw,48.0452
-ersu_rx,setup_slack_ns,0.023471
+ersu_rx,power_mw,48.4422
+ersu_rx,setup_slack_ns,0.018114
 ersu_rx,symbol_cycles_over_budget,-65
 ersu_rx,synth_cells,59910
 ersu_rx,timed_endpoints,34253
-ersu_rx,wire_length_um,285431
+ersu_rx,wire_length_um,289617

@@ -34,8 +34,10 @@ def find_master(name):
 # SLVT on 40% of the logic cells
 # ============================================================================
 if fault == "slvt":
+    # Spare cells and their ties are dont_touch, which swapMaster refuses
     logic = [inst for inst in block.getInsts()
-             if inst.getMaster().isCore() and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+             if inst.getMaster().isCore() and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")
+             and not inst.isDoNotTouch()]
     wanted = int(0.40 * len(logic)) - sum(inst.getMaster().getName().endswith("_SL") for inst in logic)
     swapped = 0
     for inst in logic:

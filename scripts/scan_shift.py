@@ -245,8 +245,25 @@ def trace_chains(netlist):
                 result["error"] = f"clocked by {result['clock']}, expected {CHAIN_CLOCKS[chain]}"
 
     outside = [cell["name"] for cell in netlist.cells.values()
-               if cell["class"] == "scan_flop" and cell["name"] not in owner]
+               if cell["class"] == "scan_flop" and cell["name"] not in owner and not unused_spare(netlist, cell)]
     return chains, outside
+
+
+# A spare flop stays out of the chains while its scan input and scan enable are
+# tied low (physical design, section 9.15). One that a change has put to use,
+# or any other scan flop, must be in a chain.
+def unused_spare(netlist, cell):
+    if not cell["name"].startswith("spare_"):
+        return False
+    for pin in ("SI", "SE"):
+        driver = netlist.drivers.get(cell["pins"].get(pin))
+        if driver is None or not driver[0]["master"].startswith("TIELO"):
+            return False
+    return True
+
+
+def count_unused_spares(netlist):
+    return sum(cell["class"] == "scan_flop" and unused_spare(netlist, cell) for cell in netlist.cells.values())
 
 
 # ============================================================================
@@ -417,6 +434,7 @@ def check(path, work, seed):
               f"bits {bits:>4s}  {verdict}")
     if outside:
         print(f"{len(outside)} scan flops in no chain, for example {outside[0]}")
+    print(f"{count_unused_spares(netlist)} unused spare flops stay out of the chains, scan input and enable tied low")
 
     failed = any(c["error"] is not None for c in chains) or bool(outside)
     flops = sum(len(c["flops"]) for c in chains)
@@ -450,6 +468,19 @@ def break_netlist(path, copy):
     edits.append((flop, "SE", "1'b0"))
     print(f"selftest: {flop['name']} (chain {SELFTEST_ENABLE_CHAIN}) has SE tied low")
 
+    # A spare flop whose scan enable is no longer tied must count as a scan
+    # flop in no chain
+    spares = sorted(cell["name"] for cell in netlist.cells.values()
+                    if cell["class"] == "scan_flop" and unused_spare(netlist, cell))
+    if not spares:
+        raise CannotRun(f"{path} has no unused spare flop for the selftest")
+    spare = netlist.cells[spares[0]]
+    net = trace_chain["flops"][0]["pins"]["SE"]
+    spacer = " " if net.startswith("\\") else ""
+    edits.append((spare, "SE", net + spacer))
+    print(f"selftest: spare flop {spare['name']} takes its SE from {net}")
+    untied = spare["name"]
+
     pieces = []
     position = 0
     for cell, pin, connection in sorted(edits, key=lambda edit: edit[0]["span"][0]):
@@ -462,13 +493,15 @@ def break_netlist(path, copy):
     pieces.append(text[position:])
     copy.parent.mkdir(parents=True, exist_ok=True)
     copy.write_text("".join(pieces))
+    return untied
 
 
 def selftest(path, seed):
     shutil.rmtree(SELFTEST_WORK, ignore_errors=True)
     copy = SELFTEST_WORK / "netlist_broken.v"
-    break_netlist(path, copy)
+    untied = break_netlist(path, copy)
     chains, failed = check(copy, SELFTEST_WORK, seed)
+    _, outside = trace_chains(Netlist(copy))
 
     trace_error = chains[SELFTEST_TRACE_CHAIN]["error"] or ""
     enable_error = chains[SELFTEST_ENABLE_CHAIN]["error"] or ""
@@ -479,6 +512,8 @@ def selftest(path, seed):
         problems.append(f"chain {SELFTEST_TRACE_CHAIN} was not reported broken in structure")
     if "output after clock" not in enable_error:
         problems.append(f"chain {SELFTEST_ENABLE_CHAIN} was not reported failing in simulation")
+    if untied not in outside:
+        problems.append(f"spare flop {untied} with its SE untied was not reported in no chain")
     for problem in problems:
         print(f"selftest: {problem}")
     print("SELFTEST FAIL" if problems else "SELFTEST PASS")

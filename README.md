@@ -9,9 +9,10 @@ findings with their covering tests are in `doc/design_review.rst`.
 
 ![Routed layout of run r17](runs/routed.png)
 
-The last signed-off release is 1.2, built from commit e27af2e. Main now builds the base of release 1.3, which is in
-progress: the 1.2 design with spare cells in the base (physical design, section 9.15), and ECO 2 made on it in metal only
-(section 9.16). Until 1.3 signs off, 1.2 at e27af2e is the release to use.
+The last signed-off release is 1.2, built from commit e27af2e. Main now builds release 1.3, which is in progress: the 1.2
+design with spare cells in the base (physical design, section 9.15), and ECO 2 made on it in metal only (section 9.16). The
+1.3 base gives `SIGNOFF PASS` in run r22 (`runs/r22_spare_base.rst`, spare cells in `runs/spares.png`); ECO 2 is not yet
+signed off. Until 1.3 signs off, 1.2 at e27af2e is the release to use.
 
 **RTL freeze.** The RTL was frozen at commit 15cfaef. Run r06 measured its cell area at the floorplan (8,032 um² in 60,525
 cells, with 3,200 um² of macros). At 54% in the core and a die of 1.6:1 with the core inset by whole rows, that gives a die of
