@@ -163,7 +163,8 @@ requirements before the base was closed. The review worked the resets of either 
 in the ring cycle in which a status transfer lands, writes of 0x8001 and 0x8000 to CTRL, the gate network of the ECO for all
 256 addresses and the counter values that matter, scan shift and the four-state simulation with the spares in, and the tie nets
 in LVS and in the structure check. Those cases showed no fault beyond the rows below. Row E9 was found while the test for E4
-was written, and rows E10 and E11 and the second half of row E2 by the trial of the metal-only route (run r21).
+was written, rows E10 and E11 and the second half of row E2 by the trial of the metal-only route (run r21), rows E12 and E13
+by the sign-off make run of the 1.3 base (r22), and row E14 by ECO 2's first sign-off run (r23).
 
 ====  ===============================================================  ========  ============================================================  ============================================================
 ID    Failing case                                                     Severity  Fix                                                           Covered by
@@ -218,5 +219,23 @@ E11   The fix of E1 took the address at the end of its hold chains.    high     
       scan input through weak hold buffers, and the spare load and               its taps, whose nets stayed under the limit.
       its wire put 45 pins over the 320 ps slew limit at SS (406.8 ps
       at worst) in the sign-off run of the trial r21.
+E12   The scan shift check on the final netlist of the 1.3 base (run   medium    scripts/scan_shift.py lets a flop named spare_* stay out of   the scan shift check on r22's final netlist and on ECO 2's,
+      r22) reported the 42 spare flops as scan flops in no chain and             the chains only while a tie-low cell drives its scan input    and its self-test, which unties one spare flop's enable and
+      failed, although the plan keeps them out of the chains with                and scan enable, as the floorplan check already did; any      must see it reported
+      scan input and enable tied low. The review had worked scan                 other flop outside a chain still fails it.
+      shift with the spares in on the plan, not on the check.
+E13   The self-test of the final-database checks could not make its    medium    scripts/bad_copy.py leaves dont_touch cells out of the swap.  the self-test of scripts/check_final.sh on r22's database
+      copy with 40 % SLVT on the 1.3 base: swapMaster refuses the
+      dont_touch spare cells (ODB-0368), the copy script stopped, and
+      the self-test failed in run r22.
+E14   ECO 2's first sign-off run (r23) found 41 corner-spacing         high      The held boxes take the shape type STRIPE, which the router   the routing and DRC checks of ECO 2's sign-off run
+      violations on M2 and M3 (5 and 36), each between a changed net             reads as drawn (physical design, section 9.16).
+      and a held net, and the deck's corner-to-corner rules M2.S.6
+      and M3.S.6 marked 29 places. The scratch route had ended with
+      none, and the trial r21 had run neither the routing nor the DRC
+      check. The held nets were special boxes of shape type NONE,
+      which the detailed router reads as paths extended by half their
+      width at each end, so it saw each held line end 9 nm longer
+      than drawn.
 ====  ===============================================================  ========  ============================================================  ============================================================
 

@@ -755,7 +755,12 @@ The detailed router moves the wires of neighbouring nets and the clock trunks ev
 edited database as DEF, turns every other net into a special net whose wires, vias and patches become special shapes, and
 routes the changed nets alone, global and detailed, on M2 to M7. The router must finish without a violation, and a changed
 net with an antenna violation stops the ECO, since no diode can be added. ``flow/metal_eco_splice.py`` puts the routed
-entries of the changed nets into the edited DEF, which is read back as the routed database. Every cell, place, connection
+entries of the changed nets into the edited DEF, which is read back as the routed database. The held boxes take the shape type
+STRIPE. The detailed router reads a special box of type NONE as a path extended by half its width at both ends, so in the
+first ECO 2 route (r23) it saw every held line end 9 nm longer than drawn. Corners of a changed net and a held net that
+were less than 20 nm apart then looked to it like a parallel run at legal spacing, and the sign-off run found 41 such
+corner pairs on M2 and M3 (LEF58_CORNERSPACING) where the route had ended clean. With any other type the router reads the
+box as drawn and checks the corner spacing against it. Every cell, place, connection
 and port is compared with the edited database on the way, and ``dont_touch``, the placement status and the supply rules
 that DEF does not carry are taken over from it. The flow's own final stages then write the final database, netlist, DEF and
 GDS as for the base. The sign-off run's frozen check judges the result against the base.

@@ -43,6 +43,12 @@ if {$step eq "route"} {
   # Every other net becomes special, with each shape of its wire as a special
   # box, so that both routers see it as a fixed obstacle of its own net. Wire
   # type FIXED and dont_touch do not keep the detailed router off a net.
+  # The boxes take the shape type STRIPE: the detailed router extends a
+  # special box of type NONE by half its width at both ends, so with NONE it
+  # saw every held line end 9 nm longer than drawn, took corners less than
+  # 20 nm apart for parallel runs, and left 41 corner-spacing violations on
+  # M2 and M3 that sign-off found (run r23). With any other type it reads the
+  # box as drawn.
   set start_time [clock seconds]
   set held   0
   set shapes 0
@@ -72,7 +78,7 @@ if {$step eq "route"} {
           }
           odb::dbSBox_create $special $via [$point getX] [$point getY] NONE
         } else {
-          odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          odb::dbSBox_create $special [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
         }
         incr shapes
       }
@@ -88,7 +94,7 @@ if {$step eq "route"} {
       error "metal_eco: unreadable patch: $line"
     }
     set special [lindex [[$block findNet $name] getSWires] 0]
-    odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
     incr shapes
   }
   close $patches
@@ -112,8 +118,11 @@ if {$step eq "route"} {
   # ==========================================================================
   # Detailed route
   # ==========================================================================
+  # The router's passes settled within six on the trial r21; a route that
+  # has not converged by the sixteenth stops here, with its violations
+  # written pass by pass.
   set start_time [clock seconds]
-  detailed_route -output_drc $reports/5_2_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/5_2_eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 16 -verbose 1
   set violations [detailed_route_num_drvs]
   puts "metal_eco: detailed route $violations violations, [expr {[clock seconds] - $start_time}] s"
   if {$violations > 0} {

@@ -105,6 +105,15 @@ The same make run then ran the project's checks.
   functional mode and 311 in the shift mode at SS and FF, netlist with SPEF at SS and FF, each read back: pass. The MAC
   outputs' latest clock to output is 569.0 ps at SS, against 611.8 ps in 1.2.
 
+``scripts/stall_run.py`` on r22's final netlist, beside the sign-off step of ECO 2, gave the RTL's figures:
+
+::
+
+   test=workload         pass  fft_valid low      -  mac_tready low      -     703 cycles per symbol   340.2 s
+   test=stalls,seed=1    pass  fft_valid low  29.7%  mac_tready low  32.9%   862.0 cycles per symbol   420.8 s
+   test=stalls,seed=2    pass  fft_valid low  30.6%  mac_tready low  31.1%   860.3 cycles per symbol   393.0 s
+   STALL RUN PASS  6 runs, 2387 s
+
 The make run itself ended with status 1 because of the two failures above. The two checks were changed and run again on
 the same database as listed; no stage and no sign-off step was run again.
 

@@ -138,4 +138,14 @@ r21    d1300a2   Trial of ECO 2's    n/a       n/a        n/a      n/a       0  
 r22    79134ac   SIGNOFF PASS (1.3   +18.1     0          +0.98    0         0        9,426           r22_spare_base.rst
                  base with spare                          ps
                  cells)
+r23a   b568803   ECO 2 in metal:     +18.1     0          +0.98    n/a       29       9,426           r23_eco2.rst
+                 SIGNOFF FAIL on 41                       ps
+                 corner-spacing
+                 violations (held
+                 line ends read 9
+                 nm long)
+r23    b568803+  ECO 2 in metal:     +18.1     0          +0.98    n/a       0        9,426           r23_eco2.rst
+                 SIGNOFF PASS                             ps
+                 (frozen, 0 cells
+                 changed, 118 nets)
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
