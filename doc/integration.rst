@@ -406,3 +406,59 @@ For the top level, what changes is the following.
 
 A top built against the 1.0 or 1.1 views needs no change of floorplan or wiring for 1.2, but its timing should be run again
 with the 1.2 views, because the port times and the block's clock latency have moved by a few tens of ps.
+
+14 Release 1.3
+==============
+
+Release 1.3 is ECO 2 on a new base revision. The base carries 594 spare cells and their 121 tie cells (physical design,
+section 9.15) and behaves at every port and register as release 1.2 does. ECO 2 is made on that base in metal only
+(section 9.16). It changes two ring registers (ersu_rx interface document, section 7):
+
+- ID (0x00) reads 0xE502, against 0xE501 in releases 1.0 to 1.2 and the 1.3 base, so that software can tell this
+  stepping.
+- CTRL (0x01) bit 15 is read-only and reads 1 while any of the four packet counters (0x10 to 0x13) would read 0xFFFF,
+  and 0 otherwise. A write to bit 15 has no effect; bit 0 behaves as before. Software that wrote CTRL with bit 15 set
+  loses nothing, and software that reads CTRL and compares the whole word sees bit 15 set while a counter is full.
+
+The figures below come from the base's closing run r22 and ECO 2's run r23, their sign-off runs, the project's checks of
+their final databases and their views, and are compared with release 1.2 (section 13).
+
+===========================  ================================================================================
+View                         Difference from 1.2
+===========================  ================================================================================
+LEF abstract                 The same 180 signal pins and the supply pins VDD and VSS, read back. ECO 2's LEF
+                             holds the same lines as the base's, in another order: the DEF round trip of the
+                             metal-only route puts the supply pins first. The pin table of r22's final
+                             database equals section 2.2 row for row
+Liberty, each mode and       The same 180 pins and the same timing groups (313 in the functional mode, 311 in
+corner                       the shift mode), on the base and on ECO 2
+Port timing                  Within the budgets of section 4. The MAC outputs' latest clock to output is
+                             569.0 ps at SS, against 611.8 ps in 1.2. Between the base and ECO 2 the port
+                             figures of the timing summaries differ by at most 1.2 ps
+===========================  ================================================================================
+
+For the top level, what changes is the following.
+
+- **Power.** The workload draws 48.44 mW at TT on the base and on ECO 2 (sign-off power checks of r22 and r23),
+  against 48.0 mW in 1.2. The spare cells do not toggle, and the 42 spare flops add 42 clock pins. The static drop is
+  1.02 % on VDD and on VSS.
+- **Clock.** Insertion delay 297.6 ps at SS, skew 62.3 ps over all 8,032 sinks and 38.1 ps over the flops, on the base
+  and on ECO 2 (299.5, 63.0 and 54.7 ps in 1.2). The port register skew is 14.5 ps at SS (27.6 ps in 1.2), and the mean
+  arrival at the port registers 232.7 ps at SS and 157.8 ps at FF (235.7 and 160.4 ps in 1.2).
+- **Port slack.** The worst slacks measured inside the block on ECO 2, setup at SS and hold at FF (1.2's in brackets):
+  FFT inputs 97.8 ps (102.2) and 12.8 ps (6.9), FFT outputs 160.1 ps (145.9) and 60.8 ps (65.3), mac_tready 150.6 ps
+  (55.5) and 3.1 ps (27.4), MAC outputs 124.8 ps (84.8) and 51.8 ps (51.4), ring inputs 4,165.5 ps and 9.5 ps (8.1),
+  scan inputs of chains 1 to 15 298.1 ps and 4.8 ps (9.6). The hold margin of mac_tready inside the block is now the
+  smallest of the stream inputs: the top must still deliver at least the 0 ps minimum delay after the mean arrival,
+  plus its own uncertainty (section 10). The scan output of chain 0 ends at a status copy flop that ECO 2 loads with a
+  spare input, and its slack at SS moves from 4,299.6 ps on the base to 4,239.5 ps, on the ring's 4.5 ns budget.
+- **Margins inside the block.** Setup +18.1 ps at SS, on an ACS path; hold +0.98 ps at FF, into dcm_ram's write enable;
+  +13.6 ps at TT. ECO 2 leaves these to the last digit. The hold slack of the paths that ECO 2 adds into the ring's read
+  value is 132.2 ps at FF and 583.1 ps at SS, with the ring's 300 ps hold uncertainty already taken (``make eco2-slack`` in run
+  r23).
+- **Pins and outline.** Unchanged: the pin table generated from r22's final database equals the table of section 2.2
+  row for row, and ECO 2's frozen check found no change of ports, pins, pin order or outline.
+
+A top built against the 1.2 views needs no change of floorplan or wiring for 1.3. Its timing should be run again with
+the 1.3 views, because the clock latency at the port registers moved by 3 ps and mac_tready's hold margin inside the
+block fell to 3.1 ps at FF.

@@ -771,3 +771,9 @@ antenna violation. The frozen check of ECO 2's table on the result found no chan
 ports, pins, pin order, outline, M8, M9, V7 and V8, no cell added, removed, moved or resized, and 118 nets routed again,
 which are exactly the changed nets. Its equivalence check against the synthesis of the patched RTL passed for every output,
 register and macro input (``runs/r21_metal_eco_trial.rst``).
+
+On the 1.3 base of run r22, ECO 2's first route (r23) ended clean but its sign-off run found the 41 corner pairs described
+above; the trial r21 had not run the routing and DRC checks. With the held boxes read as drawn, the 111 nets routed in 452 s
+on ten threads, with 907, 172, 131, 17, 9, 9 and 0 violations after the router's passes, and ``make eco2-signoff`` gave
+``SIGNOFF PASS`` with 118 nets routed again, no cell changed, and timing, power and drop equal to the base's
+(``runs/r23_eco2.rst``).

@@ -66,7 +66,7 @@ Second run: held boxes read as drawn
 
 The held boxes now take the shape type STRIPE, which the router reads as drawn (physical design, section 9.16;
 review row E14), and the route stops after 16 passes if it has not converged. ``make eco2 THREADS=10`` on the same
-edited database routed the 111 nets in 452 s on ten threads, with 907, 172, 131, 17, 9, 9 and 0 violations after
+edited database (the change is in commit 1dd6a94) routed the 111 nets in 452 s on ten threads, with 907, 172, 131, 17, 9, 9 and 0 violations after
 its passes, and no antenna violation.
 
 The frozen table starts from r22's final database. ``make eco2-signoff THREADS=12 SIGNOFF_ARGS=--record`` then gave
@@ -110,3 +110,50 @@ nets that lost pins). 111 of them have two or more pins and were routed, with 2,
 288, M5 197, M6 629, M7 126 um) and 4,017 vias; the V1 vias land on the cells' M1 pins. M8, M9, V7 and V8 are held,
 as the plan says. The picture marks the spares used and the new wire segments by layer (M2 914, M3 1,187, M4 672, M5
 537, M6 371, M7 94).
+
+Project checks of ECO 2's database
+----------------------------------
+
+The same make run ran the project's checks on ECO 2's final database and netlist:
+
+- ``scripts/check_final.sh``: every check and its self-test pass. SLVT 9.7 % of 66,013 cells, utilization 53.89 % and
+  61.20 %, insertion delay 297.6 ps and skew 62.3 ps at SS, as on the base. Port slacks moved by at most 1 ps from the
+  base's, except the scan output of chain 0, which ends at a status copy flop whose chain ECO 2 loads: setup at SS
+  4,299.6 to 4,239.5 ps on the ring's 4.5 ns budget.
+- The saturation bench of the patched copy, which reads ID and CTRL bit 15 from its preset, on ECO 2's final netlist:
+  ``COUNTER SATURATION PASS  1149 s``.
+- Scan shift on ECO 2's netlist: ``42 unused spare flops stay out of the chains``, ``SCAN SHIFT PASS  16 chains, 8223
+  flops, 1098 clocks``; its self-test passed.
+- Views: LEF with 180 signal pins and VDD and VSS, Liberty with 180 pins and 313 and 311 timing groups, netlist with SPEF
+  at SS and FF, each read back: pass. The LEF holds the same lines as the base's in another order (the supply pins
+  come first after the DEF round trip).
+- The stall run was not run on ECO 2's netlist; it passed on the base's (r22).
+
+Slack of the changed paths (``make eco2-slack``, each corner in a session of its own on its sign-off SPEF), in ps:
+
+==========================  ==========  ==========  ==========  ==========
+Paths                       Base SS     ECO 2 SS    Base FF     ECO 2 FF
+==========================  ==========  ==========  ==========  ==========
+Into read value 0, 1, 15,   7,525.26    7,349.00    8,674.24    8,619.84
+setup
+Into read value 0, 1, 15,   633.81      583.07      157.20      132.17
+hold
+From the counters' copy,    662.25      664.81      152.73      155.95
+hold
+From read_address, hold     327.53      460.05      3.19        55.53
+==========================  ==========  ==========  ==========  ==========
+
+The hold rows from read_address end on a register outside the change (``write_address``) on the base; with the spare
+loads the worst path moves. Every changed path keeps more than 132 ps of hold at FF.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 1dd6a94, with an empty HOME, passed in 1,103 s beside the last checks of this run.
+
+What is open
+------------
+
+The release run of 1.3 from a fresh clone (``make signoff``, ``make eco2-signoff`` and ``signoff run --release`` on
+both configurations) has not been made. The functional-ECO path of release 1.1 (``make functional-eco``) was not run
+on the 1.3 base.
