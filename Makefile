@@ -518,7 +518,7 @@ ECO2_CONFIG  := signoff/$(DESIGN)_eco2.toml
 ECO2_THREADS ?= 4
 ECO2_NETLIST ?= build/$(DESIGN)_eco2/results/6_final.v
 
-.PHONY: eco2-source eco2-model-check eco2-unit-tests eco2-bench eco2-saturation eco2-saturation-netlist ci-eco2
+.PHONY: eco2-source eco2-model-check eco2-unit-tests eco2-bench eco2-saturation eco2-saturation-netlist eco2-stall-run ci-eco2
 
 eco2-source:
 	python3 scripts/eco_apply.py $(ECO2_SOURCE) $(ECO2_PATCHES)
@@ -545,6 +545,12 @@ eco2-saturation: eco2-source
 
 eco2-saturation-netlist: eco2-source
 	python3 scripts/saturation.py --source $(ECO2_SOURCE) --jobs $(ECO2_THREADS) --netlist $(ECO2_NETLIST)
+
+# The stall runs of the patched bench on the patched RTL and on ECO 2's final
+# netlist (about 40 minutes), then the self-test on the patched RTL
+eco2-stall-run: eco2-source
+	python3 scripts/stall_run.py --source $(ECO2_SOURCE) --work build/stall_run_eco2 $(ECO2_NETLIST)
+	python3 scripts/stall_run.py --source $(ECO2_SOURCE) --work build/stall_run_eco2 --selftest
 
 # CI's part of ECO 2, one step at a time on one thread
 ci-eco2:

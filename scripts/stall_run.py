@@ -76,14 +76,28 @@ def verilate(sources, work, seconds, make_flags=None):
     return work / "obj" / "bench", seconds_taken
 
 
+# The sources: the checkout, or a patched copy of it (--source), whose
+# design.json, RTL and bench are read in its place. The design's file names
+# count from the checkout, as the cases in the bench's data do.
+SOURCE = ROOT
+
+
+def source_file(root, name):
+    path = (ROOT / name).resolve()
+    try:
+        return root / path.relative_to(SOURCE)
+    except ValueError:
+        raise CannotRun(f"{name} of {SOURCE / 'design.json'} is not under {SOURCE}")
+
+
 def bench_sources(rtl_root):
-    design = json.loads((ROOT / "design.json").read_text())
-    return [rtl_root / name for name in design["bench"]["files"]]
+    design = json.loads((SOURCE / "design.json").read_text())
+    return [source_file(rtl_root, name) for name in design["bench"]["files"]]
 
 
 def build_rtl(rtl_root, work):
-    design = json.loads((ROOT / "design.json").read_text())
-    sources = [rtl_root / name for name in design["files"]]
+    design = json.loads((SOURCE / "design.json").read_text())
+    sources = [source_file(rtl_root, name) for name in design["files"]]
     sources += sorted((rtl_root / "rtl" / "model").glob("*.sv"))
     sources += bench_sources(rtl_root)
     if not GATE_MODEL.is_file():
@@ -97,7 +111,7 @@ def build_netlist(path, work):
         raise CannotRun(f"missing netlist {path}")
     work.mkdir(parents=True, exist_ok=True)
     cell_files, modules = kit_modules()
-    srams = sorted((ROOT / "rtl" / "model").glob("*.sv"))
+    srams = sorted((SOURCE / "rtl" / "model").glob("*.sv"))
     if not srams:
         raise CannotRun("no SRAM models in rtl/model")
     netlist = Netlist(path)
@@ -107,7 +121,7 @@ def build_netlist(path, work):
     gates.write_text(delayed_inputs(netlist, simulation_copy(netlist)))
 
     # The package is read for ACS_UNITS, which the bench prints
-    sources = [gates, flavours, ROOT / "rtl" / "ersu_pkg.sv"] + srams + cell_files + bench_sources(ROOT)
+    sources = [gates, flavours, SOURCE / "rtl" / "ersu_pkg.sv"] + srams + cell_files + bench_sources(SOURCE)
     return verilate(sources, work, NETLIST_BUILD_SECONDS, "OPT_FAST=-O1 OPT_GLOBAL=-O1")
 
 
@@ -138,7 +152,7 @@ def delayed_inputs(netlist, text):
 # Runs
 # ============================================================================
 def bench_runs():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((SOURCE / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
     stalls = [entry for entry in design["bench"]["plusargs"] if entry.startswith("+test=stalls")]
     if not stalls:
@@ -192,7 +206,7 @@ def play(label, binary, build_seconds, work):
 # ============================================================================
 def check(netlist, work, rtl_only):
     started = time.monotonic()
-    binary, seconds = build_rtl(ROOT, work / "rtl")
+    binary, seconds = build_rtl(SOURCE, work / "rtl")
     results = play("rtl", binary, seconds, work / "rtl")
     if not rtl_only:
         binary, seconds = build_netlist(netlist, work / "netlist")
@@ -205,8 +219,8 @@ def check(netlist, work, rtl_only):
 def selftest(work):
     copy = work / "selftest"
     shutil.rmtree(copy, ignore_errors=True)
-    shutil.copytree(ROOT / "rtl", copy / "rtl")
-    shutil.copytree(ROOT / "tb", copy / "tb")
+    shutil.copytree(SOURCE / "rtl", copy / "rtl")
+    shutil.copytree(SOURCE / "tb", copy / "tb")
     fault = copy / FAULT_FILE
     text = fault.read_text()
     if text.count(FAULT_TEXT) != 1:
@@ -235,7 +249,15 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, default=WORK)
     parser.add_argument("--rtl-only", action="store_true")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--source", type=pathlib.Path, default=ROOT,
+                        help="a patched copy of the sources, as make eco2-source writes it")
     args = parser.parse_args()
+
+    global SOURCE
+    SOURCE = args.source.resolve()
+    if not (SOURCE / "design.json").is_file():
+        print(f"STALL RUN FAIL no design.json in {SOURCE}")
+        return 2
 
     try:
         if args.selftest:
