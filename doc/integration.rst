@@ -421,7 +421,8 @@ section 9.15) and behaves at every port and register as release 1.2 does. ECO 2 
   loses nothing, and software that reads CTRL and compares the whole word sees bit 15 set while a counter is full.
 
 The figures below come from the base's closing run r22 and ECO 2's run r23, their sign-off runs, the project's checks of
-their final databases and their views, and are compared with release 1.2 (section 13).
+their final databases and their views, and are compared with release 1.2 (section 13). The release run r25 built both
+databases and their views again from a fresh clone: the same sign-off figures, and every view written and read back.
 
 ===========================  ================================================================================
 View                         Difference from 1.2

@@ -77,14 +77,19 @@ was high. The mac_tready share is taken from the start of traffic to the last by
 symbol are measured as for the throughput figure, leaving out the one interval that holds the 600-cycle stall.
 ``scripts/stall_run.py`` runs the workload and both stalls runs on the RTL and on a final netlist, with the kit's cell models
 and a 20 ps delay on every flop output and every input but the clocks, and fails unless every run passes and prints its
-figures. Its ``--selftest`` makes the byte packer ignore the hold, and both stalls runs must then fail.
+figures. Its ``--selftest`` makes the byte packer ignore the hold, and both stalls runs must then fail. With ``--source
+DIR`` it reads the design, RTL and bench of a patched copy of the sources, as ``make eco2-source`` writes it, in place of the
+checkout's, and ``make eco2-stall-run`` plays ECO 2's patched bench so on the patched RTL and on ECO 2's final netlist, then
+runs the self-test on the patched RTL.
 
 The figures measured on the RTL and on the final netlists of runs r07 and r11 are listed below. They agree cycle for cycle.
 The gate-level run of the workload and both stalls runs takes about 4 to 11 minutes after a build of 10 to 26 minutes, so it
 runs outside CI. The r11 rows come from a run of ``scripts/stall_run.py`` on r11's final netlist (``STALL RUN PASS  6 runs,
 903 s``; the netlist built in 616 s); the workload run on that netlist took 703 cycles per symbol, as on the RTL. The r17 rows
 (release 1.2) come from the same script on r17's final netlist (``STALL RUN PASS  6 runs, 855 s``), and its RTL runs of
-release 1.2 gave the RTL rows again.
+release 1.2 gave the RTL rows again. The r22 rows (the 1.3 base) come from the same script on r22's final netlist (``STALL
+RUN PASS  6 runs, 2387 s``, beside other runs). The ECO 2 rows come from ``make eco2-stall-run`` on the final netlist of ECO
+2 that the release run r25 built (``STALL RUN PASS  6 runs, 961 s``); its runs of the patched RTL gave the RTL rows again.
 
 ==============  ============  =============  ==============  ==================
 Run             Netlist       fft_valid low  mac_tready low  Cycles per symbol
@@ -97,6 +102,10 @@ stalls seed 1   r11, final    29.7%          32.9%           862.0
 stalls seed 2   r11, final    30.6%          31.1%           860.3
 stalls seed 1   r17, final    29.7%          32.9%           862.0
 stalls seed 2   r17, final    30.6%          31.1%           860.3
+stalls seed 1   r22, final    29.7%          32.9%           862.0
+stalls seed 2   r22, final    30.6%          31.1%           860.3
+stalls seed 1   ECO 2, r25    29.7%          32.9%           862.0
+stalls seed 2   ECO 2, r25    30.6%          31.1%           860.3
 ==============  ============  =============  ==============  ==================
 
 Because the hold also freezes the Viterbi decoder, a 242-tone MCS2 symbol takes about 861 cycles under these stalls, against

@@ -14,7 +14,8 @@ router's violation count where routing ran. A record of each run that decided so
 ``signoff.csv`` holds the main sign-off figures written by ``signoff run --record``; r09, r10 and r11 wrote the same file,
 and the sign-off run's record check compares each later run with it. Run r17 wrote the figures of release 1.2 into it. The
 ``ersu_rx_eco1`` rows that r14 wrote for ECO 1 left it when release 1.2 took the change into the RTL, and
-``r14_eco1.rst`` quotes them.
+``r14_eco1.rst`` quotes them. Runs r22 and r23 wrote the figures of release 1.3, the base as ``ersu_rx`` and ECO 2 as
+``ersu_rx_eco2``, and the release run r25 compared with them.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record
@@ -148,4 +149,13 @@ r23    b568803+  ECO 2 in metal:     +18.1     0          +0.98    n/a       0  
                  SIGNOFF PASS                             ps
                  (frozen, 0 cells
                  changed, 118 nets)
+r25    63c9825   Release 1.3: fresh  +18.1     0          +0.98    0         0        9,426           release_1_3.rst
+                 clone, make                              ps
+                 signoff, make
+                 eco2-signoff and
+                 both release runs;
+                 SIGNOFF PASS for
+                 the base and ECO
+                 2; figures equal
+                 to r22 and r23
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

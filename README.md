@@ -7,13 +7,13 @@ decoder, and sends the decoded bytes to the MAC on an 8-bit AXI4-Stream. Configu
 100 MHz clock. The specification is `doc/spec.rst`, the ports, framing and registers are in `doc/interface.rst`, and the review
 findings with their covering tests are in `doc/design_review.rst`.
 
-![Routed layout of run r17](runs/routed.png)
+![Routed layout of the 1.3 base, run r25](runs/routed.png)
 
-The last released version is 1.2, built from commit e27af2e. Main builds release 1.3: the 1.2 design with spare cells in
-the base (physical design, section 9.15), and ECO 2 made on it in metal only (section 9.16), by which ID reads 0xE502 and
-CTRL bit 15 flags a saturated packet counter (interface, section 7). The 1.3 base gives `SIGNOFF PASS` in run r22 and ECO 2
-in run r23, both in the working checkout. Its release run from a fresh clone has not been made yet, so 1.3 has no release
-record and 1.2 at e27af2e stays the release to use until it has.
+The last released version is 1.3, built from commit 63c9825: the 1.2 design with spare cells in the base (physical
+design, section 9.15), and ECO 2 made on it in metal only (section 9.16), by which ID reads 0xE502 and CTRL bit 15 flags a
+saturated packet counter (interface, section 7). The base gave `SIGNOFF PASS` in run r22 and ECO 2 in run r23, and both
+again in the release run r25 from one fresh clone of 63c9825 (`runs/release_1_3.rst`). A system that keeps ID 0xE501 uses
+release 1.2 at e27af2e.
 
 **RTL freeze.** The RTL was frozen at commit 15cfaef. Run r06 measured its cell area at the floorplan (8,032 um² in 60,525
 cells, with 3,200 um² of macros). At 54% in the core and a die of 1.6:1 with the core inset by whole rows, that gives a die of
@@ -33,7 +33,7 @@ leaves open and its CI times.
 | 1.0 | 23b90c3 | The block as specified. `SIGNOFF PASS` in run r11 from e0f3389, whose stage inputs 23b90c3 leaves unchanged, and in r12 from 23b90c3 with a byte-equal database | `make signoff` | `runs/release_1_0.rst` |
 | 1.1 | d30b0c4 | ECO 1 on 1.0's final database: the four packet counters saturate at 0xFFFF instead of wrapping. `SIGNOFF PASS` in runs r14 and r15 | `make signoff`, then `make eco1-signoff` | `runs/release_1_1.rst` |
 | 1.2 | e27af2e | New base revision: ECO 1's counters in the RTL and a clock gate in front of each SRAM; 48.0 mW on the workload against 67.5 mW. `SIGNOFF PASS` in the closing run r17 and in the release run r19 from a fresh clone, with a byte-equal database | `make signoff` | `runs/release_1_2.rst` |
-| 1.3 | not yet released | A base with 594 spare cells (`runs/spares.png`) and ECO 2 on it in metal only: 32 spares rewired, 118 nets changed, no cell added, removed, moved or resized, M8, M9, V7 and V8 held (`runs/eco2_spares.png`). `SIGNOFF PASS` for the base in r22 and for ECO 2 in r23; the release run is still to be made | `make signoff`, then `make eco2-signoff` | `runs/r22_spare_base.rst`, `runs/r23_eco2.rst` |
+| 1.3 | 63c9825 | A base with 594 spare cells (`runs/spares.png`) and ECO 2 on it in metal only: 32 spares rewired, 118 nets changed, no cell added, removed, moved or resized, M8, M9, V7 and V8 held (`runs/eco2_spares.png`). `SIGNOFF PASS` for the base in r22 and for ECO 2 in r23, and for both in the release run r25 from a fresh clone | `make signoff`, then `make eco2-signoff` | `runs/release_1_3.rst` |
 
 `runs/signoff.csv` holds the figures of the 1.3 base (`ersu_rx`) and of ECO 2 (`ersu_rx_eco2`), written by runs r22 and
 r23 (`SIGNOFF_ARGS=--record`), and the record check of each later sign-off compares with them.
@@ -49,8 +49,8 @@ sign-off run and the project's checks of its final database in the same make run
 1.1 figures come from the ECO's sign-off run r14, which the release run r15 repeated to the last digit, and "as 1.0" marks a
 figure that the ECO left unchanged. The 1.2 figures come from its closing run r17, its sign-off run and the project's checks
 of its final database in the same make run, and the stall run and stall-run power on that database. The 1.3 figures come
-from the base's run r22 and ECO 2's run r23, their sign-off runs and the project's checks of their final databases. The runs
-are listed in `runs/runs.rst`.
+from the base's run r22 and ECO 2's run r23, their sign-off runs and the project's checks of their final databases, which
+the release run r25 repeated to the last digit. The runs are listed in `runs/runs.rst`.
 
 | Target | Limit | 1.0 (r11) | 1.1 (r14) | 1.2 (r17) | 1.3 (r22 base, r23 ECO 2) |
 |---|---|---|---|---|---|
@@ -58,7 +58,7 @@ are listed in `runs/runs.rst`.
 | Hold, SS and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +0.7 ps at FF, +9.2 ps at TT, +21.9 ps at SS, both modes | +0.56 ps at FF, +9.1 ps at TT, +22.1 ps at SS | +0.89 ps at FF, +11.0 ps at TT, +20.2 ps at SS | +0.98 ps at FF, +13.6 ps at TT, +24.2 ps at SS, the same on ECO 2; ECO 2's new paths into the read value +132.2 ps at FF |
 | clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner | as 1.0 | met in both modes at every corner | met in both modes at every corner |
 | Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles (goal figure -65), bench workload | as 1.0 | 703 cycles, bench workload | 703 cycles, bench workload |
-| Stalls | valid and ready dropped about 30% of the time, bit-exact | fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol, bit-exact on the RTL and the final netlist (`scripts/stall_run.py`) | as 1.0 | the same figures as 1.0, bit-exact on the RTL and the final netlist | the same figures as 1.0, bit-exact on the RTL and on r22's final netlist; not run on ECO 2's netlist |
+| Stalls | valid and ready dropped about 30% of the time, bit-exact | fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol, bit-exact on the RTL and the final netlist (`scripts/stall_run.py`) | as 1.0 | the same figures as 1.0, bit-exact on the RTL and the final netlist | the same figures as 1.0, bit-exact on the RTL and on r22's final netlist, and with ECO 2's patched bench on the patched RTL and on r25's ECO 2 netlist |
 | ACS units | 32 to 64 | 32, chosen as nearest the planned cell count (spec section 7.3, run r01) | 32 | 32 | 32 |
 | Pilot loop latency | at most 22 cycles | 20 cycles (`scripts/pilot_latency.py`) | as 1.0 | 20 cycles | 20 cycles |
 | Insertion delay, skew | at most 350 ps, 80 ps | 289.3 ps and 54.6 ps, late arrivals at the slow corner on the sign-off SPEF | 288.7 ps and 54.3 ps | 299.5 ps and 63.0 ps (SRAM pins now the latest sinks; 54.7 ps over the flops) | 297.6 ps and 62.3 ps (38.1 ps over the flops), on the base and on ECO 2 |
@@ -76,7 +76,7 @@ are listed in `runs/runs.rst`.
 | Four-state simulation | no unknown control output after reset | passes (`scripts/fourstate_sim.py`) | as 1.0 | passes | passes |
 | Metal-only ECO | no cell added, removed, moved or resized; only the changed nets routed again; M8 and M9 held | not made | ECO 1 was functional: 234 cells added, 176 removed, 21,292 nets routed again | not made | ECO 2: 0 cells added, removed, moved or resized; 118 nets routed again, the plan's count; frozen base layers, placement, clock tree, ports, pins, outline, M8, M9, V7, V8; equivalent to the patched RTL |
 | Counter saturation | each counter stops at 0xFFFF until a core reset (interface, section 7) | wraps | passes on the patched RTL and the ECO's netlist from a preset, and on the RTL from zero | passes on the RTL and the final netlist from a preset, and on the RTL from zero | passes on the RTL and r22's final netlist from a preset; ECO 2's patched bench, with CTRL bit 15, on the patched RTL and ECO 2's final netlist |
-| CI time | about 20 minutes | | | in `runs/release_1_2.rst` | latest on main: 1,103 s (18 min 23 s) for `.ci/run` in a clean clone of 1dd6a94 with an empty HOME, beside ECO 2's sign-off checks |
+| CI time | about 20 minutes | | | in `runs/release_1_2.rst` | latest on main: 703 s (11 min 43 s) for `.ci/run` in a clean clone of 49a70e7 with an empty HOME, beside a detailed route at eight threads |
 
 The figures that the ECO of 1.1 adds (cells added, moved and removed, nets routed again, frozen layout, equivalence) are
 in its record, section 6.
