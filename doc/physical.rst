@@ -476,9 +476,18 @@ A next functional ECO is made in the steps below.
 4. ``make functional-eco-signoff ECO_NAME=NAME`` signs it off, and ``make functional-eco-picture ECO_NAME=NAME`` draws the
    new cells into ``runs/NAME_cells.png``.
 
-The make targets of this section are ECO 1's rules of runs r14 and r15 with the ECO's name made a parameter. Under these
-names only ``functional-eco-source`` (the patched copy) has been run, on a trial patch, and the layout targets have not been
-run since ECO 1.
+The make targets of this section are ECO 1's rules of runs r14 and r15 with the ECO's name made a parameter. Trial r24 ran
+them on the 1.3 base with ECO 2's change (``runs/r24_functional_eco_trial.rst``; ``eco/eco2.mk`` names its registers, and
+``ECO_BUILD=build/ersu_rx_eco2f`` keeps it out of the metal-only ECO's folder). The new cones replaced 47 gates, 17 of them
+hold buffers of the base, so the ring's hold uncertainty left the read value up to 197 ps short at SS. In the second run the
+patch's route from the global routes ended clean, but the ECO stage's hold repair, routed with the other wires in place,
+stopped on DRT-1231 at an untouched pin, as in r11e, and its second attempt started with more violations than its first.
+The patch session therefore repairs hold before its one detailed route. In the trial's last run (r24d) the route then ended
+clean, the ECO stage found nothing to mend, and a sign-off run on a run-time configuration passed every check but the
+record, which a trial does not write (equivalence with the patched RTL included; setup +18.56 ps at SS, hold +0.58 ps at
+FF). With placement parasitics the hold repair also takes in endpoints of the base that sit under the hold margin only by
+the estimate: 572 buffers for 463 endpoints, so the path added 679 cells and routed 23,756 nets again for the change that
+ECO 2 made in metal with 118.
 
 9.13 Power
 ----------

@@ -222,6 +222,22 @@ if {[llength $unplaced] > 0} {
   error "eco: [llength $unplaced] new cells have no placed neighbour"
 }
 
+# ============================================================================
+# Hold before routing
+# ============================================================================
+# The old cones can hold hold buffers of the released flow, which the patch
+# removes with them, and the new cones have none: on the 1.3 base the ring's
+# hold uncertainty left the read value 158 to 254 ps short (run r24). The
+# hold buffers are therefore inserted here, legalized with the cones and
+# routed in the one detailed route below, from the global routes. The ECO
+# stage's own repair routes with the other wires in place, which stopped on
+# DRT-1231 at an untouched pin in r24 as in r11e.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set cells_before_hold [cell_count]
+repair_timing_helper -hold
+puts "eco: [expr {[cell_count] - $cells_before_hold}] hold buffers inserted before routing"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {

@@ -157,8 +157,11 @@ saturation bench.
 7 What the release leaves open
 ==============================
 
-- The functional-ECO path of release 1.1 was tried on the release's base in r24 (``runs/r24_functional_eco_trial.rst``),
-  not signed off as a release.
+- The functional-ECO path of release 1.1 was tried on the release's base with ECO 2's change in r24
+  (``runs/r24_functional_eco_trial.rst``). Its ECO stage's repair route stopped on DRT-1231 at an untouched pin; with the
+  hold repair moved into the patch session, the path routed clean and its sign-off run passed every check but the record,
+  which a trial does not write. Its own checks and views were not run, and its hold repair added 572 buffers, most of them
+  outside the change. The make final ECO stage of the base keeps the repair route that stopped.
 - Hold at FF is met by 0.98 ps on the base and on ECO 2; a top that times the block flat must repair hold inside it first.
 - The SRAM views are typical-only; the SS and FF figures that rest on them are estimates.
 - The DRC deck ran on 46 of the die's 228 windows.

@@ -149,6 +149,16 @@ r23    b568803+  ECO 2 in metal:     +18.1     0          +0.98    n/a       0  
                  SIGNOFF PASS                             ps
                  (frozen, 0 cells
                  changed, 118 nets)
+r24    49a70e7+  Trial: ECO 2 by     +18.6     0          +0.58    n/a       0        9,472.6         r24_functional_eco_trial.rst
+                 the functional                           ps
+                 path on r25 base;
+                 repair route
+                 stopped on
+                 DRT-1231; with
+                 hold repaired
+                 before the route,
+                 clean; sign-off
+                 all but record
 r25    63c9825   Release 1.3: fresh  +18.1     0          +0.98    0         0        9,426           release_1_3.rst
                  clone, make                              ps
                  signoff, make
