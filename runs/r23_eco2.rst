@@ -157,3 +157,6 @@ What is open
 The release run of 1.3 from a fresh clone (``make signoff``, ``make eco2-signoff`` and ``signoff run --release`` on
 both configurations) has not been made. The functional-ECO path of release 1.1 (``make functional-eco``) was not run
 on the 1.3 base.
+
+Both were done after this record: the release run r25 (``runs/release_1_3.rst``), which also ran the stall runs of the
+patched bench on its ECO 2 netlist, and the trial r24 of the functional path (``runs/r24_functional_eco_trial.rst``).

@@ -149,10 +149,12 @@ figures, the router's pass counts and the slack report, not byte for byte.
 ``.ci/run`` in a fresh clone of 49a70e7, with an empty HOME and its own empty build folder, passed in 703 s (11 min 43 s,
 17:41 to 17:53), after the release runs and beside the detailed route of trial r24 at eight threads. 49a70e7 differs from
 63c9825 in the stall run's ``--source`` option, the ``eco2-stall-run`` target and the functional path's settings for ECO 2,
-none of which a stage of the release reads; the commits after it change documents and records only. It ran the design,
-bench, coverage and mutant checks (the lock check was not applicable: that clone did not lie beside the locked copies), the model and RTL checks, the unit tests, the flow through global placement with
-its checks and the early sign-off, the saturation bench on the RTL and ECO 2's patched model check, unit tests, bench and
-saturation bench.
+none of which a stage of the release reads. The commits after it change documents and records, and the functional path's
+patch session (trial r24), which no stage of the release reads either. It ran the design, bench, coverage and mutant
+checks (the lock check was not applicable: that clone did not lie beside the locked copies), the model and RTL checks, the
+unit tests, the flow through global placement with its checks and the early sign-off, the saturation bench on the RTL and ECO 2's patched model check, unit tests, bench and
+saturation bench. After the trial r24, ``.ci/run`` in a fresh clone of 619ad51 passed in 604 s on an otherwise idle
+machine.
 
 7 What the release leaves open
 ==============================

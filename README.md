@@ -76,7 +76,7 @@ the release run r25 repeated to the last digit. The runs are listed in `runs/run
 | Four-state simulation | no unknown control output after reset | passes (`scripts/fourstate_sim.py`) | as 1.0 | passes | passes |
 | Metal-only ECO | no cell added, removed, moved or resized; only the changed nets routed again; M8 and M9 held | not made | ECO 1 was functional: 234 cells added, 176 removed, 21,292 nets routed again | not made | ECO 2: 0 cells added, removed, moved or resized; 118 nets routed again, the plan's count; frozen base layers, placement, clock tree, ports, pins, outline, M8, M9, V7, V8; equivalent to the patched RTL |
 | Counter saturation | each counter stops at 0xFFFF until a core reset (interface, section 7) | wraps | passes on the patched RTL and the ECO's netlist from a preset, and on the RTL from zero | passes on the RTL and the final netlist from a preset, and on the RTL from zero | passes on the RTL and r22's final netlist from a preset; ECO 2's patched bench, with CTRL bit 15, on the patched RTL and ECO 2's final netlist |
-| CI time | about 20 minutes | | | in `runs/release_1_2.rst` | latest on main: 703 s (11 min 43 s) for `.ci/run` in a clean clone of 49a70e7 with an empty HOME, beside a detailed route at eight threads |
+| CI time | about 20 minutes | | | in `runs/release_1_2.rst` | latest on main: 604 s (10 min 4 s) for `.ci/run` in a clean clone of 619ad51 with an empty HOME, on an otherwise idle machine |
 
 The figures that the ECO of 1.1 adds (cells added, moved and removed, nets routed again, frozen layout, equivalence) are
 in its record, section 6.
