@@ -5,10 +5,12 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
-# LEVEL is ersu_rx or its 1.2 GHz grade ersu_rx_1g2, both of the top module
-# DESIGN and built from the same sources, each into a folder of its own
+# LEVEL is ersu_rx, its 1.2 GHz grade ersu_rx_1g2 or its compact derivative
+# ersu_rx_compact, all of the top module DESIGN and built from the same
+# sources, each into a folder of its own
 DESIGN    := ersu_rx
-LEVELS    := ersu_rx ersu_rx_1g2
+GRADES    := ersu_rx ersu_rx_1g2
+LEVELS    := $(GRADES) ersu_rx_compact
 LEVEL     ?= $(DESIGN)
 CONFIG    := signoff/$(LEVEL).toml
 BUILD     ?= build/$(LEVEL)
@@ -40,10 +42,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   ERSU_LEVEL=$(LEVEL) \
   DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place detail cts route eco final signoff ci ci-bench ci-rtl-checks ci-flow \
+.PHONY: all synth floorplan place detail cts grt route eco final signoff ci ci-bench ci-rtl-checks ci-flow \
   check-flow check-floorplan \
   check-floorplan-test early model-check own-checks unit-tests saturation saturation-netlist saturation-count final-checks \
-  pictures clean FORCE
+  pictures congestion clean FORCE
 
 all: final
 
@@ -51,9 +53,12 @@ all: final
 # Flow stages
 # ============================================================================
 # Each stage runs when the content of its inputs changes (flow/stamp)
-# A speed grade adds its settings file and its constraints
+# A speed grade adds its settings file and its constraints. The derivative
+# adds its settings file and reads the constraints of ersu_rx, which its
+# settings name (ERSU_CONSTRAINTS).
 LEVEL_SETTINGS   := flow/config.mk $(filter-out flow/ersu_rx.mk,flow/$(LEVEL).mk)
-LEVEL_SDC        := $(sort constraints/ersu_rx.sdc constraints/$(LEVEL).sdc)
+CONSTRAINTS      := $(or $(shell sed -n 's/^export ERSU_CONSTRAINTS *= *//p' $(filter-out flow/config.mk,$(LEVEL_SETTINGS)) /dev/null),$(LEVEL))
+LEVEL_SDC        := $(sort constraints/ersu_rx.sdc constraints/$(CONSTRAINTS).sdc)
 SYNTH_INPUTS     := $(LEVEL_SETTINGS) flow/synth.tcl flow/abc_depth.script $(LEVEL_SDC)
 FLOORPLAN_INPUTS := $(LEVEL_SETTINGS) flow/floorplan.tcl flow/pdn.tcl flow/pdn_openings.tcl flow/scan_replace.tcl
 PLACE_INPUTS     := $(LEVEL_SETTINGS) flow/place_post.tcl flow/scan_stitch.tcl flow/spares.tcl
@@ -68,6 +73,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_3_place_gp.odb
 detail:    $(RESULTS)/3_6_place_repair_timing.odb
 cts:       $(RESULTS)/4_cts.odb
+grt:       $(RESULTS)/5_1_grt.odb
 route:     $(RESULTS)/5_3_fillcell.odb
 eco:       $(RESULTS)/5_route.odb
 final:     $(RESULTS)/6_final.gds
@@ -114,8 +120,11 @@ $(STAMPS)/route: $(RESULTS)/4_cts.odb $(ROUTE_INPUTS) FORCE
 # The layer adjustments are given to the routing stage alone, because the
 # placer reads the global routing settings too. The stage stops at the filled
 # database and the flow's SDC, and the ECO stage writes 5_route.odb.
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route
-	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route
+	$(ORFS) do-5_1_grt PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # Timing repair on extracted parasitics, in three sessions because the
 # session that routes must not extract. Without a miss the timing session
@@ -149,7 +158,7 @@ early: $(PLACED)
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py $(RESULTS)/2_1_floorplan.odb $(PLACED)
 
 check-floorplan: $(PLACED)
-	$(CHECK_FLOORPLAN) flow/config.mk
+	$(CHECK_FLOORPLAN) $(LEVEL_SETTINGS)
 
 # The check must fail on a settings copy with a die of 1.58:1
 check-floorplan-test: $(PLACED)
@@ -163,15 +172,15 @@ check-floorplan-test: $(PLACED)
 
 ci-flow: check-flow early check-floorplan $(if $(filter $(DESIGN),$(LEVEL)),check-floorplan-test)
 
-# The bench runs beside the two levels' flows on the machine's 15 cores: five
-# for the bench and its mutants, four for each flow, one for the RTL checks
-# and one for the saturation bench
-CI_BENCH_THREADS      := 5
-CI_FLOW_THREADS       := 4
+# The bench runs beside the three levels' flows on the machine's 15 cores:
+# four for the bench and its mutants, three for each flow, one for the RTL
+# checks and one for the saturation bench
+CI_BENCH_THREADS      := 4
+CI_FLOW_THREADS       := 3
 CI_SATURATION_THREADS := 1
 
 ci:
-	$(MAKE) -j 6 --output-sync=target ci-bench ci-rtl-checks $(addprefix ci-flow-,$(LEVELS)) saturation \
+	$(MAKE) -j 7 --output-sync=target ci-bench ci-rtl-checks $(addprefix ci-flow-,$(LEVELS)) saturation \
 	  SATURATION_JOBS=$(CI_SATURATION_THREADS)
 
 ci-bench:
@@ -249,16 +258,19 @@ $(addprefix views-,$(LEVELS)): views-%:
 	$(MAKE) --no-print-directory views-level LEVEL=$*
 
 # The grades must fit one slot, so their abstracts must have the same size,
-# pins and pin shapes
+# pins and pin shapes. The derivative fits a smaller slot with the same pin
+# names, directions, layers and widths in the same order on each edge.
 LEF_OF = build/$(1)/views/$(DESIGN).lef
 
 views-compare:
-	python3 scripts/compare_lef.py $(foreach level,$(LEVELS),$(call LEF_OF,$(level)))
+	python3 scripts/compare_lef.py $(foreach level,$(GRADES),$(call LEF_OF,$(level)))
+	python3 scripts/compare_lef.py --derivative $(call LEF_OF,$(DESIGN)) $(call LEF_OF,ersu_rx_compact)
 	python3 scripts/compare_lef.py --selftest $(call LEF_OF,$(DESIGN))
+	python3 scripts/compare_lef.py --selftest --derivative $(call LEF_OF,ersu_rx_compact)
 
 # The level's constraints go with its views, beside the shared file that
 # they read
-LEVEL_MODE_SDC = $(foreach mode,$(VIEW_MODES),constraints/$(LEVEL)_$(mode).sdc)
+LEVEL_MODE_SDC = $(foreach mode,$(VIEW_MODES),constraints/$(CONSTRAINTS)_$(mode).sdc)
 
 views-level: $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS)
@@ -325,7 +337,7 @@ $(VIEWS)/ersu_rx_%.lib: $(VIEWS)/ersu_rx_SS.spef $(VIEWS)/ersu_rx_FF.spef $(VIEW
 	@echo "views: Liberty model $*"
 	@ERSU_VIEW_ODB=$(VIEW_ODB) ERSU_VIEW_LIBS="$(call view_libs,$(call view_corner,$*))" \
 	  ERSU_VIEW_SPEF=$(VIEWS)/ersu_rx_$(call view_corner,$*).spef \
-	  ERSU_VIEW_SDC=$(VIEWS)/model_sdc/$(LEVEL)_$(call view_mode,$*).sdc \
+	  ERSU_VIEW_SDC=$(VIEWS)/model_sdc/$(CONSTRAINTS)_$(call view_mode,$*).sdc \
 	  ERSU_VIEW_MODE=$(call view_mode,$*) ERSU_VIEW_CORNER=$(call view_corner,$*) \
 	  ERSU_VIEW_MODEL=1 ERSU_VIEW_OUT=$@ \
 	  $(VIEW_OPENROAD) $(ERSU_ROOT)/flow/views_timing.tcl > $(VIEWS)/logs/model_$*.log 2>&1 \
@@ -335,7 +347,7 @@ $(VIEWS)/timing/ersu_rx_%.rpt: $(VIEWS)/ersu_rx_SS.spef $(VIEWS)/ersu_rx_FF.spef
 	@echo "views: timing summary $*"
 	@ERSU_VIEW_ODB=$(VIEW_ODB) ERSU_VIEW_LIBS="$(call view_libs,$(call view_corner,$*))" \
 	  ERSU_VIEW_SPEF=$(VIEWS)/ersu_rx_$(call view_corner,$*).spef \
-	  ERSU_VIEW_SDC=$(VIEWS)/$(LEVEL)_$(call view_mode,$*).sdc \
+	  ERSU_VIEW_SDC=$(VIEWS)/$(CONSTRAINTS)_$(call view_mode,$*).sdc \
 	  ERSU_VIEW_MODE=$(call view_mode,$*) ERSU_VIEW_CORNER=$(call view_corner,$*) \
 	  ERSU_VIEW_OUT=$@ \
 	  $(VIEW_OPENROAD) $(ERSU_ROOT)/flow/views_timing.tcl > $(VIEWS)/logs/timing_$*.log 2>&1 \
@@ -372,10 +384,13 @@ $(VIEWS)/ersu_rx_ports.txt: $(foreach session,$(VIEW_SESSIONS),$(VIEWS)/ersu_rx_
 # ============================================================================
 # Sign-off
 # ============================================================================
-# make signoff builds every level, both at once with THREADS threads each,
+# make signoff builds every level, two at once with THREADS threads each,
 # then runs the RTL's own checks. Every step runs, and the target fails at
-# the end if any of them failed.
-SIGNOFF_OUT := build/signoff/$(LEVEL)
+# the end if any of them failed. A detailed route takes about 21 GB, so
+# three levels at once would not fit a 48 GB machine. The derivative starts
+# beside ersu_rx, and the 1.2 GHz grade takes the first free turn.
+SIGNOFF_OUT   := build/signoff/$(LEVEL)
+SIGNOFF_ORDER := ersu_rx ersu_rx_compact ersu_rx_1g2
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv. The
 # levels then take turns for the sign-off command, which rewrites that file.
@@ -386,7 +401,7 @@ SIGNOFF_TURN  = $(if $(filter --record,$(SIGNOFF_ARGS)),flock $(abspath build)/s
 
 signoff:
 	status=0; \
-	$(MAKE) -j 2 $(addprefix signoff-,$(LEVELS)) || status=1; \
+	$(MAKE) -j 2 $(addprefix signoff-,$(SIGNOFF_ORDER)) || status=1; \
 	$(MAKE) views-compare || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) saturation || status=1; \
@@ -410,9 +425,10 @@ final-checks: $(RESULTS)/6_final.gds
 	  > $(WORK)/scan_shift.log 2>&1 & shift_check=$$!; \
 	python3 scripts/scan_shift.py --work $(WORK)/scan_shift/selftest --selftest $(RESULTS)/6_final.v \
 	  > $(WORK)/scan_shift_selftest.log 2>&1 & shift_selftest=$$!; \
-	ERSU_FUNC_SDC=constraints/$(LEVEL)_func.sdc \
+	ERSU_FUNC_SDC=constraints/$(CONSTRAINTS)_func.sdc ERSU_SETTINGS="$(LEVEL_SETTINGS)" \
 	  scripts/check_final.sh $(RESULTS) $(WORK)/final_checks $(abspath $(SIGNOFF_OUT))/parasitics || status=1; \
-	ERSU_FUNC_SDC=constraints/$(LEVEL)_func.sdc scripts/check_final.sh --selftest $(RESULTS) || status=1; \
+	ERSU_FUNC_SDC=constraints/$(CONSTRAINTS)_func.sdc ERSU_SETTINGS="$(LEVEL_SETTINGS)" \
+	  scripts/check_final.sh --selftest $(RESULTS) || status=1; \
 	$(MAKE) --no-print-directory saturation-netlist SATURATION_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory stall-run || status=1; \
 	wait $$shift_check || status=1; \
@@ -577,6 +593,10 @@ metal-eco-views: metal-eco
 
 # The grade's pictures take its suffix, runs/routed_1g2.png for ersu_rx_1g2
 LEVEL_SUFFIX = $(LEVEL:$(DESIGN)%=%)
+
+# Global-route congestion by unit, judged before detailed routing
+congestion: $(RESULTS)/5_1_grt.odb
+	openroad -python -no_splash -exit flow/congestion_map.py $< $(REPORTS)/congestion.txt $(REPORTS)/congestion.png
 
 pictures: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/routed$(LEVEL_SUFFIX).png

@@ -266,7 +266,6 @@ G2    The SRAM data and address inputs miss setup at 833 ps and pass   medium   
       at SS but loses 13.2 ps of hold at FF, and the plan said the               kinds can still be swapped, so the grade's trials report
       hold-critical paths would not change.                                      setup at SS and hold at FF at the 105 SRAM pins and the hold
                                                                                  buffers by stage. Section 9.17.5 names the SRAM inputs.
-      hold-critical paths would not change.
 G3    The ECO stage mends a hold miss on the routed database only by   high      The grade repairs setup with 20 ps in hand at placement,      the grade's ECO stage log and its sign-off hold at FF
       slowing cells, and only while setup stays at 0 ps or more. The             after the tree and after global routing
       base paid for its mends with 16 to 23 ps of setup slack at 941             (``SETUP_SLACK_MARGIN`` in ``flow/ersu_rx_1g2.mk``).

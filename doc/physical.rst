@@ -952,3 +952,189 @@ figures together with the starting utilization (section 9.17.4).
 The release run r31 (``runs/release_1_4.rst``) built both grades at once from one fresh clone of commit a4a5d53 with
 ``make signoff`` and signed them off with ``signoff run --release``: ``SIGNOFF PASS`` for both, with every figure of the
 table above, the router's pass counts and the routed pictures equal to those of r29 and r30.
+
+9.19 The compact derivative
+---------------------------
+
+From release 1.5 the block is also built as ``ersu_rx_compact``, a derivative for the lower-cost station part, which places
+the block in a slot of at most 90% of the area of ``ersu_rx`` at the same 1.6:1 and with the same edges. The derivative is
+built from the RTL, scripts, constraints, clock period, pins, macros and layers of ``ersu_rx`` and keeps every target of the
+specification except the outline: its die is a rectangle of 1.6:1 with an area of 19,480 to 19,680 um². Its settings are in
+``flow/ersu_rx_compact.mk``, read at the end of ``flow/config.mk``, each with its reason. It reads the constraints of
+``ersu_rx`` (``ERSU_CONSTRAINTS``), is built into ``build/ersu_rx_compact`` and is signed off by
+``signoff/ersu_rx_compact.toml``, whose limits differ from those of ``ersu_rx`` only in the die area.
+
+This section is the derivative's plan. It was written from ``ersu_rx`` of release 1.4 (run r29, whose database the release
+run r31 rebuilt byte for byte) before the derivative's first run.
+
+9.19.1 Area and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die height is a whole number of 0.27 um rows, n, and at 1.6:1 the width is then exactly 8n sites of 0.054 um, so the
+die area is 0.11664 n² um². Only n = 409 (19,511 um²) and n = 410 (19,607 um²) fall inside the specification's range. The
+plan takes 410 rows, nearer the middle of the range, and keeps the core inset of seven rows on every side. The areas are
+compared with ``ersu_rx`` below. Cell areas are those of the project's utilization check, with fillers and decaps left out.
+
+=========================================  ==================================  ==================================
+Quantity                                   ersu_rx (r29)                       ersu_rx_compact, planned
+=========================================  ==================================  ==================================
+Die                                        187.056 x 116.910 um, 433 rows,     177.120 x 110.700 um, 410 rows,
+                                           21,869 um²                          19,607 um²
+Core                                       3,394 sites x 419 rows, 183.276 x   3,210 sites x 396 rows, 173.340 x
+                                           113.130 um, 20,734 um²              106.920 um, 18,533 um²
+Cells after synthesis (60,116)             7,991 um²                           7,991 um²
+Macros                                     3,200 um²                           3,200 um²
+Utilization at the floorplan               53.97%                              60.38%, checked at 60.4% +/- 0.5
+Halos (2 um, without rows)                 924 um²                             934 um²
+Soft blockages in front of macro pins      1,065 um² (5 um strips)             554 um² (2 um strips)
+Rows left to global placement              15,545 um²                          13,845 um²
+Movable cells over those rows              57.9%, density target 0.62          65.0%, density target 0.69
+Cells at the end                           9,508 um² (66,342 cells)            About 9,500 um²
+Utilization at the end                     61.29%                              About 68.6%
+=========================================  ==================================  ==================================
+
+From the floorplan to the end, r29 added 662 um² of scan flops, 434 um² of hold buffers (4,295), 336 um² of clock tree
+(1,726 cells), 248 um² of repair buffers (2,953) and 81 um² of spare cells (715), while sizing took 249 um² from the logic.
+None of these depends much on the outline, so the plan expects the same cells at the end. The density target of global
+placement keeps the 4 points above the movable cells' density that ``ersu_rx`` has.
+
+9.19.2 Macros
+~~~~~~~~~~~~~
+
+The data flow is that of ``ersu_rx``, so the macros keep their edges, orientations and order, and the floorplan script
+places them by the same queries in the smaller core. The places are given below in die coordinates.
+
+=====================  ==========================  ==========================  ===============================================
+Instance               ersu_rx                     ersu_rx_compact             Reason
+=====================  ==========================  ==========================  ===============================================
+chan_ram               x 1.890, y 16.416 to        x 1.890, y 13.344 to        West edge, centred. 11.45 um stay free above and
+                       100.416                     97.344                      below it (9.45 um of rows), against 14.5 um
+tb_ram0, 1, 2          x 168.446, y 21.984 to      x 158.510, y 18.912 to      East edge, a centred stack at the same 25.632 um
+                       94.848                      91.776                      pitch, 17.0 um free above and below
+soft_ram_e0, _e1,      columns at x 89.586 and     columns at x 81.594 and     North edge, centred at 60% of the core width,
+_o0, _o1               121.554                     113.562                     each column on a VDD strap, 13.3 um of rows
+                                                                               between the halos
+dcm_ram                x 68.850                    x 60.858                    North edge, west of the soft-bit group with the
+                                                                               halos touching
+=====================  ==========================  ==========================  ===============================================
+
+The channel memory stays centred on the west edge although the smaller core leaves only about 23 um of height beside it,
+against 29 um. Moved to one corner it would leave one pocket of 21 um, but the FFT bus and clk_core, which enter in front of
+it, would move 11 um off the middle of the edge, the clock trunk to the die centre would grow, and the input registers
+would sit at one end of the combiner. In r29 the two pockets of 12.5 um of rows hold the tone input's registers and the
+channel estimator's write logic next to the memory's pins, and 9.45 um still hold them.
+
+Every macro's y is a multiple of the 0.048 um M4 pitch, so its M4 pins lie on tracks. The gaps between the traceback banks
+(4.032 um) and between the DCM memory and the soft-bit group lie inside the halos and carry only routing. The narrowest
+channels with rows are the west pockets (9.45 um) and the north-east pocket between the soft-bit group's halo and the
+traceback stack's strip (26.3 um wide, against 28.3 um in ``ersu_rx``).
+
+One change from the floorplan of ``ersu_rx`` is made for the smaller core. The soft blockages in front of the macro pins are
+2 um deep instead of 5 (``ERSU_PIN_STRIP``). They keep the placer's logic out of the rows in front of the pins, for the hold
+buffers of the SRAM inputs, but at the end of r29 they held only 2% to 8% of their area in cells (101 hold buffers in front
+of chan_ram and the traceback banks, 85 of them at chan_ram). A 2 um strip still holds them at about 20%, and the 511 um² it
+returns to the placer lower the movable cells' density by 2.5 points.
+
+9.19.3 Pins
+~~~~~~~~~~~
+
+The pins keep the names, directions, layers, widths, edges and order of ``ersu_rx`` (section 9.4), and their places follow
+the macros, so the LEF comparison of the views checks the derivative in that respect, and its own size and pin positions
+are given in the integration notes. The pitch on each edge is compared with the layer's rules below.
+
+=====  =======================  =====  ==================================  ==========  ===============================
+Edge   Ports                    Count  Span in the derivative              Pitch       Layer's rule
+=====  =======================  =====  ==================================  ==========  ===============================
+West   fft_*, clk_core,         115    y 14.344 to 96.344 (82 um)          0.71 um     M6: 0.064 um pitch, 0.032 um
+       rst_core_n                                                                      wide, so 11 tracks a pin
+East   mac_*                    11     y 46.544 to 64.144 (17.6 um)        1.6 um      M6, 25 tracks a pin
+South  ring, test control,      24     x 76.56 to 102.56 at the middle     1.09 um     M5: 0.048 um pitch, 0.024 um
+       scan chain 0                    of the edge                                     wide, 22 tracks a pin
+South  scan chains 1 to 15      30     The middle 2 um of each of 15       1.0 um      M7: 0.064 um pitch, 0.032 um
+                                       strips of 11.556 um (12.218 um)                 wide
+=====  =======================  =====  ==================================  ==========  ===============================
+
+The FFT pins lie on M6 at the die edge in front of chan_ram, which obstructs M1 to M4, and their wires cross the memory on
+M6 to the first rows 22.6 um from the edge (1.89 um of inset, 16.72 um of memory, 2 um of halo and 2 um of strip), against
+25.6 um in ``ersu_rx``. In r29 the worst FFT input keeps 145.4 ps of setup (``fft_first`` to a clock gate's enable) and the
+worst MAC input 114.6 ps, so 3 um less wire changes nothing that matters. The MAC pins face the middle traceback bank as
+before, and its 2 um strip brings the output registers 3 um closer to them.
+
+9.19.4 Power grid
+~~~~~~~~~~~~~~~~~
+
+The grid is that of section 9.5: rails on M1 and M2, M8 straps of 1.62 um at 11.88 um per net from 8.5 rows above the core's
+south edge, and M9 straps of 1.6 um at 8 um per net with VSS centred 3 um and VDD 7 um from the core's west edge. In the
+smaller core this gives 22 VSS and 21 VDD straps on M9 (23 and 23 in ``ersu_rx``) and 9 of each net on M8 (10 VSS and 9
+VDD). The soft-bit columns stay centred on VDD straps, so their stacks and stripes are unchanged.
+
+In r29 the worst drop was 8.56 mV (1.22%) on VSS at the standard cells, and 7.12 mV (1.02%) at the soft-bit banks
+(``scripts/ir_groups.py``). The macros draw the specification's fixed powers through unchanged stacks and keep about 1.0%.
+The logic draws the same current from 10.6% less area, so each rail carries about 12% more between its straps, and the
+standard cells' drop is expected at about 1.4%, under the limit of 3%.
+
+9.19.5 Routing
+~~~~~~~~~~~~~~
+
+The global route of r29 used the layers as below (``flow/congestion_map.py`` on its global-route database). The wire demand
+of the derivative is about that of ``ersu_rx``, with the long nets about 5% shorter, in 10.6% less area, so each layer's
+share is expected to rise by about 6%.
+
+=====  ==========  ============  ===================
+Layer  Direction   r29           Derivative,
+                                 expected
+=====  ==========  ============  ===================
+M2     H           89.8%         About 95%
+M3     V           74.0%         About 78%
+M4     H           67.7%         About 72%
+M5     V           38.5%         About 41%
+M6     H           29.9%         About 32%
+M7     V           27.4%         About 29%
+=====  ==========  ============  ===================
+
+By unit, in tiles of about 5 um, the horizontal usage is the higher one. The densest units of r29 and the derivative's
+expected figures are given below.
+
+==================  ======================  ======================  ==================================================
+Unit                r29, H mean and p95     Expected                Note
+==================  ======================  ======================  ==================================================
+u_combiner          68%, 78%                About 72%, 83%          The largest unit, 17,600 cells
+u_rotator           65%, 72%                About 69%, 77%
+u_viterbi           64%, 72%                About 68%, 77%          The ACS array and the traceback logic
+u_ring_node         81%, 88%                About 86%, 93%          The hot spot of r29, south of the ACS array,
+                                                                    with gcells at 100%
+==================  ======================  ======================  ==================================================
+
+The global route of r29 had no overflow, and the plan expects none in the derivative, with gcells at or near 100% around
+the register ring's node. The floorplan answers the density with the narrower pin strips, and placement keeps its
+routability-driven passes with the density target above. No blockage or padding is planned ahead of the first trial. Its
+congestion map decides whether the ring node's cells need padding.
+
+9.19.6 Clock tree, hold, power and wire length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree settings are those of ``ersu_rx``. The expected figures are given below against r29.
+
+=====================  ==========================  ===============================================================
+Figure                 ersu_rx (r29)               ersu_rx_compact, expected
+=====================  ==========================  ===============================================================
+Insertion delay, skew  303.1 ps, 66.8 ps           About 295 ps, with the trunk from the west pin to the die centre
+                                                   88.6 um long instead of 93.5 um, and the same skew
+Hold at FF             +3.47 ps, 4,295 hold        At least 0 ps with the same 10 ps repair margin, and about the
+                       buffers                     same buffers, since the SRAM inputs' 50 ps and the scan paths do
+                                                   not depend on the outline
+Setup at SS            +17.3 ps, ACS array         About the same. The worst paths lie inside the logic, where
+                                                   shorter wires help and detours around congestion cost
+Power, workload at TT  48.24 mW                    About 47.5 mW, with less wire capacitance. The SRAM powers and
+                                                   the leakage stay
+Wire length            293,130 um                  About 277,000 um
+SLVT share             9.7%                        About 10%
+=====================  ==========================  ===============================================================
+
+9.19.7 Spare cells
+~~~~~~~~~~~~~~~~~~
+
+The 20 spare groups of section 9.15 keep their contents. The four groups at the register ring, the packet counters, the
+format control and the output stream follow their registers. The other 16 lie on a 4 x 4 grid at the centres of the core's
+sixteenths, 43.3 um by 26.7 um apart (45.8 um by 28.3 um in ``ersu_rx``), and a grid point over a macro or its halo moves to
+the nearest standard cell, as before.

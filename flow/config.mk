@@ -11,14 +11,19 @@ export ERSU_FLOW  = $(ERSU_ROOT)/flow
 ERSU_DESIGN ?= $(ERSU_ROOT)/design.json
 ERSU_READ    = python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print($(1))' $(ERSU_DESIGN)
 
-# ERSU_LEVEL names the level: ersu_rx, or a speed grade built from the same
-# sources, whose settings file flow/ERSU_LEVEL.mk is read at the end
+# ERSU_LEVEL names the level: ersu_rx, or a speed grade or derivative built
+# from the same sources, whose settings file flow/ERSU_LEVEL.mk is read at
+# the end
 export ERSU_LEVEL   ?= ersu_rx
+
+# A level reads the constraints of ERSU_CONSTRAINTS, its own unless its
+# settings file names another level's
+export ERSU_CONSTRAINTS = $(ERSU_LEVEL)
 
 export PLATFORM      = asap7
 export DESIGN_NAME  := $(shell $(call ERSU_READ,d["top"]))
 export VERILOG_FILES = $(addprefix $(ERSU_ROOT)/,$(shell $(call ERSU_READ," ".join(d["files"]))))
-export SDC_FILE      = $(ERSU_ROOT)/constraints/$(ERSU_LEVEL).sdc
+export SDC_FILE      = $(ERSU_ROOT)/constraints/$(ERSU_CONSTRAINTS).sdc
 
 export ERSU_MACROS     = fakeram_256x128 fakeram7_128x64 fakeram7_64x28
 export ADDITIONAL_LEFS = $(foreach macro,$(ERSU_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -57,9 +62,11 @@ export SLEW_MARGIN        = 10
 # Floorplan
 # ============================================================================
 # Die of 1.6:1 at 54% starting utilization, with the core inset by seven
-# rows on every side (physical design, outline)
+# rows on every side (physical design, outline). The floorplan checks hold
+# the utilization at the floorplan to ERSU_UTILIZATION.
 export DIE_AREA          = 0 0 187.056 116.910
 export CORE_AREA         = 1.890 1.890 185.166 115.020
+export ERSU_UTILIZATION  = 54.0
 export IO_CONSTRAINTS    = $(ERSU_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -71,6 +78,9 @@ export PDN_TCL           = $(ERSU_FLOW)/pdn.tcl
 export ERSU_STRAP_PITCH  = 8.0
 export ERSU_STRAP_OFFSET = 3.0
 export POST_PDN_TCL      = $(ERSU_FLOW)/pdn_openings.tcl
+
+# Depth of the soft blockage in front of each macro's pins, beyond the halo
+export ERSU_PIN_STRIP    = 5.0
 
 # Scan flops replace the functional flops once the outline is fixed, so the
 # utilization above counts the synthesized cells
@@ -103,7 +113,7 @@ export MAX_ROUTING_LAYER = M7
 # The tree is built with the SDC of the flow and timed afterwards with the
 # SDC sourced again, whose port budgets follow the registers' arrival. Timing
 # repair after the tree therefore runs in POST_CTS_TCL.
-export ERSU_SDC               = $(ERSU_ROOT)/constraints/$(ERSU_LEVEL).sdc
+export ERSU_SDC               = $(ERSU_ROOT)/constraints/$(ERSU_CONSTRAINTS).sdc
 export PRE_CTS_TCL            = $(ERSU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(ERSU_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -117,7 +127,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL         = $(ERSU_FLOW)/final_pre.tcl
 
 # ============================================================================
-# Speed grade
+# Speed grade or derivative
 # ============================================================================
 ifneq ($(ERSU_LEVEL),ersu_rx)
 include $(ERSU_FLOW)/$(ERSU_LEVEL).mk

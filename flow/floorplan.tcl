@@ -150,7 +150,7 @@ foreach inst [concat $chan_ram $dcm_ram $tb_rams $soft_e0 $soft_o0 $soft_e1 $sof
 # The hold buffers of the SRAM inputs then find room next to the pins. A
 # blockage at 50% density does the same, but the detailed placement check
 # then counts the end caps and taps inside it as off their rows (DPL-0004).
-set strip_depth 5.0
+set strip_depth $::env(ERSU_PIN_STRIP)
 
 proc pin_strip {inst side halo depth} {
   lassign [box_of $inst] x0 y0 x1 y1

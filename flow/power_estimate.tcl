@@ -30,7 +30,7 @@ foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x28} {
 }
 read_db $::env(ERSU_ODB)
 write_def [file join $out design.def]
-read_sdc [file join $::env(ERSU_ROOT) constraints $::env(ERSU_LEVEL)_func.sdc]
+read_sdc [file join $::env(ERSU_ROOT) constraints $::env(ERSU_CONSTRAINTS)_func.sdc]
 
 # ============================================================================
 # Parasitics and activity

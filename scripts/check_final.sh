@@ -17,6 +17,14 @@ export FLOW_HOME
 OPENROAD="openroad -no_splash -threads 1 -exit"
 cd "$ROOT"
 
+# The level's settings, flow/config.mk and the level's own file, give the
+# outline and the utilization target
+read -r -a SETTINGS <<<"${ERSU_SETTINGS:-}"
+if [[ ${#SETTINGS[@]} == 0 ]]; then
+  echo "check_final: ERSU_SETTINGS must name the level's settings files"
+  exit 2
+fi
+
 # ============================================================================
 # Liberty of the two corners
 # ============================================================================
@@ -55,10 +63,10 @@ run_checks() {
   $OPENROAD -python scripts/check_slvt.py "$final" >"$reports/slvt.log" 2>&1
   verdict slvt $? "$reports" "check_slvt: PASS"
 
-  $OPENROAD -python scripts/check_utilization.py "$floorplan" "$final" >"$reports/utilization.log" 2>&1
+  $OPENROAD -python scripts/check_utilization.py "$floorplan" "$final" "${SETTINGS[@]}" >"$reports/utilization.log" 2>&1
   verdict utilization $? "$reports" "check_utilization: PASS"
 
-  $OPENROAD -python scripts/check_floorplan.py "$floorplan" "$final" flow/config.mk >"$reports/floorplan.log" 2>&1
+  $OPENROAD -python scripts/check_floorplan.py "$floorplan" "$final" "${SETTINGS[@]}" >"$reports/floorplan.log" 2>&1
   verdict floorplan $? "$reports" "check_floorplan: PASS"
 
   # One corner a session, three sessions at once
@@ -145,11 +153,11 @@ selftest() {
 
   $OPENROAD -python scripts/bad_copy.py core "$results/2_1_floorplan.odb" "$bad/core.odb" >"$bad/core_copy.log" 2>&1
   expect_failure utilization "$bad/utilization.log" "FAIL .* at the floorplan" \
-    $OPENROAD -python scripts/check_utilization.py "$bad/core.odb" "$results/6_final.odb"
+    $OPENROAD -python scripts/check_utilization.py "$bad/core.odb" "$results/6_final.odb" "${SETTINGS[@]}"
 
   $OPENROAD -python scripts/bad_copy.py orientation "$results/6_final.odb" "$bad/orientation.odb" >"$bad/orientation_copy.log" 2>&1
   expect_failure floorplan "$bad/floorplan.log" "FAIL macro chan_ram.* is (R0|MY)" \
-    $OPENROAD -python scripts/check_floorplan.py "$results/2_1_floorplan.odb" "$bad/orientation.odb" flow/config.mk
+    $OPENROAD -python scripts/check_floorplan.py "$results/2_1_floorplan.odb" "$bad/orientation.odb" "${SETTINGS[@]}"
 
   $OPENROAD -python scripts/bad_copy.py hold_name "$results/6_final.odb" "$bad/hold_name.odb" >"$bad/hold_name_copy.log" 2>&1
   expect_failure net_slack "$bad/net_slack.log" "no register is named after the hold wire" \

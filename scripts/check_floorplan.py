@@ -2,15 +2,15 @@
 # check_floorplan.py
 # Floorplan, pin, scan and layer targets of the placed block
 # ============================================================================
-# Run as: openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb CONFIG.mk
-# PLACED.odb may be any later database too, such as 6_final.odb
+# Run as: openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb CONFIG.mk [LEVEL.mk]
+# PLACED.odb may be any later database too, such as 6_final.odb. A level's
+# settings file overrides flow/config.mk, as in the flow.
 import fnmatch
 import re
 import sys
 
 import odb
 
-UTILIZATION = 54.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
 HALO = 2.0
@@ -36,13 +36,14 @@ def load(path):
     return db.getChip().getBlock()
 
 
-def settings(path):
+def settings(paths):
     found = {}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                found[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match:
+                    found[match.group(1)] = match.group(2)
     return found
 
 
@@ -54,8 +55,11 @@ def layer_number(layer):
     return int(layer.getName()[1:]) if re.fullmatch(r"M\d", layer.getName()) else 0
 
 
-floorplan_path, placed_path, config_path = sys.argv[1:4]
-config = settings(config_path)
+if len(sys.argv) < 4:
+    print("check_floorplan: usage: check_floorplan.py FLOORPLAN.odb PLACED.odb CONFIG.mk [LEVEL.mk]")
+    sys.exit(2)
+floorplan_path, placed_path = sys.argv[1:3]
+config = settings(sys.argv[3:])
 block = load(placed_path)
 micron = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
@@ -118,9 +122,15 @@ for inst in start.getInsts():
     if master.isCore() or master.getType() == "BLOCK":
         used += master.getWidth() * master.getHeight()
 utilization = 100.0 * used / (start_core.dx() * start_core.dy())
+try:
+    target = float(config.get("ERSU_UTILIZATION", ""))
+except ValueError:
+    target = None
 print(f"check_floorplan: utilization at the floorplan {utilization:.1f}%")
-if abs(utilization - UTILIZATION) > 1.0:
-    fail(f"utilization at the floorplan is {utilization:.1f}%, the target is {UTILIZATION}%")
+if target is None:
+    fail(f"setting ERSU_UTILIZATION is {config.get('ERSU_UTILIZATION')}, not a figure")
+elif abs(utilization - target) > 1.0:
+    fail(f"utilization at the floorplan is {utilization:.1f}%, the target is {target}%")
 
 # ============================================================================
 # Macros

@@ -1,6 +1,6 @@
 # ============================================================================
 # ersu_rx.common.toml
-# Sign-off settings shared by both speed grades
+# Sign-off settings shared by every level
 # ============================================================================
 
 # ============================================================================
