@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 .PHONY: all synth floorplan place detail cts grt route eco final signoff ci ci-bench ci-rtl-checks ci-flow \
   check-flow check-floorplan \
   check-floorplan-test early model-check own-checks unit-tests saturation saturation-netlist saturation-count final-checks \
-  pictures congestion clean FORCE
+  pictures congestion unit-paths clean FORCE
 
 all: final
 
@@ -594,9 +594,23 @@ metal-eco-views: metal-eco
 # The grade's pictures take its suffix, runs/routed_1g2.png for ersu_rx_1g2
 LEVEL_SUFFIX = $(LEVEL:$(DESIGN)%=%)
 
-# Global-route congestion by unit, judged before detailed routing
-congestion: $(RESULTS)/5_1_grt.odb
-	openroad -python -no_splash -exit flow/congestion_map.py $< $(REPORTS)/congestion.txt $(REPORTS)/congestion.png
+# Worst setup and hold paths by unit of a stage's database (PATHS_STAGE,
+# by default the global route), and the global route's congestion by unit,
+# both judged before detailed routing. They read the databases as built and
+# never start a stage.
+PATHS_STAGE ?= 5_1_grt
+PATHS_ODB   := $(RESULTS)/$(PATHS_STAGE).odb
+
+unit-paths:
+	test -f $(PATHS_ODB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/unit_paths.tcl RUN_LOG_NAME_STEM=unit_paths_$(PATHS_STAGE) \
+	  ERSU_PATHS_ODB=$(PATHS_ODB) ERSU_PATHS_OUT=$(REPORTS)/unit_paths_$(PATHS_STAGE).txt
+	cat $(REPORTS)/unit_paths_$(PATHS_STAGE).txt
+
+congestion:
+	test -f $(RESULTS)/5_1_grt.odb
+	openroad -python -no_splash -exit flow/congestion_map.py $(RESULTS)/5_1_grt.odb \
+	  $(REPORTS)/congestion.txt $(REPORTS)/congestion.png
 
 pictures: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(RESULTS)/6_final.def runs/routed$(LEVEL_SUFFIX).png

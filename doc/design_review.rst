@@ -278,3 +278,41 @@ Run r30 closed the grade (``runs/r30_1g2_closing.rst``). On G2, hold repair afte
 soft-bit memories' address inputs, and the repair after global routing mended them. On G3, the ECO stage found no miss to
 mend, with +38.3 ps of setup at SS and +1.85 ps of hold at FF on extracted parasitics, which the sign-off run repeated. The release
 run r31 repeated both figures from a fresh clone (``runs/release_1_4.rst``).
+
+9 Review of the compact derivative
+==================================
+
+The plan of the compact derivative (physical design, section 9.19) was reviewed with the specification and the interface
+document before the derivative's first full run. The review worked the die derivation and the area table, the FFT and MAC
+port paths with the new distances from the pins to the port registers, the macro channels and pin access, the pin pitch on
+each edge, global-route congestion in the densest units, the static drop, the insertion delay, skew and hold at FF, the scan
+chains and the spare grid, from the databases of ``ersu_rx`` in release 1.4 and the derivative's own floorplan, placement and
+clock-tree databases of its first trial (r32). These cases held. Only 409 and 410 rows give a die inside the specification's
+area, and every figure of the area table matches the databases. The port registers move 3 um closer to the pins, which
+changes the FFT inputs' 145.4 ps and the MAC input's 114.6 ps of setup and their 7.6 ps and 13.4 ps of hold by under 1 ps.
+chan_ram and the FFT pins move by the same 3.072 um (64 M4 and 48 M6 tracks), so the pins' M6 wires cross the same stack
+pads, and the smallest pin gaps are 11 M6 tracks (west), 25 (east), 21 M5 tracks and 15 M7 tracks. The same global route of
+both clock-tree databases gives no overflow, M2 at 90.5% and the ring node at 86% (H mean) with gcells at 100%. On placement
+wires the derivative's tree spans 227.7 to 295.4 ps against 231.1 to 299.2 ps, and hold repair after the tree ends at +10.0 ps
+with 4,333 hold buffers. The chains keep 242, 532 and 533 flops, and the spare grid is 43.3 by 26.7 um. The faults are listed
+below.
+
+====  ===============================================================  ========  ============================================================  ============================================================
+ID    Failing case                                                     Severity  Fix                                                           Covered by
+====  ===============================================================  ========  ============================================================  ============================================================
+C1    The plan expected the wire length to fall from 293,130 um to     low       Section 9.19.6 expects about 293,000 um and about 48.2 mW,    the derivative's sign-off run, ``wire_length_um`` and
+      about 277,000 um and the workload power from 48.24 mW to about             and the claim of less wire capacitance is gone.               ``power_mw`` against r29's
+      47.5 mW. A global route of both placed databases gives 6.2%
+      less wire for the derivative, but one of both clock-tree
+      databases gives 395,023 um against 395,500 um, once the hold
+      buffers and the tree are in, and the two hold the same cells.
+C2    The plan put the standard cells' drop at r29's worst, 1.22%,     low       Section 9.19.4 names the clock port's buffers as the worst    the derivative's sign-off IR check, with
+      scaled to 1.4% by the current density, and said every macro                point at about 1.22%, the rest of the logic at about 0.8%,    ``scripts/ir_groups.py`` for each memory
+      keeps its stacks. r29's worst drop (8.56 mV on VSS) lies under             the soft-bit banks at 1.02% and the traceback banks at about
+      the two clock-port buffers at (21.33, 58.05) um, a point load              0.4%.
+      that keeps its place relative to the straps, and the rest of
+      the logic peaks at 4.8 mV. Each traceback bank falls from 84 to
+      56 VDD stacks, since the nearest VDD strap moves from 0.08 um
+      to 2.0 um off the bank's middle, which takes its VDD drop from
+      1.9 mV to about 2.6 mV.
+====  ===============================================================  ========  ============================================================  ============================================================

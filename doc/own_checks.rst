@@ -91,8 +91,9 @@ Check                     Measures                                              
 ========================  ==========================================================  ==========================================
 ``check_slvt.py``         SLVT cells as a share of the standard cells with logic      32%
                           (macros and tap cells left out)
-``check_utilization``     Cell and macro area over the core, at the floorplan and at  54% ± 0.5 at the floorplan, below 100% at
-``.py``                   the end (tap, tie, filler and decap cells left out)         the end
+``check_utilization``     Cell and macro area over the core, at the floorplan and at  The level's ``ERSU_UTILIZATION`` ± 0.5 at
+``.py``                   the end (tap, tie, filler and decap cells left out)         the floorplan (54% for the grades, 60.4%
+                                                                                      for the derivative), below 100% at the end
 ``check_floorplan.py``    Section 9.10, on the final database                         As in section 9.10
 ``report_net_slack``      Worst setup and hold slack through the outputs of the hold  Reported at the slow and the fast corner;
 ``.tcl``                  register and of the branch-metric registers that feed the   fails only when the nets cannot be found

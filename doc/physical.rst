@@ -350,7 +350,7 @@ Timing is repaired at the slow and the fast corner together. The fake SRAMs' typ
 9.10 Checks in CI
 -----------------
 
-CI runs the flow through global placement and then three checks on the placed database. CI places without the timing- and
+CI runs the flow of each level through global placement and then three checks on each placed database. CI places without the timing- and
 routability-driven passes, which take about ten minutes and change nothing that these checks judge.
 
 ==============================  ==========================================================================================
@@ -361,13 +361,13 @@ Check                           Fails when
                                 a cell is unplaced, a supply pin stays unconnected, or a supply net fails its grid check
 Early sign-off                  The sign-off command's constraint, exception and tap checks fail in either mode
 ``scripts/check_floorplan.py``  The settings or the placed design miss a target of this section: utilization at the floorplan
-                                (54 ± 1%), aspect ratio, halos, pin blockages, pin edges and layers, macro orientation and
-                                edge, the 16 chains (ports, clocks, balance, synchronizers left out), supply pins on M9, no
-                                signal above M7, straps only on M1, M2, M8 and M9
+                                (the level's ``ERSU_UTILIZATION`` ± 1%), aspect ratio, halos, pin blockages, pin edges and
+                                layers, macro orientation and edge, the 16 chains (ports, clocks, balance, synchronizers left
+                                out), supply pins on M9, no signal above M7, straps only on M1, M2, M8 and M9
 ==============================  ==========================================================================================
 
-``make check-floorplan-test`` runs the floorplan check on a copy of the settings with a utilization of 60% and passes only if
-the check fails.
+``make check-floorplan-test`` runs the floorplan check on a copy of the settings with a die of 1.58:1 and passes only if the
+check fails.
 
 9.11 Results
 ------------
@@ -1068,10 +1068,14 @@ south edge, and M9 straps of 1.6 um at 8 um per net with VSS centred 3 um and VD
 smaller core this gives 22 VSS and 21 VDD straps on M9 (23 and 23 in ``ersu_rx``) and 9 of each net on M8 (10 VSS and 9
 VDD). The soft-bit columns stay centred on VDD straps, so their stacks and stripes are unchanged.
 
-In r29 the worst drop was 8.56 mV (1.22%) on VSS at the standard cells, and 7.12 mV (1.02%) at the soft-bit banks
-(``scripts/ir_groups.py``). The macros draw the specification's fixed powers through unchanged stacks and keep about 1.0%.
-The logic draws the same current from 10.6% less area, so each rail carries about 12% more between its straps, and the
-standard cells' drop is expected at about 1.4%, under the limit of 3%.
+In r29 the worst drop was 8.56 mV (1.22%) on VSS, under the two BUFx16f cells of the clock port (``clkbuf_port_clk_core``
+and ``clkbuf_0_clk_core``) at (21.33, 58.05) um, beside the VSS strap at x 20.89 um. It is a point load of the clock net,
+and the cells and the strap keep their x in the derivative, so about 8.6 mV (1.22%) is expected there again. Elsewhere the
+logic's worst drop was 4.8 mV. The logic draws the same current from 13.3% fewer rows (14,399 against 16,610 um²), so it is
+expected at about 5.5 mV (0.8%). The soft-bit banks keep their stacks and their 7.1 mV (1.02%). Each traceback bank loses a
+third of its VDD stacks (56 against 84), because the nearest VDD strap now lies 2.0 um from the bank's middle instead of
+0.08 um, and its drop is expected to rise from 1.9 mV to about 2.6 mV on VDD and to stay about 3 mV on VSS (0.4%). Every
+figure is under the limit of 3% (21 mV), and ``scripts/ir_groups.py`` gives each memory's figure.
 
 9.19.5 Routing
 ~~~~~~~~~~~~~~
@@ -1118,16 +1122,18 @@ The tree settings are those of ``ersu_rx``. The expected figures are given below
 =====================  ==========================  ===============================================================
 Figure                 ersu_rx (r29)               ersu_rx_compact, expected
 =====================  ==========================  ===============================================================
-Insertion delay, skew  303.1 ps, 66.8 ps           About 295 ps, with the trunk from the west pin to the die centre
-                                                   88.6 um long instead of 93.5 um, and the same skew
+Insertion delay, skew  303.1 ps, 66.8 ps           About 300 ps and 67 ps. The trunk from the west pin to the die
+                                                   centre is 88.6 um long instead of 93.5 um, which is worth about
+                                                   1 ps
 Hold at FF             +3.47 ps, 4,295 hold        At least 0 ps with the same 10 ps repair margin, and about the
                        buffers                     same buffers, since the SRAM inputs' 50 ps and the scan paths do
                                                    not depend on the outline
 Setup at SS            +17.3 ps, ACS array         About the same. The worst paths lie inside the logic, where
                                                    shorter wires help and detours around congestion cost
-Power, workload at TT  48.24 mW                    About 47.5 mW, with less wire capacitance. The SRAM powers and
-                                                   the leakage stay
-Wire length            293,130 um                  About 277,000 um
+Power, workload at TT  48.24 mW                    About 48.2 mW, with the same cells and wire length
+Wire length            293,130 um                  About 293,000 um. Global placement gives 6% less wire, but the
+                                                   hold buffers and the tree take it back: a global route of each
+                                                   clock-tree database gives 395,023 um against 395,500 um
 SLVT share             9.7%                        About 10%
 =====================  ==========================  ===============================================================
 

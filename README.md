@@ -5,13 +5,15 @@ It takes frequency-domain tones from the FFT, estimates the channel of each of f
 phase and slope, demaps BPSK and QPSK with optional DCM, deinterleaves and decodes the BCC code with a 64-state Viterbi decoder,
 and sends the decoded bytes to the MAC on an 8-bit AXI4-Stream. Configuration and status use a register ring on its own 100 MHz
 clock. The block comes in two speed grades from the same RTL, in the same outline and with the same pins: `ersu_rx` runs
-clk_core at 1.0625 GHz and `ersu_rx_1g2` at 1.2 GHz. The specification is `doc/spec.rst`, the ports, framing and registers are
+clk_core at 1.0625 GHz and `ersu_rx_1g2` at 1.2 GHz. Release 1.5 adds `ersu_rx_compact`, which runs at 1.0625 GHz in a die
+of 90% of the area with the same pins (physical design, section 9.19). The specification is `doc/spec.rst`, the ports, framing and registers are
 in `doc/interface.rst`, the physical design is in `doc/physical.rst` and the review findings with their covering tests are in
 `doc/design_review.rst`.
 
 ![Routed layout of ersu_rx_1g2, release run r31 (drawn the same from r30)](runs/routed_1g2.png)
 
-Release 1.4 is signed off at commit a4a5d53 (`runs/release_1_4.rst`): one fresh clone of that commit, beside the locked
+Main builds release 1.5, which is in progress and not signed off. The last signed-off release is 1.4 at commit a4a5d53
+(`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit: one fresh clone of that commit, beside the locked
 copies and with an empty build folder and HOME, gave `SIGNOFF PASS` for both grades in `make signoff` and in
 `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so that ID reads 0xE502 and CTRL bit 15
 flags a saturated packet counter (interface, section 7), and adds the grade `ersu_rx_1g2` (physical design, sections 9.17
@@ -75,15 +77,16 @@ pictures, Python 3 with NumPy, and GNU patch for the sources of a functional ECO
 
 ## Use
 
-`LEVEL` selects the grade (`ersu_rx` by default, or `ersu_rx_1g2`), and each builds into `build/LEVEL`. `build/` may be a
+`LEVEL` selects the level (`ersu_rx` by default, `ersu_rx_1g2` or `ersu_rx_compact`), and each builds into `build/LEVEL`. `build/` may be a
 link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Bench, coverage and mutants through `signoff` (5 threads), beside the model and RTL checks and the unit tests, the flow of each level through global placement with its checks and `signoff run --early` (4 threads each), and the saturation bench on the RTL with its self-test (1 thread) |
-| `make final` | Synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS of the level `LEVEL` into `build/LEVEL`, each stage redone when the content of its inputs changes (`make detail`, `cts`, `route` and `eco` stop earlier) |
-| `make signoff` | For both levels at once, with `THREADS` threads each: `make final`, `signoff run signoff/LEVEL.toml`, the checks of the final database (SLVT share, utilization, pins and macros, hold and branch-metric slack, port slack, insertion delay and skew, scan shift, saturation bench and stall run on the final netlist), each with its self-test, and the level's views; then the comparison of the two abstracts, the RTL checks and the saturation bench on the RTL. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
-| `make views` | The hand-off views of both levels from their final databases into `build/LEVEL/views`: GDS, LEF abstract, Liberty for each mode at SS and FF, netlists, SPEF, SDC with resolved port budgets and SS/FF timing summaries, each read back once; then the two abstracts are compared for size, pins and pin shapes (`make views-level LEVEL=...` builds one level's) |
+| `make ci` | The test command. Bench, coverage and mutants through `signoff` (4 threads), beside the model and RTL checks and the unit tests, the flow of each of the three levels through global placement with its checks and `signoff run --early` (3 threads each), and the saturation bench on the RTL with its self-test (1 thread) |
+| `make final` | Synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS of the level `LEVEL` into `build/LEVEL`, each stage redone when the content of its inputs changes (`make detail`, `cts`, `grt`, `route` and `eco` stop earlier) |
+| `make congestion` | The global route's usage by layer and by unit, and its congestion map, into `build/LEVEL/reports` |
+| `make signoff` | For every level, two at a time with `THREADS` threads each (a detailed route takes about 21 GB): `make final`, `signoff run signoff/LEVEL.toml`, the checks of the final database (SLVT share, utilization, pins and macros, hold and branch-metric slack, port slack, insertion delay and skew, scan shift, saturation bench and stall run on the final netlist), each with its self-test, and the level's views; then the comparison of the abstracts, the RTL checks and the saturation bench on the RTL. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make views` | The hand-off views of every level from its final database into `build/LEVEL/views`: GDS, LEF abstract, Liberty for each mode at SS and FF, netlists, SPEF, SDC with resolved port budgets and SS/FF timing summaries, each read back once; then the grades' abstracts are compared for size, pins and pin shapes, and the derivative's for pin names, directions, layers, widths, edges and order (`make views-level LEVEL=...` builds one level's) |
 | `make pictures` | The routed layout and the placement coloured by unit, into `runs/` (with the suffix `_1g2` for the grade) |
 | `make model-check` | The model's own checks, then the test cases regenerated from the reference model and compared with `tests/cases` |
 | `make own-checks` | Four-state simulation and pilot loop latency, each with a planted fault that it must catch |
