@@ -501,25 +501,25 @@ if {$step eq "repair"} {
   log_cmd global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # Wires of changed nets
-  # The detailed router treats every net that still has a wire as finished
-  # in its first iterations, so a changed net must not keep a wire that ends
-  # on its old pins. Global routing removes the wires of the nets it
-  # reroutes, and this removes any that it leaves.
-  set touched  [touched_nets $connections $places]
-  set cut      0
-  foreach name [dict keys $touched] {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cut
-    }
-  }
-  set kinds [dict create new 0 split 0 moved 0]
+  # Signal wires
+  # The detailed router rips up every net in its first passes whatever
+  # wires the database holds, and with the wires of untouched nets kept it
+  # lost the pin access of untouched flops (DRT-1231, runs r11e and r32).
+  # Every signal wire is therefore removed, and the router starts from the
+  # global routes, which are the route stage's for every untouched net.
+  set touched [touched_nets $connections $places]
+  set kinds   [dict create new 0 split 0 moved 0]
   dict for {name kind} $touched {
     dict incr kinds $kind
   }
-  puts "eco: [dict size $touched] nets touched ($kinds), $cut wires removed"
+  set cut 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cut
+    }
+  }
+  puts "eco: [dict size $touched] nets touched ($kinds), $cut signal wires removed"
 
   # Incremental detailed route
   # The arguments are those of the flow's detail_route.tcl
