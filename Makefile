@@ -384,13 +384,15 @@ $(VIEWS)/ersu_rx_ports.txt: $(foreach session,$(VIEW_SESSIONS),$(VIEWS)/ersu_rx_
 # ============================================================================
 # Sign-off
 # ============================================================================
-# make signoff builds every level, two at once with THREADS threads each,
-# then runs the RTL's own checks. Every step runs, and the target fails at
-# the end if any of them failed. A detailed route takes about 21 GB, so
+# make signoff builds every level, two at once with SIGNOFF_THREADS threads
+# each, then runs the RTL's own checks. Every step runs, and the target fails
+# at the end if any of them failed. A detailed route takes about 21 GB, so
 # three levels at once would not fit a 48 GB machine. The derivative starts
-# beside ersu_rx, and the 1.2 GHz grade takes the first free turn.
-SIGNOFF_OUT   := build/signoff/$(LEVEL)
-SIGNOFF_ORDER := ersu_rx ersu_rx_compact ersu_rx_1g2
+# beside ersu_rx, and the 1.2 GHz grade takes the first free turn. The
+# thread count is pinned, so that a run repeats the last one exactly.
+SIGNOFF_OUT     := build/signoff/$(LEVEL)
+SIGNOFF_ORDER   := ersu_rx ersu_rx_compact ersu_rx_1g2
+SIGNOFF_THREADS ?= 7
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv. The
 # levels then take turns for the sign-off command, which rewrites that file.
@@ -401,7 +403,7 @@ SIGNOFF_TURN  = $(if $(filter --record,$(SIGNOFF_ARGS)),flock $(abspath build)/s
 
 signoff:
 	status=0; \
-	$(MAKE) -j 2 $(addprefix signoff-,$(SIGNOFF_ORDER)) || status=1; \
+	$(MAKE) -j 2 $(addprefix signoff-,$(SIGNOFF_ORDER)) THREADS=$(SIGNOFF_THREADS) || status=1; \
 	$(MAKE) views-compare || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) saturation || status=1; \

@@ -466,7 +466,8 @@ if {$step eq "repair"} {
   dict for {name master} $swaps {
     [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
-  if {[dict size $misses] == 0} {
+  set still_slow [slew_violators]
+  if {[dict size $misses] == 0 && [llength $still_slow] == 0} {
     puts "eco: [dict size $swaps] drivers swapped, no net routed again"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
@@ -479,8 +480,14 @@ if {$step eq "repair"} {
   set places      [instance_places]
 
   # Repair and legalization
+  # A net whose driver is already the fastest of its footprint and still
+  # too slow is buffered by repair_design (run r32: 46 loads over 27 um)
   set checks [lsort -unique [lmap key [dict keys $misses] {lindex $key 2}]]
   global_route -start_incremental
+  if {[llength $still_slow] > 0} {
+    puts "eco: [llength $still_slow] pins over their slew limit after the swaps"
+    repair_design_helper
+  }
   foreach check $checks {
     repair_timing_helper -$check
   }

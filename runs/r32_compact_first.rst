@@ -1,0 +1,140 @@
+.. ============================================================================
+.. r32_compact_first.rst
+.. First run of the compact derivative
+.. ============================================================================
+
+============================================
+r32: first run of the compact derivative
+============================================
+
+Run r32 built ``ersu_rx_compact`` from commit a6d1cbd, the derivative's plan (physical design, section 9.19), with
+``make grt LEVEL=ersu_rx_compact THREADS=8`` in a clone of that commit, and then, after the congestion map and the paths by
+unit had been read, with ``make final`` in the same clone. The first ECO route stopped on an untouched flop (section 3), and
+the ECO stage was run again with the repair route of commit 61b6723. No other stage input changed between the two.
+
+1 Placement and global route
+============================
+
+The derivative placed, built its tree and routed globally in 26 minutes on eight threads, without overflow. The main
+figures are compared with those of ``ersu_rx`` (r29, whose database the release run r31 rebuilt) below.
+
+=========================================  ===================  ===================
+Figure                                     ersu_rx (r29)        ersu_rx_compact
+                                                                (r32)
+=========================================  ===================  ===================
+Utilization at the floorplan               53.97%               60.38%
+Movable density, global placement target   57.9%, 0.62          64.9%, 0.69
+Wire length after detailed placement       224,288 um           211,085 um
+Hold repair after the tree                 +10.0 ps             +10.0 ps
+Setup after global route and its repair    -1.52 ps             -1.80 ps
+Worst setup endpoint at global route       u_pilot_track        u_pilot_track
+                                           ``u_cordic.x[18]``   ``u_cordic.x[18]``
+Global route wire length                   397,182 um           396,289 um
+Global route overflow                      0                    0
+=========================================  ===================  ===================
+
+Global placement gives the derivative 6% less wire, but the global route after the tree and the hold buffers gives the same
+length as ``ersu_rx``, as review finding C1 found. The layers' share of their capacity at global route
+(``make congestion``, ``flow/congestion_map.py``) is given below.
+
+=====  =========  =========  =================
+Layer  r29        r32        Plan (9.19.5)
+=====  =========  =========  =================
+M2     89.8%      90.8%      About 95%
+M3     74.0%      75.5%      About 78%
+M4     67.7%      71.4%      About 72%
+M5     38.5%      40.8%      About 41%
+M6     29.9%      30.7%      About 32%
+M7     27.4%      28.1%      About 29%
+=====  =========  =========  =================
+
+By unit, in tiles of about 5 um, the densest units are given below as the mean and 95th percentile of the tiles' horizontal
+and vertical usage.
+
+==================  ===================  ===================  ===================  ===================
+Unit                r29, H               r32, H               r29, V               r32, V
+==================  ===================  ===================  ===================  ===================
+u_combiner          68%, 78%             69%, 77%             47%, 53%             48%, 55%
+u_rotator           65%, 72%             67%, 78%             46%, 53%             47%, 54%
+u_viterbi           64%, 72%             68%, 75%             49%, 59%             52%, 64%
+u_pilot_track       66%, 70%             67%, 73%             48%, 54%             49%, 54%
+u_ring_node         81%, 88%             86%, 91%             65%, 80%             74%, 87%
+==================  ===================  ===================  ===================  ===================
+
+The gcells at 90% or more rose from 1,472 to 2,100, and none is over 100% in either run. The maps are
+``r29_congestion.png`` and ``r32_congestion.png``: the one hot spot in both is the register ring's node and the packet
+counters, south of the ACS array, where the rotator's and the combiner's outputs cross to the demapper and the decoder. The
+combiner, the rotator and the ACS array rose by 1 to 4 points, as the plan expected.
+
+The worst setup paths by unit at global route, timed on the global route's wires (``make unit-paths``), were those of
+``ersu_rx`` with the same endpoints:
+
+::
+
+    unit                        worst ps endpoints  negative  worst path
+    u_pilot_track                   -3.6       114         2  u_pilot_track.u_cordic.term_hot[0][6] -> u_cordic.x[18]
+    memory chan_ram                 -1.3        88         1  u_chan_est.measured_q[51] -> chan_ram.u_sram/wd_in[60]
+    u_viterbi                       -0.3       535         2  ...g_unit[22].u_acs.metric_one[0] -> ...u_acs.pending[8]
+    ersu_rx top level               -0.2        46         1  u_pilot_track.slope_q[2] -> phase_slope[18]
+    u_rotator                        0.1        74         0  u_cordic.g_pair[6].x_first[2] -> ...y_half_q[17]
+    u_combiner                       0.4       206         0  u_combiner.estimate[2] -> ...u_tree_gain.g_level[0].level_out[88]
+
+r29's database gives -4.2, -1.4, -0.2, +0.3, -0.3 and -0.4 ps for the same units. With no overflow and the worst paths
+within 4 ps of those that closed at +17.3 ps in r29, detailed routing was started without a change. The hold checks at FF
+ended at +10.0 ps or more in every unit, the repair margin.
+
+2 Detailed route
+================
+
+The detailed route took 48 minutes on eight threads (41 minutes on seven for r29) and 21.2 GB. Its violation counts after
+each pass were 14,712, 1,513, 1,270, 30, 3, 3 and 0, against 13,707, 1,229, 881, 25, 1, 1 and 0 in r29. The routed wire
+length is 291,455 um (r29: 293,130 um) with 622,851 vias (607,836).
+
+3 ECO stage
+===========
+
+On extracted parasitics two setup checks missed, both at packet counters of the top level, and one net was over its slew
+limit at 25 pins:
+
+::
+
+    eco: 2 endpoint checks miss on extracted parasitics
+    eco: 25 pins over their slew limit, 1 drivers to swap
+    eco: swap place7978 to BUFx5_ASAP7_75t_SL
+
+``status[122]`` missed by 11.3 ps and ``status[121]`` by 4.4 ps. The path from ``status[117]`` runs through eleven gates of
+the counter's saturation compare, mostly OR3x1 in RVT with fanouts of four to six, placed in the hot spot of section 1. At
+global route the same path had +40.8 ps. Its data path takes 884 ps on extracted wires against 832 ps on the global route's
+estimate, and on the extracted wires the outputs of its OR3x1 gates carry up to 12 fF with slews up to 167 ps. The slow net
+is a clk_ring net from the ring's reset synchronizer to the status copy's registers, which ``place7978`` drives to 46 loads
+over 27 um of the hot spot.
+
+The ECO stage sized and swapped cells on the two paths, locked every other cell, and routed again. The router ripped up
+every net in its first passes, kept the wires of untouched nets, and stopped on an untouched flop after its second pass:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 482.
+    [INFO DRT-0199]   Number of violations = 445.
+    [ERROR DRT-1231] Pin u_pilot_track.theta_i\[13\]$_SDFF_PP1_/D does not have access point
+
+This is the fault of trial r11e of release 1.0, which the functional ECO avoids by removing every signal wire before its
+route (run r14). The ECO stage's repair route now does the same (commit 61b6723), and the stage was run again from the
+route stage's database.
+
+In the second attempt the repair resized cells on the two counter paths and added none, and legalization touched four
+nets. With every
+signal wire removed, the router started from the global routes and its counts after each pass equalled the route stage's
+(14,712, 1,513, 1,270, 30, 3, 3 and 0). Both setup checks were mended, but the swapped driver still left the clk_ring net
+over its slew limit at 9 of its pins, and the stage stopped on its own check:
+
+::
+
+    eco: slow setup         -11.29         16.3
+    eco: fast hold            2.71         2.71
+    eco: 0 endpoint checks miss and 9 pins are over their slew limit after the ECO, 25 before
+    Error: eco.tcl, 596 eco: the repaired database still misses
+
+The timing session mends a slow net only by moving its driver to a faster threshold voltage, and BUFx5 in SLVT was not
+enough for 46 loads over 27 um. The repair session now also runs repair_design when pins are still over their slew limit
+after the swaps, so that the net is buffered, and then routes as before. The third attempt ran the stage with that change.
