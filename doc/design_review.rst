@@ -316,3 +316,10 @@ C2    The plan put the standard cells' drop at r29's worst, 1.22%,     low      
       to 2.0 um off the bank's middle, which takes its VDD drop from
       1.9 mV to about 2.6 mV.
 ====  ===============================================================  ========  ============================================================  ============================================================
+
+Run r32 closed the derivative (``runs/r32_compact_first.rst``). On C1, the routed wire length is 291,443 um and the workload
+draws 48.16 mW. On C2, the traceback banks drop 3.05 mV (0.44%), and the worst point is 7.29 mV (1.04%) beside tb_ram2's
+clock gate, because the tree's root buffer no longer sits beside the clock port's buffer. One case that held in the review
+came out differently: hold repair put an HB4xp67 delay cell behind ``fft_valid`` and ``mac_tready``, so the FFT inputs keep
+66.1 ps and ``mac_tready`` 56.9 ps of setup at SS, against 145.4 ps and 114.6 ps in ``ersu_rx``, inside their budgets
+(integration notes, section 16).

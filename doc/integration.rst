@@ -505,3 +505,47 @@ Scan outputs, chains 1-15   367.8, 38.0        274.7, 38.9
 The FFT and MAC budgets are the same absolute times in both grades, so at 1.2 GHz the block keeps less of each period
 inside: the FFT inputs 52.3 ps and the MAC outputs 75.0 ps. A top that runs the grade must meet the same 330 ps and 470 ps
 outside the block at 833 ps.
+
+16 Release 1.5: the compact derivative
+======================================
+
+Release 1.5 adds ``ersu_rx_compact``, the block at 1.0625 GHz in a die of 19,607 um², 89.7% of the area of ``ersu_rx``,
+for a slot of at most 90%. It is built from the same RTL and constraints and has the same ports, registers, pin layers,
+widths, edges and order, so a top changes only the slot and the pin positions. The figures below come from its first run
+r32 (``runs/r32_compact_first.rst``), from its sign-off run, the project's checks of its final database and its views.
+
+- **Outline.** Die 177.120 x 110.700 um (1.6:1), core 173.340 x 106.920 um inset by 1.89 um on every side. The supply pins
+  are 22 VSS and 21 VDD straps of 1.6 um on M9, at 8 um per net with VSS centred 4.89 um and VDD 8.89 um from the die's
+  west edge, as in ``ersu_rx``.
+- **Pins.** The west pins span y 14.344 to 96.344 um (17.416 to 99.416 um in ``ersu_rx``) at the same 0.71 um pitch on M6,
+  the MAC pins y 46.544 to 64.144 um at 1.6 um on M6, the ring and test pins x 76.56 to 102.56 um on M5 at the middle of
+  the south edge, and each scan chain's pair at the middle of its strip of 11.556 um on M7. The views' comparison
+  (``make views-compare``, ``scripts/compare_lef.py --derivative``) checks the names, directions, layers, widths, edges and
+  order against ``ersu_rx``.
+- **Views.** ``build/ersu_rx_compact/views`` holds GDS, LEF, Liberty for each mode at SS and FF, netlists, SPEF and the
+  SDC of ``ersu_rx``, which the derivative shares, with SS/FF timing summaries.
+- **Clock.** Insertion delay 297.4 ps and skew 68.0 ps at SS over all 8,032 sinks, within 6 ps of ``ersu_rx``. The port
+  registers' skew is 28.7 ps (11.2 ps in ``ersu_rx``).
+- **Power.** 48.16 mW on the workload at TT, against the goal of 62.5 mW. The static drop is 1.04% on VSS and 0.80% on
+  VDD, within the block, so the top keeps about 2% of the 3%.
+- **Margins inside the block.** Setup +15.7 ps at SS and hold +2.45 ps at FF (+14.0 ps at TT).
+
+The worst port slacks measured inside the block are listed below in ps, setup at SS and hold at FF, against ``ersu_rx``.
+
+==========================  =================  =================
+Ports                       ersu_rx (r29)      ersu_rx_compact
+                                               (r32)
+==========================  =================  =================
+FFT inputs                  145.4, 7.6         66.1, 14.0
+FFT outputs                 164.3, 54.3        97.4, 63.0
+mac_tready                  114.6, 13.4        56.9, 22.2
+MAC outputs                 168.4, 46.6        162.6, 50.4
+Ring inputs                 4,132.4, 3.5       4,134.5, 10.7
+Ring outputs                4,016.5, 90.1      3,988.4, 93.1
+Scan inputs, chains 1-15    377.1, 8.3         299.1, 7.9
+Scan outputs, chains 1-15   367.8, 38.0        404.3, 43.3
+==========================  =================  =================
+
+The derivative's input ports keep less setup margin than those of ``ersu_rx``: hold repair put a delay cell (HB4xp67, 108 to
+136 ps at SS) behind ``fft_valid`` and ``mac_tready``, where ``ersu_rx`` has no hold cell and a BUFx2. Both still meet the
+330 ps and 470 ps budgets with 66.1 ps and 56.9 ps to spare, and a top that meets the budgets outside needs no change.

@@ -1144,3 +1144,35 @@ The 20 spare groups of section 9.15 keep their contents. The four groups at the 
 format control and the output stream follow their registers. The other 16 lie on a 4 x 4 grid at the centres of the core's
 sixteenths, 43.3 um by 26.7 um apart (45.8 um by 28.3 um in ``ersu_rx``), and a grid point over a macro or its halo moves to
 the nearest standard cell, as before.
+
+9.20 Results of the compact derivative
+--------------------------------------
+
+The derivative's first run (r32, ``runs/r32_compact_first.rst``) closed with the plan of section 9.19 unchanged. Global
+placement, the tree and global routing ran without overflow, with the worst setup paths within 4 ps of those of ``ersu_rx``
+at the same stage, and the detailed route ended with no violation after seven passes. On extracted wires two packet counter
+paths in the register ring's hot spot missed setup by up to 11.3 ps, and one clk_ring net was over its slew limit. The ECO
+stage mended them after two changes to its repair route (section 9.12): it removes every signal wire before the route, since
+with untouched wires kept the router lost an untouched flop's pin access (DRT-1231), and it buffers a net that is still too
+slow after its driver's swap. The grades find nothing to mend in that stage, and their databases through the clock tree are
+byte for byte those of release 1.4. The figures are compared with the plan below.
+
+===============================  ===================  ===================  ===================
+Figure                           ersu_rx (r29)        Plan                 ersu_rx_compact
+                                                                           (r32)
+===============================  ===================  ===================  ===================
+Utilization, floorplan and end   53.97%, 61.29%       60.38%, about 68.6%  60.38%, 68.55%
+Setup at SS                      +17.3 ps             About the same       +15.7 ps
+Hold at FF                       +3.47 ps             At least 0 ps        +2.45 ps
+Insertion delay, skew (SS)       303.1 ps, 66.8 ps    About 300, 67 ps     297.4 ps, 68.0 ps
+Power, workload at TT            48.24 mW             About 48.2 mW        48.16 mW
+Static drop, worst rail          1.22%                About 1.22%          1.04%
+Wire length                      293,130 um           About 293,000 um     291,443 um
+SLVT share                       9.7%                 About 10%            9.6%
+M2 share at global route         89.8%                About 95%            90.8%
+===============================  ===================  ===================  ===================
+
+The drop is lower than planned because the tree's root buffer (``clkbuf_0_clk_core``) was placed near the die centre and
+no longer beside the port buffer, which alone draws 6.29 mV (0.90%) on VSS. The worst point is now 7.29 mV (1.04%) beside
+tb_ram2's clock gate at (155.2, 91.5) um. Every figure is inside the specification's limits, and the die of 19,607 um² is
+inside its range for the derivative.

@@ -82,6 +82,9 @@ export POST_PDN_TCL      = $(ERSU_FLOW)/pdn_openings.tcl
 # Depth of the soft blockage in front of each macro's pins, beyond the halo
 export ERSU_PIN_STRIP    = 5.0
 
+# Scale of the south edge's pin spans against this core's width
+export ERSU_SOUTH_PIN_SCALE = 1.0
+
 # Scan flops replace the functional flops once the outline is fixed, so the
 # utilization above counts the synthesized cells
 export PRE_MACRO_PLACE_TCL = $(ERSU_FLOW)/scan_replace.tcl

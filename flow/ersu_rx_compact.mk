@@ -28,6 +28,12 @@ export ERSU_UTILIZATION  = 60.4
 # among them, so 3 um of each strip returns 511 um2 to the placer.
 export ERSU_PIN_STRIP    = 2.0
 
+# The ring pins and the scan chains' pins interleave on the south edge.
+# With the spans of ersu_rx, two chains' pairs changed places with ring pins
+# in the smaller core (r32), so the spans shrink with the core width,
+# 173.340 um against 183.276 um, and every pin keeps its order.
+export ERSU_SOUTH_PIN_SCALE = 0.94579
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -237,20 +237,25 @@ lassign [box_of [lindex $tb_rams 1]] - mac_y0 - mac_y1
 set mac_pins [concat [port_names mac_tdata*] [port_names {mac_tvalid mac_tlast mac_tready}]]
 spread_pins $mac_pins east M6 [expr {$mac_y0 + 2.0}] [expr {$mac_y1 - 2.0}]
 
-# South: ring and test control in the middle of the edge
+# South: ring and test control in the middle of the edge. The ring pins and
+# the scan pins interleave there, so their spans shrink with the core width
+# of a smaller level (ERSU_SOUTH_PIN_SCALE), which keeps the pin order.
+set south_scale $::env(ERSU_SOUTH_PIN_SCALE)
+set ring_half [expr {12.0 * $south_scale}]
 set ring_pins [concat clk_ring rst_ring_n [port_names ring_in*] [port_names ring_out*] scan_en test_mode]
 set ring_middle [expr {$core_x0 + 0.5 * $core_width}]
-spread_pins $ring_pins south M5 [expr {$ring_middle - 12.0}] [expr {$ring_middle + 12.0}]
+spread_pins $ring_pins south M5 [expr {$ring_middle - $ring_half}] [expr {$ring_middle + $ring_half}]
 
 # South: each scan chain's ends at the foot of its own strip of the core.
 # Chain 0, the clk_ring chain, ends beside the ring pins.
 set chains $::env(ERSU_SCAN_CHAINS)
 set strip [expr {$core_width / ($chains - 1)}]
-spread_pins {scan_in[0] scan_out[0]} south M5 [expr {$ring_middle + 12.0}] [expr {$ring_middle + 14.0}]
+spread_pins {scan_in[0] scan_out[0]} south M5 [expr {$ring_middle + $ring_half}] \
+  [expr {$ring_middle + $ring_half + 2.0 * $south_scale}]
 for {set chain 1} {$chain < $chains} {incr chain} {
   set strip_x0 [expr {$core_x0 + ($chain - 1) * $strip}]
   set strip_x1 [expr {$strip_x0 + $strip}]
   set strip_middle [expr {($strip_x0 + $strip_x1) / 2.0}]
   spread_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south M7 \
-    [expr {$strip_middle - 1.0}] [expr {$strip_middle + 1.0}]
+    [expr {$strip_middle - $south_scale}] [expr {$strip_middle + $south_scale}]
 }

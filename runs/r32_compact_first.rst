@@ -123,8 +123,7 @@ route (run r14). The ECO stage's repair route now does the same (commit 61b6723)
 route stage's database.
 
 In the second attempt the repair resized cells on the two counter paths and added none, and legalization touched four
-nets. With every
-signal wire removed, the router started from the global routes and its counts after each pass equalled the route stage's
+nets. With every signal wire removed, the router started from the global routes and its counts after each pass equalled the route stage's
 (14,712, 1,513, 1,270, 30, 3, 3 and 0). Both setup checks were mended, but the swapped driver still left the clk_ring net
 over its slew limit at 9 of its pins, and the stage stopped on its own check:
 
@@ -137,4 +136,68 @@ over its slew limit at 9 of its pins, and the stage stopped on its own check:
 
 The timing session mends a slow net only by moving its driver to a faster threshold voltage, and BUFx5 in SLVT was not
 enough for 46 loads over 27 um. The repair session now also runs repair_design when pins are still over their slew limit
-after the swaps, so that the net is buffered, and then routes as before. The third attempt ran the stage with that change.
+after the swaps, so that the net is buffered, and then routes as before. The third attempt ran the stage with that change
+(commit e4bfb43).
+
+In the third attempt repair_design split the slow net with one buffer, and the repair resized the cells of the two counter
+paths. The route again started from the global routes, with counts of 14,661, 1,450, 1,260, 14, 4, 4 and 0. The stage took
+51 minutes, and its report passed:
+
+::
+
+    eco: 9 pins over their slew limit after the swaps
+    eco: 8 nets touched (new 1 split 1 moved 6), 65625 signal wires removed
+    eco: 0 routing violations after the incremental route, 0 after the route stage
+    eco: slow setup         -11.29        15.74
+    eco: fast hold            2.71         2.45
+    eco: cells               68338        68339
+    eco: 0 endpoint checks miss and 0 pins are over their slew limit after the ECO, 25 before
+
+4 Sign-off
+==========
+
+``make signoff-level LEVEL=ersu_rx_compact THREADS=13 SIGNOFF_ARGS=--record`` then ran the sign-off command, the checks of
+the final database and the views. The sign-off command gave ``SIGNOFF PASS ersu_rx_compact: 27 passed``, with the lock check
+not applicable in the clone, which was not beside the locked copies:
+
+::
+
+    figures: bench_symbol_cycles=703 bench_acs_units=32 synth_cells=60116 die_area_um2=19607 core_area_um2=18534
+      cell_area_um2=9444.6 wire_length_um=2.9144e+05 power_mw=48.163 period_ns=0.941 setup_slack_ns=0.015741
+      hold_slack_ns=0.002446 ...
+    SIGNOFF PASS ersu_rx_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The main figures are compared with those of ``ersu_rx`` of release 1.4 below.
+
+===============================  ===================  ===================
+Figure                           ersu_rx (r29)        ersu_rx_compact
+                                                      (r32)
+===============================  ===================  ===================
+Die                              21,869 um²           19,607 um² (89.7%)
+Utilization, floorplan and end   53.97%, 61.29%       60.38%, 68.55%
+Cells after synthesis, placed    60,116, 66,342       60,116, 66,300
+Cell area at the end             9,444.5 um²          9,444.6 um²
+Setup at SS                      +17.3 ps             +15.7 ps
+Hold at FF, TT and SS            +3.47, +11.6,        +2.45, +14.0,
+                                 +22.3 ps             +28.0 ps
+Worst slew at SS                 303.6 ps             286 ps
+Power, workload at TT            48.24 mW             48.16 mW
+Static drop, worst rail          1.22% (VSS)          1.04% (VSS)
+Wire length, vias                293,130 um,          291,443 um,
+                                 607,836              622,643
+Router violations, DRC markers   0, 0                 0, 0
+===============================  ===================  ===================
+
+The static drop by group (``scripts/ir_groups.py``) is 7.29 mV (1.04%) on VSS and 5.60 mV (0.80%) on VDD at the standard
+cells, 7.12 mV (1.02%) at the soft-bit banks and 3.05 mV (0.44%) at the traceback banks. The traceback banks rose from
+0.46% as review finding C2 expected. The clock port's buffers no longer give the worst point: the tree's root buffer was
+placed near the die centre, the port buffer alone draws 6.29 mV, and the worst point lies beside tb_ram2's clock gate at
+(155.2, 91.5) um.
+
+5 Thread count
+==============
+
+Run r33 built the same commit with seven threads, the count that ``make signoff`` now pins for every level. Its placed,
+repaired and clock-tree databases are byte for byte r32's, and its global route gave the same figures (396,289 um, setup
+-1.80 ps, hold +10.01 ps). It was stopped in the first pass of its detailed route, whose running counts equalled r32's,
+because two detailed routes at once took 42 of the machine's 47 GB.

@@ -17,7 +17,7 @@ and the sign-off run's record check compares each later run with it. Run r17 wro
 ``r14_eco1.rst`` quotes them. Runs r22 and r23 wrote the figures of release 1.3, the base as ``ersu_rx`` and ECO 2 as
 ``ersu_rx_eco2``, and the release run r25 compared with them. The ``ersu_rx_eco2`` rows left the file when release 1.4 took
 ECO 2 into the RTL, and r29 and r30 wrote the figures of release 1.4's two grades, ``ersu_rx`` and ``ersu_rx_1g2``,
-with which the release run r31 compared.
+with which the release run r31 compared. Run r32 wrote those of the compact derivative, ``ersu_rx_compact``.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record
@@ -213,4 +213,22 @@ r31    a4a5d53   Release 1.4: fresh  +17.3 /   0          +3.47 /  0         0  
                  ersu_rx_1g2;
                  figures equal to
                  r29 and r30
+r32    a6d1cbd,  ersu_rx_compact,    +15.7     0          +2.45    0         0        9,445           r32_compact_first.rst
+       e4bfb43   first run: no                            ps
+                 overflow, route 0
+                 after 7 passes;
+                 ECO route stopped
+                 on DRT-1231, then
+                 on a slew net;
+                 mended with all
+                 wires removed and
+                 repair_design;
+                 SIGNOFF PASS
+r33    2636970   ersu_rx_compact at  -1.80     0.0033     +10.0    0         n/a      9,413 (tree)    r32_compact_first.rst
+                 7 threads: byte-    (GRT)                ps
+                 equal to r32                             (GRT)
+                 through the clock
+                 tree, equal global
+                 route; stopped in
+                 detailed route
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

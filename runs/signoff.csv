@@ -31,3 +31,19 @@ ersu_rx_1g2,symbol_cycles_over_budget,-65
 ersu_rx_1g2,synth_cells,55838
 ersu_rx_1g2,timed_endpoints,34254
 ersu_rx_1g2,wire_length_um,274010
+ersu_rx_compact,bench_acs_units,32
+ersu_rx_compact,bench_symbol_cycles,703
+ersu_rx_compact,cell_area_um2,9444.59
+ersu_rx_compact,core_area_um2,18533.5
+ersu_rx_compact,die_area_um2,19607.2
+ersu_rx_compact,excepted_endpoints,760
+ersu_rx_compact,exceptions,11
+ersu_rx_compact,hold_slack_ns,0.002446
+ersu_rx_compact,max_delays_ns,10.941
+ersu_rx_compact,period_ns,0.941
+ersu_rx_compact,power_mw,48.1631
+ersu_rx_compact,setup_slack_ns,0.015741
+ersu_rx_compact,symbol_cycles_over_budget,-65
+ersu_rx_compact,synth_cells,60116
+ersu_rx_compact,timed_endpoints,34253
+ersu_rx_compact,wire_length_um,291443

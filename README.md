@@ -21,35 +21,38 @@ and 9.18).
 
 ## Targets and results
 
-The table gives each target of the hand-off sheet against the two grades of release 1.4. The figures come from the release
-run r31, each from its sign-off run and the project's checks of its final database; they equal those of the closing runs
-r29 (`ersu_rx`) and r30 (`ersu_rx_1g2`) (`runs/runs.rst`). The grades share the RTL, outline and pins, and differ in the
-functional clk_core period and in the grade's synthesis script and setup repair margin (physical design, section 9.18).
+The table gives each target of the hand-off sheet against the two grades of release 1.4 and the compact derivative of
+release 1.5. The grades' figures come from the release run r31, each from its sign-off run and the project's checks of its
+final database, and equal those of the closing runs r29 (`ersu_rx`) and r30 (`ersu_rx_1g2`). The derivative's come from its
+first run r32, which is not yet part of a release run (`runs/runs.rst`). The grades share the RTL, outline and pins, and
+differ in the functional clk_core period and in the grade's synthesis script and setup repair margin (physical design,
+section 9.18). The derivative runs the RTL and constraints of `ersu_rx` in a die of 90% of the area (physical design,
+sections 9.19 and 9.20).
 
-| Target | Limit | `ersu_rx` (r31) | `ersu_rx_1g2` (r31) |
-|---|---|---|---|
-| clk_core setup, SS | 941 ps (`ersu_rx`) or 833 ps (`ersu_rx_1g2`), 28 ps uncertainty, 5% OCV | +17.3 ps, TNS 0, extracted, both modes | +38.3 ps, TNS 0, extracted, both modes |
-| Hold, SS, TT and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +22.3, +11.6 and +3.47 ps, both modes | +14.4, +8.8 and +1.85 ps, both modes |
-| clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner | met in both modes at every corner |
-| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles, bench workload | 703 cycles, bench workload |
-| Stalls | valid and ready dropped about 30% of the time, bit-exact | bit-exact on the RTL and the final netlist: fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol | the same figures, bit-exact on the RTL and the final netlist |
-| Pilot loop latency | at most 22 cycles | 20 cycles | 20 cycles (same RTL) |
-| Insertion delay, skew | at most 350 ps, 80 ps | 303.1 ps, 66.8 ps at SS | 306.1 ps, 72.9 ps at SS |
-| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | met at sign-off in every mode; port register skew 11.2 ps | met at sign-off in every mode; port register skew 25.0 ps |
-| SLVT share | at most 32% of cells | 9.7% of 66,342 cells | 14.2% of 61,656 cells |
-| Outline | rectangle 1.6:1, 54% starting utilization | die 187.056 x 116.910 um, core 183.276 x 113.130 um; 53.97% at the floorplan, 61.29% at the end | the same die and core; 53.53% at the floorplan, 59.87% at the end |
-| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 | the same |
-| Static IR drop | at most 3% per rail | VDD 1.02%, VSS 1.22% | VDD 1.07%, VSS 1.05% |
-| DRC, LVS | no class beyond a stock block's | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 46 of 228 windows; LVS clean |
-| Slew | 320 ps | 303.6 ps worst at SS | 305.9 ps worst at SS |
-| Power | goal of at most 62.5 mW on the workload at TT | 48.24 mW | 51.60 mW at 1.2 GHz |
-| Cells | about 50,000 (limit file: 100,000) | 60,116 after synthesis, 66,342 placed | 55,838 after synthesis, 61,656 placed |
-| Bench, coverage | every run bit-exact to the model; 90% lines and branches | 15 bench items pass; lines 100%, branches 99.8%; gate simulation passes on the final netlist | 15 bench items pass on the RTL; gate simulation passes on the final netlist |
-| Mutants | 85% over all modules, 70% in control | 28 of 30 and 19 of 20 caught | the same RTL and bench |
-| Four-state simulation | no unknown control output after reset | passes on the RTL (`scripts/fourstate_sim.py`) | the same RTL |
-| Scan shift | every chain shifts at 100 MHz | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist |
-| ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist | saturation bench on the RTL and the final netlist |
-| CI time | about 20 minutes | 502 s (8 min 22 s) for `.ci/run` in a clean clone of a4a5d53 with an empty HOME, beside the release run's views | the same run, which holds the flows of both grades |
+| Target | Limit | `ersu_rx` (r31) | `ersu_rx_1g2` (r31) | `ersu_rx_compact` (r32) |
+|---|---|---|---|---|
+| clk_core setup, SS | 941 ps (`ersu_rx`, `ersu_rx_compact`) or 833 ps (`ersu_rx_1g2`), 28 ps uncertainty, 5% OCV | +17.3 ps, TNS 0, extracted, both modes | +38.3 ps, TNS 0, extracted, both modes | +15.7 ps, TNS 0, extracted, both modes |
+| Hold, SS, TT and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +22.3, +11.6 and +3.47 ps, both modes | +14.4, +8.8 and +1.85 ps, both modes | +28.0, +14.0 and +2.45 ps, both modes |
+| clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner | met in both modes at every corner | met in both modes at every corner |
+| Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles, bench workload | 703 cycles, bench workload | 703 cycles, bench workload |
+| Stalls | valid and ready dropped about 30% of the time, bit-exact | bit-exact on the RTL and the final netlist: fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol | the same figures, bit-exact on the RTL and the final netlist | the same figures, bit-exact on the RTL and the final netlist |
+| Pilot loop latency | at most 22 cycles | 20 cycles | 20 cycles (same RTL) | 20 cycles (same RTL) |
+| Insertion delay, skew | at most 350 ps, 80 ps | 303.1 ps, 66.8 ps at SS | 306.1 ps, 72.9 ps at SS | 297.4 ps, 68.0 ps at SS |
+| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | met at sign-off in every mode; port register skew 11.2 ps | met at sign-off in every mode; port register skew 25.0 ps | met at sign-off in every mode; port register skew 28.7 ps |
+| SLVT share | at most 32% of cells | 9.7% of 66,342 cells | 14.2% of 61,656 cells | 9.6% of 66,300 cells |
+| Outline | rectangle 1.6:1; 54% starting utilization (the derivative: die of 19,480 to 19,680 um²) | die 187.056 x 116.910 um, core 183.276 x 113.130 um; 53.97% at the floorplan, 61.29% at the end | the same die and core; 53.53% at the floorplan, 59.87% at the end | die 177.120 x 110.700 um (19,607 um²), core 173.340 x 106.920 um; 60.38% at the floorplan, 68.55% at the end |
+| Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 | the same | the same |
+| Static IR drop | at most 3% per rail | VDD 1.02%, VSS 1.22% | VDD 1.07%, VSS 1.05% | VDD 0.80%, VSS 1.04% |
+| DRC, LVS | no class beyond a stock block's | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 44 windows; LVS clean |
+| Slew | 320 ps | 303.6 ps worst at SS | 305.9 ps worst at SS | 286 ps worst at SS |
+| Power | goal of at most 62.5 mW on the workload at TT | 48.24 mW | 51.60 mW at 1.2 GHz | 48.16 mW |
+| Cells | about 50,000 (limit file: 100,000) | 60,116 after synthesis, 66,342 placed | 55,838 after synthesis, 61,656 placed | 60,116 after synthesis, 66,300 placed |
+| Bench, coverage | every run bit-exact to the model; 90% lines and branches | 15 bench items pass; lines 100%, branches 99.8%; gate simulation passes on the final netlist | 15 bench items pass on the RTL; gate simulation passes on the final netlist | 15 bench items pass; lines 100%, branches 99.8%; gate simulation passes on the final netlist |
+| Mutants | 85% over all modules, 70% in control | 28 of 30 and 19 of 20 caught | the same RTL and bench | 28 of 30 and 19 of 20 caught |
+| Four-state simulation | no unknown control output after reset | passes on the RTL (`scripts/fourstate_sim.py`) | the same RTL | the same RTL |
+| Scan shift | every chain shifts at 100 MHz | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist |
+| ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist | saturation bench on the RTL and the final netlist | saturation bench on the final netlist (311 s) |
+| CI time | about 20 minutes | 502 s (8 min 22 s) for `.ci/run` in a clean clone of a4a5d53 with an empty HOME, beside the release run's views | the same run, which holds the flows of both grades | 582 s for `.ci/run` in a clean clone of 61b6723, with the flows of all three levels, beside the derivative's ECO route |
 
 ## Releases
 
@@ -64,9 +67,10 @@ testbench, such a rebuild fails the lock check alone, because its own testbench 
 | 1.2 | e27af2e | ECO 1 in the RTL and a clock gate in front of each SRAM (48.0 mW against 67.5 mW) | `make signoff` | `runs/release_1_2.rst` |
 | 1.3 | 63c9825 | A base with 594 spare cells and ECO 2 on it in metal only: ID 0xE502 and CTRL bit 15 | `make signoff`, then `make eco2-signoff` | `runs/release_1_3.rst` |
 | 1.4 | a4a5d53 | ECO 2 in the RTL, and the 1.2 GHz grade `ersu_rx_1g2` at 833 ps | `make signoff` (both grades) | `runs/release_1_4.rst` |
+| 1.5 | in progress on main | The compact derivative `ersu_rx_compact` in 90% of the area | `make signoff` (all three levels) | not yet made |
 
-`runs/signoff.csv` holds the recorded sign-off figures of both grades (`SIGNOFF_ARGS=--record`), and the record check of
-each later sign-off run compares with them.
+`runs/signoff.csv` holds the recorded sign-off figures of both grades (r29, r30) and of the derivative (r32)
+(`SIGNOFF_ARGS=--record`), and the record check of each later sign-off run compares with them.
 
 ## Tools
 
