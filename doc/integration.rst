@@ -521,7 +521,10 @@ r32 (``runs/r32_compact_first.rst``), from its sign-off run, the project's check
   the MAC pins y 46.544 to 64.144 um at 1.6 um on M6, the ring and test pins x 76.56 to 102.56 um on M5 at the middle of
   the south edge, and each scan chain's pair at the middle of its strip of 11.556 um on M7. The views' comparison
   (``make views-compare``, ``scripts/compare_lef.py --derivative``) checks the names, directions, layers, widths, edges and
-  order against ``ersu_rx``.
+  order against ``ersu_rx``. In r32 the south edge fails it: three pairs of neighbouring pins changed places (``scan_out[7]``
+  and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]`` and ``scan_out[9]``). The next build shrinks the south
+  spans with the core width, which puts the ring and test pins at x 77.21 to 101.80 um and keeps the order, so a top should
+  take the south pin positions from that build's LEF.
 - **Views.** ``build/ersu_rx_compact/views`` holds GDS, LEF, Liberty for each mode at SS and FF, netlists, SPEF and the
   SDC of ``ersu_rx``, which the derivative shares, with SS/FF timing summaries.
 - **Clock.** Insertion delay 297.4 ps and skew 68.0 ps at SS over all 8,032 sinks, within 6 ps of ``ersu_rx``. The port

@@ -1048,11 +1048,16 @@ Edge   Ports                    Count  Span in the derivative              Pitch
 West   fft_*, clk_core,         115    y 14.344 to 96.344 (82 um)          0.71 um     M6: 0.064 um pitch, 0.032 um
        rst_core_n                                                                      wide, so 11 tracks a pin
 East   mac_*                    11     y 46.544 to 64.144 (17.6 um)        1.6 um      M6, 25 tracks a pin
-South  ring, test control,      24     x 76.56 to 102.56 at the middle     1.09 um     M5: 0.048 um pitch, 0.024 um
-       scan chain 0                    of the edge                                     wide, 22 tracks a pin
-South  scan chains 1 to 15      30     The middle 2 um of each of 15       1.0 um      M7: 0.064 um pitch, 0.032 um
-                                       strips of 11.556 um (12.218 um)                 wide
+South  ring, test control,      24     x 77.21 to 101.80 at the middle     1.03 um     M5: 0.048 um pitch, 0.024 um
+       scan chain 0                    of the edge                                     wide, 21 tracks a pin
+South  scan chains 1 to 15      30     The middle 1.89 um of each of 15    0.95 um     M7: 0.064 um pitch, 0.032 um
+                                       strips of 11.556 um (12.218 um)                 wide, 14 tracks a pin
 =====  =======================  =====  ==================================  ==========  ===============================
+
+On the south edge the ring pins and the scan chains' pins interleave. Their spans (24 um for the ring block, 2 um for
+each chain's pair) shrink with the core width, by 173.340 / 183.276 (``ERSU_SOUTH_PIN_SCALE``), so that every pin keeps its
+place in the order of ``ersu_rx``. The plan first kept the spans of ``ersu_rx``, and in r32 two chains' pairs then changed
+places with ring pins (section 9.20).
 
 The FFT pins lie on M6 at the die edge in front of chan_ram, which obstructs M1 to M4, and their wires cross the memory on
 M6 to the first rows 22.6 um from the edge (1.89 um of inset, 16.72 um of memory, 2 um of halo and 2 um of strip), against
@@ -1171,6 +1176,12 @@ Wire length                      293,130 um           About 293,000 um     291,4
 SLVT share                       9.7%                 About 10%            9.6%
 M2 share at global route         89.8%                About 95%            90.8%
 ===============================  ===================  ===================  ===================
+
+The south edge broke the pin order of ``ersu_rx``. With the spans of ``ersu_rx`` in the narrower core, the pair of chain 7
+lies across the start of the ring block and that of chain 9 across its end. Three pairs of neighbours changed places:
+``scan_out[7]`` and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]`` and ``scan_out[9]``. ``make
+views-compare`` found it (``south edge: pin order differs from position 13``), and the spans now shrink with the core width
+(section 9.19.3). The derivative has not yet been built again with that change.
 
 The drop is lower than planned because the tree's root buffer (``clkbuf_0_clk_core``) was placed near the die centre and
 no longer beside the port buffer, which alone draws 6.29 mV (0.90%) on VSS. The worst point is now 7.29 mV (1.04%) beside

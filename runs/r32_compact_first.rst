@@ -194,10 +194,48 @@ cells, 7.12 mV (1.02%) at the soft-bit banks and 3.05 mV (0.44%) at the tracebac
 placed near the die centre, the port buffer alone draws 6.29 mV, and the worst point lies beside tb_ram2's clock gate at
 (155.2, 91.5) um.
 
-5 Thread count
+5 Project's checks and views
+============================
+
+Every check of the final database passed with its self-test: SLVT 9.6% of 66,300 cells, utilization 60.38% at the floorplan
+(target 60.4% +/- 0.5) and 68.55% at the end, the floorplan check, the hold and branch-metric net slack at both corners, the
+port slack at both corners, and the insertion delay of 297.4 ps with 68.0 ps of skew over 8,032 sinks. The scan shift
+simulation passed on the final netlist (16 chains, 8,223 flops, 1,098 clocks, 145 s) and failed on its broken copy as it must.
+The saturation bench passed on the final netlist (311 s). The stall run passed on the RTL and on the final netlist with the
+figures of ``ersu_rx`` (703 cycles per symbol on the workload, 862.0 and 860.3 on the two stall seeds, 631 s for the six
+runs), and its self-test failed on the planted fault as it must. The final database holds 4,425 hold buffers (4,295 in r29),
+1,712 clock tree cells (1,726), 2,788 repair buffers (2,953) and the 715 spare cells.
+
+``make views-level`` built every view and read each back (180 signal pins in the LEF and in each Liberty model, the netlist
+with both SPEF files). The port slacks at SS and FF are in the integration notes, section 16. The FFT inputs keep 66.1 ps
+and ``mac_tready`` 56.9 ps of setup, against 145.4 ps and 114.6 ps in r29, because hold repair put an HB4xp67 delay cell
+behind ``fft_valid`` and ``mac_tready``.
+
+The comparison of the derivative's LEF with that of ``ersu_rx`` (``scripts/compare_lef.py --derivative``) failed:
+
+::
+
+    compare_lef: south edge: pin order differs from position 13
+    compare_lef: FAIL 1 differences
+
+Every pin keeps its name, direction, layer, width and edge, and the west and east edges keep their order. On the south edge
+three pairs of neighbours changed places: ``scan_out[7]`` and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]``
+and ``scan_out[9]``. The ring block keeps its 24 um at the middle of a narrower edge, while the chains' strips narrow from
+12.218 um to 11.556 um, so the pairs of chains 7 and 9 now straddle its ends. The floorplan now shrinks the south spans with
+the core width (``ERSU_SOUTH_PIN_SCALE``, commit d381768), which r32 does not have.
+
+6 Thread count
 ==============
 
 Run r33 built the same commit with seven threads, the count that ``make signoff`` now pins for every level. Its placed,
 repaired and clock-tree databases are byte for byte r32's, and its global route gave the same figures (396,289 um, setup
 -1.80 ps, hold +10.01 ps). It was stopped in the first pass of its detailed route, whose running counts equalled r32's,
 because two detailed routes at once took 42 of the machine's 47 GB.
+
+7 Not run
+=========
+
+The RTL checks of ``make signoff`` (four-state simulation, pilot loop latency, saturation bench on the RTL) did not run in
+this make run; the RTL is that of release 1.4, and the CI dry run of commit 61b6723 ran them. The run is not a fresh clone of
+one commit: the ECO stage ran with the repair route of commit e4bfb43, and the derivative has not been built with the south
+pin spans of commit d381768.

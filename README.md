@@ -12,7 +12,8 @@ in `doc/interface.rst`, the physical design is in `doc/physical.rst` and the rev
 
 ![Routed layout of ersu_rx_1g2, release run r31 (drawn the same from r30)](runs/routed_1g2.png)
 
-Main builds release 1.5, which is in progress and not signed off. The last signed-off release is 1.4 at commit a4a5d53
+Main builds release 1.5, which is in progress and not signed off. Its derivative signed off in its first run (r32), but
+its south pins do not keep the order of `ersu_rx`, which the floorplan now corrects for the next build (`signoff/pending`). The last signed-off release is 1.4 at commit a4a5d53
 (`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit: one fresh clone of that commit, beside the locked
 copies and with an empty build folder and HOME, gave `SIGNOFF PASS` for both grades in `make signoff` and in
 `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so that ID reads 0xE502 and CTRL bit 15
