@@ -325,19 +325,19 @@ ECO                  ``flow/eco.tcl`` in three sessions. The first extracts the 
                      one by one to a slower Vt; a swap stays only if the endpoint gains, no setup check falls below 0 ps
                      or below its start, no other hold check worsens and no pin goes over its slew limit (used in r09
                      and r11). With no miss and no swap it copies the database unchanged. The second session applies the
-                     swaps. For misses that remain it repairs with new cells (setup margin 0 ps, hold margin 10 ps),
-                     legalizes with the unchanged cells locked, routes incrementally, runs the router again after a pin
-                     access stop (DRT-1231) with that pin's wire removed, and fails on any router violation. The third
-                     extracts the result, logs each endpoint under the flow's margins with its slack before and after,
-                     and fails if any check misses or any pin is over its slew limit. The session that routes never
-                     extracts, because extraction drops the router's patches. The path with new cells has not completed
-                     on this design: on r07's database it stopped on DRT-1231 in the router's third pass, and in r09 it
-                     was stopped after two passes of about 13 minutes each, which left 694 and then 546 router
-                     violations, most of them M1 and M2 spacing. In the trial r11e, with the locking and the retry, no
-                     unchanged cell moved, but the router stopped on DRT-1231 at untouched scan inputs in its second
-                     iteration three times, with more violations after each restart (677, 1,222, 1,771), and was stopped
-                     (``runs/r11e_eco_route_trial.rst``). A hold miss that the swaps cannot mend therefore stops the
-                     stage
+                     swaps. For misses that remain, or pins still over their slew limit, it buffers slow nets
+                     (repair_design) and repairs with new cells (setup margin 0 ps, hold margin 10 ps), legalizes with
+                     the unchanged cells locked, removes every signal wire, routes again from the global routes, runs
+                     the router again after a pin access stop (DRT-1231) with that pin's wire removed, and fails on any
+                     router violation. The third extracts the result, logs each endpoint under the flow's margins with
+                     its slack before and after, and fails if any check misses or any pin is over its slew limit. The
+                     session that routes never extracts, because extraction drops the router's patches. Until release
+                     1.5 the route kept the wires of untouched nets, and it never completed: on r07's database it
+                     stopped on DRT-1231 in the router's third pass, in r09 it was stopped after two passes with 694
+                     and 546 router violations, in the trial r11e it stopped on DRT-1231 at untouched scan inputs three
+                     times (``runs/r11e_eco_route_trial.rst``), and in r32 on an untouched flop after passes of 482
+                     and 445 violations. With every signal wire removed, r32's route followed the route stage's
+                     counts and ended clean, in a stage of 51 minutes (``runs/r32_compact_first.rst``)
 Finish               The M8 and M9 straps get the extraction rules' resistance (8.4e-3 and 8.9e-3 ohm/um), because the
                      platform gives them none and the power grid analysis stops without it. Extraction, reports and
                      the GDS
@@ -1181,7 +1181,8 @@ The south edge broke the pin order of ``ersu_rx``. With the spans of ``ersu_rx``
 lies across the start of the ring block and that of chain 9 across its end. Three pairs of neighbours changed places:
 ``scan_out[7]`` and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]`` and ``scan_out[9]``. ``make
 views-compare`` found it (``south edge: pin order differs from position 13``), and the spans now shrink with the core width
-(section 9.19.3). The derivative has not yet been built again with that change.
+(section 9.19.3). A floorplan of the derivative with that change keeps the order (its abstract passes the comparison), but
+the derivative has not yet been built through the whole flow with it.
 
 The drop is lower than planned because the tree's root buffer (``clkbuf_0_clk_core``) was placed near the die centre and
 no longer beside the port buffer, which alone draws 6.29 mV (0.90%) on VSS. The worst point is now 7.29 mV (1.04%) beside

@@ -222,7 +222,10 @@ Every pin keeps its name, direction, layer, width and edge, and the west and eas
 three pairs of neighbours changed places: ``scan_out[7]`` and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]``
 and ``scan_out[9]``. The ring block keeps its 24 um at the middle of a narrower edge, while the chains' strips narrow from
 12.218 um to 11.556 um, so the pairs of chains 7 and 9 now straddle its ends. The floorplan now shrinks the south spans with
-the core width (``ERSU_SOUTH_PIN_SCALE``, commit d381768), which r32 does not have.
+the core width (``ERSU_SOUTH_PIN_SCALE``, commit d381768), which r32 does not have. A floorplan of the derivative with that
+change, built to the floorplan stage only, keeps the order: the abstract written from its database passes the comparison
+with r31's LEF. The floorplan of ``ersu_rx`` built with the same scripts is byte for byte that of release 1.4, and both
+grades' databases up to the clock tree built from commit e4bfb43 are byte for byte those of commit a4a5d53.
 
 6 Thread count
 ==============

@@ -53,7 +53,7 @@ sections 9.19 and 9.20).
 | Four-state simulation | no unknown control output after reset | passes on the RTL (`scripts/fourstate_sim.py`) | the same RTL | the same RTL |
 | Scan shift | every chain shifts at 100 MHz | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist |
 | ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist | saturation bench on the RTL and the final netlist | saturation bench on the final netlist (311 s) |
-| CI time | about 20 minutes | 502 s (8 min 22 s) for `.ci/run` in a clean clone of a4a5d53 with an empty HOME, beside the release run's views | the same run, which holds the flows of both grades | 582 s for `.ci/run` in a clean clone of 61b6723, with the flows of all three levels, beside the derivative's ECO route |
+| CI time | about 20 minutes | 502 s (8 min 22 s) for `.ci/run` in a clean clone of a4a5d53 with an empty HOME, beside the release run's views | the same run, which holds the flows of both grades | 522 s (8 min 42 s) for `.ci/run` in a clean clone of c4d9819 with an empty HOME, with the flows of all three levels |
 
 ## Releases
 
