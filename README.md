@@ -1,24 +1,24 @@
 # ersu_rx
 
 ersu_rx is the 802.11ax extended-range single-user (ER SU) receive path of a four-chain station SoC, hardened flat on ASAP7.
-It takes frequency-domain tones from the FFT, estimates the channel of each of four antennas, combines them, tracks the pilot
-phase and slope, demaps BPSK and QPSK with optional DCM, deinterleaves and decodes the BCC code with a 64-state Viterbi decoder,
-and sends the decoded bytes to the MAC on an 8-bit AXI4-Stream. Configuration and status use a register ring on its own 100 MHz
-clock. The block comes in two speed grades from the same RTL, in the same outline and with the same pins: `ersu_rx` runs
-clk_core at 1.0625 GHz and `ersu_rx_1g2` at 1.2 GHz. Release 1.5 adds `ersu_rx_compact`, which runs at 1.0625 GHz in a die
-of 90% of the area with the same pins (physical design, section 9.19). The specification is `doc/spec.rst`, the ports, framing and registers are
-in `doc/interface.rst`, the physical design is in `doc/physical.rst` and the review findings with their covering tests are in
-`doc/design_review.rst`.
+It takes frequency-domain tones from the FFT, estimates the channel of each of four antennas, combines them, tracks the
+pilot phase and slope, demaps BPSK and QPSK with optional DCM, deinterleaves and decodes the BCC code with a 64-state
+Viterbi decoder, and sends the decoded bytes to the MAC on an 8-bit AXI4-Stream. Configuration and status use a register
+ring on its own 100 MHz clock. The block comes in two speed grades from the same RTL, in the same outline and with the same
+pins: `ersu_rx` runs clk_core at 1.0625 GHz and `ersu_rx_1g2` at 1.2 GHz. Release 1.5 adds `ersu_rx_compact`, which runs at
+1.0625 GHz in a die of 90% of the area with the same pins (physical design, section 9.19). The specification is
+`doc/spec.rst`, the ports, framing and registers are in `doc/interface.rst`, the physical design is in `doc/physical.rst`
+and the review findings with their covering tests are in `doc/design_review.rst`.
 
 ![Routed layout of ersu_rx_1g2, release run r31 (drawn the same from r30)](runs/routed_1g2.png)
 
-Main builds release 1.5, which is in progress and not signed off. Its derivative signed off in its first run (r32), but
-its south pins do not keep the order of `ersu_rx`, which the floorplan now corrects for the next build (`signoff/pending`). The last signed-off release is 1.4 at commit a4a5d53
-(`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit: one fresh clone of that commit, beside the locked
-copies and with an empty build folder and HOME, gave `SIGNOFF PASS` for both grades in `make signoff` and in
-`signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so that ID reads 0xE502 and CTRL bit 15
-flags a saturated packet counter (interface, section 7), and adds the grade `ersu_rx_1g2` (physical design, sections 9.17
-and 9.18).
+Main builds release 1.5, which is in progress and not signed off. Its derivative signed off in its first run (r32), but its
+south pins do not keep the order of `ersu_rx`, which the floorplan now corrects for the next build (`signoff/pending`). The
+last signed-off release is 1.4 at commit a4a5d53 (`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit:
+one fresh clone of that commit, beside the locked copies and with an empty build folder and HOME, gave `SIGNOFF PASS` for
+both grades in `make signoff` and in `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so
+that ID reads 0xE502 and CTRL bit 15 flags a saturated packet counter (interface, section 7), and adds the grade
+`ersu_rx_1g2` (physical design, sections 9.17 and 9.18).
 
 ## Targets and results
 
