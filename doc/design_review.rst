@@ -27,7 +27,7 @@ R2    A chan_ram read is followed by a hold. With ce low the macro     high     
                                                                                  (section 5 below, W5).
 R3    Two ring writes inside one packet while the core waits for a     high      Four-phase request and acknowledge with a stable ring-side    ring run with back-to-back writes; resets run with each
       boundary. A toggle scheme returns to 0 and a core reset then               snapshot, repeated after every transfer. The core copies      reset alone and a write and read back afterwards; sign-off
-      never sees an edge.                                                        into a shadow and applies it at a packet boundary.            crossings
+      never sees an edge.                                                        into a shadow and applies it once the port is idle.           crossings
 R4    On the upper 106-tone allocation, on HE-SIG-A and at DCM row     high      Bank by data-tone parity. A step whose two LLRs share a bank  formats run; model enumeration of bank use for every
       wraps, both LLRs of a trellis step sit in one single-port                  takes a second cycle with the ACS array idle (worst case      format; RTL assertion of one access per soft_ram per cycle
       soft_ram.                                                                  204 cycles for a 106-tone QPSK symbol).

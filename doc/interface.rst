@@ -77,11 +77,12 @@ Core alone         The packet in progress is lost without ``mac_tlast``. The    
                    configuration shadow returns to the defaults. After the       flight as the reset began can still land early in the reset
                    reset, ``fft_ready`` stays low until one configuration        (below). The status registers and CTRL bit 15 then keep their
                    transfer from the ring has been received and applied.         values until the first status transfer after the reset, which
-                                                                                 brings the core's cleared counters within about ten ring
-                                                                                 cycles. Bit 15 then reads 0.
+                                                                                 lands within about ten ring cycles. A core reset clears
+                                                                                 every status field: the four counters, SIG-A1, SIG-A2
+                                                                                 and DATA_SYMBOLS. Bit 15 then reads 0.
 Ring alone         Decoding goes on with the configuration in use. The next      Registers return to their defaults. Frames in flight during
                    configuration transfer brings the ring's default values,      the reset are lost (section 6). Status registers and CTRL bit
-                   which the core applies at the next packet boundary.           15 read 0 until the next status transfer fills them again
+                   which the core applies as any other write (section 7).        15 read 0 until the next status transfer fills them again
                                                                                  with the core's values.
 =================  ============================================================  ============================================================
 
@@ -125,8 +126,8 @@ yet (section 5), and at no other tone of a data symbol except through the hold.
 
 The FFT needs the allocation and the HE-LTF size of an ER SU packet before it can place the HE-LTF and data windows. The block
 decodes HE-SIG-A and, before it takes the first HE-LTF tone, raises either ``fft_fmt_valid`` with ``fft_fmt_ru106`` and
-``fft_fmt_gi_ltf``, or ``fft_fmt_drop``. Either stays high until two cycles after the transfer that carries ``fft_last``. The FFT must wait for one of them
-before it processes the HE-LTF. After ``fft_fmt_drop`` it may end the packet early with any tone that carries ``fft_last``. The block
+``fft_fmt_gi_ltf``, or ``fft_fmt_drop``. Either stays high through the second cycle after the transfer that carries ``fft_last``
+and is low from the third, also while the pipeline is held. The FFT must wait for one of them before it processes the HE-LTF. After ``fft_fmt_drop`` it may end the packet early with any tone that carries ``fft_last``. The block
 takes every tone up to ``fft_last`` without output and counts the packet in the status registers.
 
 HE-SIG-A symbols are numbered 0 to 3. A packet is dropped when HE-SIG-A symbol 1 is not QBPSK (the packet is not ER SU), when the HE-SIG-A CRC fails, or when a field is
@@ -148,8 +149,8 @@ Remaining bits are discarded. Bytes of one packet are never interleaved with tho
 - while the core is in reset, and after a core reset until the first configuration transfer has been applied;
 - in any cycle in which the pipeline hold is active and the input register is full;
 - at the first tone of a HE-SIG-A or data symbol while no soft-bit half is free for it;
-- at the first tone of a HE-SIG-A or data symbol until 18 cycles without hold have passed since the previous symbol's last pilot
-  entered the input register;
+- at the first tone of a HE-SIG-A or data symbol, so that it is transferred at the earliest 18 cycles after the transfer of the
+  previous symbol's last pilot, plus one cycle for every cycle with hold in between;
 - at the first HE-LTF tone until HE-SIG-A has been decoded and the packet accepted or dropped;
 - while the input register is full in the two cycles after an RL-SIG tone is taken, so that RL-SIG tones are taken at most
   once every three cycles;
@@ -208,9 +209,10 @@ Address  Name             Type  Reset     Description
 0x00     ID               RO    0xE502    Block identifier
 0x01     CTRL             RW    0x0001    Bit 0: receiver enable. Bit 15, read-only: a packet counter is at
                                           0xFFFF. Bits 14 to 1 read 0
-0x02     LLR              RW    0x0008    Bits 3:0: LLR shift
+0x02     LLR              RW    0x0008    Bits 3:0: LLR shift. Bits 15:4 read 0
 0x03     GAIN_FLOOR       RW    0x0000    Tones whose combined gain is below this value give zero LLRs
-0x04     LOOP             RW    0x0659    Bits 2:0 phase Kp shift, 5:3 phase Ki shift, 8:6 slope Kp shift, 11:9 slope Ki shift
+0x04     LOOP             RW    0x0659    Bits 2:0 phase Kp shift, 5:3 phase Ki shift, 8:6 slope Kp shift, 11:9 slope Ki
+                                          shift. Bits 15:12 read 0
 0x10     PKT_OK           RO    0x0000    ER SU packets decoded
 0x11     PKT_NOT_ERSU     RO    0x0000    Packets dropped because HE-SIG-A symbol 1 was not QBPSK
 0x12     PKT_CRC_FAIL     RO    0x0000    Packets dropped on the HE-SIG-A CRC
@@ -261,8 +263,9 @@ Release  Difference
          release 1.4
 =======  ===================================================================================================
 
-The read-write registers are held on the ring side and reach the core through the configuration transfer. A write takes effect in
-the core at the first packet boundary after the next completed transfer, which takes at most about ten ring cycles. The read-only
+The read-write registers are held on the ring side and reach the core through the configuration transfer. A write takes effect in the core
+once the next transfer has completed, which takes at most about ten ring cycles, and no packet has been in progress at the FFT
+port for 63 consecutive cycles without hold. The read-only
 registers are a copy of the core's status, renewed by a status transfer after every packet and after a core reset.
 
 8 Requests that meet on one resource
@@ -276,8 +279,10 @@ Case                                            Outcome
 Ring write to a read-only status register       No effect. The status copy is renewed only by status transfers.
 while a status transfer updates it
 Two ring writes to one register inside a        The core applies the value that was in the ring register when the last transfer
-packet                                          before the packet boundary took its snapshot. Earlier values may never be applied.
-Configuration transfer ends mid-packet          The shadow takes the snapshot, and the core applies it at the next packet boundary.
+packet                                          before it applies the shadow took its snapshot (section 7). Earlier values may
+                                                never be applied.
+Configuration transfer ends mid-packet          The shadow takes the snapshot, and the core applies it once no packet has been in
+                                                progress for 63 consecutive cycles without hold.
 LTF read-modify-write on one channel entry      The RL-SIG tone is read, its read data registered and the average written in three
                                                 cycles, and the next tone is not taken in between, so no other access reaches
                                                 chan_ram.

@@ -305,8 +305,9 @@ missing tone while the hold lasts, and after a MAC stall it is full, so ``fft_re
 entries. The decoder gives at most one byte every eight cycles, so the two cycles between ``mac_tready`` falling at the port and
 the hold taking effect add at most one byte.
 
-A symbol is admitted at its first tone only when the soft-bit half it will be written to has been read completely, and only after 18
-cycles without hold since the previous symbol's last pilot. The second rule keeps the pilot loop's latency fixed in pipeline cycles
+A symbol is admitted at its first tone only when the soft-bit half it will be written to has been read completely, and not
+earlier than 18 cycles after the transfer of the previous symbol's last pilot, plus the cycles with hold in between (interface,
+section 5). The second rule keeps the pilot loop's latency fixed in pipeline cycles
 when a MAC stall falls into the gap between symbols.
 
 7.2 Throughput
@@ -340,8 +341,8 @@ CORDIC units and the decoder are the units above their planned sizes.
 7.4 Pilot loop latency
 ----------------------
 
-Pilots of symbol n correct symbol n+1. The first tone of symbol n+1 enters the input register at least 18 cycles after the last
-pilot of symbol n, and the update must reach the rotator within 22 cycles of that pilot entering the input register. The budget is
+Pilots of symbol n correct symbol n+1. The first tone of symbol n+1 enters the input register at least 18 cycles without hold
+after the last pilot of symbol n did (interface, section 5), and the update must reach the rotator within 22 cycles of that pilot entering the input register. The budget is
 listed below, counted from the cycle in which the last pilot is in the input register.
 
 ==========================================================  ======
@@ -385,7 +386,7 @@ from the same copy.
 Configuration crosses from the ring to the core by a four-phase request and acknowledge. The ring side loads a snapshot of the
 read-write registers, raises the request and keeps the snapshot stable until the acknowledge returns. The core side copies the
 snapshot into a shadow register a fixed number of cycles after it sees the synchronized request, acknowledges, and applies the
-shadow at a packet boundary. After a core reset the first transfer is applied at once. The handshake runs again after every
+shadow once the FFT port has been idle for 63 cycles without hold (interface, section 7). After a core reset the first transfer is applied at once. The handshake runs again after every
 completed transfer, so it recovers from a reset of either side without help. Status crosses from the core to the ring in the same
 way, after every packet and after a core reset. The request and acknowledge lines pass through two-stage synchronizers, and the data
 words are sampled only while the request holds them stable. CTRL bit 15 is decoded from the ring side's copy of the status,

@@ -62,8 +62,8 @@ of the following applies in the cycle in which it is presented.
 - ``cfg_ready`` was low.
 - The input register is full and the hold is active, or the input register is full and a gap cycle is pending.
 - The next tone is a packet's first tone and ``cfg.enable`` was low.
-- The next tone is the first tone of a HE-SIG-A or data symbol and ``soft_free`` was low, or fewer than 18 unheld cycles
-  have passed since the last pilot of the previous HE-SIG-A or data symbol entered the input register.
+- The next tone is the first tone of a HE-SIG-A or data symbol and ``soft_free`` was low, or the 18-cycle count of the
+  admission rule (interface, section 5) has not yet run out.
 - The next tone is the first HE-LTF tone and ``fmt_done`` was low.
 - The next tone is a symbol's first tone and the last tone of an RL-SIG or 2x HE-LTF symbol is still in the input
   register or its gap cycle is still pending.
@@ -90,7 +90,7 @@ into the logic before them. This adds no cycle, so the timing of section 6.1 is 
 
 After ``fmt_drop`` has been seen, every tone up to the one with ``fft_last`` is taken at once and discarded, with
 ``tone_valid`` low. Admission conditions other than ``cfg_ready``, the hold and the gap cycles do not apply during the
-drain. ``fmt_drop`` is used only while the last taken tone belongs to HE-SIG-A or a later symbol, so a level that is
+drain. A transfer with ``fft_first`` ends the drain and starts the new packet. ``fmt_drop`` is used only while the last taken tone belongs to HE-SIG-A or a later symbol, so a level that is
 still high from the previous packet has no effect.
 
 The status outputs of the unit are listed below.

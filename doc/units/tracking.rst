@@ -90,7 +90,7 @@ radius of 0.71, so a frequency step settles within about 12 symbols without stea
 The HE-LTF re-measures the channel, so its estimate contains the phase and slope of that instant. The update from HE-SIG-A
 symbol 3 therefore drops theta, slope and the proportional terms and keeps one step of each rate. It gives
 phase_theta = F_step + round_sat(a, 8 + ki, 16) and phase_slope = G_step + round_sat(b, 6 + ki, 24), which the rotator uses for
-the HE-LTF and for data symbol 0. F and G are kept as they are. The HE-SIG-A symbols are 4 us long and the data symbols 13.6 to
+the HE-LTF and for data symbol 0. F and G take their update of the table, as after any other symbol. The HE-SIG-A symbols are 4 us long and the data symbols 13.6 to
 16 us, so the rate carried over is low by a factor of 3.4 to 4. The loop removes the difference within its settling time, and
 scaling the rate up would amplify the noise of a four-symbol estimate by the same factor.
 
