@@ -420,6 +420,7 @@ module ersu_rx
     .status         (status),
     .status_update  (status_update)
   );
+    .hold           (hold),
 
   // ---------------------------------------------------------------------------
   // Memories

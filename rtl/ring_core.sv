@@ -7,6 +7,7 @@ module ring_core
 (
   input  logic    clk,
   input  logic    rst,
+  input  logic    hold,
 
   input  cfg_t    cfg_snapshot,
   input  logic    cfg_request_sync,
@@ -27,7 +28,8 @@ module ring_core
   localparam int CFG_WAIT = 2;
 
   // The shadow is applied after the front end has been idle this many
-  // cycles, so that the last tones of a packet leave the demapper first
+  // unheld cycles, so that the last tones of a packet leave the demapper
+  // first. A held cycle does not count, because the hold freezes those tones.
   localparam int CFG_DRAIN = 63;
 
   // ---------------------------------------------------------------------------
@@ -71,7 +73,7 @@ module ring_core
       idle_count <= 6'd0;
     end else if (!pkt_idle) begin
       idle_count <= 6'd0;
-    end else if (!drained) begin
+    end else if (!drained && !hold) begin
       idle_count <= idle_count + 6'd1;
     end
   end

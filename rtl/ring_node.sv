@@ -15,6 +15,7 @@ module ring_node
   output logic       ring_out_valid,
   output logic [7:0] ring_out_data,
 
+  input  logic       hold,
   input  logic       pkt_idle,
   output cfg_t       cfg,
   output logic       cfg_ready,
@@ -106,6 +107,7 @@ module ring_node
   ring_core u_ring_core (
     .clk                     (clk_core),
     .rst                     (rst_core),
+    .hold                    (hold),
     .cfg_snapshot            (cfg_snapshot),
     .cfg_request_sync        (cfg_request_sync),
     .cfg_acknowledge         (cfg_acknowledge),

@@ -209,8 +209,9 @@ The core side copies the snapshot into the shadow in the third cycle in which th
 acknowledge in the same cycle. It lowers the acknowledge when the synchronized request falls. The ring side lowers the request
 when the synchronized acknowledge rises. One transfer takes about six ring cycles (60 ns).
 
-The shadow is applied to ``cfg`` once ``pkt_idle`` has been high for 63 consecutive core cycles, and again in every further idle
-cycle. The delay lets the last tones of a packet leave the demapper with the configuration they started with. After a core reset,
+The shadow is applied to ``cfg`` once ``pkt_idle`` has been high for 63 core cycles with ``hold`` low, and again in every further
+idle cycle. A cycle with ``hold`` high is not counted, and the count restarts when ``pkt_idle`` falls. The delay lets the last
+tones of a packet leave the demapper with the configuration they started with, and a held cycle moves no tone. After a core reset,
 ``cfg`` holds the defaults of ``CFG_DEFAULT`` and ``cfg_ready`` is low. The first transfer after the reset loads ``cfg`` directly from
 the snapshot, whether or not a packet is in progress, and raises ``cfg_ready``.
 

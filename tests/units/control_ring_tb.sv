@@ -19,6 +19,7 @@ module control_ring_tb;
   logic [7:0] ring_in_data = 8'd0;
   logic       ring_out_valid;
   logic [7:0] ring_out_data;
+  logic       hold = 1'b0;
   logic       pkt_idle = 1'b1;
   cfg_t       cfg;
   logic       cfg_ready;
@@ -34,6 +35,7 @@ module control_ring_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .hold           (hold),
     .pkt_idle       (pkt_idle),
     .cfg            (cfg),
     .cfg_ready      (cfg_ready),
@@ -598,6 +600,31 @@ module control_ring_tb;
       errors++;
     end
     expect_cfg("packet boundary", 100);
+
+    // Held cycles are not counted: a MAC stall at the packet end keeps the
+    // configuration back until the pipeline has moved 63 idle cycles
+    pkt_idle = 1'b0;
+    held_cfg = cfg;
+    frame(2'b01, 6'd0, 8'h02, 16'h0009);
+    idle_beats(20);
+    hold = 1'b1;
+    pkt_idle = 1'b1;
+    core_ticks(200);
+    if (cfg !== held_cfg) begin
+      $display("FAIL: configuration applied while the pipeline was held");
+      errors++;
+    end
+    for (int n = 0; n < 100; n++) begin
+      hold = n[0];
+      core_ticks(1);
+    end
+    hold = 1'b0;
+    core_ticks(10);
+    if (cfg !== held_cfg) begin
+      $display("FAIL: configuration applied after fewer than 63 unheld idle cycles");
+      errors++;
+    end
+    expect_cfg("packet boundary after a hold", 20);
 
     // Status transfer and read back
     send_status(random_status());
