@@ -9,6 +9,7 @@ module deinterleaver
   input  logic        rst,
   input  logic        hold,
   input  fmt_t        fmt,
+  input  logic        pkt_restart,
   input  logic        llr_valid,
   input  tone_info_t  llr_info,
   input  logic [5:0]  llr0,
@@ -76,6 +77,32 @@ module deinterleaver
   assign ram_rdata[3]  = soft_o1_rdata;
 
   // ===========================================================================
+  // Restart of a given-up packet
+  // ===========================================================================
+  // The restart from tone_in is counted through the unheld cycles that a tone
+  // takes from tone_valid to llr_valid (combiner 6, tracking and rotator 23,
+  // demapper 7). It therefore arrives after the last LLR of the given-up
+  // packet, in the slot of the new packet's first tone.
+  localparam int RESTART_DELAY = 36;
+
+  logic [5:0] restart_count;
+  logic       restart;
+
+  assign restart = !hold && restart_count == 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_count <= 6'd0;
+    end else if (!hold) begin
+      if (pkt_restart) begin
+        restart_count <= 6'(RESTART_DELAY);
+      end else if (restart_count != 6'd0) begin
+        restart_count <= restart_count - 6'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
   // Write side
   // ===========================================================================
   logic        in_siga;
@@ -104,7 +131,7 @@ module deinterleaver
   logic [1:0][5:0]  pending_address;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || restart) begin
       pending_valid <= 2'b00;
     end else if (!hold && llr_valid) begin
       for (int bank = 0; bank < 2; bank++) begin
@@ -168,9 +195,12 @@ module deinterleaver
   // Half bookkeeping
   // ===========================================================================
   // busy: a symbol is being written or still has reads to come. full: the
-  // symbol is completely written and its read has not been issued.
+  // symbol is completely written and its read has not been issued. packet:
+  // the half holds a symbol of the packet being written, which a restart
+  // gives up.
   logic [1:0] busy;
   logic [1:0] full;
+  logic [1:0] packet;
   logic [1:0] meta_siga;
   logic [1:0] meta_first;
   logic [1:0] meta_last;
@@ -194,9 +224,20 @@ module deinterleaver
         next_half    <= !in_half;
         data_started <= !in_siga;
       end
-      if (symbol_end && llr_info.pkt_last) begin
+      if ((symbol_end && llr_info.pkt_last) || restart) begin
         next_half <= 1'b0;
       end
+    end
+  end
+
+  // HE-SIG-A symbol 0 opens a packet in half 0
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      packet <= 2'b00;
+    end else if (symbol_end && llr_info.pkt_last) begin
+      packet <= 2'b00;
+    end else if (symbol_start) begin
+      packet <= (in_siga && llr_info.siga == 2'd0) ? 2'b01 : packet | (in_half ? 2'b10 : 2'b01);
     end
   end
 
@@ -283,7 +324,7 @@ module deinterleaver
   logic [4:0] start_rows;
 
   assign start_siga = meta_siga[read_half];
-  assign start      = !active && full[read_half] && (!start_siga || full[1]);
+  assign start      = !restart && !active && full[read_half] && (!start_siga || full[1]);
 
   always_comb begin
     if (start_siga) begin
@@ -348,16 +389,28 @@ module deinterleaver
       active    <= 1'b0;
       second    <= 1'b0;
       read_half <= 1'b0;
-    end else if (enable) begin
-      if (start) begin
-        active <= 1'b1;
+    end else begin
+      if (enable) begin
+        if (start) begin
+          active <= 1'b1;
+        end
+        if (active) begin
+          second <= !issue_b_side;
+        end
+        if (done) begin
+          active    <= 1'b0;
+          read_half <= !seq_siga && !seq_last && !seq_half;
+        end
       end
-      if (active) begin
-        second <= !issue_b_side;
+
+      // A read of the given-up packet stops, and the next packet starts in
+      // half 0. A read of the packet before it goes on.
+      if (restart && active && packet[seq_half]) begin
+        active <= 1'b0;
+        second <= 1'b0;
       end
-      if (done) begin
-        active    <= 1'b0;
-        read_half <= !seq_siga && !seq_last && !seq_half;
+      if (restart && packet[read_half]) begin
+        read_half <= 1'b0;
       end
     end
   end
@@ -563,16 +616,21 @@ module deinterleaver
     end
   end
 
-  // The fetch of the last read of a symbol frees its half
+  // The fetch of the last read of a symbol frees its half, and a restart
+  // frees the halves of the given-up packet
+  logic [1:0] busy_clear;
+  logic [1:0] full_clear;
+
+  assign busy_clear = (enable ? fetch_lanes.free : 2'b00) | (restart ? packet : 2'b00);
+  assign full_clear = (enable ? next_lanes.free : 2'b00) | (restart ? packet : 2'b00);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 2'b00;
       full <= 2'b00;
     end else begin
-      if (enable) begin
-        busy <= busy & ~fetch_lanes.free;
-        full <= full & ~next_lanes.free;
-      end
+      busy <= busy & ~busy_clear;
+      full <= full & ~full_clear;
       if (symbol_start) begin
         busy[in_half] <= 1'b1;
       end
@@ -622,6 +680,9 @@ module deinterleaver
   // ===========================================================================
   soft_ram_one_access: assert property (@(posedge clk) disable iff (rst) hold || (write_ram & read_ce) == 4'd0)
     else $error("soft_ram read and write in one cycle");
+
+  restart_slot: assert property (@(posedge clk) disable iff (rst) !restart || !llr_valid)
+    else $error("restart met an LLR, so the front-end delay is wrong");
 
   soft_half_in_use: assert property (@(posedge clk) disable iff (rst) !symbol_start || !busy[in_half])
     else $error("symbol written to a busy soft_ram half");

@@ -78,7 +78,9 @@ module ersu_rx
 
   logic             pkt_start;
   logic             pkt_end;
+  logic             pkt_restart;
   logic             pkt_idle;
+  logic             port_boundary;
   logic             soft_free;
 
   logic             tone_valid;
@@ -157,29 +159,31 @@ module ersu_rx
   // Front end
   // ---------------------------------------------------------------------------
   tone_in u_tone_in (
-    .clk        (clk_core),
-    .rst        (rst_core),
-    .hold       (hold),
-    .back_wait  (back_wait),
-    .fft_valid  (fft_valid),
-    .fft_ready  (fft_ready),
-    .fft_data   (fft_data),
-    .fft_index  (fft_index),
-    .fft_first  (fft_first),
-    .fft_last   (fft_last),
-    .fmt        (fmt),
-    .fmt_done   (fmt_done),
-    .fmt_drop   (fmt_drop),
-    .soft_free  (soft_free),
-    .cfg        (cfg),
-    .cfg_ready  (cfg_ready),
-    .tone_valid (tone_valid),
-    .tone_info  (tone_info),
-    .tone_data  (tone_data),
-    .front_wait (front_wait),
-    .pkt_start  (pkt_start),
-    .pkt_end    (pkt_end),
-    .pkt_idle   (pkt_idle)
+    .clk           (clk_core),
+    .rst           (rst_core),
+    .hold          (hold),
+    .back_wait     (back_wait),
+    .fft_valid     (fft_valid),
+    .fft_ready     (fft_ready),
+    .fft_data      (fft_data),
+    .fft_index     (fft_index),
+    .fft_first     (fft_first),
+    .fft_last      (fft_last),
+    .fmt           (fmt),
+    .fmt_done      (fmt_done),
+    .fmt_drop      (fmt_drop),
+    .soft_free     (soft_free),
+    .cfg           (cfg),
+    .cfg_ready     (cfg_ready),
+    .tone_valid    (tone_valid),
+    .tone_info     (tone_info),
+    .tone_data     (tone_data),
+    .front_wait    (front_wait),
+    .pkt_start     (pkt_start),
+    .pkt_end       (pkt_end),
+    .pkt_restart   (pkt_restart),
+    .pkt_idle      (pkt_idle),
+    .port_boundary (port_boundary)
   );
 
   chan_est u_chan_est (
@@ -271,6 +275,7 @@ module ersu_rx
     .rst             (rst_core),
     .hold            (hold),
     .fmt             (fmt),
+    .pkt_restart     (pkt_restart),
     .llr_valid       (llr_valid),
     .llr_info        (llr_info),
     .llr0            (llr0),
@@ -370,6 +375,7 @@ module ersu_rx
     .dec_siga       (dec_siga),
     .pkt_start      (pkt_start),
     .pkt_end        (pkt_end),
+    .port_boundary  (port_boundary),
     .fmt            (fmt),
     .fmt_done       (fmt_done),
     .fmt_drop       (fmt_drop),
@@ -414,13 +420,13 @@ module ersu_rx
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .hold           (hold),
     .pkt_idle       (pkt_idle),
     .cfg            (cfg),
     .cfg_ready      (cfg_ready),
     .status         (status),
     .status_update  (status_update)
   );
-    .hold           (hold),
 
   // ---------------------------------------------------------------------------
   // Memories

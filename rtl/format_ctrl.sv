@@ -21,6 +21,7 @@ module format_ctrl
 
   input  logic       pkt_start,
   input  logic       pkt_end,
+  input  logic       port_boundary,
 
   output fmt_t       fmt,
   output logic       fmt_done,
@@ -270,8 +271,10 @@ module format_ctrl
   // ---------------------------------------------------------------------------
   // Format flags to tone_in and the FFT
   // ---------------------------------------------------------------------------
-  // The flags clear on pkt_start and pkt_end also during a hold, because
-  // those pulses come from the FFT side, which keeps running.
+  // fmt_drop must last until the packet's last tone has been taken, because
+  // a tone that waits in the input register through a hold is discarded by
+  // it. The FFT-side flags instead fall two cycles after the port transfer
+  // that ends or restarts the packet, also while the hold is high.
   logic fmt_valid_q;
   logic fmt_drop_q;
 
@@ -279,22 +282,29 @@ module format_ctrl
     if (rst) begin
       fmt_done       <= 1'b0;
       fmt_drop       <= 1'b0;
-      fmt_valid_q    <= 1'b0;
-      fmt_drop_q     <= 1'b0;
       fft_fmt_ru106  <= 1'b0;
       fft_fmt_gi_ltf <= 2'd0;
     end else if (pkt_start || pkt_end) begin
-      fmt_done    <= 1'b0;
-      fmt_drop    <= 1'b0;
-      fmt_valid_q <= 1'b0;
-      fmt_drop_q  <= 1'b0;
+      fmt_done <= 1'b0;
+      fmt_drop <= 1'b0;
     end else if (decision_valid && !hold) begin
       fmt_done       <= 1'b1;
       fmt_drop       <= decision_drop;
-      fmt_valid_q    <= !decision_drop;
-      fmt_drop_q     <= decision_drop;
       fft_fmt_ru106  <= fmt.ru106;
       fft_fmt_gi_ltf <= fmt.gi_ltf;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fmt_valid_q <= 1'b0;
+      fmt_drop_q  <= 1'b0;
+    end else if (port_boundary) begin
+      fmt_valid_q <= 1'b0;
+      fmt_drop_q  <= 1'b0;
+    end else if (decision_valid && !hold) begin
+      fmt_valid_q <= !decision_drop;
+      fmt_drop_q  <= decision_drop;
     end
   end
 

@@ -49,6 +49,9 @@ module out_stream (
   logic       byte_valid;
   logic       end_valid;
 
+  // A data codeword that is still open when the first HE-SIG-A bit of the
+  // next packet arrives belongs to a given-up packet. That bit ends it, so
+  // the held byte leaves with mac_tlast.
   always_ff @(posedge clk) begin
     if (rst) begin
       service_count <= 5'd0;
@@ -57,7 +60,7 @@ module out_stream (
       end_valid     <= 1'b0;
     end else if (!hold) begin
       byte_valid <= 1'b0;
-      end_valid  <= 1'b0;
+      end_valid  <= dec_valid & dec_siga & dec_first;
       if (data_valid) begin
         end_valid <= dec_last;
         if (in_service) begin

@@ -30,7 +30,9 @@ module tone_in
   output logic        front_wait,
   output logic        pkt_start,
   output logic        pkt_end,
-  output logic        pkt_idle
+  output logic        pkt_restart,
+  output logic        pkt_idle,
+  output logic        port_boundary
 );
 
   // ---------------------------------------------------------------------------
@@ -229,6 +231,8 @@ module tone_in
   logic       space_moved;
   logic       rmw_idle;
   logic       rmw_moved;
+  logic       rmw_wait_idle;
+  logic       rmw_wait_moved;
 
   assign gap_count_down = (!hold && gap_left != 5'd0) ? gap_left - 5'd1 : gap_left;
   assign gap_ok_idle = gap_count_down == 5'd0 || (gap_count_down == 5'd1 && !hold_idle);
@@ -284,9 +288,15 @@ module tone_in
   logic            ready_moved_port;
   logic            ready_next;
 
-  assign ready_idle = cfg_ready & space_idle & ~(rmw_idle & port_count == 8'd0) & admit_stay;
-  assign ready_moved_first = cfg_ready & space_moved & ~(rmw_moved & port_last_tone);
-  assign ready_moved = ready_moved_first & admit_moved;
+  // The wait after an RL-SIG or 2x HE-LTF symbol applies only inside an
+  // accepted packet. A packet's first tone, a stray tone and a drained tone
+  // start no symbol that the gap cycles could reach.
+  assign rmw_wait_idle = port_busy & ~drain_now & rmw_idle & port_count == 8'd0;
+  assign rmw_wait_moved = port_busy & ~drain_now & rmw_moved & port_last_tone;
+
+  assign ready_idle = cfg_ready & space_idle & ~rmw_wait_idle & admit_stay;
+  assign ready_moved_first = cfg_ready & space_moved;
+  assign ready_moved = ready_moved_first & ~rmw_wait_moved & admit_moved;
   assign ready_moved_last = ready_moved_first & cfg.enable;
 
   assign ready_moved_port = fft_last ? ready_moved_last : (fft_first ? ready_moved_first : ready_moved);
@@ -319,7 +329,10 @@ module tone_in
       port_polarity <= POLARITY_SIGA0;
     end else if (transfer) begin
       port_busy <= ~fft_last & (fft_first | port_busy);
-      if (fft_first) begin
+      if (fft_last) begin
+        port_kind <= KIND_LLTF;
+        port_count <= 8'd0;
+      end else if (fft_first) begin
         port_kind <= KIND_LLTF;
         port_siga <= 2'd0;
         port_count <= 8'd1;
@@ -343,6 +356,20 @@ module tone_in
         port_count <= port_count + 8'd1;
         port_data_tone <= port_data_tone + {7'd0, ~port_pilot};
       end
+    end
+  end
+
+  // Transfers with fft_first or fft_last, two cycles on, for the FFT-side
+  // format flags, which must fall on time also through a hold
+  logic boundary_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      boundary_seen <= 1'b0;
+      port_boundary <= 1'b0;
+    end else begin
+      boundary_seen <= transfer & (fft_first | fft_last);
+      port_boundary <= boundary_seen;
     end
   end
 
@@ -419,10 +446,12 @@ module tone_in
       tone_valid <= 1'b0;
       pkt_start <= 1'b0;
       pkt_end <= 1'b0;
+      pkt_restart <= 1'b0;
     end else if (!hold) begin
       tone_valid <= take & ~discard;
       pkt_start <= take & in_pkt_first;
       pkt_end <= take & in_info.pkt_last & ~in_stray;
+      pkt_restart <= take & in_pkt_first & take_busy;
     end
   end
 

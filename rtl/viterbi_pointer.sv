@@ -14,6 +14,7 @@ module viterbi_pointer (
   input  logic             start_siga,
   input  logic             step,
   input  logic             drop,
+  input  logic             abandon,
   input  logic [1:0]       low_bank,
   input  logic [6:0]       low_address,
   input  logic [2:0][63:0] rdata,
@@ -62,7 +63,7 @@ module viterbi_pointer (
     end else if (!hold) begin
       if (start_regular || start_final) begin
         active <= 1'b1;
-      end else if (read && (last_read || dropped)) begin
+      end else if ((read && (last_read || dropped)) || (abandon && !final_mode)) begin
         active <= 1'b0;
       end
     end

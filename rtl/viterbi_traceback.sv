@@ -124,6 +124,7 @@ module viterbi_traceback (
   logic       start_final;
   logic       step;
   logic       drop;
+  logic       abandon;
   logic [1:0] busy;
   logic [1:0] read;
   logic [1:0] read_bank [2];
@@ -136,6 +137,11 @@ module viterbi_traceback (
 
   assign step        = write_valid || end_phase;
   assign drop        = write_valid && write_last;
+
+  // A codeword normally ends with every pointer idle. A regular pointer that
+  // is still active at the next codeword's first step belongs to a codeword
+  // given up without its last step, and stops there with no further bit.
+  assign abandon     = advance && advance_first;
   assign start_final = end_phase && busy == 2'b00 && stack_empty;
 
   always_ff @(posedge clk) begin
@@ -202,6 +208,7 @@ module viterbi_traceback (
     .start_siga    (siga),
     .step          (step),
     .drop          (drop),
+    .abandon       (abandon),
     .low_bank      (low_bank),
     .low_address   (low_address),
     .rdata         (tb_rdata),
@@ -232,6 +239,7 @@ module viterbi_traceback (
     .start_siga    (siga),
     .step          (step),
     .drop          (drop),
+    .abandon       (abandon),
     .low_bank      (low_bank),
     .low_address   (low_address),
     .rdata         (tb_rdata),

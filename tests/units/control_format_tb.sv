@@ -24,6 +24,7 @@ module control_format_tb;
   logic       dec_siga = 1'b0;
   logic       pkt_start = 1'b0;
   logic       pkt_end = 1'b0;
+  logic       port_boundary = 1'b0;
 
   fmt_t       fmt;
   logic       fmt_done;
@@ -49,6 +50,7 @@ module control_format_tb;
     .dec_siga       (dec_siga),
     .pkt_start      (pkt_start),
     .pkt_end        (pkt_end),
+    .port_boundary  (port_boundary),
     .fmt            (fmt),
     .fmt_done       (fmt_done),
     .fmt_drop       (fmt_drop),
@@ -69,6 +71,7 @@ module control_format_tb;
   int           decisions = 0;
   int           hold_percent = 20;
   int           gap_percent = 30;
+  int           hold_forced = -1;
 
   // ---------------------------------------------------------------------------
   // Status checker
@@ -103,10 +106,11 @@ module control_format_tb;
   task automatic next_cycle();
     @(posedge clk);
     #0.1;
-    pkt_start = 1'b0;
-    pkt_end   = 1'b0;
-    was_held  = hold;
-    hold      = $urandom_range(99) < hold_percent;
+    pkt_start     = 1'b0;
+    pkt_end       = 1'b0;
+    port_boundary = 1'b0;
+    was_held      = hold;
+    hold          = hold_forced >= 0 ? hold_forced[0] : $urandom_range(99) < hold_percent;
   endtask
 
   task automatic bubble();
@@ -152,6 +156,42 @@ module control_format_tb;
     repeat (cycles) begin
       next_cycle();
       bubble();
+    end
+  endtask
+
+  // The transfer with fft_last is in cycle T and the pipeline is held from
+  // T + 1 for the given number of cycles. port_boundary comes from the port
+  // in T + 2, while pkt_end waits for the take after the hold.
+  task automatic end_in_hold(input int cycles);
+    logic done_before;
+    logic drop_before;
+    done_before = fmt_done;
+    drop_before = fmt_drop;
+    hold_forced = 1;
+    next_cycle();
+    bubble();
+    next_cycle();
+    port_boundary = 1'b1;
+    for (int n = 3; n <= cycles; n++) begin
+      next_cycle();
+      if (fft_fmt_valid || fft_fmt_drop) begin
+        $display("FAIL: FFT format flags high in cycle T + %0d, inside a hold after the packet end", n);
+        errors++;
+      end
+      if (fmt_done !== done_before || fmt_drop !== drop_before) begin
+        $display("FAIL: fmt_done or fmt_drop changed in cycle T + %0d, before the last tone was taken", n);
+        errors++;
+      end
+    end
+    hold_forced = 0;
+    next_cycle();
+    hold_forced = -1;
+    next_cycle();
+    pkt_end = 1'b1;
+    idle(1);
+    if (fmt_done || fmt_drop || fft_fmt_valid || fft_fmt_drop) begin
+      $display("FAIL: format flags still high after pkt_end");
+      errors++;
     end
   endtask
 
@@ -211,6 +251,7 @@ module control_format_tb;
           next_cycle();
           bubble();
           pkt_end = 1'b1;
+          port_boundary = 1'b1;
           idle(1);
           if (fmt_done || fft_fmt_valid || fft_fmt_drop) begin
             $display("FAIL: format flags still high after pkt_end");
@@ -219,6 +260,7 @@ module control_format_tb;
         end
         4'd5: check_decision(words[index]);
         4'd6: idle(int'(words[index][7:0]));
+        4'd7: end_in_hold(int'(words[index][7:0]));
         default: begin
           $display("FAIL: bad command %h", words[index]);
           errors++;

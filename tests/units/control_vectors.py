@@ -21,6 +21,7 @@ COMMAND_START = 3
 COMMAND_END = 4
 COMMAND_DECISION = 5
 COMMAND_IDLE = 6
+COMMAND_END_HELD = 7
 COMMAND_DONE = 0xF
 
 BROKEN_FIELDS = ["mcs", "mcs3", "dcm", "bandwidth", "gi_ltf", "nsts", "coding", "stbc", "doppler"]
@@ -59,6 +60,21 @@ def out_case(rng, corrupt):
         for n, bit in enumerate(coded):
             beats.append((0, n == 0, n == length - 1, bit))
         expected += out_stream.output_bytes(coded)
+
+    # Data codewords of given-up packets end without dec_last. The first
+    # HE-SIG-A bit of the next packet closes them, so their last whole byte
+    # carries mac_tlast.
+    for length in (10, 23, 24, 31, 40, 100, 201):
+        for given_up in (True, False):
+            count = length if given_up else rng.randint(24, 100)
+            plain = [0] * 16 + [rng.randint(0, 1) for _ in range(max(0, count - 16))]
+            coded = scramble(plain[:count], rng.randint(1, 127))
+            for n, bit in enumerate(coded):
+                beats.append((0, n == 0, n == count - 1 and not given_up, bit))
+            expected += out_stream.output_bytes(coded)
+            siga = [rng.randint(0, 1) for _ in range(46)]
+            for n, bit in enumerate(siga):
+                beats.append((1, n == 0, n == 45, bit))
     if corrupt:
         value, last = expected[len(expected) // 2]
         expected[len(expected) // 2] = (value ^ 0x10, last)
@@ -138,6 +154,13 @@ def metric_tones(rng, style):
     return tones
 
 
+def end_word(rng):
+    # Every third packet ends while a MAC stall holds the pipeline
+    if rng.random() < 1 / 3:
+        return (COMMAND_END_HELD << 60) | rng.randint(3, 40)
+    return COMMAND_END << 60
+
+
 def format_case(rng, corrupt):
     words = []
     statuses = [[0] * 9]
@@ -199,7 +222,7 @@ def format_case(rng, corrupt):
                     words.append(rot_word(KIND_DATA, 0, 0, n == 0, last, int(last and j == symbols - 1),
                                           rng.randint(-100, 100), rng.randint(-100, 100)))
             words.append((COMMAND_IDLE << 60) | rng.randint(0, 20))
-            words.append(COMMAND_END << 60)
+            words.append(end_word(rng))
             length = rng.randint(17, 120)
             for n in range(length):
                 words.append(dec_word(0, n == 0, n == length - 1, rng.randint(0, 1)))
@@ -207,7 +230,7 @@ def format_case(rng, corrupt):
         else:
             status.dropped(outcome)
             words.append((COMMAND_IDLE << 60) | rng.randint(0, 20))
-            words.append(COMMAND_END << 60)
+            words.append(end_word(rng))
         words.append((COMMAND_IDLE << 60) | 30)
         statuses.append(status.registers())
     if corrupt:

@@ -19,6 +19,7 @@ module demap_deint_tb;
   // Units and soft-bit memories
   // ---------------------------------------------------------------------------
   fmt_t        fmt;
+  logic        pkt_restart;
   logic        llr_valid;
   tone_info_t  llr_info;
   logic [5:0]  llr0;
@@ -77,8 +78,8 @@ module demap_deint_tb;
   // ---------------------------------------------------------------------------
   // Vectors
   // ---------------------------------------------------------------------------
-  logic [39:0] llrs  [DEINT_IN];
-  logic [15:0] steps [DEINT_OUT];
+  logic [41:0] llrs  [DEINT_IN];
+  logic [16:0] steps [DEINT_OUT];
   string       directory;
   int          stall_percent;
   int          hold_percent;
@@ -110,16 +111,20 @@ module demap_deint_tb;
   end
 
   // A symbol starts after the gap, with a free half, and a data codeword
-  // only once HE-SIG-A of its packet has left the decoder input
+  // only once HE-SIG-A of its packet has left the decoder input. A given-up
+  // packet is followed by the restart with its last LLR, and the next packet
+  // comes at least the length of a preamble later.
   assign ready_to_start = gap >= 12 && soft_free && (!llrs[next_llr][39] || siga_done == siga_fed);
 
   always @(posedge clk) begin
     if (rst) begin
-      llr_valid <= 1'b0;
-      fmt       <= '0;
-      gap       <= 12;
+      llr_valid   <= 1'b0;
+      pkt_restart <= 1'b0;
+      fmt         <= '0;
+      gap         <= 12;
     end else if (!hold) begin
-      llr_valid <= 1'b0;
+      llr_valid   <= 1'b0;
+      pkt_restart <= 1'b0;
       if (next_llr < DEINT_IN) begin
         if (llrs[next_llr][32] && !ready_to_start) begin
           gap <= gap + 1;
@@ -140,10 +145,10 @@ module demap_deint_tb;
             fmt.dcm   <= llrs[next_llr][37];
             fmt.ru106 <= llrs[next_llr][38];
           end
-          if (llrs[next_llr][32] && llrs[next_llr][22:20] == 3'd3 && llrs[next_llr][24:23] == 2'd0) begin
-            siga_fed <= siga_fed + 1;
-          end
-          gap      <= llrs[next_llr][33] ? 0 : gap;
+          siga_fed <= siga_fed + int'(llrs[next_llr][32] && llrs[next_llr][22:20] == 3'd3
+                                      && llrs[next_llr][24:23] == 2'd0) - int'(llrs[next_llr][41]);
+          pkt_restart <= llrs[next_llr][40];
+          gap      <= llrs[next_llr][40] ? -60 : llrs[next_llr][33] ? 0 : gap;
           next_llr <= next_llr + 1;
         end
       end
@@ -160,21 +165,31 @@ module demap_deint_tb;
   int symbol_cycles = 0;
   int measured = 0;
 
+  // The steps of a given-up codeword that were read before the restart may
+  // come out. The next codeword's first step ends them.
   always @(posedge clk) begin
+    int index;
     cycle <= cycle + 1;
     if (!rst && !hold && vit_ready && vit_valid) begin
-      if (checked >= DEINT_OUT) begin
+      index = checked;
+      if (index < DEINT_OUT && steps[index][16] && vit_first
+          && {vit_siga, vit_last, vit_first, vit_llr_b, vit_llr_a} != steps[index][14:0]) begin
+        while (index < DEINT_OUT && steps[index][16]) begin
+          index++;
+        end
+      end
+      if (index >= DEINT_OUT) begin
         $display("BENCH FAIL extra trellis step");
         errors++;
       end else begin
-        if ({vit_siga, vit_last, vit_first, vit_llr_b, vit_llr_a} != steps[checked][14:0]) begin
+        if ({vit_siga, vit_last, vit_first, vit_llr_b, vit_llr_a} != steps[index][14:0]) begin
           if (errors < 10) begin
-            $display("mismatch at step %0d: got %0d %0d flags %b%b%b, expected %h", checked, $signed(vit_llr_a),
-                     $signed(vit_llr_b), vit_first, vit_last, vit_siga, steps[checked]);
+            $display("mismatch at step %0d: got %0d %0d flags %b%b%b, expected %h", index, $signed(vit_llr_a),
+                     $signed(vit_llr_b), vit_first, vit_last, vit_siga, steps[index]);
           end
           errors++;
         end
-        if (steps[checked][15]) begin
+        if (steps[index][15]) begin
           if (measured_at >= 0) begin
             symbol_cycles = int'(cycle - measured_at);
             measured++;
@@ -185,7 +200,7 @@ module demap_deint_tb;
       if (vit_siga && vit_last) begin
         siga_done <= siga_done + 1;
       end
-      checked++;
+      checked = index + 1;
     end
   end
 

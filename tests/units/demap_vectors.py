@@ -97,7 +97,10 @@ def random_llr(rng):
     return rng.choice((rng.randint(-31, 31), rng.randint(-31, 31), rng.choice((-31, 31, 0))))
 
 
-def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured):
+# A cut (symbol, tones) gives the packet up after that many tones of that
+# symbol, numbered from HE-SIG-A symbol 0. The steps that its complete
+# symbols may still give are marked as optional (bit 16), without a last step.
+def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured, cut=None):
     words = []
     steps = []
     demapped_siga = []
@@ -120,17 +123,32 @@ def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured):
             word |= field(pkt_last and last, 1, 34) | field(mcs, 2, 35) | field(dcm, 1, 37) | field(ru106, 1, 38)
             word |= field(kind == "data" and sym == 0 and n == 0, 1, 39)
             words.append(word)
+            if cut and (number, n + 1) == cut:
+                break
+        if cut and number == cut[0]:
+            whole = number + int(cut[1] == len(demapped))
+            # The restart follows the last LLR, and the HE-SIG-A of a packet
+            # given up inside it never ends
+            words[-1] |= field(1, 1, 40) | field(whole < 4, 1, 41)
+            break
 
-    codewords = [(depuncture(siga_coded(demapped_siga), False), True)]
-    if data_symbols:
+    siga_steps = depuncture(siga_coded(demapped_siga), False)
+    codewords = [(siga_steps, True, False)]
+    if cut and whole < 4:
+        codewords = [(siga_steps[:len(siga_steps) // 2], True, True)] if whole >= 2 else []
+    elif cut:
+        coded = data_coded(demapped_data[:whole - 4], mcs, dcm, ru106)
+        codewords.append((depuncture(coded, rate34(mcs, False)), False, True))
+    elif data_symbols:
         coded = data_coded(demapped_data, mcs, dcm, ru106)
-        codewords.append((depuncture(coded, rate34(mcs, False)), False))
-    for codeword, siga in codewords:
+        codewords.append((depuncture(coded, rate34(mcs, False)), False, False))
+    for codeword, siga, optional in codewords:
         per_symbol = len(codeword) // data_symbols if data_symbols else 0
         for t, (llr_a, llr_b) in enumerate(codeword):
             measured = first_measured and not siga and t % per_symbol == 0
+            last = t == len(codeword) - 1 and not optional
             steps.append(field(llr_a, 6, 0) | field(llr_b, 6, 6) | field(t == 0, 1, 12)
-                         | field(t == len(codeword) - 1, 1, 13) | field(siga, 1, 14) | field(measured, 1, 15))
+                         | field(last, 1, 13) | field(siga, 1, 14) | field(measured, 1, 15) | field(optional, 1, 16))
     return words, steps
 
 
@@ -160,12 +178,19 @@ def main(directory, seed):
     packets = [(2, 0, 0, 6, True), (1, 0, 1, 3, False), (0, 0, 0, 2, False), (1, 1, 0, 2, False),
                (1, 1, 1, 3, False), (2, 0, 1, 2, False), (1, 0, 0, 2, False), (0, 0, 0, 0, False),
                (0, 0, 1, 1, False), (2, 0, 0, 1, False)]
-    for mcs, dcm, ru106, count, measured in packets:
-        words, steps = deint_packet(rng, mcs, dcm, ru106, count, measured)
+    # Packets given up inside data symbols and inside HE-SIG-A, each
+    # followed by a whole packet or by another given-up one
+    cuts = [None] * len(packets)
+    packets += [(2, 0, 0, 3, False), (1, 0, 1, 1, False), (0, 0, 1, 2, False), (2, 0, 1, 2, False),
+                (0, 0, 0, 1, False), (1, 1, 0, 3, False), (1, 0, 0, 2, False), (2, 0, 0, 1, False),
+                (1, 0, 1, 3, False), (2, 0, 1, 2, False)]
+    cuts += [(5, 100), None, (3, 10), (0, 5), None, (6, 30), (4, 200), None, (1, 52), None]
+    for (mcs, dcm, ru106, count, measured), cut in zip(packets, cuts):
+        words, steps = deint_packet(rng, mcs, dcm, ru106, count, measured, cut)
         deint_in += words
         deint_out += steps
-    write_hex(os.path.join(directory, "deint_in.hex"), deint_in, 10)
-    write_hex(os.path.join(directory, "deint_out.hex"), deint_out, 4)
+    write_hex(os.path.join(directory, "deint_in.hex"), deint_in, 11)
+    write_hex(os.path.join(directory, "deint_out.hex"), deint_out, 5)
 
     with open(os.path.join(directory, "counts.vh"), "w") as out:
         out.write("localparam int DEMAP_IN = %d;\n" % len(demap_in))

@@ -25,7 +25,7 @@ module front_tb;
   logic [3:0]   packets  [0:63];
   logic [131:0] tones    [0:16383];
   logic [83:0]  combined [0:16383];
-  logic [31:0]  counts   [0:3];
+  logic [31:0]  counts   [0:4];
   int           errors = 0;
 
   initial begin
@@ -71,7 +71,9 @@ module front_tb;
   logic         front_wait;
   logic         pkt_start;
   logic         pkt_end;
+  logic         pkt_restart;
   logic         pkt_idle;
+  logic         port_boundary;
   logic         chan_ce;
   logic         chan_we;
   logic [7:0]   chan_addr;
@@ -86,7 +88,8 @@ module front_tb;
     .clk, .rst, .hold, .back_wait,
     .fft_valid, .fft_ready, .fft_data, .fft_index, .fft_first, .fft_last,
     .fmt, .fmt_done, .fmt_drop, .soft_free, .cfg, .cfg_ready,
-    .tone_valid, .tone_info, .tone_data, .front_wait, .pkt_start, .pkt_end, .pkt_idle
+    .tone_valid, .tone_info, .tone_data, .front_wait, .pkt_start, .pkt_end, .pkt_restart, .pkt_idle,
+    .port_boundary
   );
 
   chan_est u_chan_est (
@@ -228,8 +231,11 @@ module front_tb;
         decide_wait <= -1;
         fmt_done <= 1'b1;
         fmt_drop <= packets[packet][3];
-        fmt.ru106 <= packets[packet][2];
-        fmt.gi_ltf <= packets[packet][1:0];
+        // A dropped packet leaves the format of the last accepted one
+        if (!packets[packet][3]) begin
+          fmt.ru106 <= packets[packet][2];
+          fmt.gi_ltf <= packets[packet][1:0];
+        end
       end
     end
   end
@@ -241,6 +247,7 @@ module front_tb;
   int comb_count = 0;
   int starts = 0;
   int ends = 0;
+  int restarts = 0;
   int unheld = 0;
   int last_tone_unheld = 0;
   int pilot_gap = 0;
@@ -256,6 +263,11 @@ module front_tb;
       unheld <= unheld + 1;
       starts <= starts + int'(pkt_start);
       ends <= ends + int'(pkt_end);
+      restarts <= restarts + int'(pkt_restart);
+      if (pkt_restart && !pkt_start) begin
+        $error("front_tb: restart without a packet start");
+        errors++;
+      end
 
       if (tone_valid) begin
         if ({tone_info, tone_data} !== tones[tone_count][128:0]) begin
@@ -307,6 +319,14 @@ module front_tb;
         $error("front_tb: fft_ready low inside a data symbol without hold");
         errors++;
       end
+      if (position < int'(counts[0]) && flags[5] && !fft_ready && !hold && cfg_ready) begin
+        $error("front_tb: fft_ready low at L-LTF tone or drained tone %0d without hold", position);
+        errors++;
+      end
+      if (position < int'(counts[0]) && flags[6] && !fft_ready && !hold && cfg_ready && enable_before) begin
+        $error("front_tb: fft_ready low at stray tone %0d without hold", position);
+        errors++;
+      end
       if (transfer && flags[1]) begin
         pilot_gap_active <= 1'b0;
       end else if (transfer && flags[4]) begin
@@ -321,6 +341,22 @@ module front_tb;
       end
       if (transfer && flags[1] && !enable_before) begin
         $error("front_tb: packet admitted while the receiver was disabled");
+        errors++;
+      end
+    end
+  end
+
+  // port_boundary follows every transfer with fft_first or fft_last by two
+  // cycles, held or not
+  logic [1:0] boundary_due = 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      boundary_due <= 2'b00;
+    end else begin
+      boundary_due <= {boundary_due[0], transfer && (fft_first || fft_last)};
+      if (port_boundary !== boundary_due[1]) begin
+        $error("front_tb: port_boundary %b, expected %b", port_boundary, boundary_due[1]);
         errors++;
       end
     end
@@ -373,8 +409,9 @@ module front_tb;
              counts[2], counts[3]);
       errors++;
     end
-    if (starts != int'(counts[1]) || ends != int'(counts[1])) begin
-      $error("front_tb: %0d packet starts and %0d ends, expected %0d", starts, ends, counts[1]);
+    if (starts != int'(counts[1]) || ends != int'(counts[1] - counts[4]) || restarts != int'(counts[4])) begin
+      $error("front_tb: %0d packet starts, %0d ends and %0d restarts, expected %0d, %0d and %0d", starts, ends,
+             restarts, counts[1], counts[1] - counts[4], counts[4]);
       errors++;
     end
     $display("front_tb: %0d cycles, %0d held, %0d tones, %0d combined tones, %0d packets, first tone in cycle %0d",

@@ -21,13 +21,28 @@ def sample(rng, wide):
 
 
 # ----------------------------------------------------------------------------
-# Packets: (ru106, gi_ltf, data symbols, dropped, wide samples, early end)
+# Packets: (ru106, gi_ltf, data symbols, dropped, wide samples, end, strays)
 # ----------------------------------------------------------------------------
+# end is None for a whole packet, ("early", n) for a dropped packet that the
+# FFT ends n tones after HE-SIG-A, and ("restart", n) for a packet given up
+# after n tones by the next packet's first tone. strays are sent after it.
+EARLY_DATA_TONES = 40
+HELTF_TONES = {(0, 1): 122, (0, 2): 122, (0, 3): 242, (1, 1): 53, (1, 2): 53, (1, 3): 106}
+PREAMBLE_TONES = 52 + 4 + 4 + 4 * 56
+
+
 def packet_shapes(rng):
-    shapes = [(0, 3, 2, 0, 1, 0), (1, 2, 2, 0, 0, 0), (0, 1, 1, 0, 0, 0), (1, 3, 1, 1, 0, 1),
-              (1, 1, 2, 0, 1, 0), (0, 2, 1, 1, 1, 0)]
+    shapes = [(0, 3, 2, 0, 1, None, 0), (1, 2, 2, 0, 0, None, 0), (0, 1, 1, 0, 0, None, 0),
+              (1, 3, 1, 1, 0, ("early", HELTF_TONES[1, 3] + EARLY_DATA_TONES), 0),
+              (1, 1, 2, 0, 1, None, 0), (0, 2, 1, 1, 1, None, 0)]
     for _ in range(2):
-        shapes.append((rng.randint(0, 1), rng.randint(1, 3), rng.randint(1, 2), 0, rng.randint(0, 1), 0))
+        shapes.append((rng.randint(0, 1), rng.randint(1, 3), rng.randint(1, 2), 0, rng.randint(0, 1), None, 0))
+    # A drain that ends on the last tone of a 2x HE-LTF by the previous format,
+    # followed by a packet or by stray tones, and a restart after three RL-SIG
+    # tones
+    shapes += [(0, 1, 1, 0, 0, None, 0), (1, 3, 1, 1, 0, ("early", HELTF_TONES[0, 1] - 1), 0),
+               (0, 2, 1, 0, 0, None, 0), (0, 3, 1, 1, 0, ("early", HELTF_TONES[0, 2] - 1), 6),
+               (0, 3, 1, 0, 0, ("restart", 52 + 4 + 3), 0), (1, 2, 1, 0, 0, None, 0)]
     return shapes
 
 
@@ -39,14 +54,18 @@ def build(seed):
     combined = []
     channel = chan_est.new_channel()
     stray_done = False
+    restarts = 0
+    first_gap = 20
 
-    for ru106, gi_ltf, symbols, dropped, wide, early in packet_shapes(rng):
+    for ru106, gi_ltf, symbols, dropped, wide, end, strays in packet_shapes(rng):
         packets.append((dropped << 3) | (ru106 << 2) | gi_ltf)
         descriptors = tone_seq.packet_descriptors(ru106, gi_ltf, symbols)
-        if early:
-            cut = next(n for n, d in enumerate(descriptors) if d["kind"] == tone_seq.KIND_CODE["data"]) + 40
-            descriptors = descriptors[:cut]
+        if end and end[0] == "early":
+            descriptors = descriptors[:PREAMBLE_TONES + end[1]]
             descriptors[-1]["pkt_last"] = 1
+        if end and end[0] == "restart":
+            descriptors = descriptors[:end[1]]
+            restarts += 1
         fmt = dict(ru106=ru106, gi_ltf=gi_ltf)
         for n, d in enumerate(descriptors):
             samples = [(sample(rng, wide), sample(rng, wide)) for _ in range(4)]
@@ -55,11 +74,13 @@ def build(seed):
                 gap = rng.randint(1, 4)
             kind = tone_seq.KINDS[d["kind"]]
             checked = not (dropped and kind in ("heltf", "data"))
+            drained = dropped and kind in ("heltf", "data") and n > PREAMBLE_TONES
             flags = int(n == 0) << 1 | d["pkt_last"]
             flags |= int(checked and kind in ("siga", "data") and bool(d["first"])) << 2
             flags |= int(checked and kind == "data" and not d["first"]) << 3
             flags |= int(checked and tone_seq.is_last_pilot(d, ru106)) << 4
-            stimulus.append((gap if n else 20, flags, d["index"], samples))
+            flags |= int(drained or (kind == "lltf" and n > 0)) << 5
+            stimulus.append((gap if n else first_gap, flags, d["index"], samples))
 
             if dropped and kind in ("heltf", "data"):
                 continue
@@ -74,7 +95,10 @@ def build(seed):
         if not stray_done:
             stimulus.append((30, 0, 5, [(1, 2)] * 4))
             stray_done = True
-    return stimulus, packets, tones_out, combined
+        for n in range(strays):
+            stimulus.append((SYMBOL_GAP if n == 0 else 0, 1 << 6, 5, [(1, 2)] * 4))
+        first_gap = SYMBOL_GAP if end else 20
+    return stimulus, packets, tones_out, combined, restarts
 
 
 def pack_samples(samples):
@@ -84,7 +108,7 @@ def pack_samples(samples):
     return word
 
 
-def write(directory, stimulus, packets, tones_out, combined, corrupt):
+def write(directory, stimulus, packets, tones_out, combined, restarts, corrupt):
     directory.mkdir(parents=True, exist_ok=True)
     with open(directory / "stimulus.hex", "w") as f:
         for gap, flags, index, samples in stimulus:
@@ -102,6 +126,7 @@ def write(directory, stimulus, packets, tones_out, combined, corrupt):
             f.write(f"{info:09x}{z_q & 0xFFFF:04x}{z_i & 0xFFFF:04x}{gain & 0xFFFF:04x}\n")
     with open(directory / "counts.hex", "w") as f:
         f.write(f"{len(stimulus):08x}\n{len(packets):08x}\n{len(tones_out):08x}\n{len(combined):08x}\n")
+        f.write(f"{restarts:08x}\n")
 
 
 def main():

@@ -153,7 +153,7 @@ module viterbi_tb;
   always @(posedge clk) begin
     if (!rst && vit_valid && vit_ready) begin
       step_index <= step_index + 1;
-      if (vit_first) begin
+      if (vit_first && !step_word[15]) begin
         first_taken[codeword_in % 1024] <= cycles;
         codeword_in <= codeword_in + 1;
       end
@@ -173,7 +173,10 @@ module viterbi_tb;
   // ---------------------------------------------------------------------------
   // Decoded bit check
   // ---------------------------------------------------------------------------
+  // The bits of a given-up codeword may stop after any block. The next
+  // codeword's first bit ends them.
   always @(posedge clk) begin
+    int index;
     cycles <= cycles + 1;
     if (!rst && (^{dec_valid, vit_ready, tb_ce, tb_we}) === 1'bx) begin
       if (errors < 10) begin
@@ -182,18 +185,25 @@ module viterbi_tb;
       errors <= errors + 1;
     end
     if (!rst && !hold && dec_valid) begin
-      if (bits[bit_index] === 8'hff) begin
+      index = bit_index;
+      if (bits[index] !== 8'hff && bits[index][4] && dec_first
+          && {dec_siga, dec_last, dec_first, dec_bit} !== bits[index][3:0]) begin
+        while (bits[index] !== 8'hff && bits[index][4]) begin
+          index++;
+        end
+      end
+      if (bits[index] === 8'hff) begin
         $display("BENCH FAIL extra decoded bit at cycle %0d", cycles);
         errors <= errors + 1;
-      end else if ({dec_siga, dec_last, dec_first, dec_bit} !== bits[bit_index][3:0]) begin
+      end else if ({dec_siga, dec_last, dec_first, dec_bit} !== bits[index][3:0]) begin
         if (errors < 10) begin
           $display("mismatch at bit %0d: got siga %b last %b first %b bit %b, expected %h",
-                   bit_index, dec_siga, dec_last, dec_first, dec_bit, bits[bit_index]);
+                   index, dec_siga, dec_last, dec_first, dec_bit, bits[index]);
         end
         errors <= errors + 1;
       end
-      bit_index <= bit_index + 1;
-      if (dec_first) begin
+      bit_index <= index + 1;
+      if (dec_first && !bits[index][4]) begin
         codeword_out <= codeword_out + 1;
         if (cycles - first_taken[codeword_out % 1024] < shortest_latency) begin
           shortest_latency <= cycles - first_taken[codeword_out % 1024];

@@ -37,6 +37,12 @@ def soft_steps(coded, rng, sigma, punctured, floor, scale=LLR_SCALE):
     return steps
 
 
+# Data codewords given up after this many steps, each followed by the next
+# packet's HE-SIG-A codeword. At the cut no pointer has started, one is
+# converging, or one to three blocks are out and a pointer is decoding.
+GIVEN_UP = ((100, 300), (200, 400), (300, 620), (420, 700))
+
+
 def codeword_lengths():
     lengths = [52, 7, 8, 13, 30, 50]
     lengths += list(range(51, 51 + viterbi.TB_BLOCK))
@@ -81,6 +87,25 @@ def main():
         for index, bit in enumerate(decoded):
             word = bit | (index == 0) << 1 | (index == len(decoded) - 1) << 2 | siga << 3
             bit_lines.append("%02x" % word)
+
+    # Bit 15 of a step and bit 4 of a bit mark a given-up codeword. Its bits
+    # may stop after any block, and the next codeword's first bit ends them.
+    for cut, length in GIVEN_UP:
+        data = [rng.randint(0, 1) for _ in range(length - viterbi.TAIL_BITS)] + [0] * viterbi.TAIL_BITS
+        steps = soft_steps(viterbi.encode(data), rng, SIGMAS[1], False, -31)
+        for index, (llr_a, llr_b) in enumerate(steps[:cut]):
+            word = (llr_a & 63) | (llr_b & 63) << 6 | (index == 0) << 12 | 1 << 15
+            step_lines.append("%04x" % word)
+        for index, bit in enumerate(viterbi.decode(steps)[:cut]):
+            bit_lines.append("%02x" % (bit | (index == 0) << 1 | 1 << 4))
+        data = [rng.randint(0, 1) for _ in range(52 - viterbi.TAIL_BITS)] + [0] * viterbi.TAIL_BITS
+        steps = soft_steps(viterbi.encode(data), rng, SIGMAS[1], False, -31)
+        for index, (llr_a, llr_b) in enumerate(steps):
+            word = (llr_a & 63) | (llr_b & 63) << 6 | (index == 0) << 12 | (index == 51) << 13 | 1 << 14
+            step_lines.append("%04x" % word)
+        decoded = viterbi.decode(steps)
+        for index, bit in enumerate(decoded):
+            bit_lines.append("%02x" % (bit | (index == 0) << 1 | (index == len(decoded) - 1) << 2 | 1 << 3))
     step_lines.append("ffff")
     bit_lines.append("ff")
     os.makedirs(arguments.directory, exist_ok=True)
