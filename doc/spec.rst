@@ -166,8 +166,9 @@ QPSK value conjugated.
 Tones flow from west to east through the units below, one tone per cycle inside a symbol. The front end, from ``tone_in`` to the
 write side of ``deinterleaver``, is a fixed-latency pipeline with a valid bit per stage. The back end, from the read side of
 ``deinterleaver`` to ``out_stream``, runs at its own pace from the soft-bit memories. Every pipeline register of both parts advances
-only in a cycle in which ``hold`` (the output of ``hold_q``) is low. The input register of ``tone_in`` and the output side of the
-skid in ``out_stream`` keep running during the hold.
+only in a cycle in which ``hold`` (the output of ``hold_q``) is low. The input register of ``tone_in`` with its
+``port_boundary`` registers, the clearing of the FFT-side format flags and the output side of the skid in ``out_stream`` keep
+running during the hold.
 
 ===============  ====================================================================  ======================
 Unit             Function                                                              Memories
@@ -242,6 +243,10 @@ dec_first, dec_last, dec_siga                   out_stream       dec_first and d
 fmt (fmt_t), fmt_done,         format_ctrl      all              Packet format from HE-SIG-A; fmt_done when the packet
 fmt_drop                                                         is accepted or dropped
 front_wait                     tone_in          hold_ctrl        Inside a symbol, and the input register will be empty
+pkt_restart                    tone_in          deinterleaver    A packet's first tone was taken while the packet before
+                                                                 was in progress (section 7.5)
+port_boundary                  tone_in          format_ctrl      Second cycle after a transfer with ``fft_first`` or
+                                                                 ``fft_last``
 back_wait                      out_stream       hold_ctrl        The skid holds a byte and registered mac_tready is low
 cfg (cfg_t), cfg_ready         ring_node        core units       Applied configuration; cfg_ready once one transfer has
                                                                  been applied after a core reset
@@ -356,6 +361,38 @@ Both loop filters and the prediction                        3
 Prediction loaded into the rotator                          1
 Total, against 22                                           20
 ==========================================================  ======
+
+7.5 Restart
+-----------
+
+A transfer with ``fft_first`` inside a packet gives that packet up (section 6.1.1). Only ``tone_in`` sees the transfer.
+Every other unit learns of it in the order of its own data, so that the given-up packet's last data has passed it first,
+and a packet that ended before it, whose last bits may still be decoded, is left alone. The way the restart reaches each
+unit is listed below.
+
+=====================  ==============================================  ===============================================
+Unit                   Restart seen at                                 State cleared
+=====================  ==============================================  ===============================================
+tone_in                The transfer                                    Sequencer back to L-LTF tone 1, drain ended
+                                                                       at the take of the new first tone
+format_ctrl, flags     ``port_boundary``, and ``pkt_start``            ``fft_fmt_valid`` and ``fft_fmt_drop``, and
+                                                                       ``fmt_done`` and ``fmt_drop``
+chan_est to dcm_demap  The new packet's own tones                      None is kept. The L-LTF rewrites the estimates,
+                                                                       and tracking restarts at HE-SIG-A symbol 0
+deinterleaver          ``pkt_restart`` after 36 unheld cycles          Halves of the given-up packet, their read and
+                                                                       a held slot 0 LLR (section 6.7.4)
+viterbi                The next codeword's first step                  Regular pointers of the given-up codeword
+                                                                       (section 6.9.8)
+format_ctrl, status    The next packet's HE-SIG-A tones and bits       Data symbol count, QBPSK metric, bit count and
+                                                                       CRC. No decision or count was made
+out_stream             The first bit of the next HE-SIG-A codeword     Open data codeword, whose held byte leaves with
+                                                                       ``mac_tlast``
+=====================  ==============================================  ===============================================
+
+The delay in ``deinterleaver`` counts only cycles with ``hold`` low, like the tones it follows, and the steps and bits
+behind it move in order through the same stalls, so a hold never lets the restart overtake the given-up packet's data.
+The given-up packet's last byte leaves with ``mac_tlast`` once the next HE-SIG-A codeword has been decoded, and before
+any byte of a later packet.
 
 8 Clocks, resets, crossings and test
 ====================================

@@ -486,3 +486,34 @@ From release 1.4 the unit tests build the ring node test a second time with ``cl
     core reset of 72 cycles in a status transfer: 385 cases, 0 failing, 331 with the transfer landed
 
 The E9 sweep adds about 0.7 s to each run of the ring node test in CI.
+
+11.12 Unit tests of restarts, readiness and format flags
+--------------------------------------------------------
+
+The rules of sections 6.1.1, 6.1.2, 6.10.4, 6.13.2 and 7.5 are covered by the unit tests below, which ``make unit-tests``
+runs.
+
+====================  ============================================================================================
+Testbench             Cases
+====================  ============================================================================================
+front_tb              ``fft_ready`` high at every L-LTF tone after the first, at every drained tone after the first
+                      HE-LTF tone and at stray tones while enabled, unless held. The stimulus has a drain ending on
+                      the last tone of a 2x HE-LTF of the previous format, followed by a packet and by six stray
+                      tones, and a packet given up after three RL-SIG tones. ``pkt_restart`` is counted and
+                      ``port_boundary`` is checked in every cycle
+control_format_tb     Every third packet ends with the pipeline held 3 to 40 cycles from the cycle after the
+                      transfer with ``fft_last``. ``fft_fmt_valid`` and ``fft_fmt_drop`` must be low from the third
+                      cycle, and ``fmt_done`` and ``fmt_drop`` must hold until ``pkt_end``
+control_out_tb        Data codewords of 10 to 201 bits without ``dec_last``, each followed by a HE-SIG-A codeword.
+                      Their whole bytes must leave, the last with ``mac_tlast``
+control_ring_tb       A write inside a packet, then 200 held idle cycles and 100 idle cycles with every other one
+                      held. ``cfg`` must not change before 63 unheld idle cycles
+demap_deint_tb        Packets given up inside HE-SIG-A symbols 0, 1 and 3 and inside data symbols, DCM included,
+                      each followed by a whole or another given-up packet. The given-up packet's steps may stop at
+                      any point, and every step of the next packet must be exact
+viterbi_tb            Data codewords without their last step after 100, 200, 300 and 420 steps, each followed by a
+                      HE-SIG-A codeword, for 64 and 32 ACS units. Their bits may stop after any block, and the next
+                      codeword must be exact
+====================  ============================================================================================
+
+The locked top-level testbench gives up no packet, so it does not reach the rules of section 7.5.

@@ -67,20 +67,27 @@ stay in place until the last data bit of the packet has been decoded.
 6.10.4 Format flags
 ~~~~~~~~~~~~~~~~~~~
 
-The flags below tell ``tone_in`` and the FFT the outcome. They are set by the decision and cleared in the cycle after ``pkt_start``
-or ``pkt_end``. The clearing also takes place while ``hold`` is high, because both pulses come from the FFT side of the pipeline,
-which keeps running.
+The flags below tell ``tone_in`` and the FFT the outcome. All of them are set by the decision. The clearing of each is
+listed in the table, and it also takes place while ``hold`` is high.
 
-==================  ========================================================================================
-Output              Value from the decision until the clearing
-==================  ========================================================================================
-fmt_done            1
-fmt_drop            1 for a dropped packet
-fft_fmt_valid       1 for an accepted packet, gated low while ``rst`` is high
-fft_fmt_drop        1 for a dropped packet, gated low while ``rst`` is high
-fft_fmt_ru106       ``fmt.ru106`` of the last accepted packet
-fft_fmt_gi_ltf      ``fmt.gi_ltf`` of the last accepted packet
-==================  ========================================================================================
+``fmt_done`` and ``fmt_drop`` are cleared in the cycle after ``pkt_start`` or ``pkt_end``, so they last until the packet's
+last tone has been taken. A tone that waits in the input register of ``tone_in`` through a hold still needs ``fmt_drop`` to be
+discarded. The FFT-side flags are cleared from the port instead, in the cycle after ``port_boundary``. They are therefore high
+up to the second cycle after the transfer that carries ``fft_last`` and low from the third, however long a hold lasts, and a
+transfer with ``fft_first`` that gives up a packet clears them in the same way.
+
+==================  ========================================================================================  ==================
+Output              Value from the decision until the clearing                                                Cleared after
+==================  ========================================================================================  ==================
+fmt_done            1                                                                                         ``pkt_start``,
+                                                                                                              ``pkt_end``
+fmt_drop            1 for a dropped packet                                                                    ``pkt_start``,
+                                                                                                              ``pkt_end``
+fft_fmt_valid       1 for an accepted packet, gated low while ``rst`` is high                                 ``port_boundary``
+fft_fmt_drop        1 for a dropped packet, gated low while ``rst`` is high                                   ``port_boundary``
+fft_fmt_ru106       ``fmt.ru106`` of the last accepted packet                                                 Never
+fft_fmt_gi_ltf      ``fmt.gi_ltf`` of the last accepted packet                                                Never
+==================  ========================================================================================  ==================
 
 The latencies in unheld cycles are listed below. Cycle 0 is the cycle in which the last HE-SIG-A bit is on ``dec_*``.
 
@@ -117,6 +124,11 @@ inputs differ.
 
 SIG-A2 bits 20..25 are the tail, which the decoder does not deliver, so they read as 0 in SIGA2_HI.
 
+A packet given up by a restart (section 7.5) leaves nothing in this unit. The decoder never ends its HE-SIG-A codeword or
+its data codeword, so it reaches neither the decision nor ``dec_last`` of a data codeword, and it is not counted. The next
+packet's HE-SIG-A tones clear the data symbol count and the QBPSK metric, and its first HE-SIG-A bit restarts the bit
+count and the CRC.
+
 6.11 Output stream
 ------------------
 
@@ -134,6 +146,11 @@ and the remaining bits are discarded. A codeword shorter than 24 bits gives no b
 
 A byte is held back until the next byte completes or the codeword ends, because only then is it known whether it carries
 ``mac_tlast``. When the last bit also completes a byte, the two final bytes leave in successive cycles.
+
+A data codeword that is still open when the first bit of a HE-SIG-A codeword arrives belongs to a packet given up by a
+restart (section 7.5). That bit ends it in the same way as ``dec_last``. The held byte leaves with ``mac_tlast``, so the
+next packet's bytes never join the given-up packet's frame, and the bits of an unfinished byte are discarded. A given-up
+codeword that completed no byte gives none.
 
 6.11.2 Output skid
 ~~~~~~~~~~~~~~~~~~

@@ -182,6 +182,7 @@ The ports are listed below. Memory ports are repeated for ``soft_e0``, ``soft_o0
 Port               Dir  Width        Description
 =================  ===  ===========  ====================================================================
 fmt                in   fmt_t        ``mcs``, ``dcm`` and ``ru106`` at the first LLR of each data symbol
+pkt_restart        in   1            A packet was given up, from ``tone_in`` (section 6.7.4)
 llr_valid          in   1            LLRs of one tone valid
 llr_info           in   tone_info_t  Descriptor from ``dcm_demap``
 llr0, llr1         in   6, 6         LLRs
@@ -203,6 +204,26 @@ step_first         out  1            First step of a codeword
 step_last          out  1            Last step of a codeword
 step_siga          out  1            HE-SIG-A step
 =================  ===  ===========  ====================================================================
+
+6.7.4 Restart
+~~~~~~~~~~~~~
+
+``pkt_restart`` is counted through 36 unheld cycles, the latency from ``tone_valid`` to ``llr_valid`` (6 cycles in the
+combiner, 23 in tracking and rotation, 7 in the demapper). The restart therefore arrives in the slot of the new
+packet's first tone, after the last LLR of the given-up packet and long before the new packet's first HE-SIG-A LLR. An
+assertion checks that no LLR arrives with it.
+
+A flag per half marks the halves written since the current packet's HE-SIG-A symbol 0. It is cleared at the end of the
+symbol with ``pkt_last``. The restart acts as follows.
+
+- ``busy`` and ``full`` of the marked halves are cleared, so a partly written symbol frees its half and a written
+  symbol is not read.
+- A slot 0 LLR that waits for its word is dropped, and the next symbol goes to half 0.
+- A read of a marked half stops, and the next read starts at half 0.
+- The half of the packet before, whose last symbol may still be read, is not marked and is left as it is.
+
+Steps that were issued before the restart reach the decoder, which drops the rest of the codeword at the next codeword's
+first step (section 6.9.8).
 
 6.8 Depuncturing
 ----------------

@@ -17,9 +17,15 @@ the register is full, ``hold`` is low and no gap cycle is pending, so a tone in 
 
 The sequencer counts transfers against the framing table of the interface document, section 3. A transfer with
 ``fft_first`` starts a new packet at the first L-LTF tone, also inside a packet. A transfer with ``fft_last`` ends the
-packet. A tone that arrives outside a packet without ``fft_first`` is taken and discarded. The lengths of the HE-LTF and
-data symbols come from ``fmt``, which is latched while the sequencer waits at the first HE-LTF tone with ``fmt_done``
-high. GI+LTF size 1 and 2 select the 2x HE-LTF, 3 the 4x HE-LTF.
+packet and returns the sequencer to the first L-LTF tone. A tone that arrives outside a packet without ``fft_first`` is
+taken and discarded. The lengths of the HE-LTF and data symbols come from ``fmt``, which is latched while the sequencer
+waits at the first HE-LTF tone with ``fmt_done`` high. GI+LTF size 1 and 2 select the 2x HE-LTF, 3 the 4x HE-LTF.
+
+A packet that is still in progress when a transfer with ``fft_first`` arrives is given up. A packet given up in this
+way is not counted. Bytes of it that have already left are ended by ``mac_tlast`` on the last byte it gives. When the
+new packet's first tone is taken, ``pkt_restart`` is high together with ``pkt_start``, and the units behind the input
+clear the given-up packet's state as described in section 7.5. A dropped packet has been counted at its HE-SIG-A
+decision, so a restart during its drain leaves that count.
 
 The descriptor fields are formed as follows.
 
@@ -65,8 +71,9 @@ of the following applies in the cycle in which it is presented.
 - The next tone is the first tone of a HE-SIG-A or data symbol and ``soft_free`` was low, or fewer than 18 unheld cycles
   have passed since the last pilot of the previous HE-SIG-A or data symbol entered the input register.
 - The next tone is the first HE-LTF tone and ``fmt_done`` was low.
-- The next tone is a symbol's first tone and the last tone of an RL-SIG or 2x HE-LTF symbol is still in the input
-  register or its gap cycle is still pending.
+- Inside a packet that is not being drained, the next tone is a symbol's first tone and the last tone of an RL-SIG or
+  2x HE-LTF symbol is still in the input register or its gap cycle is still pending. This condition is never applied
+  to the transfer with ``fft_first``, to a stray tone or to a drained tone.
 
 Gap cycles follow every taken RL-SIG tone and every taken 2x HE-LTF tone. No tone is taken in them, so that
 ``chan_est`` can finish its access to the channel memory. An RL-SIG tone is followed by two gap cycles, in which its
@@ -90,20 +97,25 @@ into the logic before them. This adds no cycle, so the timing of section 6.1 is 
 
 After ``fmt_drop`` has been seen, every tone up to the one with ``fft_last`` is taken at once and discarded, with
 ``tone_valid`` low. Admission conditions other than ``cfg_ready``, the hold and the gap cycles do not apply during the
-drain. ``fmt_drop`` is used only while the last taken tone belongs to HE-SIG-A or a later symbol, so a level that is
-still high from the previous packet has no effect.
+drain. The sequencer goes on counting the drained tones with the format latched last, but no admission condition
+depends on that count. ``fmt_drop`` is used only while the last taken tone belongs to HE-SIG-A or a later symbol, so a
+level that is still high from the previous packet has no effect.
 
 The status outputs of the unit are listed below.
 
-==========  ==========================================================================================================
-Signal      Meaning
-==========  ==========================================================================================================
-pkt_start   Registered with the output stage, high for one unheld cycle after a packet's first tone is taken
-pkt_end     Registered with the output stage, high for one unheld cycle after a packet's last tone is taken, also for a
-            drained packet
-pkt_idle    No packet in progress at the port and the input register empty
-front_wait  Hold request for ``hold_q``, as defined above
-==========  ==========================================================================================================
+=============  =======================================================================================================
+Signal         Meaning
+=============  =======================================================================================================
+pkt_start      Registered with the output stage, high for one unheld cycle after a packet's first tone is taken
+pkt_end        Registered with the output stage, high for one unheld cycle after a packet's last tone is taken, also
+               for a drained packet
+pkt_restart    Registered with the output stage, high with ``pkt_start`` when the packet before was still in progress
+               at the take side
+pkt_idle       No packet in progress at the port and the input register empty
+front_wait     Hold request for ``hold_q``, as defined above
+port_boundary  High in the second cycle after a transfer with ``fft_first`` or ``fft_last``, also while ``hold`` is
+               high
+=============  =======================================================================================================
 
 6.2 Channel estimation
 ----------------------

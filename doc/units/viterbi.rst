@@ -182,6 +182,11 @@ writer, moving up from position 16, can enter one of them before the final trace
 374 steps the final traceback starts at position 5, leaves bank 0 after six reads and reads bank 1 from its 135th read,
 while the new writer enters bank 1 after 112 writes.
 
+A codeword of a packet given up by a restart has no last step. Its regular pointers wait, since they read only with
+decision writes, and they stop at the next codeword's first step, so they read and output nothing more. In every other
+case all pointers are idle at that step, because ``vit_ready`` stays low after a last step until the final traceback has
+ended. Bits of the given-up codeword that are already in the bit order buffer still leave.
+
 The pause is at most 64 cycles for the kept pointer plus 224 cycles for the final traceback and a few cycles of
 pipeline. After the last step the pointers read in every cycle with either unit count. At full input rate the unit test
 measured at most 230 cycles from the last step to ``vit_ready`` high again with 64 units, and 231 with 32.
