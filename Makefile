@@ -44,7 +44,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: all synth floorplan place detail cts grt route eco final signoff ci ci-bench ci-rtl-checks ci-flow \
   check-flow check-floorplan \
-  check-floorplan-test early model-check own-checks unit-tests saturation saturation-netlist saturation-count final-checks \
+  check-floorplan-test early model-check own-checks unit-tests saturation saturation-netlist saturation-count sequence \
+  final-checks \
   pictures congestion unit-paths clean FORCE
 
 all: final
@@ -174,19 +175,20 @@ ci-flow: check-flow early check-floorplan $(if $(filter $(DESIGN),$(LEVEL)),chec
 
 # The bench runs beside the three levels' flows on the machine's 15 cores:
 # four for the bench and its mutants, three for each flow, one for the RTL
-# checks and one for the saturation bench
+# checks with the sequence bench and one for the saturation bench
 CI_BENCH_THREADS      := 4
 CI_FLOW_THREADS       := 3
 CI_SATURATION_THREADS := 1
+CI_SEQUENCE_THREADS   := 1
 
 ci:
 	$(MAKE) -j 7 --output-sync=target ci-bench ci-rtl-checks $(addprefix ci-flow-,$(LEVELS)) saturation \
-	  SATURATION_JOBS=$(CI_SATURATION_THREADS)
+	  SATURATION_JOBS=$(CI_SATURATION_THREADS) SEQUENCE_JOBS=$(CI_SEQUENCE_THREADS)
 
 ci-bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_BENCH_THREADS)
 
-ci-rtl-checks: model-check own-checks unit-tests
+ci-rtl-checks: model-check own-checks unit-tests sequence
 
 # Each level's flow goals must run in order, so the parallel jobs end here
 .PHONY: $(addprefix ci-flow-,$(LEVELS))
@@ -232,6 +234,14 @@ saturation-netlist:
 # The count from zero takes about eight minutes, so CI does not run it
 saturation-count:
 	python3 scripts/saturation.py --jobs $(SATURATION_JOBS) --count
+
+# Packet restarts, drains and holds at packet ends, played by a testbench of
+# its own with packets that the reference model writes into the build folder.
+# About a minute on one or two threads.
+SEQUENCE_JOBS ?= 2
+
+sequence:
+	python3 scripts/sequence.py --jobs $(SEQUENCE_JOBS)
 
 # ============================================================================
 # Hand-off views

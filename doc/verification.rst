@@ -486,3 +486,88 @@ From release 1.4 the unit tests build the ring node test a second time with ``cl
     core reset of 72 cycles in a status transfer: 385 cases, 0 failing, 331 with the transfer landed
 
 The E9 sweep adds about 0.7 s to each run of the ring node test in CI.
+
+11.12 Sequence testbench
+------------------------
+
+The runs of the sign-off testbench are fixed, so the sequences below are played by a second self-checking testbench,
+``tb/ersu_rx_sequence_tb.sv``. It is written from the ersu_rx interface document and the sequencing, admission, format flag
+and configuration transfer sections of the specification, and sees the block only at its ports. ``make sequence`` runs
+``scripts/sequence.py``, which has the reference model write each scenario's FFT transfers, expected bytes and status
+registers into ``build/sequence/cases``, builds the testbench with Verilator and runs every scenario as a test of its own
+(``+test=NAME``). Each test prints one line, and the script ends with ``SEQUENCE PASS`` or ``SEQUENCE FAIL`` and a non-zero
+exit status on any failure. The twelve tests take about 30 s on one thread, most of it the build, and run in ``make ci``
+with the RTL checks.
+
+The model's receiver discards a packet that ends without ``fft_last``, so the expected bytes and status carry nothing of a
+given-up packet. The scenarios are listed below. Packet 1 of the restart scenarios is a 242-tone MCS 2 packet with a 2x
+HE-LTF and four data symbols, and packet 2 follows it whole after the FFT's 12-cycle gap.
+
+==============  ==========================================================================================================
+Test            Sequence
+==============  ==========================================================================================================
+restart_lltf    Packet 1 given up after 20 L-LTF tones by the ``fft_first`` of packet 2
+restart_lsig    As above, after 2 L-SIG tones
+restart_rlsig   As above, after 3 RL-SIG tones
+restart_siga0   As above, after 30 tones of HE-SIG-A symbol 0
+restart_siga1   As above, after 20 tones of HE-SIG-A symbol 1, so 136 tones of packet 1 in all
+restart_heltf   As above, after 60 HE-LTF tones of the accepted packet 1
+restart_data    As above, after 120 tones of data symbol 2 of the accepted packet 1
+config_hold     Eight noisy 242-tone MCS 2 packets of six data symbols. During each, LLR and GAIN_FLOOR are written with the
+                values of the next packet, alternately the reset values and LLR 5 with GAIN_FLOOR 640, at the first HE-LTF
+                tone or the first tone of data symbol 2. ``mac_tready`` is low for 600 cycles from 1, 2, 4, 7, 11, 16, 25
+                or 40 cycles after the transfer with ``fft_last``, and each packet starts 200 cycles after the previous
+                packet's last byte
+flags_hold      32 clean 242-tone MCS 2 packets of three data symbols, back to back. ``mac_tready`` is low for 40 cycles
+                from the cycle before the transfer with ``fft_last``. The FFT holds back the last data symbol for 0 to 155
+                cycles after its admission, in steps of 5, which moves that transfer against the decoder's bytes
+drain_short     An accepted packet with a 2x HE-LTF, a packet dropped on its CRC that the FFT ends 121 tones after
+                HE-SIG-A, and an accepted packet after the 12-cycle gap
+drain_long      As drain_short, with the dropped packet ended 300 tones after HE-SIG-A
+drain_strays    As drain_short, with 40 stray tones without ``fft_first`` between the dropped packet and the last one
+==============  ==========================================================================================================
+
+The checks below hold in every test. A failed check prints ``SEQUENCE FAIL`` with the test, the cycle and the failing
+condition, and ends the test. An assertion of the design also ends it and fails it.
+
+==================  ======================================================================================================
+Item                Check
+==================  ======================================================================================================
+MAC stream          Every byte and its ``mac_tlast`` equal the model's, in order and with none left over or missing. Once
+                    ``mac_tvalid`` is high it stays high with stable data until accepted. In config_hold every packet is
+                    decoded with the configuration that was applied when it started, and the next packet with the new one.
+Given-up packet     Bytes of packet 1 that leave before its restart must be the first bytes of its own PSDU, and the last
+                    of them must carry ``mac_tlast``. The bytes of packet 2 follow as a packet of their own.
+Status              After the run, registers 0x10 to 0x18 equal the model's, so a given-up packet is not counted.
+Format flags        Exactly one of ``fft_fmt_valid`` and ``fft_fmt_drop`` is high at the first HE-LTF tone, as the model
+                    decides. It stays high up to the transfer with ``fft_last`` in cycle T and in cycles T + 1 and T + 2,
+                    and both are low from T + 3 until the next packet's decision. Both are also low from the first to the
+                    last HE-SIG-A tone of every packet, so the flag of a given-up packet never reaches the next one.
+fft_ready           In the tests without MAC stalls there is no hold, because the FFT is dry only between symbols and
+                    after a packet is given up, when the input register is empty. ``fft_ready`` may then be low only at the
+                    first tone of a HE-SIG-A, HE-LTF or data symbol, during the RL-SIG and during the 2x HE-LTF of an
+                    accepted packet. It must be high for every other offered tone, which includes every L-LTF tone, every
+                    drained tone after the first HE-LTF tone and every stray tone.
+Holds               Bytes must wait during every MAC stall. In flags_hold, at least one packet must have a byte waiting
+                    in cycle T - 1 or T, so that the hold starts at T + 1, and the test prints how many had.
+Watchdog            A test fails after 20,000 cycles without a transfer on the FFT or MAC stream.
+==================  ======================================================================================================
+
+On the RTL of release 1.4 (commit e8e22b8) the testbench passes restart_lltf, restart_lsig and restart_heltf and fails the
+other nine tests with the lines below.
+
+::
+
+    restart_rlsig  fft_ready low at tone 1 of the L-LTF of packet 2, where no rule allows it (core cycle 205)
+    restart_siga0  %Error: deinterleaver.sv:627: Assertion failed in ersu_rx_sequence_tb.dut.u_deinterleaver.soft_half_in_use
+    restart_siga1  no transfer for 20000 cycles, fft_ready 0 at tone 0 of the HE-SIG-A symbol 0 of packet 2, byte 0 of 85
+    restart_data   %Error: deinterleaver.sv:627: Assertion failed in ersu_rx_sequence_tb.dut.u_deinterleaver.soft_half_in_use
+    config_hold    byte 222 is b7 with tlast 0, expected 81 with tlast 0 (core cycle 6320)
+    flags_hold     fft_fmt_valid high in cycle T+3 after the transfer with fft_last of packet 10 in cycle T (core cycle 32275)
+    drain_short    fft_ready low at tone 1 of the L-LTF of packet 3, where no rule allows it (core cycle 3533)
+    drain_long     fft_ready low at drained tone 123 after HE-SIG-A of packet 2 (tone 122 of its HE-LTF) (core cycle 3521)
+    drain_strays   fft_ready low at stray tone 2 after packet 2 (core cycle 3533)
+
+The testbench does not check when the flag of a given-up packet falls before the next packet's HE-SIG-A, how many bytes a
+given-up packet gives, nor ``fft_ready`` under MAC stalls. The hold from T + 1 in flags_hold depends on the decoder's byte
+timing, which the FFT cannot set directly.
