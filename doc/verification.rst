@@ -501,7 +501,8 @@ with the RTL checks.
 
 The model's receiver discards a packet that ends without ``fft_last``, so the expected bytes and status carry nothing of a
 given-up packet. The scenarios are listed below. Packet 1 of the restart scenarios is a 242-tone MCS 2 packet with a 2x
-HE-LTF and four data symbols, and packet 2 follows it whole after the FFT's 12-cycle gap.
+HE-LTF and four data symbols. Packet 2, of the same format, follows it whole after the FFT's 12-cycle gap, and packet 3,
+an upper 106-tone MCS 1 packet, follows packet 2.
 
 ==============  ==========================================================================================================
 Test            Sequence
@@ -560,13 +561,16 @@ other nine tests with the lines below.
 
     restart_rlsig  fft_ready low at tone 1 of the L-LTF of packet 2, where no rule allows it (core cycle 205)
     restart_siga0  %Error: deinterleaver.sv:627: Assertion failed in ersu_rx_sequence_tb.dut.u_deinterleaver.soft_half_in_use
-    restart_siga1  no transfer for 20000 cycles, fft_ready 0 at tone 0 of the HE-SIG-A symbol 0 of packet 2, byte 0 of 85
+    restart_siga1  no transfer for 20000 cycles, fft_ready 0 at tone 0 of the HE-SIG-A symbol 0 of packet 2, byte 0 of 120
     restart_data   %Error: deinterleaver.sv:627: Assertion failed in ersu_rx_sequence_tb.dut.u_deinterleaver.soft_half_in_use
     config_hold    byte 222 is b7 with tlast 0, expected 81 with tlast 0 (core cycle 6320)
     flags_hold     fft_fmt_valid high in cycle T+3 after the transfer with fft_last of packet 10 in cycle T (core cycle 32275)
     drain_short    fft_ready low at tone 1 of the L-LTF of packet 3, where no rule allows it (core cycle 3533)
     drain_long     fft_ready low at drained tone 123 after HE-SIG-A of packet 2 (tone 122 of its HE-LTF) (core cycle 3521)
     drain_strays   fft_ready low at stray tone 2 after packet 2 (core cycle 3533)
+
+Only the design's assertion catches restart_siga0. With assertions off, packets 2 and 3 of that test are received
+whole, and restart_data fails on byte 55 of the given-up packet, which arrives without ``mac_tlast`` and is not its own.
 
 The testbench does not check when the flag of a given-up packet falls before the next packet's HE-SIG-A, how many bytes a
 given-up packet gives, nor ``fft_ready`` under MAC stalls. The hold from T + 1 in flags_hold depends on the decoder's byte

@@ -105,7 +105,8 @@ RESTARTS = {
 def restart(sent):
     first, transfers, _ = packet(701, data_symbols=4, **RU242_2X)
     _, second, _ = packet(702, data_symbols=2, **RU242_2X)
-    items = [Item(given_up(transfers, sent)), Item(second)]
+    _, third, _ = packet(703, mcs=1, ru106=1, data_symbols=3)
+    items = [Item(given_up(transfers, sent)), Item(second), Item(third)]
     partial = []
     if sent > DATA:
         partial = [byte for byte, _ in rx.Receiver().run([t for t, _ in transfers])]

@@ -73,9 +73,16 @@ module ersu_rx_sequence_tb;
   string test_name = "restart_siga1";
   int    cycle = 0;
 
+  // The process that calls fail runs on to the end of its time step, so only
+  // the first failure is reported
+  bit    failed = 1'b0;
+
   task automatic fail(input string message);
-    $display("sequence: %s FAIL: %s (core cycle %0d)", test_name, message, cycle);
-    $display("SEQUENCE FAIL %s", test_name);
+    if (!failed) begin
+      $display("sequence: %s FAIL: %s (core cycle %0d)", test_name, message, cycle);
+      $display("SEQUENCE FAIL %s", test_name);
+    end
+    failed = 1'b1;
     $finish;
   endtask
 
