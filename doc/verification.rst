@@ -570,7 +570,8 @@ other nine tests with the lines below.
     drain_strays   fft_ready low at stray tone 2 after packet 2 (core cycle 3533)
 
 Only the design's assertion catches restart_siga0. With assertions off, packets 2 and 3 of that test are received
-whole, and restart_data fails on byte 55 of the given-up packet, which arrives without ``mac_tlast`` and is not its own.
+whole, and restart_data fails on the 55th byte of the given-up packet, which is not its own, after 54 of its own bytes
+without ``mac_tlast``.
 
 The testbench does not check when the flag of a given-up packet falls before the next packet's HE-SIG-A, how many bytes a
 given-up packet gives, nor ``fft_ready`` under MAC stalls. The hold from T + 1 in flags_hold depends on the decoder's byte

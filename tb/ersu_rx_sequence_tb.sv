@@ -6,27 +6,27 @@
 
 module ersu_rx_sequence_tb;
 
-  localparam int TONE_LINES     = 65536;
-  localparam int BYTE_LINES     = 16384;
-  localparam int PLAN_LINES     = 64;
-  localparam int STATUS_WORDS   = 9;
-  localparam int SYMBOL_GAP     = 12;
-  localparam int RLSIG_SYMBOL   = 2;
-  localparam int SIGA_SYMBOL    = 3;
-  localparam int SIGA_LAST      = 6;
-  localparam int HELTF_SYMBOL   = 7;
-  localparam int FLAG_CYCLES    = 2;
-  localparam int QUIET_NONE     = 0;
+  localparam int TONE_LINES       = 65536;
+  localparam int BYTE_LINES       = 16384;
+  localparam int PLAN_LINES       = 64;
+  localparam int STATUS_WORDS     = 9;
+  localparam int SYMBOL_GAP       = 12;
+  localparam int RLSIG_SYMBOL     = 2;
+  localparam int SIGA_SYMBOL      = 3;
+  localparam int SIGA_LAST        = 6;
+  localparam int HELTF_SYMBOL     = 7;
+  localparam int FLAG_CYCLES      = 2;
+  localparam int QUIET_NONE       = 0;
   localparam int QUIET_AFTER_LAST = 1;
-  localparam int QUIET_SIGA     = 2;
-  localparam int BYTES_IDLE     = 200;
-  localparam int DRAIN_CYCLES   = 400;
-  localparam int IDLE_LIMIT     = 20000;
-  localparam int STATUS_SETTLE  = 40;
-  localparam int RING_TIMEOUT   = 200;
-  localparam int CORE_PERIOD_PS = 941;
-  localparam int RING_HALF_PS   = 5000;
-  localparam int RING_PHASE_PS  = 3217;
+  localparam int QUIET_SIGA       = 2;
+  localparam int BYTES_IDLE       = 200;
+  localparam int DRAIN_CYCLES     = 400;
+  localparam int IDLE_LIMIT       = 20000;
+  localparam int STATUS_SETTLE    = 40;
+  localparam int RING_TIMEOUT     = 200;
+  localparam int CORE_PERIOD_PS   = 941;
+  localparam int RING_HALF_PS     = 5000;
+  localparam int RING_PHASE_PS    = 3217;
 
   localparam logic [7:0] REG_LLR        = 8'h02;
   localparam logic [7:0] REG_GAIN_FLOOR = 8'h03;
@@ -279,7 +279,7 @@ module ersu_rx_sequence_tb;
   int          since_last = 0;
   int          last_packet = 0;
   bit          last_accepted = 1'b0;
-  int          quiet_kind = 0;
+  int          quiet_kind = QUIET_NONE;
 
   // MAC side
   bit          partial_open = 1'b0;
@@ -297,7 +297,7 @@ module ersu_rx_sequence_tb;
   int          stalls_with_bytes = 0;
   bit          before_last_started = 1'b0;
   int          predicted_last = 0;
-  int          early_stalls = 0;
+  int          aligned_stalls = 0;
   int          holds_from_next = 0;
   int          idle_cycles = 0;
   int          admitted_cycles = 0;
@@ -305,12 +305,12 @@ module ersu_rx_sequence_tb;
 
   function automatic string symbol_name(input int symbol);
     case (symbol)
-      0:       return "L-LTF";
-      1:       return "L-SIG";
-      2:       return "RL-SIG";
+      0:          return "L-LTF";
+      1:          return "L-SIG";
+      2:          return "RL-SIG";
       3, 4, 5, 6: return $sformatf("HE-SIG-A symbol %0d", symbol - 3);
-      7:       return "HE-LTF";
-      default: return $sformatf("data symbol %0d", symbol - 8);
+      7:          return "HE-LTF";
+      default:    return $sformatf("data symbol %0d", symbol - 8);
     endcase
   endfunction
 
@@ -462,7 +462,7 @@ module ersu_rx_sequence_tb;
         stall_length = int'(plan.stall_length);
       end
       if (before_last_started && cycle == predicted_last) begin
-        early_stalls++;
+        aligned_stalls++;
         if (mac_tvalid || valid_before) begin
           holds_from_next++;
         end
@@ -662,8 +662,8 @@ module ersu_rx_sequence_tb;
     if (stalls_done != stalls_with_bytes) begin
       fail($sformatf("bytes waited in %0d of %0d MAC stalls", stalls_with_bytes, stalls_done));
     end
-    if (early_stalls > 0 && holds_from_next == 0) begin
-      fail($sformatf("no byte waited at T-1 in %0d packets, so no hold started at T+1", early_stalls));
+    if (aligned_stalls > 0 && holds_from_next == 0) begin
+      fail($sformatf("no byte waited at T-1 in %0d packets, so no hold started at T+1", aligned_stalls));
     end
 
     repeat (STATUS_SETTLE) @(negedge clk_ring);
@@ -685,7 +685,7 @@ module ersu_rx_sequence_tb;
     end
     if (stalls_done > 0) begin
       $display("sequence: %s: %0d MAC stalls with bytes waiting, hold from T+1 in %0d of %0d packets", test_name,
-               stalls_done, holds_from_next, early_stalls);
+               stalls_done, holds_from_next, aligned_stalls);
     end
     $display("SEQUENCE PASS %s", test_name);
     $finish;
