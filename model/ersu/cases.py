@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import dataclasses
+import math
 import pathlib
 import sys
 
@@ -31,26 +32,30 @@ SIGA_SNR = 10.0
 
 
 def workload():
-    return [(tx.PacketSpec(mcs=2, gi_ltf=3, data_symbols=8, seed=11 + n),
-             channel.ChannelSpec(seed=21 + n, snr_db=WORKLOAD_SNR)) for n in range(2)]
+    return [(tx.PacketSpec(mcs=2, gi_ltf=3, data_symbols=8, seed=11 + n, padding=padding),
+             channel.ChannelSpec(seed=21 + n, snr_db=WORKLOAD_SNR)) for n, padding in enumerate((1, 3))]
 
 
+# The first, sixth and seventh packets are clean (no noise or offsets). The first and sixth decode wrongly from data
+# symbol 1 on if the pilot pattern is not shifted per symbol, and the seventh ends its codeword 90 bits into its last
+# symbol, where a decoder that runs to the end of that symbol gets a late PSDU byte wrong.
 def formats():
     shapes = [
-        (0, 0, 0, 3, 2),
-        (1, 0, 0, 2, 2),
-        (2, 0, 1, 3, 2),
-        (1, 1, 0, 3, 2),
-        (1, 1, 1, 1, 2),
-        (0, 0, 1, 2, 2),
-        (2, 0, 0, 2, 1),
-        (1, 0, 1, 3, 1),
+        # mcs dcm ru106 gi_ltf symbols  padding  clean
+        (0,   0,  0,    3,     4,       None,    True),
+        (1,   0,  0,    2,     2,       None,    False),
+        (2,   0,  1,    3,     2,       None,    False),
+        (1,   1,  0,    3,     2,       None,    False),
+        (1,   1,  1,    1,     2,       None,    False),
+        (0,   0,  1,    2,     4,       None,    True),
+        (2,   0,  0,    2,     4,       1,       True),
+        (1,   0,  1,    3,     1,       None,    False),
     ]
     packets = []
-    for n, (mcs, dcm, ru106, gi_ltf, symbols) in enumerate(shapes):
+    for n, (mcs, dcm, ru106, gi_ltf, symbols, padding, clean) in enumerate(shapes):
         spec = tx.PacketSpec(mcs=mcs, dcm=dcm, ru106=ru106, gi_ltf=gi_ltf, data_symbols=symbols, seed=31 + n,
-                             scrambler_seed=0x11 + 9 * n)
-        packets.append((spec, channel.ChannelSpec(seed=41 + n, snr_db=FORMATS_SNR)))
+                             scrambler_seed=0x11 + 9 * n, padding=padding)
+        packets.append((spec, channel.ChannelSpec(seed=41 + n, snr_db=math.inf if clean else FORMATS_SNR)))
     return packets
 
 
@@ -112,16 +117,16 @@ CONFIGS = {"noisy": NOISY_CONFIG}
 
 def noisy():
     shapes = [
-        # mcs dcm ru106 gi_ltf symbols  seed  data SNR  SIG-A SNR
-        (2,   0,  0,    3,     6,       111,  -2.0,     None),
-        (0,   0,  1,    2,     4,       121,  -8.0,     -6.0),
-        (1,   1,  0,    3,     2,       147,  -8.0,     None),
+        # mcs dcm ru106 gi_ltf symbols  padding  seed  data SNR  SIG-A SNR
+        (2,   0,  0,    3,     6,       None,    111,  -2.0,     None),
+        (0,   0,  1,    2,     4,       None,    121,  -7.0,     -6.0),
+        (1,   1,  0,    3,     2,       3,       147,  -8.0,     None),
     ]
     packets = []
     previous = None
-    for n, (mcs, dcm, ru106, gi_ltf, symbols, seed, data_snr, siga_snr) in enumerate(shapes):
+    for n, (mcs, dcm, ru106, gi_ltf, symbols, padding, seed, data_snr, siga_snr) in enumerate(shapes):
         spec = tx.PacketSpec(mcs=mcs, dcm=dcm, ru106=ru106, gi_ltf=gi_ltf, data_symbols=symbols, seed=101 + n,
-                             scrambler_seed=0x2B + 17 * n)
+                             scrambler_seed=0x2B + 17 * n, padding=padding)
         sign = 1 if n % 2 == 0 else -1
         while True:
             chan = channel.ChannelSpec(seed=seed, snr_db=NOISY_SNR, data_snr_db=data_snr, siga_snr_db=siga_snr,
@@ -183,18 +188,18 @@ CONFIGS["holds"] = HOLDS_CONFIG
 
 def holds():
     shapes = [
-        # mcs dcm ru106 gi_ltf symbols  seed  data SNR
-        (1,   0,  1,    3,     1,       401,  -2.0),
-        (2,   0,  0,    2,     2,       411,  6.0),
-        (0,   0,  1,    3,     2,       421,  -6.0),
-        (1,   1,  1,    2,     2,       431,  -5.0),
-        (1,   0,  0,    3,     3,       441,  2.0),
+        # mcs dcm ru106 gi_ltf symbols  padding  seed  data SNR
+        (1,   0,  1,    3,     2,       1,       401,  -2.0),
+        (2,   0,  0,    2,     1,       3,       411,  6.0),
+        (0,   0,  1,    3,     3,       2,       421,  -6.0),
+        (1,   1,  1,    2,     3,       2,       431,  -5.0),
+        (1,   0,  0,    3,     2,       3,       441,  2.0),
     ]
     packets = []
     previous = None
-    for n, (mcs, dcm, ru106, gi_ltf, symbols, seed, data_snr) in enumerate(shapes):
+    for n, (mcs, dcm, ru106, gi_ltf, symbols, padding, seed, data_snr) in enumerate(shapes):
         spec = tx.PacketSpec(mcs=mcs, dcm=dcm, ru106=ru106, gi_ltf=gi_ltf, data_symbols=symbols, seed=501 + n,
-                             scrambler_seed=0x47 + 11 * n)
+                             scrambler_seed=0x47 + 11 * n, padding=padding)
         while True:
             chan = channel.ChannelSpec(seed=seed, snr_db=HOLDS_SNR, data_snr_db=data_snr, rms=HOLDS_RMS)
             if previous is None or extra_tones_differ(previous, chan):
@@ -267,7 +272,7 @@ def expected(packets):
               last.siga1 >> 16 if last else 0,
               last.siga2 & 0xFFFF if last else 0,
               last.siga2 >> 16 if last else 0,
-              last.spec.data_symbols if last else 0]
+              last.data_symbols if last else 0]
     return payload, status
 
 
@@ -396,7 +401,7 @@ def run_patched(transfers, cfg, module=None, attribute=None, value=None):
 def codewords(packet):
     spec = packet.spec
     siga = tx.bcc_encode(tx.bits_of(packet.siga1, 26) + tx.bits_of(packet.siga2, 26))
-    total = spec.data_symbols * tx.data_bits_per_symbol(spec.mcs, spec.dcm, spec.ru106)
+    total = tx.codeword_bits(spec.mcs, spec.dcm, spec.ru106, packet.data_symbols, packet.padding)
     bits = [0] * 16 + [bit for byte in packet.psdu for bit in tx.bits_of(byte, 8)]
     bits += [0] * (total - 6 - len(bits))
     bits = [b ^ s for b, s in zip(bits, tx.scrambler_bits(spec.scrambler_seed, len(bits)))] + [0] * 6
@@ -508,7 +513,7 @@ def check_noisy(name, packets, stream, output):
 # ramp of every odd tone exactly half way between two steps. All tones of symbol 1 are then turned together, and one
 # of them alone, until the metric is exactly 0 (dropped as not ER SU) or exactly 1 (accepted). A ramp rounded the
 # wrong way at either sign of k x slope, or one tone's magnitude taken twice, moves the metric across zero.
-BOUNDARY_SPEC = dict(mcs=1, ru106=1, gi_ltf=3, data_symbols=1)
+BOUNDARY_SPEC = dict(mcs=1, ru106=1, gi_ltf=3, data_symbols=2, padding=1)
 BOUNDARY_CHANNEL = channel.ChannelSpec(seed=611, snr_db=30.0)
 SIGA_START = 52 + 4 + 4
 SIGA_TONE_COUNT = 56
@@ -644,7 +649,7 @@ def check_holds(packets, stream, output):
     transfers = [t for t, _ in stream]
     for packet in packets:
         spec = packet.spec
-        bits = spec.data_symbols * tx.data_bits_per_symbol(spec.mcs, spec.dcm, spec.ru106)
+        bits = tx.codeword_bits(spec.mcs, spec.dcm, spec.ru106, packet.data_symbols, packet.padding)
         if (bits - 22) % 8 != 0:
             sys.exit(f"holds: the last bit of packet {spec.seed} does not complete a byte")
     floored, tones = floored_tones(transfers, HOLDS_CONFIG)

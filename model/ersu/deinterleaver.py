@@ -81,6 +81,30 @@ def data_coded(demapped_symbols, mcs, dcm, ru106):
 
 
 # ----------------------------------------------------------------------------
+# Steps read from the last data symbol
+# ----------------------------------------------------------------------------
+# N_DBPS,SHORT per allocation (242, 106) and per MCS, DCM in the last column
+SHORT_STEPS = ((30, 60, 90, 30), (12, 24, 36, 12))
+
+
+def symbol_steps(mcs, dcm, ru106):
+    columns, rows, bits = interleaver_shape(False, mcs, dcm, ru106)
+    return columns * rows * (3 if rate34(mcs, False) else 2) // 4
+
+
+def last_steps(mcs, dcm, ru106, padding):
+    # padding is the SIG-A2 field, in which 0 stands for a factor of 4
+    if padding == 0:
+        return symbol_steps(mcs, dcm, ru106)
+    return padding * SHORT_STEPS[ru106][3 if dcm else mcs]
+
+
+def codeword_steps(steps, mcs, dcm, ru106, padding):
+    # The read of the last symbol ends with the codeword, ahead of the post-FEC padding
+    return steps[:len(steps) - symbol_steps(mcs, dcm, ru106) + last_steps(mcs, dcm, ru106, padding)]
+
+
+# ----------------------------------------------------------------------------
 # Cycle-by-cycle memory use of the write and read sides
 # ----------------------------------------------------------------------------
 def write_cycles(tone_count, half):

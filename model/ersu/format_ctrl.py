@@ -48,7 +48,7 @@ def siga_fields(bits):
     siga1, siga2 = siga_words(bits)
     return dict(mcs=(siga1 >> 3) & 0xF, dcm=(siga1 >> 7) & 1, bandwidth=(siga1 >> 19) & 3,
                 gi_ltf=(siga1 >> 21) & 3, nsts=(siga1 >> 23) & 7, coding=(siga2 >> 7) & 1,
-                stbc=(siga2 >> 9) & 1, doppler=(siga2 >> 15) & 1)
+                stbc=(siga2 >> 9) & 1, padding=(siga2 >> 11) & 3, doppler=(siga2 >> 15) & 1)
 
 
 def siga_supported(fields):
@@ -66,7 +66,8 @@ def decide(bits, metric):
     fields = siga_fields(bits)
     if not siga_supported(fields):
         return UNSUPPORTED, None
-    fmt = dict(ru106=fields["bandwidth"] & 1, dcm=fields["dcm"], mcs=fields["mcs"] & 3, gi_ltf=fields["gi_ltf"])
+    fmt = dict(ru106=fields["bandwidth"] & 1, dcm=fields["dcm"], mcs=fields["mcs"] & 3, gi_ltf=fields["gi_ltf"],
+               padding=fields["padding"])
     return OK, fmt
 
 

@@ -133,6 +133,8 @@ class Receiver:
             demapped.append(self.demap(self.symbol(symbol, descriptors), None, fmt))
 
         coded = deinterleaver.data_coded(demapped, fmt["mcs"], fmt["dcm"], fmt["ru106"])
-        bits = viterbi.decode(depuncture.depuncture(coded, depuncture.rate34(fmt["mcs"], False)))
+        steps = depuncture.depuncture(coded, depuncture.rate34(fmt["mcs"], False))
+        steps = deinterleaver.codeword_steps(steps, fmt["mcs"], fmt["dcm"], fmt["ru106"], fmt["padding"])
+        bits = viterbi.decode(steps)
         self.output += out_stream.output_bytes(bits)
         self.status.decoded(siga_bits, len(demapped))

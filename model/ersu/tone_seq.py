@@ -28,11 +28,11 @@ def symbol_tones(kind, ru106=0, gi_ltf=3):
     return list(tx.allocation(ru106)[0])
 
 
-def symbol_pilots(kind, ru106=0):
+def symbol_pilots(kind, ru106=0, sym=0):
     if kind == "siga":
         return dict(tx.SIGA_PILOTS)
     if kind == "data":
-        return dict(tx.allocation(ru106)[1])
+        return tx.data_pilots(ru106, sym)
     return {}
 
 
@@ -55,7 +55,7 @@ def packet_symbols(ru106, gi_ltf, data_symbols):
 
 def symbol_descriptors(kind, siga, sym, ru106=0, gi_ltf=3):
     tones = symbol_tones(kind, ru106, gi_ltf)
-    pilots = symbol_pilots(kind, ru106)
+    pilots = symbol_pilots(kind, ru106, sym)
     polarity = tx.PILOT_POLARITY[polarity_index(kind, siga, sym)]
     descriptors = []
     data_tone = 0
