@@ -104,6 +104,26 @@ module tone_in
 
   assign port_last_tone = port_count == symbol_end;
 
+  // Pattern index m + j of pilot m in data symbol j
+  logic [2:0]  pilot_number;
+  logic [2:0]  pattern_index;
+
+  always_comb begin
+    case (port_count)
+      8'd31, 8'd32:     pilot_number = 3'd1;
+      8'd73, 8'd74:     pilot_number = 3'd2;
+      RU106_LAST_PILOT,
+      8'd100:           pilot_number = 3'd3;
+      8'd141:           pilot_number = 3'd4;
+      8'd167:           pilot_number = 3'd5;
+      8'd209:           pilot_number = 3'd6;
+      RU242_LAST_PILOT: pilot_number = 3'd7;
+      default:          pilot_number = 3'd0;
+    endcase
+  end
+
+  assign pattern_index = pilot_number + port_sym[2:0];
+
   always_comb begin
     port_pilot = 1'b0;
     port_pattern_neg = 1'b0;
@@ -116,13 +136,13 @@ module tone_in
     end else if (port_kind == KIND_DATA && fmt_ru106) begin
       port_pilot = port_count == 8'd5 || port_count == 8'd31 || port_count == 8'd73
                    || port_count == RU106_LAST_PILOT;
-      port_pattern_neg = port_count == RU106_LAST_PILOT;
+      port_pattern_neg = pattern_index[1:0] == 2'd3;
       port_last_pilot = port_count == RU106_LAST_PILOT;
     end else if (port_kind == KIND_DATA) begin
       port_pilot = port_count == 8'd6 || port_count == 8'd32 || port_count == 8'd74
                    || port_count == 8'd100 || port_count == 8'd141 || port_count == 8'd167
                    || port_count == 8'd209 || port_count == RU242_LAST_PILOT;
-      port_pattern_neg = port_count == 8'd100 || port_count == 8'd141;
+      port_pattern_neg = pattern_index == 3'd3 || pattern_index == 3'd4;
       port_last_pilot = port_count == RU242_LAST_PILOT;
     end
   end

@@ -24,8 +24,9 @@ def sample(rng, wide):
 # Packets: (ru106, gi_ltf, data symbols, dropped, wide samples, early end)
 # ----------------------------------------------------------------------------
 def packet_shapes(rng):
+    # The last two run the data pilot pattern through every shift on each allocation
     shapes = [(0, 3, 2, 0, 1, 0), (1, 2, 2, 0, 0, 0), (0, 1, 1, 0, 0, 0), (1, 3, 1, 1, 0, 1),
-              (1, 1, 2, 0, 1, 0), (0, 2, 1, 1, 1, 0)]
+              (1, 1, 2, 0, 1, 0), (0, 2, 1, 1, 1, 0), (0, 3, 9, 0, 0, 0), (1, 2, 5, 0, 0, 0)]
     for _ in range(2):
         shapes.append((rng.randint(0, 1), rng.randint(1, 3), rng.randint(1, 2), 0, rng.randint(0, 1), 0))
     return shapes

@@ -57,12 +57,14 @@ def symbol_plan(kind, number, ru106):
         return tones, {k: v * POLARITY[2 + number] for k, v in pattern.items()}
     if ru106:
         tones = list(range(17, 123))
-        pattern = dict(zip((22, 48, 90, 116), (1, 1, 1, -1)))
+        pilots, psi = (22, 48, 90, 116), (1, 1, 1, -1)
     else:
         tones = [k for k in range(-122, 123) if abs(k) >= 2]
-        pattern = dict(zip((-116, -90, -48, -22, 22, 48, 90, 116), (1, 1, 1, -1, -1, 1, 1, 1)))
+        pilots, psi = (-116, -90, -48, -22, 22, 48, 90, 116), (1, 1, 1, -1, -1, 1, 1, 1)
     if kind == "heltf":
         return tones, {}
+    # Pilot m of data symbol j takes Psi at (m + j) mod the pilot count
+    pattern = {k: psi[(m + number) % len(psi)] for m, k in enumerate(pilots)}
     return tones, {k: v * POLARITY[(6 + number) % 127] for k, v in pattern.items()}
 
 
