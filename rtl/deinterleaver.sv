@@ -271,6 +271,8 @@ module deinterleaver
   logic [4:0] seq_rows;
   logic [4:0] seq_last_row;
   logic [4:0] seq_pair_step;
+  logic       seq_short;
+  logic [8:0] seq_steps_left;
   cursor_t    cursor_a;
   cursor_t    cursor_b;
 
@@ -297,6 +299,16 @@ module deinterleaver
       start_rows        = meta_qpsk[read_half] ? 5'd18 : 5'd9;
     end
   end
+
+  // Codeword end in the last data symbol, a x N_DBPS,SHORT steps for a
+  // pre-FEC padding factor a of 1 to 3. The post-FEC padding is not read.
+  logic [1:0] short_unit;
+  logic [3:0] short_count;
+  logic [8:0] short_steps;
+
+  assign short_unit  = fmt.dcm ? 2'd1 : fmt.mcs + 2'd1;
+  assign short_count = fmt.pad_factor * short_unit;
+  assign short_steps = fmt.ru106 ? 9'(short_count) * 9'd12 : 9'(short_count) * 9'd30;
 
   // Coded bits k and k + 1 of the symbol, and the next step's cursors
   logic        both;
@@ -338,7 +350,7 @@ module deinterleaver
   assign issue_a_side  = !second;
   assign issue_b_side  = second || !split;
   assign advance       = active && issue_b_side;
-  assign done          = advance && (both ? final_b : final_a);
+  assign done          = advance && ((both ? final_b : final_a) || (seq_short && seq_steps_left == 9'd0));
 
   assign step_issue      = advance;
   assign step_issue_siga = seq_siga;
@@ -374,15 +386,18 @@ module deinterleaver
         seq_rows        <= start_rows;
         seq_last_row    <= start_rows - 5'd1;
         seq_pair_step   <= 5'd0;
+        seq_short       <= !start_siga && meta_last[read_half] && fmt.pad_factor != 2'd0;
+        seq_steps_left  <= short_steps - 9'd1;
         cursor_a        <= '0;
         cursor_b.column   <= 5'd1;
         cursor_b.row      <= 5'd0;
         cursor_b.position <= 9'(start_rows);
       end else if (advance) begin
-        seq_first     <= 1'b0;
-        seq_pair_step <= seq_pair_step + 5'd1;
-        cursor_a      <= next_cursor_a;
-        cursor_b      <= next_cursor_b;
+        seq_first      <= 1'b0;
+        seq_pair_step  <= seq_pair_step + 5'd1;
+        seq_steps_left <= seq_steps_left - 9'd1;
+        cursor_a       <= next_cursor_a;
+        cursor_b       <= next_cursor_b;
       end
     end
   end

@@ -60,7 +60,9 @@ package ersu_pkg;
   // ---------------------------------------------------------------------------
   // Packet format, valid from the SIG-A decision to the end of the packet
   // ---------------------------------------------------------------------------
+  // pad_factor is the SIG-A2 pre-FEC padding field, in which 0 stands for 4
   typedef struct packed {
+    logic [1:0] pad_factor;
     logic       ru106;
     logic       dcm;
     logic [1:0] mcs;

@@ -213,17 +213,19 @@ module format_ctrl
   logic [1:0]  field_bandwidth;
   logic [1:0]  field_gi_ltf;
   logic [2:0]  field_nsts;
+  logic [1:0]  field_pad_factor;
   logic        crc_ok;
   logic        is_ersu;
   logic        supported;
 
-  assign siga1           = siga_bits[25:0];
-  assign siga2           = siga_bits[45:26];
-  assign field_mcs       = siga1[6:3];
-  assign field_dcm       = siga1[7];
-  assign field_bandwidth = siga1[20:19];
-  assign field_gi_ltf    = siga1[22:21];
-  assign field_nsts      = siga1[25:23];
+  assign siga1            = siga_bits[25:0];
+  assign siga2            = siga_bits[45:26];
+  assign field_mcs        = siga1[6:3];
+  assign field_dcm        = siga1[7];
+  assign field_bandwidth  = siga1[20:19];
+  assign field_gi_ltf     = siga1[22:21];
+  assign field_nsts       = siga1[25:23];
+  assign field_pad_factor = siga2[12:11];
 
   assign crc_ok    = siga2[19:16] == ~{crc[4], crc[5], crc[6], crc[7]};
   assign is_ersu   = !metric[21] && metric != 22'sd0;
@@ -256,10 +258,11 @@ module format_ctrl
         drop_crc         <= is_ersu && !crc_ok;
         drop_unsupported <= is_ersu && crc_ok && !supported;
         if (is_ersu && crc_ok && supported) begin
-          fmt.ru106  <= field_bandwidth[0];
-          fmt.dcm    <= field_dcm;
-          fmt.mcs    <= field_mcs[1:0];
-          fmt.gi_ltf <= field_gi_ltf;
+          fmt.ru106      <= field_bandwidth[0];
+          fmt.dcm        <= field_dcm;
+          fmt.mcs        <= field_mcs[1:0];
+          fmt.gi_ltf     <= field_gi_ltf;
+          fmt.pad_factor <= field_pad_factor;
         end
       end
     end

@@ -172,8 +172,8 @@ module control_format_tb;
       $display("FAIL: packet %0d drop %b valid %b, expected drop %b", decisions, fmt_drop, fft_fmt_valid, word[8]);
       errors++;
     end
-    if (!word[8] && (fmt !== word[5:0] || fft_fmt_ru106 !== word[5] || fft_fmt_gi_ltf !== word[1:0])) begin
-      $display("FAIL: packet %0d format %h, expected %h", decisions, fmt, word[5:0]);
+    if (!word[8] && (fmt !== word[7:0] || fft_fmt_ru106 !== word[5] || fft_fmt_gi_ltf !== word[1:0])) begin
+      $display("FAIL: packet %0d format %h, expected %h", decisions, fmt, word[7:0]);
       errors++;
     end
     decisions++;

@@ -187,7 +187,8 @@ def format_case(rng, corrupt):
         if fmt is None:
             expected_fmt = 0
         else:
-            expected_fmt = (fmt["ru106"] << 5) | (fmt["dcm"] << 4) | (fmt["mcs"] << 2) | fmt["gi_ltf"]
+            expected_fmt = ((fmt["padding"] << 6) | (fmt["ru106"] << 5) | (fmt["dcm"] << 4) | (fmt["mcs"] << 2)
+                            | fmt["gi_ltf"])
         drop = int(outcome != format_ctrl.OK)
         words.append((COMMAND_DECISION << 60) | (drop << 8) | expected_fmt)
 

@@ -77,7 +77,7 @@ module demap_deint_tb;
   // ---------------------------------------------------------------------------
   // Vectors
   // ---------------------------------------------------------------------------
-  logic [39:0] llrs  [DEINT_IN];
+  logic [41:0] llrs  [DEINT_IN];
   logic [15:0] steps [DEINT_OUT];
   string       directory;
   int          stall_percent;
@@ -136,9 +136,10 @@ module demap_deint_tb;
           llr_info.last      <= llrs[next_llr][33];
           llr_info.pkt_last  <= llrs[next_llr][34];
           if (llrs[next_llr][39]) begin
-            fmt.mcs   <= llrs[next_llr][36:35];
-            fmt.dcm   <= llrs[next_llr][37];
-            fmt.ru106 <= llrs[next_llr][38];
+            fmt.mcs        <= llrs[next_llr][36:35];
+            fmt.dcm        <= llrs[next_llr][37];
+            fmt.ru106      <= llrs[next_llr][38];
+            fmt.pad_factor <= llrs[next_llr][41:40];
           end
           if (llrs[next_llr][32] && llrs[next_llr][22:20] == 3'd3 && llrs[next_llr][24:23] == 2'd0) begin
             siga_fed <= siga_fed + 1;

@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from ersu.dcm_demap import demap_symbol  # noqa: E402
-from ersu.deinterleaver import data_coded, interleaver_shape, siga_coded  # noqa: E402
+from ersu.deinterleaver import codeword_steps, data_coded, interleaver_shape, siga_coded, symbol_steps  # noqa: E402
 from ersu.depuncture import depuncture, rate34  # noqa: E402
 
 KIND = {"lltf": 0, "lsig": 1, "rlsig": 2, "siga": 3, "heltf": 4, "data": 5}
@@ -97,7 +97,7 @@ def random_llr(rng):
     return rng.choice((rng.randint(-31, 31), rng.randint(-31, 31), rng.choice((-31, 31, 0))))
 
 
-def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured):
+def deint_packet(rng, mcs, dcm, ru106, data_symbols, padding, first_measured):
     words = []
     steps = []
     demapped_siga = []
@@ -118,15 +118,16 @@ def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured):
             word = field(llr0, 6, 0) | field(llr1, 6, 6) | field(tone, 8, 12) | field(KIND[kind], 3, 20)
             word |= field(siga or 0, 2, 23) | field(sym, 7, 25) | field(n == 0, 1, 32) | field(last, 1, 33)
             word |= field(pkt_last and last, 1, 34) | field(mcs, 2, 35) | field(dcm, 1, 37) | field(ru106, 1, 38)
-            word |= field(kind == "data" and sym == 0 and n == 0, 1, 39)
+            word |= field(kind == "data" and sym == 0 and n == 0, 1, 39) | field(padding, 2, 40)
             words.append(word)
 
     codewords = [(depuncture(siga_coded(demapped_siga), False), True)]
     if data_symbols:
         coded = data_coded(demapped_data, mcs, dcm, ru106)
-        codewords.append((depuncture(coded, rate34(mcs, False)), False))
+        steps_sent = depuncture(coded, rate34(mcs, False))
+        codewords.append((codeword_steps(steps_sent, mcs, dcm, ru106, padding), False))
+    per_symbol = symbol_steps(mcs, dcm, ru106)
     for codeword, siga in codewords:
-        per_symbol = len(codeword) // data_symbols if data_symbols else 0
         for t, (llr_a, llr_b) in enumerate(codeword):
             measured = first_measured and not siga and t % per_symbol == 0
             steps.append(field(llr_a, 6, 0) | field(llr_b, 6, 6) | field(t == 0, 1, 12)
@@ -157,14 +158,17 @@ def main(directory, seed):
 
     deint_in = []
     deint_out = []
-    packets = [(2, 0, 0, 6, True), (1, 0, 1, 3, False), (0, 0, 0, 2, False), (1, 1, 0, 2, False),
-               (1, 1, 1, 3, False), (2, 0, 1, 2, False), (1, 0, 0, 2, False), (0, 0, 0, 0, False),
-               (0, 0, 1, 1, False), (2, 0, 0, 1, False)]
-    for mcs, dcm, ru106, count, measured in packets:
-        words, steps = deint_packet(rng, mcs, dcm, ru106, count, measured)
+    # The SIG-A2 padding field is 0 for a = 4, and the last eight packets take a = 1 to 4 on each allocation
+    packets = [(2, 0, 0, 6, 0, True), (1, 0, 1, 3, 0, False), (0, 0, 0, 2, 0, False), (1, 1, 0, 2, 0, False),
+               (1, 1, 1, 3, 0, False), (2, 0, 1, 2, 0, False), (1, 0, 0, 2, 0, False), (0, 0, 0, 0, 0, False),
+               (0, 0, 1, 1, 0, False), (2, 0, 0, 1, 0, False),
+               (2, 0, 0, 2, 1, False), (0, 0, 0, 2, 2, False), (1, 1, 0, 1, 3, False), (1, 0, 0, 2, 0, False),
+               (0, 0, 1, 2, 1, False), (2, 0, 1, 1, 2, False), (1, 0, 1, 2, 3, False), (1, 1, 1, 2, 0, False)]
+    for mcs, dcm, ru106, count, padding, measured in packets:
+        words, steps = deint_packet(rng, mcs, dcm, ru106, count, padding, measured)
         deint_in += words
         deint_out += steps
-    write_hex(os.path.join(directory, "deint_in.hex"), deint_in, 10)
+    write_hex(os.path.join(directory, "deint_in.hex"), deint_in, 11)
     write_hex(os.path.join(directory, "deint_out.hex"), deint_out, 4)
 
     with open(os.path.join(directory, "counts.vh"), "w") as out:
