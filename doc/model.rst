@@ -20,7 +20,7 @@ The modules of the package are listed below.
 Module              Content
 ==================  ===========================================================================================
 fixed               ``round_sat`` as in ``ersu_pkg``
-tx                  Training sequences, pilot polarity, BCC encoder, interleaver, HE-SIG-A and data symbols
+tx                  Training sequences, pilots, BCC encoder, interleaver, padding, HE-SIG-A and data symbols
 channel             Four-antenna channel, carrier and sampling-clock offsets, noise, 12-bit quantization
 tone_seq            Symbol plan of a packet and the tone descriptors
 chan_est            LTF sign correction, averaging and 2x interpolation into the channel memory
@@ -28,7 +28,7 @@ combiner            Conjugate multiply, antenna sum and gain
 pilot_track         Pilot angle, common phase and slope, the two loops
 rotator             Phase ramp and rotation of every tone
 dcm_demap           DCM pairing and LLRs
-deinterleaver       Code-order LLRs, HE-SIG-A pairing and the soft-bit bank enumeration
+deinterleaver       Code-order LLRs, HE-SIG-A pairing, the codeword end and the soft-bit bank enumeration
 depuncture          Puncture pattern and erasures
 viterbi             Decoder with block traceback, and the traceback bank enumeration
 format_ctrl         QBPSK test, HE-SIG-A check, packet decision and status counters
@@ -48,7 +48,9 @@ RTL would lose symbol alignment in that case.
 The L-LTF, L-SIG and RL-SIG tones are written into the channel memory. Each HE-SIG-A and data symbol is combined, its pilots
 update the tracking loops, and its data tones are rotated with the prediction made from the symbols before it. HE-SIG-A is then
 deinterleaved, decoded and checked. A dropped packet only updates its counter. An accepted packet writes its HE-LTF into the
-channel memory, and its data symbols are decoded as one codeword up to the transfer that carries ``fft_last``.
+channel memory, and its data symbols up to the transfer that carries ``fft_last`` are decoded as one codeword. The codeword
+ends in the last of them after the number of steps that the SIG-A2 padding field gives (ersu_rx specification, section 4.2),
+and the rest of that symbol is not decoded.
 
 The tracking loops restart at every packet, so HE-SIG-A symbol 0 is rotated by zero. The update from HE-SIG-A symbol 3 is a
 re-reference, which keeps only the loops' rates, because the HE-LTF renews the channel estimates before the first data symbol.
@@ -71,8 +73,11 @@ mcs                 2              SIG-A MCS field, 0 to 15
 dcm                 0              SIG-A DCM bit
 ru106               0              SIG-A Bandwidth field, 0 for the 242-tone allocation, 1 for the upper 106-tone
 gi_ltf              3              SIG-A GI+LTF size field
-data_symbols        2              Data symbols. The PSDU is ``floor((N_SYM x N_DBPS - 22) / 8)`` random bytes
-seed                1              Seed of the PSDU and of the SIG-A bits that the block does not interpret
+data_symbols        2              Data symbols N_SYM
+padding             none           Pre-FEC padding factor a, 1 to 4. Without it the packet takes the factor that the
+                                   standard gives for an APEP length drawn from the lengths that fill N_SYM symbols
+seed                1              Seed of the APEP length, the PSDU, the post-FEC padding and the SIG-A bits that the
+                                   block does not interpret
 scrambler_seed      0x5D           Scrambler state x1..x7 in bits 0..6
 er_su               true           False sends HE-SIG-A symbol 1 in BPSK, as a non-ER SU packet
 crc_error           false          Inverts bit 16 of SIG-A2 after the CRC is computed
@@ -81,8 +86,12 @@ coding, doppler
 end_tones           none           Ends the packet this many tones after HE-SIG-A, as the FFT may after ``fft_fmt_drop``
 ==================  =============  ===========================================================================================
 
-The PSDU fills the data field, so the expected bytes are exactly the PSDU, except in the ``noisy`` and ``noisy2`` cases. A packet with a field outside the supported set gets
-an HE-LTF of its allocation (4x for a 1x HE-LTF field) and no data symbols.
+The transmitter follows IEEE 802.11ax-2021, 27.3.12, for BCC and one spatial stream. The SIG-A2 padding field carries a
+(0 for a = 4), under the CRC. The PSDU is ``floor(((N_SYM - 1) x N_DBPS + N_DBPS,LAST - 22) / 8)`` random bytes, which
+stand for the APEP and the MAC's padding, and the pre-FEC padding bits after it are zero before scrambling. The coded bits
+of the last symbol after the codeword are random. The expected bytes are therefore exactly the PSDU, except in the
+``noisy`` and ``noisy2`` cases. A packet with a field outside the supported set gets an HE-LTF of its allocation (4x for a
+1x HE-LTF field) and no data symbols.
 
 10.4 Channel
 ------------
@@ -118,29 +127,52 @@ corrects a few coded bits in most packets, with at least 2 dB of margin to the f
 ==========  =======================================================================================  ====  =====  =====
 Case        Packets                                                                                  SNR   Tones  Bytes
 ==========  =======================================================================================  ====  =====  =====
-workload    Two 242-tone MCS 2 packets with a 4x HE-LTF and 8 data symbols each                      8     4924   696
-formats     MCS 0, 1 and 2 on both allocations, DCM with MCS 1 on both, 2x HE-LTF (GI+LTF 1 and      12    5754   213
-            2) and 4x, 1 or 2 data symbols each, eight packets
-pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-LTF and 6 data       12    3435   460
+workload    Two 242-tone MCS 2 packets with a 4x HE-LTF and 8 data symbols each                      8     4924   653
+formats     MCS 0, 1 and 2 on both allocations, DCM with MCS 1 on both, 2x HE-LTF (GI+LTF 1 and      12,   7176   318
+            2) and 4x, 1, 2 or 4 data symbols each, eight packets. The first, sixth and seventh      none
+            have no noise or offsets (below)
+pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-LTF and 6 data       12    3435   449
             symbols. Carrier offset +/-0.02 turn and sampling-clock offset +/-1.2e-4 turn per tone
             per symbol
-siga        Non-ER SU, CRC failure, MCS 3 and 1x HE-LTF, then a good 106-tone MCS 1 packet           10    1921   22
-short       One 106-tone MCS 1 packet with one data symbol                                           10    496    10
-noisy       242-tone MCS 2 with 6 data symbols, upper 106-tone MCS 0 with a 2x HE-LTF and 4 data     20    3749   308
-            symbols, and 242-tone MCS 1 with DCM and 2 data symbols. Data symbols at -2, -8 and
+siga        Non-ER SU, CRC failure, MCS 3 and 1x HE-LTF, then a good 106-tone MCS 1 packet           10    1921   13
+short       One 106-tone MCS 1 packet with one data symbol                                           10    496    6
+noisy       242-tone MCS 2 with 6 data symbols, upper 106-tone MCS 0 with a 2x HE-LTF and 4 data     20    3749   293
+            symbols, and 242-tone MCS 1 with DCM and 2 data symbols. Data symbols at -2, -7 and
             -8 dB, HE-SIG-A of the second packet at -6 dB. Carrier offset +/-0.02 turn and
             sampling-clock offset +/-1.2e-4 turn per tone per symbol, taps at 0, 2.5 and 6 samples
             with powers 1, 0.5 and 0.3, rms 100. Own configuration, listed below
-noisy2      242-tone MCS 2 with 16 data symbols, MCS 1 with 10, MCS 0 with 10 and MCS 2 with 16,     20    14688  1830
+noisy2      242-tone MCS 2 with 16 data symbols, MCS 1 with 10, MCS 0 with 10 and MCS 2 with 16,     20    14688  1797
             all with a 4x HE-LTF. Data symbols at -2, -3, -7 and -1 dB. Carrier offset +/-0.02 turn
             and sampling-clock offset +/-4e-4 turn per tone per symbol. LLR shift 11, other fields
             at their reset values
-holds       Two upper 106-tone MCS 1 packets with one data symbol whose HE-SIG-A symbol 1 sits on    30,   4781   210
-            the QBPSK decision boundary (below), then 106-tone MCS 1 with 1 data symbol, 242-tone    20
-            MCS 2 with a 2x HE-LTF and 2, 106-tone MCS 0 with 2, 106-tone MCS 1 with DCM, a 2x
-            HE-LTF and 2, and 242-tone MCS 1 with 3. Data symbols of the last five at -2, 6, -6, -5
+holds       Two upper 106-tone MCS 1 packets with two data symbols whose HE-SIG-A symbol 1 sits on   30,   4827   132
+            the QBPSK decision boundary (below), then 106-tone MCS 1 with 2 data symbols, 242-tone   20
+            MCS 2 with a 2x HE-LTF and 1, 106-tone MCS 0 with 3, 106-tone MCS 1 with DCM, a 2x
+            HE-LTF and 3, and 242-tone MCS 1 with 2. Data symbols of the last five at -2, 6, -6, -5
             and 2 dB, rms 100. Gain floor 1100, other fields at their reset values
 ==========  =======================================================================================  ====  =====  =====
+
+The pre-FEC padding factor of each decoded packet is listed below, and 21 of the 27 have a < 4. The case sets the factors of
+``workload``, of the seventh packet of ``formats``, of the last packet of ``noisy`` and of every packet of ``holds``. The others
+come from a drawn APEP length.
+
+==========  ======================================
+Case        Factor a of each decoded packet
+==========  ======================================
+workload    1, 3
+formats     2, 4, 2, 1, 4, 2, 1, 3
+pilots      4, 2
+siga        1
+short       3
+noisy       3, 3, 3
+noisy2      1, 4, 4, 4
+holds       1, 1, 3, 2, 2, 3
+==========  ======================================
+
+The first and sixth packets of ``formats`` are clean MCS 0 packets with four data symbols, one on each allocation. With the
+pilot pattern left unshifted in every data symbol, byte 41 of the first packet comes out wrong. The seventh is a clean
+242-tone MCS 2 packet with a 2x HE-LTF, four data symbols and a = 1, whose codeword of 1,143 steps ends 90 bits into its
+last symbol and gives 140 bytes. A decoder that runs the codeword to the end of that symbol gives 172 bytes instead.
 
 The CRC, MCS and 1x HE-LTF packets of ``siga`` end 8 tones after HE-SIG-A, and the tone that carries ``fft_last`` is also marked
 as the last tone of its symbol. The good packet's channel at tones -28, -27, 27 and 28 differs by more than half its rms value
@@ -172,17 +204,17 @@ The four loop shifts differ from one another, so a phase and a slope field that 
 shift is 2, so no loop narrowing has the shift of 8 and width of 24 that the ramp change below singles out.
 
 ``noisy2`` is aimed at the Viterbi decoder. Its data symbols sit at the decoder's threshold for their code rate, which is
-about 5% wrong coded bits at rate 3/4 and about 10% at rate 1/2, over 5,616 trellis steps in each MCS 2 packet. With an LLR
+about 5% wrong coded bits at rate 3/4 and about 10% at rate 1/2, over 5,355 and 5,616 trellis steps in its MCS 2 packets. With an LLR
 shift of 11 most LLRs are a few steps, so the two candidates of a state often differ by less than 4 and a small error in one
 branch metric copy changes decisions on the surviving path. Every packet uses the 242-tone allocation, whose tone index
 changes sign inside every data symbol, and a sampling-clock offset of about three times that of ``pilots``. The case has a
 configuration of its own, written like that of ``noisy``, with the LLR shift at 11 and every other field at its reset value.
 
-``holds`` is played with random stalls. In every packet the last decoded bit completes a byte, so the last two bytes
-leave ``out_stream`` in successive cycles while holds fall around them. Its configuration sets the gain floor to 1100,
-which zeroes 895 of the 3,136 HE-SIG-A and data tones, so that a gain that is wrong by one carry bit of the combiner's
-gain sum (256) moves some tones across the floor. The decoded bytes differ from the PSDU in 3 of 10 and 28 of 85 bytes of
-the third and fourth packets and in 14 of 85 of the last.
+``holds`` is played with random stalls. In every packet the last decoded bit completes a byte, which the symbol counts and
+padding factors of the case are chosen for, so the last two bytes leave ``out_stream`` in successive cycles while holds
+fall around them. Its configuration sets the gain floor to 1100, which zeroes 802 of the 3,025 HE-SIG-A and data tones, so
+that a gain that is wrong by one carry bit of the combiner's gain sum (256) moves some tones across the floor. The decoded
+bytes differ from the PSDU in 3 of 13, 6 of 31, 1 of 13 and 12 of 49 bytes of the third, fourth, fifth and last packets.
 
 The first two packets of ``holds`` sit on the QBPSK decision boundary of section 6.10.1. Their HE-SIG-A symbol 1 is sent at
 45 degrees, so that the metric sums to nearly zero, and the channel has an SNR of 30 dB. The generator first turns the
@@ -200,19 +232,19 @@ from a soft value below half an LLR step, are counted apart.
 ==========  ========================================================================
 Case        Coded bits in error before decoding
 ==========  ========================================================================
-workload    9 of 3744, 8 of 3744
-formats     2 of 408 in the 106-tone MCS 2 packet, none in the others
-pilots      0 of 3744, 3 of 1224. Without tracking 539 and 222
+workload    3 of 3396, 6 of 3636
+formats     None, with 2 zero LLRs in the 106-tone MCS 2 packet
+pilots      0 of 3744, 0 of 1116. Without tracking 491 and 146
 siga        None
 short       None
-noisy       185 of 2808, 40 of 408, 67 of 468, with 80, 60 and 5 zero LLRs.
-            HE-SIG-A of the second packet 8 of 104. Without tracking 384, 51 and 66
-noisy2      432 of 7488, 464 of 4680, 327 of 2340, 415 of 7488, with 971, 581, 324
-            and 1062 zero LLRs. HE-SIG-A none
+noisy       209 of 2700, 36 of 378, 60 of 414, with 65, 57 and 5 zero LLRs.
+            HE-SIG-A of the second packet 10 of 104. Without tracking 365, 33 and 57
+noisy2      508 of 7140, 453 of 4680, 276 of 2340, 489 of 7488, with 950, 658, 289
+            and 1064 zero LLRs. HE-SIG-A none
 ==========  ========================================================================
 
-The decoded bytes of ``noisy`` differ from the PSDU in 103 of 260, 4 of 22 and 4 of 26 bytes, and those of ``noisy2`` in
-698 of 699, 79 of 289, 69 of 143 and 346 of 699 bytes.
+The decoded bytes of ``noisy`` differ from the PSDU in 129 of 250, 8 of 20 and 4 of 23 bytes, and those of ``noisy2`` in
+382 of 666, 89 of 289, 58 of 143 and 697 of 699 bytes.
 
 The generator refuses to write a case when the receiver's bytes differ from the transmitted PSDU, when the status registers
 differ from those expected from the transmitted packets, or when any packet of ``pilots`` still decodes with the tracking loops
@@ -229,20 +261,20 @@ The model changes and the fields set back to their reset values change the bytes
 ===============================================================  ==============================
 Change to the model                                              Bytes changed, per packet
 ===============================================================  ==============================
-Bit 8 of the soft-bit magnitude set before the LLR narrowing     132, 8, 0
-Bit 2 of every branch cost set                                   91, 0, 0
-Bit 9 of the pilot phase ramp set                                20, 0, 0
-llr_shift at its reset value                                     112, 5, 5
-gain_floor at its reset value                                    15, 4, 0
-theta_kp at its reset value                                      20, 5, 0
-theta_ki at its reset value                                      72, 0, 0
-slope_kp at its reset value                                      58, 0, 0
-slope_ki at its reset value                                      40, 0, 0
-All six fields at their reset values                             148, 8, 5
+Bit 8 of the soft-bit magnitude set before the LLR narrowing     177, 7, 0
+Bit 2 of every branch cost set                                   149, 6, 0
+Bit 9 of the pilot phase ramp set                                49, 8, 0
+llr_shift at its reset value                                     94, 0, 5
+gain_floor at its reset value                                    37, 7, 0
+theta_kp at its reset value                                      53, 7, 0
+theta_ki at its reset value                                      122, 5, 0
+slope_kp at its reset value                                      85, 7, 0
+slope_ki at its reset value                                      93, 3, 0
+All six fields at their reset values                             132, 11, 6
 ===============================================================  ==============================
 
-Truncation in place of rounding in the combiner output changes 8 bytes of the first packet. A rotator gain of 14069 and an LLR
-limit of 30 leave the bytes of ``noisy`` unchanged.
+Truncation in place of rounding in the combiner output changes 2 bytes of the first packet, and an LLR limit of 30 changes 5
+bytes of the second. A rotator gain of 14069 leaves the bytes of ``noisy`` unchanged.
 
 For ``holds`` the generator refuses when the last bit of a packet does not complete a byte, when the gain floor zeroes
 fewer than 25% or more than 45% of the HE-SIG-A and data tones, when no slope with 0x80 in its low byte or no metric of
@@ -251,9 +283,9 @@ exactly 0 or 1 is found, or when one of the model changes below leaves the bytes
 ===============================================================  ==============================
 Change to the model                                              Bytes changed in the case
 ===============================================================  ==============================
-Gain of every 50th tone raised or lowered by 256                 22
-Sign of k x slope taken as positive in the rotator's ramp        210
-Sign of k x slope taken as negative in the rotator's ramp        220
+Gain of every 50th tone raised or lowered by 256                 10
+Sign of k x slope taken as positive in the rotator's ramp        132
+Sign of k x slope taken as negative in the rotator's ramp        145
 ===============================================================  ==============================
 
 For ``noisy2`` the generator refuses when a packet has fewer than 4% or more than 15% of its coded bits wrong before
@@ -264,14 +296,14 @@ that the fourth branch metric copy serves with 32 ACS units, and changes the byt
 ===============================================================  ==============================
 Change to the model                                              Bytes changed, per packet
 ===============================================================  ==============================
-Bit 2 of the branch metrics of states 48 to 63 set               689, 289, 130, 695
+Bit 2 of the branch metrics of states 48 to 63 set               661, 289, 131, 694
 ===============================================================  ==============================
 
 10.6 Case files
 ---------------
 
-Each case gives three or four ``$readmemh`` files in ``tests/cases``, each with one comment line at the top. Their lines are
-listed below.
+Each case gives three or four ``$readmemh`` files in ``tests/cases``, each with one comment line at the top, which names the
+generator. Their lines are listed below.
 
 ====================  ===================================================================================================
 File                  Line

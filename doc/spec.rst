@@ -85,10 +85,21 @@ place of the standard's HE-LTF sequences, which fill the same 245-entry sign tab
 3.3 Pilots
 ----------
 
-The pilots of L-SIG, RL-SIG and HE-SIG-A are at -21, -7, 7 and 21 with the pattern 1, 1, 1, -1. Those of the 242-tone allocation
-are at -116, -90, -48, -22, 22, 48, 90, 116 with the pattern 1, 1, 1, -1, -1, 1, 1, 1. Those of the upper 106-tone allocation are at
-22, 48, 90, 116 with the pattern 1, 1, 1, -1. The pilot value is the pattern value times p_n, where n is 2 + m for HE-SIG-A
-symbol m (0..3) and 6 + j for data symbol j. Pilots are never rotated, also in a QBPSK symbol.
+The pilots of L-SIG, RL-SIG and HE-SIG-A are at -21, -7, 7 and 21 with the pattern 1, 1, 1, -1. The data symbols use the
+single-stream pilot mapping of the HE data field (IEEE 802.11ax-2021), in which the pattern shifts by one place per
+symbol. The pilots of each allocation and their sequence Psi are listed below. Pilot m, counted from 0 at the lowest tone, of
+data symbol j takes the pattern value Psi at index (m + j) mod 8 on the 242-tone allocation and (m + j) mod 4 on the upper
+106-tone allocation.
+
+====================  ====================================  ==========================
+Allocation            Pilot tones                           Psi
+====================  ====================================  ==========================
+242-tone              -116, -90, -48, -22, 22, 48, 90, 116  1, 1, 1, -1, -1, 1, 1, 1
+Upper 106-tone        22, 48, 90, 116                       1, 1, 1, -1
+====================  ====================================  ==========================
+
+The pilot value is the pattern value times p_n, where n is 2 + i for HE-SIG-A symbol i (0..3) and 6 + j for data symbol j.
+Pilots are never rotated, also in a QBPSK symbol.
 
 4 Transmit side assumed by the receiver
 =======================================
@@ -114,6 +125,7 @@ SIG-A1     21..22      GI+LTF size: 1 and 2 give a 2x HE-LTF, 3 a 4x HE-LTF, 0 a
 SIG-A1     23..25      NSTS
 SIG-A2     7           Coding, 0 for BCC
 SIG-A2     9           STBC
+SIG-A2     11..12      Pre-FEC padding factor a, 0 for a = 4
 SIG-A2     15          Doppler
 SIG-A2     16..19      CRC
 SIG-A2     20..25      Tail, zero
@@ -126,18 +138,24 @@ holds the complement of c7, c6, c5 and c4, with c7 in bit 16.
 4.2 Data field
 --------------
 
-The data field is one BCC codeword: the 16-bit SERVICE field (its first 7 bits zero before scrambling), the PSDU, padding and six
-zero tail bits at the end of the last symbol. Everything but the tail is scrambled. The encoder has constraint length 7 and the
-generators 133 and 171 (octal), giving coded bits A and B for each data bit. Rate 3/4 sends A0, B0, A1, B2 of every three data
-bits. The modulation parameters are listed below.
+The data field is one BCC codeword followed by post-FEC padding (IEEE 802.11ax-2021, 27.3.12). The codeword holds the 16-bit
+SERVICE field (its first 7 bits zero before scrambling), the PSDU, the pre-FEC padding bits and six zero tail bits. Everything but
+the tail is scrambled. The codeword ends N_DBPS,LAST data bits into the last data symbol, so it has
+T = (N_SYM - 1) N_DBPS + N_DBPS,LAST trellis steps, where N_DBPS,LAST is a N_DBPS,SHORT for a pre-FEC padding factor a of 1
+to 3 and N_DBPS for a = 4. The coded bits of the last symbol after the codeword are post-FEC padding. They belong to no codeword
+and are not decoded. The receiver does not know N_SYM in advance and takes the symbol that carries ``fft_last`` as the last.
 
-===  ==========  ====  =======  ===================  =====================
-MCS  Modulation  Rate  N_BPSCS  N_DBPS 242 (DCM)     N_DBPS 106 (DCM)
-===  ==========  ====  =======  ===================  =====================
-0    BPSK        1/2   1        117                  51
-1    QPSK        1/2   2        234 (117)            102 (51)
-2    QPSK        3/4   2        351                  153
-===  ==========  ====  =======  ===================  =====================
+The encoder has constraint length 7 and the generators 133 and 171 (octal), giving coded bits A and B for each data bit. Rate 3/4
+sends A0, B0, A1, B2 of every three data bits. The modulation parameters are listed below, with DCM values in parentheses.
+
+===  ==========  ====  =======  ==========  ==========  ==========  ==========
+MCS  Modulation  Rate  N_BPSCS  N_DBPS      N_DBPS,     N_DBPS      N_DBPS,
+                                242         SHORT 242   106         SHORT 106
+===  ==========  ====  =======  ==========  ==========  ==========  ==========
+0    BPSK        1/2   1        117         30          51          12
+1    QPSK        1/2   2        234 (117)   60 (30)     102 (51)    24 (12)
+2    QPSK        3/4   2        351         90          153         36
+===  ==========  ====  =======  ==========  ==========  ==========  ==========
 
 BPSK and QPSK map a coded bit of 0 to -1 and 1 to +1 on I, and for QPSK the second bit of a tone on Q. Data tones are numbered
 d = 0, 1, ... in ascending tone index without the pilots. Without DCM, coded bit k of a symbol is at interleaved position

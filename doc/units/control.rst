@@ -60,8 +60,9 @@ Order  Check                                                             Counted
 \-     All checks pass, the packet is accepted                           PKT_OK
 =====  ================================================================  ==================
 
-An accepted packet loads ``fmt`` with ``ru106`` = Bandwidth bit 0, ``dcm`` = DCM, ``mcs`` = MCS bits 1..0 and ``gi_ltf`` = the GI+LTF
-size field. A dropped packet leaves ``fmt`` unchanged. Because the decoder delivers its bits in order, the SIG-A bits and ``fmt``
+An accepted packet loads ``fmt`` with ``ru106`` = Bandwidth bit 0, ``dcm`` = DCM, ``mcs`` = MCS bits 1..0, ``gi_ltf`` = the GI+LTF
+size field and ``pad_factor`` = the pre-FEC padding factor field, SIG-A2 bits 11..12. Every value of the padding field is
+accepted. A dropped packet leaves ``fmt`` unchanged. Because the decoder delivers its bits in order, the SIG-A bits and ``fmt``
 stay in place until the last data bit of the packet has been decoded.
 
 6.10.4 Format flags
@@ -130,7 +131,8 @@ Positions in the codeword are counted from ``dec_first``. SERVICE bits 0..6 are 
 the scrambler output itself and are shifted straight into the state x1..x7. From bit 7 on, each bit is XORed with the scrambler
 output of section 3.1. Bits 0..15 are the SERVICE field and are dropped. The data bits from position 16 are packed least
 significant bit first. With N bits up to and including the one marked ``dec_last``, the codeword gives floor((N - 16) / 8) bytes,
-and the remaining bits are discarded. A codeword shorter than 24 bits gives no byte.
+and the remaining bits are discarded. A codeword shorter than 24 bits gives no byte. The data codeword of T steps (section 4.2)
+gives N = T - 6 bits, because the decoder does not deliver the tail.
 
 A byte is held back until the next byte completes or the codeword ends, because only then is it known whether it carries
 ``mac_tlast``. When the last bit also completes a byte, the two final bytes leave in successive cycles.

@@ -134,6 +134,12 @@ HE-SIG-A 0 and 2           13     4      1        52
 106-tone MCS 1 with DCM    17     6      2        102
 =========================  =====  =====  =======  =============
 
+The data symbol that carried ``pkt_last`` is the last of its packet, and the data codeword ends inside it (section 4.2).
+With ``fmt.pad_factor`` at 1 to 3, the sequencer loads a count of a x N_DBPS,SHORT steps in the start cycle of that symbol
+and ends the symbol after that many steps, so the post-FEC padding is not read. The half is then freed as after a whole
+symbol. With ``pad_factor`` at 0 (a = 4) the symbol is read whole. A symbol is read only after its last LLR has been
+written, so the sequencer knows the last symbol without knowing N_SYM.
+
 When both needed LLRs lie in the same bank, the step takes a second cycle. The first cycle reads the word of bit k and
 the second the word of bit k + 1. ``step_issue`` is high in the cycle that completes the reads of a step. For a HE-SIG-A
 pair, the interleaved symbol is in half 0 and the code-order symbol in half 1. Coded bit k of the pair is read from tone
@@ -141,7 +147,7 @@ i(k) of half 0 and from tone k of half 1, and the two are added as round_sat(l0 
 even and the odd bank are read together with the half 0 word of bits k and k + 1 respectively.
 
 ``step_first`` marks the first step of HE-SIG-A symbol 0 and of the first data symbol. ``step_last`` marks the last step of
-HE-SIG-A symbol 2, and the last step of the data symbol that carried ``pkt_last``. ``step_siga`` is set for the 52 steps of
+HE-SIG-A symbol 2, and the last step read from the data symbol that carried ``pkt_last``. ``step_siga`` is set for the 52 steps of
 HE-SIG-A.
 
 The read cycles per symbol, start cycle included, are listed below. They are the output of
@@ -181,7 +187,8 @@ The ports are listed below. Memory ports are repeated for ``soft_e0``, ``soft_o0
 =================  ===  ===========  ====================================================================
 Port               Dir  Width        Description
 =================  ===  ===========  ====================================================================
-fmt                in   fmt_t        ``mcs``, ``dcm`` and ``ru106`` at the first LLR of each data symbol
+fmt                in   fmt_t        ``mcs``, ``dcm`` and ``ru106`` at the first LLR of each data symbol, and with
+                                     ``pad_factor`` at the start of the read of the last data symbol
 llr_valid          in   1            LLRs of one tone valid
 llr_info           in   tone_info_t  Descriptor from ``dcm_demap``
 llr0, llr1         in   6, 6         LLRs

@@ -37,15 +37,17 @@ sym            Count of completed data symbols, modulo 128
 index          ``fft_index`` of the transfer
 =============  ======================================================================================================
 
-Pilots are found by their tone count within the symbol, as listed below.
+Pilots are found by their tone count within the symbol, as listed below. Pilot m is the m-th count of its row, from 0,
+and j is the data symbol count (``sym``). The pattern value at the index is that of section 3.3, -1 at the listed
+indices.
 
-=====================  ==================================  ======================  ===============
-Symbol                 Pilot tone counts                   Pattern value -1 at     Last pilot
-=====================  ==================================  ======================  ===============
-HE-SIG-A               7, 21, 34, 48                       48                      48
-Data, 242-tone         6, 32, 74, 100, 141, 167, 209, 235  100, 141                235
-Data, upper 106-tone   5, 31, 73, 99                       99                      99
-=====================  ==================================  ======================  ===============
+=====================  ==================================  ===============  ==============  ==========
+Symbol                 Pilot tone counts                   Pattern index    Value -1 at     Last pilot
+=====================  ==================================  ===============  ==============  ==========
+HE-SIG-A               7, 21, 34, 48                       m                3               48
+Data, 242-tone         6, 32, 74, 100, 141, 167, 209, 235  (m + j) mod 8    3, 4            235
+Data, upper 106-tone   5, 31, 73, 99                       (m + j) mod 4    3               99
+=====================  ==================================  ===============  ==============  ==========
 
 The pilot polarity p_n comes from a copy of the scrambler of section 3.1. It is loaded at every packet start with the
 state after two steps from all ones (x7..x1 = 1111100), so that it gives p_2 for HE-SIG-A symbol 0, and it steps once

@@ -175,7 +175,9 @@ or on the hold.
 6.9.8 Codeword end
 ~~~~~~~~~~~~~~~~~~
 
-``vit_ready`` is low from the cycle after the last step is taken until the final traceback has read its last word. The
+The last step of a data codeword is the one that the deinterleaver marks in the last data symbol (section 6.7.2), so the
+final traceback starts from state 0 there and no post-FEC padding reaches the decoder. ``vit_ready`` is low from the cycle
+after the last step is taken until the final traceback has read its last word. The
 next codeword's first decision write therefore waits until the final traceback has left every bank, and not only the bank
 of that write. Waiting for that bank alone is not enough, because the final traceback can span three banks and the
 writer, moving up from position 16, can enter one of them before the final traceback reaches it. For two codewords of
