@@ -145,14 +145,14 @@ noisy2      242-tone MCS 2 with 16 data symbols, MCS 1 with 10, MCS 0 with 10 an
             all with a 4x HE-LTF. Data symbols at -2, -3, -7 and -1 dB. Carrier offset +/-0.02 turn
             and sampling-clock offset +/-4e-4 turn per tone per symbol. LLR shift 11, other fields
             at their reset values
-holds       Two upper 106-tone MCS 1 packets with two data symbols whose HE-SIG-A symbol 1 sits on   30,   4827   132
+holds       Two upper 106-tone MCS 1 packets with one data symbol whose HE-SIG-A symbol 1 sits on    30,   4615   129
             the QBPSK decision boundary (below), then 106-tone MCS 1 with 2 data symbols, 242-tone   20
             MCS 2 with a 2x HE-LTF and 1, 106-tone MCS 0 with 3, 106-tone MCS 1 with DCM, a 2x
             HE-LTF and 3, and 242-tone MCS 1 with 2. Data symbols of the last five at -2, 6, -6, -5
             and 2 dB, rms 100. Gain floor 1100, other fields at their reset values
 ==========  =======================================================================================  ====  =====  =====
 
-The pre-FEC padding factor of each decoded packet is listed below, and 21 of the 27 have a < 4. The case sets the factors of
+The pre-FEC padding factor of each decoded packet is listed below, and 20 of the 27 have a < 4. The case sets the factors of
 ``workload``, of the seventh packet of ``formats``, of the last packet of ``noisy`` and of every packet of ``holds``. The others
 come from a drawn APEP length.
 
@@ -166,7 +166,7 @@ siga        1
 short       3
 noisy       3, 3, 3
 noisy2      1, 4, 4, 4
-holds       1, 1, 3, 2, 2, 3
+holds       4, 1, 3, 2, 2, 3
 ==========  ======================================
 
 The first and sixth packets of ``formats`` are clean MCS 0 packets with four data symbols, one on each allocation. With the
@@ -212,7 +212,7 @@ configuration of its own, written like that of ``noisy``, with the LLR shift at 
 
 ``holds`` is played with random stalls. In every packet the last decoded bit completes a byte, which the symbol counts and
 padding factors of the case are chosen for, so the last two bytes leave ``out_stream`` in successive cycles while holds
-fall around them. Its configuration sets the gain floor to 1100, which zeroes 802 of the 3,025 HE-SIG-A and data tones, so
+fall around them. Its configuration sets the gain floor to 1100, which zeroes 802 of the 2,923 HE-SIG-A and data tones, so
 that a gain that is wrong by one carry bit of the combiner's gain sum (256) moves some tones across the floor. The decoded
 bytes differ from the PSDU in 3 of 13, 6 of 31, 1 of 13 and 12 of 49 bytes of the third, fourth, fifth and last packets.
 
@@ -283,9 +283,9 @@ exactly 0 or 1 is found, or when one of the model changes below leaves the bytes
 ===============================================================  ==============================
 Change to the model                                              Bytes changed in the case
 ===============================================================  ==============================
-Gain of every 50th tone raised or lowered by 256                 10
-Sign of k x slope taken as positive in the rotator's ramp        132
-Sign of k x slope taken as negative in the rotator's ramp        145
+Gain of every 50th tone raised or lowered by 256                 6
+Sign of k x slope taken as positive in the rotator's ramp        129
+Sign of k x slope taken as negative in the rotator's ramp        139
 ===============================================================  ==============================
 
 For ``noisy2`` the generator refuses when a packet has fewer than 4% or more than 15% of its coded bits wrong before

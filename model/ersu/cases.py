@@ -513,7 +513,7 @@ def check_noisy(name, packets, stream, output):
 # ramp of every odd tone exactly half way between two steps. All tones of symbol 1 are then turned together, and one
 # of them alone, until the metric is exactly 0 (dropped as not ER SU) or exactly 1 (accepted). A ramp rounded the
 # wrong way at either sign of k x slope, or one tone's magnitude taken twice, moves the metric across zero.
-BOUNDARY_SPEC = dict(mcs=1, ru106=1, gi_ltf=3, data_symbols=2, padding=1)
+BOUNDARY_SPEC = dict(mcs=1, ru106=1, gi_ltf=3, data_symbols=1, padding=4)
 BOUNDARY_CHANNEL = channel.ChannelSpec(seed=611, snr_db=30.0)
 SIGA_START = 52 + 4 + 4
 SIGA_TONE_COUNT = 56
