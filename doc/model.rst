@@ -128,10 +128,10 @@ corrects a few coded bits in most packets, with at least 2 dB of margin to the f
 Case        Packets                                                                                  SNR   Tones  Bytes
 ==========  =======================================================================================  ====  =====  =====
 workload    Two 242-tone MCS 2 packets with a 4x HE-LTF and 8 data symbols each                      8     4924   653
-formats     MCS 0, 1 and 2 on both allocations, DCM with MCS 1 on both, 2x HE-LTF (GI+LTF 1 and      12,   7176   318
+formats     MCS 0, 1 and 2 on both allocations, DCM with MCS 1 on both, 2x HE-LTF (GI+LTF 1 and      12,   7176   307
             2) and 4x, 1, 2 or 4 data symbols each, eight packets. The first, sixth and seventh      none
             have no noise or offsets (below)
-pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-LTF and 6 data       12    3435   449
+pilots      242-tone MCS 2 with 8 data symbols, and 106-tone MCS 2 with a 2x HE-LTF and 6 data       12    3435   427
             symbols. Carrier offset +/-0.02 turn and sampling-clock offset +/-1.2e-4 turn per tone
             per symbol
 siga        Non-ER SU, CRC failure, MCS 3 and 1x HE-LTF, then a good 106-tone MCS 1 packet           10    1921   13
@@ -145,28 +145,28 @@ noisy2      242-tone MCS 2 with 16 data symbols, MCS 1 with 10, MCS 0 with 10 an
             all with a 4x HE-LTF. Data symbols at -2, -3, -7 and -1 dB. Carrier offset +/-0.02 turn
             and sampling-clock offset +/-4e-4 turn per tone per symbol. LLR shift 11, other fields
             at their reset values
-holds       Two upper 106-tone MCS 1 packets with one data symbol whose HE-SIG-A symbol 1 sits on    30,   4615   129
-            the QBPSK decision boundary (below), then 106-tone MCS 1 with 2 data symbols, 242-tone   20
-            MCS 2 with a 2x HE-LTF and 1, 106-tone MCS 0 with 3, 106-tone MCS 1 with DCM, a 2x
-            HE-LTF and 3, and 242-tone MCS 1 with 2. Data symbols of the last five at -2, 6, -6, -5
+holds       Two upper 106-tone MCS 1 packets with one data symbol whose HE-SIG-A symbol 1 sits on    30,   4781   210
+            the QBPSK decision boundary (below), then 106-tone MCS 1 with 1 data symbol, 242-tone    20
+            MCS 2 with a 2x HE-LTF and 2, 106-tone MCS 0 with 2, 106-tone MCS 1 with DCM, a 2x
+            HE-LTF and 2, and 242-tone MCS 1 with 3. Data symbols of the last five at -2, 6, -6, -5
             and 2 dB, rms 100. Gain floor 1100, other fields at their reset values
 ==========  =======================================================================================  ====  =====  =====
 
-The pre-FEC padding factor of each decoded packet is listed below, and 20 of the 27 have a < 4. The case sets the factors of
-``workload``, of the seventh packet of ``formats``, of the last packet of ``noisy`` and of every packet of ``holds``. The others
-come from a drawn APEP length.
+The pre-FEC padding factor of each decoded packet is listed below, and 18 of the 27 have a < 4. The case sets the factors of
+``workload``, of the second, fifth and seventh packets of ``formats``, of the first packet of ``pilots``, of the last packet
+of ``noisy`` and of every packet of ``holds``. The others come from a drawn APEP length.
 
 ==========  ======================================
 Case        Factor a of each decoded packet
 ==========  ======================================
 workload    1, 3
-formats     2, 4, 2, 1, 4, 2, 1, 3
-pilots      4, 2
+formats     2, 3, 2, 1, 1, 2, 1, 3
+pilots      2, 2
 siga        1
 short       3
 noisy       3, 3, 3
 noisy2      1, 4, 4, 4
-holds       4, 1, 3, 2, 2, 3
+holds       4, 4, 4, 4, 4, 4
 ==========  ======================================
 
 The first and sixth packets of ``formats`` are clean MCS 0 packets with four data symbols, one on each allocation. With the
@@ -210,11 +210,11 @@ branch metric copy changes decisions on the surviving path. Every packet uses th
 changes sign inside every data symbol, and a sampling-clock offset of about three times that of ``pilots``. The case has a
 configuration of its own, written like that of ``noisy``, with the LLR shift at 11 and every other field at its reset value.
 
-``holds`` is played with random stalls. In every packet the last decoded bit completes a byte, which the symbol counts and
-padding factors of the case are chosen for, so the last two bytes leave ``out_stream`` in successive cycles while holds
-fall around them. Its configuration sets the gain floor to 1100, which zeroes 802 of the 2,923 HE-SIG-A and data tones, so
-that a gain that is wrong by one carry bit of the combiner's gain sum (256) moves some tones across the floor. The decoded
-bytes differ from the PSDU in 3 of 13, 6 of 31, 1 of 13 and 12 of 49 bytes of the third, fourth, fifth and last packets.
+``holds`` is played with random stalls. In every packet the last decoded bit completes a byte, which its symbol counts
+allow only with a = 4, so the last two bytes leave ``out_stream`` in successive cycles while holds fall around them. Its
+configuration sets the gain floor to 1100, which zeroes 895 of the 3,136 HE-SIG-A and data tones, so that a gain that is
+wrong by one carry bit of the combiner's gain sum (256) moves some tones across the floor. The decoded bytes differ from
+the PSDU in 3 of 10 and 28 of 85 bytes of the third and fourth packets and in 19 of 85 of the last.
 
 The first two packets of ``holds`` sit on the QBPSK decision boundary of section 6.10.1. Their HE-SIG-A symbol 1 is sent at
 45 degrees, so that the metric sums to nearly zero, and the channel has an SNR of 30 dB. The generator first turns the
@@ -234,7 +234,7 @@ Case        Coded bits in error before decoding
 ==========  ========================================================================
 workload    3 of 3396, 6 of 3636
 formats     None, with 2 zero LLRs in the 106-tone MCS 2 packet
-pilots      0 of 3744, 0 of 1116. Without tracking 491 and 146
+pilots      0 of 3516, 0 of 1116. Without tracking 415 and 146
 siga        None
 short       None
 noisy       209 of 2700, 36 of 378, 60 of 414, with 65, 57 and 5 zero LLRs.
@@ -283,9 +283,9 @@ exactly 0 or 1 is found, or when one of the model changes below leaves the bytes
 ===============================================================  ==============================
 Change to the model                                              Bytes changed in the case
 ===============================================================  ==============================
-Gain of every 50th tone raised or lowered by 256                 6
-Sign of k x slope taken as positive in the rotator's ramp        129
-Sign of k x slope taken as negative in the rotator's ramp        139
+Gain of every 50th tone raised or lowered by 256                 22
+Sign of k x slope taken as positive in the rotator's ramp        210
+Sign of k x slope taken as negative in the rotator's ramp        220
 ===============================================================  ==============================
 
 For ``noisy2`` the generator refuses when a packet has fewer than 4% or more than 15% of its coded bits wrong before

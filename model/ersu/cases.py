@@ -43,10 +43,10 @@ def formats():
     shapes = [
         # mcs dcm ru106 gi_ltf symbols  padding  clean
         (0,   0,  0,    3,     4,       None,    True),
-        (1,   0,  0,    2,     2,       None,    False),
+        (1,   0,  0,    2,     2,       3,       False),
         (2,   0,  1,    3,     2,       None,    False),
         (1,   1,  0,    3,     2,       None,    False),
-        (1,   1,  1,    1,     2,       None,    False),
+        (1,   1,  1,    1,     2,       1,       False),
         (0,   0,  1,    2,     4,       None,    True),
         (2,   0,  0,    2,     4,       1,       True),
         (1,   0,  1,    3,     1,       None,    False),
@@ -66,7 +66,7 @@ PILOT_SCO = 1.2e-4
 
 def pilots():
     return [
-        (tx.PacketSpec(mcs=2, gi_ltf=3, data_symbols=8, seed=51),
+        (tx.PacketSpec(mcs=2, gi_ltf=3, data_symbols=8, seed=51, padding=2),
          channel.ChannelSpec(seed=61, snr_db=PILOTS_SNR, cfo_turns=PILOT_CFO, sco_turns=PILOT_SCO)),
         (tx.PacketSpec(mcs=2, ru106=1, gi_ltf=2, data_symbols=6, seed=52),
          channel.ChannelSpec(seed=62, snr_db=PILOTS_SNR, cfo_turns=-PILOT_CFO, sco_turns=-PILOT_SCO)),
@@ -176,10 +176,10 @@ def noisy2():
     return packets
 
 
-# Played with random stalls. The last decoded bit of every packet completes a byte, so the last two bytes leave in
-# successive cycles, and the gain floor zeroes about a third of the tones, so that a gain wrong by one carry bit
-# moves some tones across it. The data symbols are noisy enough that a few LLRs more or less at zero
-# change the bytes.
+# Played with random stalls. The last decoded bit of every packet completes a byte, which these shapes allow only with
+# a = 4, so the last two bytes leave in successive cycles, and the gain floor zeroes about a third of the tones, so that
+# a gain wrong by one carry bit moves some tones across it. The data symbols are noisy enough that a few LLRs more or
+# less at zero change the bytes.
 HOLDS_SNR = 20.0
 HOLDS_RMS = 100.0
 HOLDS_CONFIG = rx.Config(gain_floor=1100)
@@ -189,11 +189,11 @@ CONFIGS["holds"] = HOLDS_CONFIG
 def holds():
     shapes = [
         # mcs dcm ru106 gi_ltf symbols  padding  seed  data SNR
-        (1,   0,  1,    3,     2,       1,       401,  -2.0),
-        (2,   0,  0,    2,     1,       3,       411,  6.0),
-        (0,   0,  1,    3,     3,       2,       421,  -6.0),
-        (1,   1,  1,    2,     3,       2,       431,  -5.0),
-        (1,   0,  0,    3,     2,       3,       441,  2.0),
+        (1,   0,  1,    3,     1,       4,       401,  -2.0),
+        (2,   0,  0,    2,     2,       4,       411,  6.0),
+        (0,   0,  1,    3,     2,       4,       421,  -6.0),
+        (1,   1,  1,    2,     2,       4,       431,  -5.0),
+        (1,   0,  0,    3,     3,       4,       441,  2.0),
     ]
     packets = []
     previous = None
