@@ -78,7 +78,7 @@ module demap_deint_tb;
   // ---------------------------------------------------------------------------
   // Vectors
   // ---------------------------------------------------------------------------
-  logic [41:0] llrs  [DEINT_IN];
+  logic [43:0] llrs  [DEINT_IN];
   logic [16:0] steps [DEINT_OUT];
   string       directory;
   int          stall_percent;
@@ -141,14 +141,15 @@ module demap_deint_tb;
           llr_info.last      <= llrs[next_llr][33];
           llr_info.pkt_last  <= llrs[next_llr][34];
           if (llrs[next_llr][39]) begin
-            fmt.mcs   <= llrs[next_llr][36:35];
-            fmt.dcm   <= llrs[next_llr][37];
-            fmt.ru106 <= llrs[next_llr][38];
+            fmt.mcs        <= llrs[next_llr][36:35];
+            fmt.dcm        <= llrs[next_llr][37];
+            fmt.ru106      <= llrs[next_llr][38];
+            fmt.pad_factor <= llrs[next_llr][41:40];
           end
           siga_fed <= siga_fed + int'(llrs[next_llr][32] && llrs[next_llr][22:20] == 3'd3
-                                      && llrs[next_llr][24:23] == 2'd0) - int'(llrs[next_llr][41]);
-          pkt_restart <= llrs[next_llr][40];
-          gap      <= llrs[next_llr][40] ? -60 : llrs[next_llr][33] ? 0 : gap;
+                                      && llrs[next_llr][24:23] == 2'd0) - int'(llrs[next_llr][43]);
+          pkt_restart <= llrs[next_llr][42];
+          gap      <= llrs[next_llr][42] ? -60 : llrs[next_llr][33] ? 0 : gap;
           next_llr <= next_llr + 1;
         end
       end

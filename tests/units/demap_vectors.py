@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 from ersu.dcm_demap import demap_symbol  # noqa: E402
-from ersu.deinterleaver import data_coded, interleaver_shape, siga_coded  # noqa: E402
+from ersu.deinterleaver import codeword_steps, data_coded, interleaver_shape, siga_coded, symbol_steps  # noqa: E402
 from ersu.depuncture import depuncture, rate34  # noqa: E402
 
 KIND = {"lltf": 0, "lsig": 1, "rlsig": 2, "siga": 3, "heltf": 4, "data": 5}
@@ -100,7 +100,7 @@ def random_llr(rng):
 # A cut (symbol, tones) gives the packet up after that many tones of that
 # symbol, numbered from HE-SIG-A symbol 0. The steps that its complete
 # symbols may still give are marked as optional (bit 16), without a last step.
-def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured, cut=None):
+def deint_packet(rng, mcs, dcm, ru106, data_symbols, padding, first_measured, cut=None):
     words = []
     steps = []
     demapped_siga = []
@@ -121,7 +121,7 @@ def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured, cut=None):
             word = field(llr0, 6, 0) | field(llr1, 6, 6) | field(tone, 8, 12) | field(KIND[kind], 3, 20)
             word |= field(siga or 0, 2, 23) | field(sym, 7, 25) | field(n == 0, 1, 32) | field(last, 1, 33)
             word |= field(pkt_last and last, 1, 34) | field(mcs, 2, 35) | field(dcm, 1, 37) | field(ru106, 1, 38)
-            word |= field(kind == "data" and sym == 0 and n == 0, 1, 39)
+            word |= field(kind == "data" and sym == 0 and n == 0, 1, 39) | field(padding, 2, 40)
             words.append(word)
             if cut and (number, n + 1) == cut:
                 break
@@ -129,7 +129,7 @@ def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured, cut=None):
             whole = number + int(cut[1] == len(demapped))
             # The restart follows the last LLR, and the HE-SIG-A of a packet
             # given up inside it never ends
-            words[-1] |= field(1, 1, 40) | field(whole < 4, 1, 41)
+            words[-1] |= field(1, 1, 42) | field(whole < 4, 1, 43)
             break
 
     siga_steps = depuncture(siga_coded(demapped_siga), False)
@@ -141,9 +141,10 @@ def deint_packet(rng, mcs, dcm, ru106, data_symbols, first_measured, cut=None):
         codewords.append((depuncture(coded, rate34(mcs, False)), False, True))
     elif data_symbols:
         coded = data_coded(demapped_data, mcs, dcm, ru106)
-        codewords.append((depuncture(coded, rate34(mcs, False)), False, False))
+        steps_sent = depuncture(coded, rate34(mcs, False))
+        codewords.append((codeword_steps(steps_sent, mcs, dcm, ru106, padding), False, False))
+    per_symbol = symbol_steps(mcs, dcm, ru106)
     for codeword, siga, optional in codewords:
-        per_symbol = len(codeword) // data_symbols if data_symbols else 0
         for t, (llr_a, llr_b) in enumerate(codeword):
             measured = first_measured and not siga and t % per_symbol == 0
             last = t == len(codeword) - 1 and not optional
@@ -175,18 +176,20 @@ def main(directory, seed):
 
     deint_in = []
     deint_out = []
-    packets = [(2, 0, 0, 6, True), (1, 0, 1, 3, False), (0, 0, 0, 2, False), (1, 1, 0, 2, False),
-               (1, 1, 1, 3, False), (2, 0, 1, 2, False), (1, 0, 0, 2, False), (0, 0, 0, 0, False),
-               (0, 0, 1, 1, False), (2, 0, 0, 1, False)]
-    # Packets given up inside data symbols and inside HE-SIG-A, each
-    # followed by a whole packet or by another given-up one
+    # The SIG-A2 padding field is 0 for a = 4. Packets 11 to 18 take a = 1 to 4 on each allocation, and the
+    # last ten are given up inside data symbols or HE-SIG-A, each followed by a whole packet or another given-up one
+    packets = [(2, 0, 0, 6, 0, True), (1, 0, 1, 3, 0, False), (0, 0, 0, 2, 0, False), (1, 1, 0, 2, 0, False),
+               (1, 1, 1, 3, 0, False), (2, 0, 1, 2, 0, False), (1, 0, 0, 2, 0, False), (0, 0, 0, 0, 0, False),
+               (0, 0, 1, 1, 0, False), (2, 0, 0, 1, 0, False),
+               (2, 0, 0, 2, 1, False), (0, 0, 0, 2, 2, False), (1, 1, 0, 1, 3, False), (1, 0, 0, 2, 0, False),
+               (0, 0, 1, 2, 1, False), (2, 0, 1, 1, 2, False), (1, 0, 1, 2, 3, False), (1, 1, 1, 2, 0, False)]
     cuts = [None] * len(packets)
-    packets += [(2, 0, 0, 3, False), (1, 0, 1, 1, False), (0, 0, 1, 2, False), (2, 0, 1, 2, False),
-                (0, 0, 0, 1, False), (1, 1, 0, 3, False), (1, 0, 0, 2, False), (2, 0, 0, 1, False),
-                (1, 0, 1, 3, False), (2, 0, 1, 2, False)]
+    packets += [(2, 0, 0, 3, 0, False), (1, 0, 1, 1, 0, False), (0, 0, 1, 2, 0, False), (2, 0, 1, 2, 0, False),
+                (0, 0, 0, 1, 0, False), (1, 1, 0, 3, 0, False), (1, 0, 0, 2, 0, False), (2, 0, 0, 1, 0, False),
+                (1, 0, 1, 3, 0, False), (2, 0, 1, 2, 0, False)]
     cuts += [(5, 100), None, (3, 10), (0, 5), None, (6, 30), (4, 200), None, (1, 52), None]
-    for (mcs, dcm, ru106, count, measured), cut in zip(packets, cuts):
-        words, steps = deint_packet(rng, mcs, dcm, ru106, count, measured, cut)
+    for (mcs, dcm, ru106, count, padding, measured), cut in zip(packets, cuts):
+        words, steps = deint_packet(rng, mcs, dcm, ru106, count, padding, measured, cut)
         deint_in += words
         deint_out += steps
     write_hex(os.path.join(directory, "deint_in.hex"), deint_in, 11)

@@ -32,9 +32,12 @@ PREAMBLE_TONES = 52 + 4 + 4 + 4 * 56
 
 
 def packet_shapes(rng):
+    # The nine- and five-symbol packets run the data pilot pattern through
+    # every shift on each allocation
     shapes = [(0, 3, 2, 0, 1, None, 0), (1, 2, 2, 0, 0, None, 0), (0, 1, 1, 0, 0, None, 0),
               (1, 3, 1, 1, 0, ("early", HELTF_TONES[1, 3] + EARLY_DATA_TONES), 0),
-              (1, 1, 2, 0, 1, None, 0), (0, 2, 1, 1, 1, None, 0)]
+              (1, 1, 2, 0, 1, None, 0), (0, 2, 1, 1, 1, None, 0), (0, 3, 9, 0, 0, None, 0),
+              (1, 2, 5, 0, 0, None, 0)]
     for _ in range(2):
         shapes.append((rng.randint(0, 1), rng.randint(1, 3), rng.randint(1, 2), 0, rng.randint(0, 1), None, 0))
     # A drain that ends on the last tone of a 2x HE-LTF by the previous format,
