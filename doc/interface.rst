@@ -127,8 +127,13 @@ yet (section 5), and at no other tone of a data symbol except through the hold.
 The FFT needs the allocation and the HE-LTF size of an ER SU packet before it can place the HE-LTF and data windows. The block
 decodes HE-SIG-A and, before it takes the first HE-LTF tone, raises either ``fft_fmt_valid`` with ``fft_fmt_ru106`` and
 ``fft_fmt_gi_ltf``, or ``fft_fmt_drop``. Either stays high through the second cycle after the transfer that carries ``fft_last``
-and is low from the third, also while the pipeline is held. The FFT must wait for one of them before it processes the HE-LTF. After ``fft_fmt_drop`` it may end the packet early with any tone that carries ``fft_last``. The block
+and is low from the third, also while the pipeline is held. A transfer with ``fft_first`` that gives up a packet clears them
+in the same way. The FFT must wait for one of them before it processes the HE-LTF. After ``fft_fmt_drop`` it may end the packet early with any tone that carries ``fft_last``. The block
 takes every tone up to ``fft_last`` without output and counts the packet in the status registers.
+
+A transfer with ``fft_first`` inside a packet gives that packet up and starts a new one. A packet given up in this way is not
+counted, unless it had already been dropped on HE-SIG-A. Bytes of it that have already left are ended by ``mac_tlast`` on the
+last byte it gives (section 4).
 
 HE-SIG-A symbols are numbered 0 to 3. A packet is dropped when HE-SIG-A symbol 1 is not QBPSK (the packet is not ER SU), when the HE-SIG-A CRC fails, or when a field is
 outside what the block supports. The supported set is MCS 0 to 2, DCM only with MCS 1, Bandwidth 0 (242-tone) or 1 (upper 106-tone),
@@ -137,9 +142,17 @@ GI+LTF size 1, 2 or 3 (1x HE-LTF is not supported), Coding 0 (BCC), STBC 0, NSTS
 4 MAC stream
 ============
 
-Each ER SU packet that is not dropped gives the bytes of its data field between the 16-bit SERVICE field and the 6 tail bits,
-descrambled, least significant bit first, as ``floor((N_SYM x N_DBPS - 22) / 8)`` bytes. ``mac_tlast`` marks the last of them.
-Remaining bits are discarded. Bytes of one packet are never interleaved with those of another. A dropped packet gives no bytes.
+Each ER SU packet that is not dropped gives the PSDU of its data field, the bits between the 16-bit SERVICE field and the tail,
+descrambled, least significant bit first. The codeword ends with the 6 tail bits N_DBPS,LAST data bits into the last data symbol,
+the one that carries ``fft_last``. N_DBPS,LAST is a x N_DBPS,SHORT for a pre-FEC padding factor a of 1 to 3 and N_DBPS for
+a = 4, where a is given by HE-SIG-A2 bits 11 and 12, 0 standing for 4 (specification, section 4.2). A packet of N_SYM data
+symbols therefore gives ``floor(((N_SYM - 1) x N_DBPS + N_DBPS,LAST - 22) / 8)`` bytes, and ``mac_tlast`` marks the last of
+them. The pre-FEC padding bits after the last whole byte, the tail and the post-FEC padding give no byte. Bytes of one packet
+are never interleaved with those of another. A dropped packet gives no bytes.
+
+A packet given up by a transfer with ``fft_first`` gives the whole bytes decoded before the restart reached the decoder, and
+the last of them carries ``mac_tlast``. That byte leaves once the next HE-SIG-A codeword has been decoded, before any byte of a
+later packet.
 
 5 Flow control
 ==============
@@ -155,8 +168,9 @@ Remaining bits are discarded. Bytes of one packet are never interleaved with tho
 - while the input register is full in the two cycles after an RL-SIG tone is taken, so that RL-SIG tones are taken at most
   once every three cycles;
 - on alternate cycles of a 2x HE-LTF symbol;
-- at the first tone after an RL-SIG or 2x HE-LTF symbol until the last read-modify-write or interpolation cycle of that symbol
-  has passed;
+- at the first tone of the next symbol after an RL-SIG or 2x HE-LTF symbol of the same packet, until the last
+  read-modify-write or interpolation cycle of that symbol has passed, but never at a packet's first tone, a stray tone or a
+  tone of a drained packet;
 - at the first tone of a packet while the CTRL enable bit is low.
 
 The pipeline hold is active in the cycle after either of two conditions: the front end is inside a symbol and the input register
@@ -251,7 +265,9 @@ Ring cycle in which a status        A read whose value is captured in that cycle
 transfer lands                      transfer. A read captured in the next cycle returns the new value (section 8).
 ==================================  ==========================================================================================
 
-The registers above are those of release 1.4. Earlier releases differ from it at the ports and registers as listed below.
+The registers above are those of release 1.5. Earlier releases differ from it at the ports and registers as listed below.
+Releases 1.0 to 1.4 also decode every data symbol with the unshifted pilot pattern, ignore the pre-FEC padding factor, and
+do not clear a packet given up by ``fft_first`` inside HE-SIG-A or a data symbol.
 
 =======  ===================================================================================================
 Release  Difference
@@ -261,6 +277,7 @@ Release  Difference
 1.2      As release 1.1
 1.3      The base with spare cells behaves as release 1.2. ECO 2, made in metal only on that base, behaves as
          release 1.4
+1.4      Ports and registers as in release 1.5
 =======  ===================================================================================================
 
 The read-write registers are held on the ring side and reach the core through the configuration transfer. A write takes effect in the core
