@@ -18,10 +18,11 @@ export ERSU_CONSTRAINTS = ersu_rx
 # Floorplan
 # ============================================================================
 # 410 rows of die, 1.6:1, 19,607 um2. The core keeps the inset of seven rows
-# on every side, 3,210 sites by 396 rows.
+# on every side, 3,210 sites by 396 rows. The die is fixed, so the
+# utilization target is what the synthesized cells and macros take of it.
 export DIE_AREA          = 0 0 177.120 110.700
 export CORE_AREA         = 1.890 1.890 175.230 108.810
-export ERSU_UTILIZATION  = 60.4
+export ERSU_UTILIZATION  = 60.9
 
 # The strips in front of the macro pins are 2 um deep, not 5. In ersu_rx
 # (r31) they ended holding 2% to 8% of their area in cells, 101 hold buffers
@@ -37,6 +38,7 @@ export ERSU_SOUTH_PIN_SCALE = 0.94579
 # ============================================================================
 # Placement
 # ============================================================================
-# The movable cells take 65.0% of the rows left to global placement,
-# against 57.9% in ersu_rx, whose target of 0.62 keeps 4 points above that
+# The movable cells take about 66% of the rows left to global placement,
+# against about 59% in ersu_rx, and the target stays about three points
+# above that, as ersu_rx's 0.62 does
 export PLACE_DENSITY = 0.69

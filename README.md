@@ -87,7 +87,7 @@ link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Bench, coverage and mutants through `signoff` (4 threads), beside the model and RTL checks and the unit tests, the flow of each of the three levels through global placement with its checks and `signoff run --early` (3 threads each), and the saturation bench on the RTL with its self-test (1 thread) |
+| `make ci` | The test command. Bench, coverage and mutants through `signoff` (4 threads), beside the model and RTL checks and the unit tests, the flow of each of the three levels through global placement with its checks and `signoff run --early` (3 threads each), the saturation bench on the RTL with its self-test (1 thread), and the sequence testbench on the RTL (1 thread) |
 | `make final` | Synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS of the level `LEVEL` into `build/LEVEL`, each stage redone when the content of its inputs changes (`make detail`, `cts`, `grt`, `route` and `eco` stop earlier) |
 | `make congestion` | The global route's usage by layer and by unit, and its congestion map, into `build/LEVEL/reports` |
 | `make unit-paths` | The worst setup and hold paths by unit of a stage's database (`PATHS_STAGE`, by default `5_1_grt`), with that stage's wires |
@@ -97,6 +97,7 @@ link to a folder elsewhere.
 | `make model-check` | The model's own checks, then the test cases regenerated from the reference model and compared with `tests/cases` |
 | `make own-checks` | Four-state simulation and pilot loop latency, each with a planted fault that it must catch |
 | `make unit-tests` | The unit tests of the tone path, tracking, demapper, decoder and control units (about two minutes) |
+| `make sequence` | Packet restarts by `fft_first` in every symbol, drains and stray tones, and MAC stalls at packet ends, with and without configuration writes, played by the sequence testbench on the RTL with packets that the reference model writes into the build folder (about 30 s) |
 | `make saturation` | The saturation bench on the RTL from a preset, the coverage of its lines and its self-test with two mutants of the saturation |
 | `make saturation-netlist` | The saturation bench on a gate netlist (`SATURATION_NETLIST`, by default the final netlist) |
 | `make saturation-count` | The saturation bench on the RTL in Verilator, each counter counted from zero over 65,537 real packets with no preset (about 8 minutes) |
