@@ -29,7 +29,7 @@ JOBS = 2
 BUILD_SECONDS = 600
 RUN_SECONDS = 300
 
-END_LINE = {"tones": "F" * 27, "bytes": "FFF", "partial": "FFF", "packets": "F" * 16}
+END_LINE = {"tones": "F" * 27, "bytes": "FFF", "partial": "FFF", "packets": "F" * 20}
 
 # ============================================================================
 # Packets
@@ -61,6 +61,7 @@ class Item:
     write_symbol: int = 0
     write: rx.Config = None
     first: bool = True
+    gap: int = 0
 
 
 def packet(seed, snr=CLEAN_SNR, data_snr=None, rms=300.0, **shape):
@@ -163,6 +164,35 @@ def flags_hold():
     return items, []
 
 
+# Packets whose data bits after SERVICE, T - 22 for a codeword of T steps,
+# fill their last byte exactly or not, each followed by an FFT idle gap longer
+# than the testbench's bound on the last byte
+LAST_BYTE_GAP = 3000
+LAST_BYTE_SHAPES = (
+    (True, dict(mcs=2, gi_ltf=2)),
+    (False, dict(mcs=2, gi_ltf=2)),
+    (True, dict(mcs=1, ru106=1)),
+    (False, dict(mcs=0, ru106=1)),
+)
+
+
+def ending(whole, mcs, dcm=0, ru106=0, **shape):
+    for symbols in range(2, 5):
+        for padding in range(1, 5):
+            bits = tx.codeword_bits(mcs, dcm, ru106, symbols, padding) - tx.SERVICE_BITS - tx.TAIL_BITS
+            if (bits % 8 == 0) == whole:
+                return dict(mcs=mcs, dcm=dcm, ru106=ru106, data_symbols=symbols, padding=padding, **shape)
+    raise CannotRun(f"no packet of MCS {mcs} whose last byte is {'' if whole else 'not '}whole")
+
+
+def last_byte():
+    items = []
+    for n, (whole, shape) in enumerate(LAST_BYTE_SHAPES):
+        _, transfers, _ = packet(761 + n, **ending(whole, **shape))
+        items.append(Item(transfers, gap=LAST_BYTE_GAP if n else 0))
+    return items, []
+
+
 SCENARIOS = {name: (lambda sent=sent: restart(sent)) for name, sent in RESTARTS.items()}
 SCENARIOS.update({
     "config_hold": config_hold,
@@ -170,6 +200,7 @@ SCENARIOS.update({
     "drain_short": lambda: drain(121),
     "drain_long": lambda: drain(300),
     "drain_strays": lambda: drain(121, stray_count=40),
+    "last_byte": last_byte,
 })
 
 
@@ -178,10 +209,10 @@ SCENARIOS.update({
 # ============================================================================
 def plan_line(item):
     word = (item.stall_length | (item.stall_offset & 0xFF) << 16 | item.last_delay << 24 | int(item.accepted) << 32
-            | int(item.wait_bytes) << 33)
+            | int(item.wait_bytes) << 33 | item.gap << 64)
     if item.write is not None:
         word |= item.write_symbol << 36 | item.write.llr_shift << 40 | item.write.gain_floor << 44
-    return f"{word:016X}"
+    return f"{word:020X}"
 
 
 def write_scenario(name, folder):
@@ -218,9 +249,10 @@ def write_scenario(name, folder):
 # ============================================================================
 # Build and runs
 # ============================================================================
-def build(work):
+def build(work, rtl):
     design = json.loads((ROOT / "design.json").read_text())
-    sources = [ROOT / name for name in design["files"]] + sorted((ROOT / "rtl" / "model").glob("*.sv"))
+    sources = [rtl / pathlib.Path(name).relative_to("rtl") for name in design["files"]]
+    sources += sorted((ROOT / "rtl" / "model").glob("*.sv"))
     sources += [GATE_MODEL, BENCH]
     for source in sources:
         if not source.is_file():
@@ -257,6 +289,7 @@ def main():
     parser.add_argument("tests", nargs="*", default=list(SCENARIOS))
     parser.add_argument("--jobs", type=int, default=JOBS)
     parser.add_argument("--work", type=pathlib.Path, default=WORK)
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="folder with the design's RTL files")
     args = parser.parse_args()
 
     started = time.monotonic()
@@ -269,7 +302,7 @@ def main():
         for name in args.tests:
             tones, count = write_scenario(name, folder)
             print(f"case {name:14s} {tones:6d} tones {count:5d} bytes")
-        binary, taken = build(args.work)
+        binary, taken = build(args.work, args.rtl.resolve())
         print(f"verilator build took {taken:.0f} s")
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(lambda name: play(binary, name, folder, args.work), args.tests))

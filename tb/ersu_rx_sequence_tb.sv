@@ -22,6 +22,7 @@ module ersu_rx_sequence_tb;
   localparam int BYTES_IDLE       = 200;
   localparam int DRAIN_CYCLES     = 400;
   localparam int IDLE_LIMIT       = 20000;
+  localparam int LAST_BYTE_BOUND  = 2100;
   localparam int STATUS_SETTLE    = 40;
   localparam int RING_TIMEOUT     = 200;
   localparam int CORE_PERIOD_PS   = 941;
@@ -93,8 +94,10 @@ module ersu_rx_sequence_tb;
   // offset from the transfer with fft_last (-1 for the cycle before it), the
   // cycles for which the last data symbol is held back after its admission,
   // the expected outcome, a wait for the previous packets' bytes, and LLR and
-  // GAIN_FLOOR written at the first tone of a symbol
+  // GAIN_FLOOR written at the first tone of a symbol, and the FFT's idle cycles
+  // before the packet when longer than the 12-cycle gap
   typedef struct packed {
+    logic [15:0] gap;
     logic [3:0]  spare;
     logic [15:0] gain_floor;
     logic [3:0]  llr;
@@ -303,6 +306,13 @@ module ersu_rx_sequence_tb;
   int          admitted_cycles = 0;
   int          progress_seen = 0;
 
+  // last bytes due, one entry per accepted packet that has ended
+  int          due_packet [$];
+  int          due_cycle [$];
+  int          due_stalls [$];
+  int          mac_stalled = 0;
+  int          last_byte_worst = 0;
+
   function automatic string symbol_name(input int symbol);
     case (symbol)
       0:          return "L-LTF";
@@ -456,6 +466,12 @@ module ersu_rx_sequence_tb;
       last_accepted = accepted;
       if (accepted) begin
         accepted_ended++;
+        due_packet.push_back(packet_index);
+        due_cycle.push_back(cycle);
+        due_stalls.push_back(mac_stalled);
+      end
+      if (packet_index + 1 < plan_count && int'(plan_file[packet_index + 1].gap) > gap_left) begin
+        gap_left = int'(plan_file[packet_index + 1].gap);
       end
       if ($signed(plan.stall_offset) > 0) begin
         stall_wait = int'($signed(plan.stall_offset));
@@ -471,6 +487,12 @@ module ersu_rx_sequence_tb;
     tone_pointer++;
     transfers++;
   endtask
+
+  // Cycles since the transfer with fft_last of the oldest packet whose last
+  // byte is due, without the cycles with mac_tready low
+  function automatic int last_byte_age();
+    return cycle - due_cycle[0] - (mac_stalled - due_stalls[0]);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // MAC byte. Bytes of a given-up packet that left before its restart must
@@ -506,6 +528,14 @@ module ersu_rx_sequence_tb;
     end
     if (mac_tlast) begin
       frames_out++;
+      if (due_cycle.size() > 0) begin
+        if (last_byte_age() > last_byte_worst) begin
+          last_byte_worst = last_byte_age();
+        end
+        void'(due_packet.pop_front());
+        void'(due_cycle.pop_front());
+        void'(due_stalls.pop_front());
+      end
     end
     byte_pointer++;
   endtask
@@ -523,6 +553,9 @@ module ersu_rx_sequence_tb;
     cycle++;
     line = tone_file[tone_pointer];
     if (running) begin
+      if (!mac_tready) begin
+        mac_stalled++;
+      end
       check_flags();
       if (!stalls_planned && fft_valid && !fft_ready && transfers > 0) begin
         check_ready(line);
@@ -541,6 +574,11 @@ module ersu_rx_sequence_tb;
         take_tone(line);
       end
       valid_before = mac_tvalid;
+
+      if (due_cycle.size() > 0 && last_byte_age() > LAST_BYTE_BOUND) begin
+        fail($sformatf("no last byte of packet %0d within %0d cycles of its transfer with fft_last in cycle %0d",
+                       due_packet[0] + 1, LAST_BYTE_BOUND, due_cycle[0]));
+      end
 
       progress = tone_pointer + byte_pointer + partial_taken;
       idle_cycles = progress == progress_seen ? idle_cycles + 1 : 0;
@@ -684,6 +722,10 @@ module ersu_rx_sequence_tb;
     end
     if (drained_tones + stray_tones > 0) begin
       $display("sequence: %s: %0d drained and %0d stray tones taken", test_name, drained_tones, stray_tones);
+    end
+    if (accepted_ended > 0) begin
+      $display("sequence: %s: last bytes at most %0d cycles after the transfer with fft_last, against %0d",
+               test_name, last_byte_worst, LAST_BYTE_BOUND);
     end
     if (stalls_done > 0) begin
       $display("sequence: %s: bytes waiting in %0d of %0d MAC stalls, hold from T+1 in %0d of %0d packets", test_name,
