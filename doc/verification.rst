@@ -277,30 +277,37 @@ The following are not checked by this testbench.
 - A sign of the rotator's phase ramp taken one tone late or early. It differs from the right one only at the tone where
   k x slope changes sign, and only when that product has exactly 0x80 in its low 8 bits. The holds run covers a sign that
   is wrong at every tone.
+- How late the last byte of a packet leaves after its transfer with ``fft_last``. The sequence testbench bounds it
+  (section 11.13).
 - LLR, GAIN_FLOOR and LOOP values other than the reset values and the sets of the noisy and noisy2 cases, and a configuration
   change between two packets.
 
 11.8 Results
 ------------
 
-The sign-off command ran the bench, coverage and mutants (``--only bench,coverage,mutants``) with the holds run in place.
-Its results are listed below.
+The sign-off command ran its CI checks with coverage and mutants (``--only lock,design,bench,coverage,mutants``) on the
+RTL of commit b3fbfa0. Its results are listed below.
 
 ==============  ==========================================================================================
 Check           Result
 ==============  ==========================================================================================
 bench           All eleven runs pass. ``symbol_cycles`` is 703 with 32 ACS units, so the goal figure is -65
-coverage        Passes, 100 % of lines and 99.8 % of branches (905 of 907) over all runs
-mutants         28 of 30 caught over all modules and 19 of 20 in control logic, against bars of 26 and 14
+coverage        Passes, 99.5 % of lines (1,695 of 1,704) and 99.4 % of branches (923 of 929) over all runs
+mutants         28 of 30 caught over all modules and 18 of 20 in control logic, against bars of 26 and 14. One
+                more mutant over all modules was proved equivalent and replaced
 ==============  ==========================================================================================
 
-The holds run catches five mutants that the other runs miss. They are the rotator's ramp sign stuck at either value, the
-hold enable of one odd-state ACS register (whose path metric shares the enable, so a hold loads the next step's metric),
-the ``closing`` flag of ``out_stream`` cleared during a hold, the hold enable of a combiner gain carry register and the
-hold enable of the QBPSK metric's magnitude register.
+Most of the lines and branches that no run reaches are the deinterleaver's restart handling. The bench never gives a
+packet up, and the sequence testbench plays those restarts (section 11.13).
 
-Three mutants survive. No input sequence that the interface allows tells any of them from the design, and the proof gives
-up on them only because of the size of the design.
+The command names the run that caught each mutant. The holds run caught six: an index bit of the rotator's ramp sign
+register inverted, the hold enable of an odd-state ACS decision and of a combiner gain carry register, the clock gate of
+``chan_ram`` enabled in every cycle, the ``active`` flag of a traceback pointer stuck at 1, and the hold enable of the QBPSK
+metric's magnitude register.
+
+Four mutants survive. For the first three no input sequence that the interface allows tells them from the design, and
+the proof gives up on them only because of the size of the design. The fourth changes only when the last byte of some
+packets leaves.
 
 - Bit 1 of the pilot angle's start value stuck at 0 (``angle_init`` in ``pilot_track``). The start value is
   {``pilot_neg``, 17'b0} - {``phase_theta``, 2'b00}. Bits 1 and 0 of both operands are 0, so those bits of the difference
@@ -311,22 +318,30 @@ up on them only because of the size of the design.
   to 3. Its data symbols wait behind the first HE-LTF tone until ``fmt_done``, every tone of an earlier packet has left
   the rotator in order, and a packet restarted by ``fft_first`` brings its own HE-SIG-A symbol 0 first. Drained and stray
   tones are discarded in ``tone_in``. The extra clears therefore never fall between a clear and the read of the metric.
-- ``pkt_end`` raised also by a stray tone that carries ``fft_last`` (``in_stray`` in ``tone_in``). ``pkt_end`` only clears
-  the format flags of ``format_ctrl``. A stray tone is transferred while no packet is open, so it is taken after the last
-  tone of the previous packet, whose own ``pkt_end`` has already cleared the flags. The flags are set again only by the
-  decision of a packet that opened later with ``fft_first``, and that decision comes before the packet's ``fft_last``,
-  because the FFT may end a packet early only after ``fft_fmt_drop`` (interface document, section 3).
+- ``pkt_end`` raised also by a stray tone that carries ``fft_last`` (``in_stray`` in ``tone_in``). ``pkt_end`` only
+  clears ``fmt_done`` and ``fmt_drop`` in ``format_ctrl``. The FFT-side flags fall on ``port_boundary``, which follows
+  every transfer with ``fft_first`` or ``fft_last``, stray or not, so they do not see the mutant. A stray tone is
+  transferred while no packet is open, so it is taken after the last tone of the previous packet, whose own ``pkt_end``
+  has already cleared ``fmt_done`` and ``fmt_drop``, or after a core reset, which clears them too. They are set again
+  only by the decision of a packet that opened later with ``fft_first``, and that decision comes before the packet's
+  ``fft_last``, because the FFT may end a packet early only after ``fft_fmt_drop`` (interface document, section 3).
+- ``closing`` left at 0 when the byte completed in the same cycle as the codeword's end (``out_stream``). When the last
+  data bit of a packet also completes a byte, the held last byte is then not pushed at the codeword end. It waits for
+  the first bit of the next HE-SIG-A codeword, which also ends an open codeword (section 6.11.1), and then leaves with
+  ``mac_tlast``. The bytes and ``mac_tlast`` are unchanged, and only the last byte is late. In the bench every such
+  packet is followed by another, and the bench does not time the last byte. The sequence testbench bounds how late the
+  last byte may leave, and its last_byte test catches this mutant (section 11.13).
 
 11.9 Counter saturation
 -----------------------
 
 The packet counters saturate at 0xFFFF (interface document, section 7). No run of the sign-off bench brings a counter near
 0xFFFF, so it passes whether the counters wrap or saturate. On the RTL with saturating counters (commit 158c826) the
-sign-off command's CI checks (``--only lock,design,bench,coverage,mutants``) gave the results of section 11.8: all eleven
+sign-off command's CI checks (``--only lock,design,bench,coverage,mutants``) gave these results: all eleven
 runs pass with ``symbol_cycles`` 703, coverage is 100 % of lines and 99.8 % of branches (905 of 907),
-and 28 of 30 mutants and 19 of 20 in control logic are caught, with the same three survivors. In release 1.1, where the
+and 28 of 30 mutants and 19 of 20 in control logic are caught, with the first three survivors of section 11.8. In release 1.1, where the
 saturation was an ECO on 1.0's database, the ECO's sign-off run r14
-(``runs/r14_eco1.rst``) gave the bench, coverage and mutant results of section 11.8 on the patched RTL, and gate simulation
+(``runs/r14_eco1.rst``) gave the same bench, coverage and mutant results on the patched RTL, and gate simulation
 passed on the patched RTL's synthesis and on the ECO's final netlist.
 
 In release 1.2, with the SRAM clock gates, the closing run r17 gave the same results: all eleven runs pass with
@@ -527,8 +542,8 @@ and configuration transfer sections of the specification, and sees the block onl
 ``scripts/sequence.py``, which has the reference model write each scenario's FFT transfers, expected bytes and status
 registers into ``build/sequence/cases``, builds the testbench with Verilator and runs every scenario as a test of its own
 (``+test=NAME``). Each test prints one line, and the script ends with ``SEQUENCE PASS`` or ``SEQUENCE FAIL`` and a non-zero
-exit status on any failure. The twelve tests take about 30 s on one thread, most of it the build, and run in ``make ci``
-with the RTL checks.
+exit status on any failure. The thirteen tests take about 30 s, most of it the build, and run in ``make ci`` with the RTL
+checks. With ``--rtl FOLDER`` the script builds the testbench on the RTL files of that folder instead of ``rtl/``.
 
 The model's receiver discards a packet that ends without ``fft_last``, so the expected bytes and status carry nothing of a
 given-up packet. The scenarios are listed below. Packet 1 of the restart scenarios is a 242-tone MCS 2 packet with a 2x
@@ -557,6 +572,12 @@ drain_short     An accepted packet with a 2x HE-LTF, a packet dropped on its CRC
                 HE-SIG-A, and an accepted packet after the 12-cycle gap
 drain_long      As drain_short, with the dropped packet ended 300 tones after HE-SIG-A
 drain_strays    As drain_short, with 40 stray tones without ``fft_first`` between the dropped packet and the last one
+last_byte       Four clean packets, each after an FFT idle gap of 3,000 cycles, longer than the bound on the last byte.
+                The script picks each packet's data symbols (two to four) and a (1 to 4) with the model, as the first
+                pair for which the data bits after SERVICE, (N_SYM - 1) N_DBPS + N_DBPS,LAST - 22, fill the last byte,
+                or leave a part of it. They fill it in a 242-tone MCS 2 packet with a 2x HE-LTF (two data symbols, a = 4, 680 bits) and an
+                upper 106-tone MCS 1 packet (two, a = 1, 104 bits), and not in a 242-tone MCS 2 packet (two, a = 1, 419
+                bits) and an upper 106-tone MCS 0 packet (two, a = 1, 41 bits)
 ==============  ==========================================================================================================
 
 The checks below hold in every test. A failed check prints ``SEQUENCE FAIL`` with the test, the cycle and the failing
@@ -582,8 +603,43 @@ fft_ready           In the tests without MAC stalls there is no hold, because th
                     drained tone after the first HE-LTF tone and every stray tone.
 Holds               Bytes must wait during every MAC stall. In flags_hold, at least one packet must have a byte waiting
                     in cycle T - 1 or T, so that the hold starts at T + 1, and the test prints how many had.
+Last byte           The last byte of every accepted packet, with ``mac_tlast``, leaves within the bound below after the
+                    packet's transfer with ``fft_last``, not counting the cycles with ``mac_tready`` low. Each test prints
+                    the latest last byte that it saw.
 Watchdog            A test fails after 20,000 cycles without a transfer on the FFT or MAC stream.
 ==================  ======================================================================================================
+
+The bound on the last byte is 2,100 cycles. It follows from the throughput and the decoder's latency. A data symbol is
+admitted only when the half it is written to has been read completely, so at the transfer with ``fft_last`` the previous
+data symbol may still be unread in the other half. The parts are listed below, and their sum is rounded up to the bound.
+They are added, although some of them overlap.
+
+==============================================================================================  ======
+Part                                                                                            Cycles
+==============================================================================================  ======
+Last tone from the FFT port to its soft-bit write: input register and ``tone_valid``, 6 cycles  40
+in the combiner, 23 in tracking and rotation, 7 in the demapper, and the write
+Previous and last data symbol read and decoded, at the budget of 768 cycles per symbol with     1,536
+32 ACS units (section 7.2)
+Read pipeline to the decoder, and the decision write of the last step (sections 6.7.3 and       8
+6.9.10)
+Kept regular pointer, final traceback and stack, 64 + 224 + 218 (section 6.9.10)                506
+Last byte lookahead, skid and MAC port register (section 6.11)                                  3
+Sum                                                                                             2,093
+==============================================================================================  ======
+
+While a byte waits at the MAC port, every cycle with ``mac_tready`` low holds the pipeline for a cycle, so those cycles
+extend the bound. Over all tests the latest last byte leaves 1,612 cycles after its transfer with ``fft_last``.
+
+The last_byte test was seen to fail on a copy of the RTL of commit b3fbfa0 in which ``out_stream`` leaves ``closing`` at 0
+when a byte completes with the codeword's last bit (the surviving mutant of section 11.8). The testbench of commit e4d2102
+was built on that copy with ``--rtl`` and gave the line below. The other twelve tests pass on the copy, because in each
+of them the next packet follows at once, and their latest last byte leaves 1,806 cycles after ``fft_last``. On the RTL
+itself all thirteen tests pass.
+
+::
+
+    last_byte      no last byte of packet 1 within 2100 cycles of its transfer with fft_last in cycle 1546 (core cycle 3647)
 
 On the RTL of release 1.4 (commit e8e22b8) the testbench passes restart_lltf, restart_lsig and restart_heltf and fails the
 other nine tests with the lines below.
@@ -599,6 +655,10 @@ other nine tests with the lines below.
     drain_short    fft_ready low at tone 1 of the L-LTF of packet 3, where no rule allows it (core cycle 3533)
     drain_long     fft_ready low at drained tone 123 after HE-SIG-A of packet 2 (tone 122 of its HE-LTF) (core cycle 3521)
     drain_strays   fft_ready low at stray tone 2 after packet 2 (core cycle 3533)
+
+These lines were taken before the last_byte test and the bound on the last byte were added, with the reference model
+and cases of that time. With the current cases, which carry the shifted data pilots and the pre-FEC padding factor, the
+RTL of release 1.4 fails all thirteen tests, six of them on a byte.
 
 Only the design's assertion catches restart_siga0. With assertions off, packets 2 and 3 of that test are received
 whole, and restart_data fails on the 55th byte of the given-up packet, which is not its own, after 54 of its own bytes
