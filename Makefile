@@ -395,7 +395,7 @@ $(VIEWS)/ersu_rx_ports.txt: $(foreach session,$(VIEW_SESSIONS),$(VIEWS)/ersu_rx_
 # Sign-off
 # ============================================================================
 # make signoff builds every level, two at once with SIGNOFF_THREADS threads
-# each, then runs the RTL's own checks. Every step runs, and the target fails
+# each, then runs the RTL's own checks and the sequence testbench. Every step runs, and the target fails
 # at the end if any of them failed. A detailed route takes about 21 GB, so
 # three levels at once would not fit a 48 GB machine. The derivative starts
 # beside ersu_rx, and the 1.2 GHz grade takes the first free turn. The
@@ -417,6 +417,7 @@ signoff:
 	$(MAKE) views-compare || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) saturation || status=1; \
+	$(MAKE) sequence || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:

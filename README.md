@@ -91,7 +91,7 @@ link to a folder elsewhere.
 | `make final` | Synthesis, floorplan, placement, clock tree, routing, the ECO stage and the GDS of the level `LEVEL` into `build/LEVEL`, each stage redone when the content of its inputs changes (`make detail`, `cts`, `grt`, `route` and `eco` stop earlier) |
 | `make congestion` | The global route's usage by layer and by unit, and its congestion map, into `build/LEVEL/reports` |
 | `make unit-paths` | The worst setup and hold paths by unit of a stage's database (`PATHS_STAGE`, by default `5_1_grt`), with that stage's wires |
-| `make signoff` | For every level, two at a time with `SIGNOFF_THREADS` threads each, 7 by default (a detailed route takes about 21 GB): `make final`, `signoff run signoff/LEVEL.toml`, the checks of the final database (SLVT share, utilization, pins and macros, hold and branch-metric slack, port slack, insertion delay and skew, scan shift, saturation bench and stall run on the final netlist), each with its self-test, and the level's views; then the comparison of the abstracts, the RTL checks and the saturation bench on the RTL. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | For every level, two at a time with `SIGNOFF_THREADS` threads each, 7 by default (a detailed route takes about 21 GB): `make final`, `signoff run signoff/LEVEL.toml`, the checks of the final database (SLVT share, utilization, pins and macros, hold and branch-metric slack, port slack, insertion delay and skew, scan shift, saturation bench and stall run on the final netlist), each with its self-test, and the level's views; then the comparison of the abstracts, the RTL checks, and the saturation and sequence testbenches on the RTL. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv` |
 | `make views` | The hand-off views of every level from its final database into `build/LEVEL/views`: GDS, LEF abstract, Liberty for each mode at SS and FF, netlists, SPEF, SDC with resolved port budgets and SS/FF timing summaries, each read back once; then the grades' abstracts are compared for size, pins and pin shapes, and the derivative's for pin names, directions, layers, widths, edges and order (`make views-level LEVEL=...` builds one level's) |
 | `make pictures` | The routed layout and the placement coloured by unit, into `runs/` (with the suffix `_1g2` for the grade) |
 | `make model-check` | The model's own checks, then the test cases regenerated from the reference model and compared with `tests/cases` |
