@@ -322,4 +322,5 @@ draws 48.16 mW. On C2, the traceback banks drop 3.05 mV (0.44%), and the worst p
 clock gate, because the tree's root buffer no longer sits beside the clock port's buffer. One case that held in the review
 came out differently: hold repair put an HB4xp67 delay cell behind ``fft_valid`` and ``mac_tready``, so the FFT inputs keep
 66.1 ps and ``mac_tready`` 56.9 ps of setup at SS, against 145.4 ps and 114.6 ps in ``ersu_rx``, inside their budgets
-(integration notes, section 16).
+(integration notes, section 16). The rebuild from the mended RTL (r36) gave 299,240 um, 48.36 mW and a worst drop of 1.03%,
+and 98.3 ps and 151.8 ps of setup on those inputs (integration notes, section 17).

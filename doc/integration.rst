@@ -521,10 +521,10 @@ r32 (``runs/r32_compact_first.rst``), from its sign-off run, the project's check
   the MAC pins y 46.544 to 64.144 um at 1.6 um on M6, the ring and test pins x 76.56 to 102.56 um on M5 at the middle of
   the south edge, and each scan chain's pair at the middle of its strip of 11.556 um on M7. The views' comparison
   (``make views-compare``, ``scripts/compare_lef.py --derivative``) checks the names, directions, layers, widths, edges and
-  order against ``ersu_rx``. In r32 the south edge fails it: three pairs of neighbouring pins changed places (``scan_out[7]``
-  and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]`` and ``scan_out[9]``). The next build shrinks the south
-  spans with the core width, which puts the ring and test pins at x 77.21 to 101.80 um and keeps the order, so a top should
-  take the south pin positions from that build's LEF.
+  order against ``ersu_rx``. In r32 the south edge failed it: three pairs of neighbouring pins changed places
+  (``scan_out[7]`` and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]`` and ``scan_out[9]``). From r36 on the
+  south spans shrink with the core width, which puts the ring and test pins with chain 0's pair at x 77.71 to 101.35 um in r36 (section 17), so a top
+  should take the south pin positions from r36's LEF, which passes the comparison.
 - **Views.** ``build/ersu_rx_compact/views`` holds GDS, LEF, Liberty for each mode at SS and FF, netlists, SPEF and the
   SDC of ``ersu_rx``, which the derivative shares, with SS/FF timing summaries.
 - **Clock.** Insertion delay 297.4 ps and skew 68.0 ps at SS over all 8,032 sinks, within 6 ps of ``ersu_rx``. The port
@@ -552,3 +552,51 @@ Scan outputs, chains 1-15   367.8, 38.0        404.3, 43.3
 The derivative's input ports keep less setup margin than those of ``ersu_rx``: hold repair put a delay cell (HB4xp67, 108 to
 136 ps at SS) behind ``fft_valid`` and ``mac_tready``, where ``ersu_rx`` has no hold cell and a BUFx2. Both still meet the
 330 ps and 470 ps budgets with 66.1 ps and 56.9 ps to spare, and a top that meets the budgets outside needs no change.
+
+17 Release 1.5: the mended receive path
+=======================================
+
+Release 1.5 also mends the receive path, with the same ports and registers. A MAC and an FFT that follow the interface
+document see the changes below (interface, sections 3 to 5).
+
+- **Bytes per packet.** A packet gives ``floor(((N_SYM - 1) x N_DBPS + N_DBPS,LAST - 22) / 8)`` bytes, where N_DBPS,LAST
+  follows the pre-FEC padding factor of HE-SIG-A2. Releases up to 1.4 gave ``floor((N_SYM x N_DBPS - 22) / 8)`` bytes, and
+  the extra bytes came from the padding. Packets with the standard's data pilots now decode from data symbol 1 on.
+- **Restart.** A packet given up by ``fft_first`` inside HE-SIG-A or a data symbol no longer stalls the next packet. Its
+  bytes that already left end with ``mac_tlast`` on its last byte, which leaves once the next packet's HE-SIG-A has been
+  decoded, so the MAC must accept a frame that ends that late.
+- **Flags and readiness.** ``fft_fmt_valid`` and ``fft_fmt_drop`` are low from the third cycle after the ``fft_last``
+  transfer also under a MAC stall, and ``fft_ready`` stays high at a packet's first tone after a drain or a restart.
+
+All three levels were built again from the mended RTL (runs r34 to r36, ``runs/r34_mended_rtl.rst``) into the outlines and
+pin positions of sections 15 and 16. The main figures are listed below.
+
+============================  =====================  =====================  =====================
+Figure                        ersu_rx (r34)          ersu_rx_1g2 (r35)      ersu_rx_compact (r36)
+============================  =====================  =====================  =====================
+Setup at SS, hold at FF       +28.0 ps, +2.02 ps     +41.4 ps, +0.58 ps     +11.0 ps, +1.53 ps
+Insertion delay, skew (SS)    308.7 ps, 75.2 ps      306.3 ps, 68.9 ps      298.8 ps, 64.0 ps
+Port register skew            26.4 ps                16.1 ps                32.3 ps
+Power, workload at TT         48.62 mW               51.84 mW               48.36 mW
+Static drop, worst rail       1.03%                  1.11%                  1.03%
+============================  =====================  =====================  =====================
+
+The clock sinks are 8,059 in every level, 27 more than in release 1.4, so a top balanced for release 1.4 must be balanced
+again. The worst port slacks measured inside the block are listed below in ps, setup at SS and hold at FF.
+
+==========================  =================  =================  =================
+Ports                       ersu_rx (r34)      ersu_rx_1g2 (r35)  ersu_rx_compact
+                                                                  (r36)
+==========================  =================  =================  =================
+FFT inputs                  38.1, 12.2         92.2, 12.8         98.3, 2.6
+FFT outputs                 171.7, 57.0        120.6, 58.7        204.0, 63.1
+mac_tready                  29.5, 43.7         86.4, 20.4         151.8, 7.1
+MAC outputs                 172.8, 51.0        97.8, 52.6         161.2, 49.6
+Ring inputs                 4,142.5, 9.5       4,133.1, 0.6       4,140.9, 10.0
+Ring outputs                3,837.7, 110.8     3,966.5, 96.3      3,841.8, 104.8
+Scan inputs, chains 1-15    297.9, 13.3        184.7, 16.0        305.5, 5.1
+Scan outputs, chains 1-15   362.2, 35.8        260.1, 41.3        368.9, 44.7
+==========================  =================  =================  =================
+
+Every budget is met, but ``ersu_rx`` keeps only 38.1 ps of setup on its FFT inputs and 29.5 ps on ``mac_tready`` inside the
+block, and ``ersu_rx_1g2`` 0.6 ps of hold on its ring inputs at FF. A top that meets the budgets outside needs no change.

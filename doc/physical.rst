@@ -1181,10 +1181,37 @@ The south edge broke the pin order of ``ersu_rx``. With the spans of ``ersu_rx``
 lies across the start of the ring block and that of chain 9 across its end. Three pairs of neighbours changed places:
 ``scan_out[7]`` and ``clk_ring``, ``test_mode`` and ``scan_in[9]``, ``scan_in[0]`` and ``scan_out[9]``. ``make
 views-compare`` found it (``south edge: pin order differs from position 13``), and the spans now shrink with the core width
-(section 9.19.3). A floorplan of the derivative with that change keeps the order (its abstract passes the comparison), but
-the derivative has not yet been built through the whole flow with it.
+(section 9.19.3). Run r36 built the derivative through the whole flow with that change, and its abstract passes the comparison
+(section 9.21).
 
 The drop is lower than planned because the tree's root buffer (``clkbuf_0_clk_core``) was placed near the die centre and
 no longer beside the port buffer, which alone draws 6.29 mV (0.90%) on VSS. The worst point is now 7.29 mV (1.04%) beside
 tb_ram2's clock gate at (155.2, 91.5) um. Every figure is inside the specification's limits, and the die of 19,607 um² is
 inside its range for the derivative.
+
+9.21 Rebuild from the mended receive path
+-----------------------------------------
+
+The receive path of release 1.5 mends the data pilots' pattern, the pre-FEC padding, the restart by ``fft_first``, the
+configuration's idle count and format flags under a hold, and ``fft_ready`` after a drain (specification, sections 3.3,
+4.2 and 7.5). The mends add 882 cells after synthesis, 8,092 um² of standard cells against 7,991 um², and every level was
+built again with the settings of sections 9.18 to 9.20 (runs r34 to r36, ``runs/r34_mended_rtl.rst``). The grades stay
+inside their utilization target at the floorplan (54.46% and 53.63% against 54% +/- 0.5). The derivative's die is fixed,
+so its target follows the cells and rose from 60.4% to 60.9% (60.93% at the floorplan), and its density target of 0.69 now
+stays about three points above the movable cells, as that of ``ersu_rx`` does. The main figures are listed below.
+
+======================================  ====================  ====================  ====================
+Figure                                  ersu_rx (r34)         ersu_rx_1g2 (r35)     ersu_rx_compact (r36)
+======================================  ====================  ====================  ====================
+Setup at SS                             +28.0 ps              +41.4 ps              +11.0 ps
+Hold at FF                              +2.02 ps              +0.58 ps              +1.53 ps
+Power, workload at TT                   48.62 mW              51.84 mW              48.36 mW
+Static drop, worst rail                 1.03%                 1.11%                 1.03%
+Utilization at the end                  61.52%                60.02%                68.72%
+ECO stage                               nothing to mend       two hold swaps        one setup path, one
+                                                                                    hold swap
+======================================  ====================  ====================  ====================
+
+The derivative's counter paths in the ring node's hot spot, which the ECO stage mended in r32, met timing this time, and
+one combiner path (-8.2 ps on extracted wires) took their place. The ECO stage is the same for every level and stays part
+of the flow. Hold at FF is thinner than in release 1.4 in every level, the least in ``ersu_rx_1g2`` on a ring input.

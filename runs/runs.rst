@@ -17,7 +17,8 @@ and the sign-off run's record check compares each later run with it. Run r17 wro
 ``r14_eco1.rst`` quotes them. Runs r22 and r23 wrote the figures of release 1.3, the base as ``ersu_rx`` and ECO 2 as
 ``ersu_rx_eco2``, and the release run r25 compared with them. The ``ersu_rx_eco2`` rows left the file when release 1.4 took
 ECO 2 into the RTL, and r29 and r30 wrote the figures of release 1.4's two grades, ``ersu_rx`` and ``ersu_rx_1g2``,
-with which the release run r31 compared. Run r32 wrote those of the compact derivative, ``ersu_rx_compact``.
+with which the release run r31 compared. Run r32 wrote those of the compact derivative, ``ersu_rx_compact``. Runs r34 to r36 rewrote
+the rows of all three levels with the figures of the mended RTL of release 1.5.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record
@@ -231,4 +232,16 @@ r33    2636970   ersu_rx_compact at  -1.80     0.0033     +10.0    0         n/a
                  tree, equal global
                  route; stopped in
                  detailed route
+r34    bd873c8,  ersu_rx from the    +28.0     0          +2.02    0         0        9,492           r34_mended_rtl.rst
+       506c166   mended RTL:
+                 SIGNOFF PASS
+r35    bd873c8,  ersu_rx_1g2 from    +41.4     0          +0.58    0         0        9,182           r34_mended_rtl.rst
+       506c166   the mended RTL:
+                 SIGNOFF PASS
+r36    bd873c8,  ersu_rx_compact     +11.0     0          +1.53    0         0        9,477           r34_mended_rtl.rst
+       506c166   from the mended
+                 RTL: ECO stage
+                 mended one setup
+                 path; SIGNOFF
+                 PASS
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

@@ -10,50 +10,53 @@ pins: `ersu_rx` runs clk_core at 1.0625 GHz and `ersu_rx_1g2` at 1.2 GHz. Releas
 `doc/spec.rst`, the ports, framing and registers are in `doc/interface.rst`, the physical design is in `doc/physical.rst`
 and the review findings with their covering tests are in `doc/design_review.rst`.
 
-![Routed layout of ersu_rx_1g2, release run r31 (drawn the same from r30)](runs/routed_1g2.png)
+![Routed layout of ersu_rx_1g2, run r35](runs/routed_1g2.png)
 
-Main builds release 1.5, which is in progress and not signed off. Its derivative signed off in its first run (r32), but its
-south pins do not keep the order of `ersu_rx`, which the floorplan now corrects for the next build (`signoff/pending`). The
-last signed-off release is 1.4 at commit a4a5d53 (`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit:
-one fresh clone of that commit, beside the locked copies and with an empty build folder and HOME, gave `SIGNOFF PASS` for
-both grades in `make signoff` and in `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so
-that ID reads 0xE502 and CTRL bit 15 flags a saturated packet counter (interface, section 7), and adds the grade
-`ersu_rx_1g2` (physical design, sections 9.17 and 9.18).
+Main builds release 1.5, which is not yet released. Besides the derivative, release 1.5 mends six defects of the receive
+path: the data pilots' pattern now shifts per symbol, the decoder ends the codeword at the pre-FEC padding boundary that
+HE-SIG-A2 gives, a packet given up by `fft_first` is cleared from every unit, the configuration's idle count and the
+FFT-side format flags ignore the hold, and `fft_ready` stays high after a drain or a restart (specification, sections 3.3,
+4.2 and 7.5; interface, sections 3 to 5). All three levels were built again from that RTL and each gave `SIGNOFF PASS`
+with the project's checks of its final database (runs r34 to r36, `runs/r34_mended_rtl.rst`), but release 1.5's own run
+(`make signoff` in one fresh clone, then `signoff run --release` for each level) has not been made. The last release is
+1.4 at commit a4a5d53 (`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit: one fresh clone of that
+commit, beside the locked copies of its time and with an empty build folder and HOME, gave `SIGNOFF PASS` for both grades
+in `make signoff` and in `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so that ID reads
+0xE502 and CTRL bit 15 flags a saturated packet counter (interface, section 7), and adds the grade `ersu_rx_1g2` (physical
+design, sections 9.17 and 9.18).
 
 ## Targets and results
 
-The table gives each target of the hand-off sheet against the two grades of release 1.4 and the compact derivative of
-release 1.5. The grades' figures come from the release run r31, each from its sign-off run and the project's checks of its
-final database, and equal those of the closing runs r29 (`ersu_rx`) and r30 (`ersu_rx_1g2`). The derivative's come from its
-first run r32, which is not yet part of a release run (`runs/runs.rst`). The grades share the RTL, outline and pins, and
-differ in the functional clk_core period and in the grade's synthesis script and setup repair margin (physical design,
-section 9.18). The derivative runs the RTL and constraints of `ersu_rx` in a die of 90% of the area (physical design,
-sections 9.19 and 9.20).
+The table gives each target of the hand-off sheet against the three levels of release 1.5, built from the mended RTL in
+runs r34 (`ersu_rx`), r35 (`ersu_rx_1g2`) and r36 (`ersu_rx_compact`), each from its sign-off run and the project's checks of
+its final database (`runs/runs.rst`). The grades share the RTL, outline and pins, and differ in the functional clk_core
+period and in the grade's synthesis script and setup repair margin (physical design, section 9.18). The derivative runs
+the RTL and constraints of `ersu_rx` in a die of 90% of the area (physical design, sections 9.19 to 9.21).
 
-| Target | Limit | `ersu_rx` (r31) | `ersu_rx_1g2` (r31) | `ersu_rx_compact` (r32) |
+| Target | Limit | `ersu_rx` (r34) | `ersu_rx_1g2` (r35) | `ersu_rx_compact` (r36) |
 |---|---|---|---|---|
-| clk_core setup, SS | 941 ps (`ersu_rx`, `ersu_rx_compact`) or 833 ps (`ersu_rx_1g2`), 28 ps uncertainty, 5% OCV | +17.3 ps, TNS 0, extracted, both modes | +38.3 ps, TNS 0, extracted, both modes | +15.7 ps, TNS 0, extracted, both modes |
-| Hold, SS, TT and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +22.3, +11.6 and +3.47 ps, both modes | +14.4, +8.8 and +1.85 ps, both modes | +28.0, +14.0 and +2.45 ps, both modes |
+| clk_core setup, SS | 941 ps (`ersu_rx`, `ersu_rx_compact`) or 833 ps (`ersu_rx_1g2`), 28 ps uncertainty, 5% OCV | +28.0 ps, TNS 0, extracted, both modes | +41.4 ps, TNS 0, extracted, both modes | +11.0 ps, TNS 0, extracted, both modes |
+| Hold, SS, TT and FF | 8 ps uncertainty; the SRAMs' own 50 ps | +21.1, +12.5 and +2.02 ps, both modes | +25.2, +13.8 and +0.58 ps, both modes | +26.1, +14.3 and +1.53 ps, both modes |
 | clk_ring | 10 ns, 300 ps uncertainty | met in both modes at every corner | met in both modes at every corner | met in both modes at every corner |
 | Throughput | at most 768 cycles per 242-tone MCS 2 symbol with 32 ACS units | 703 cycles, bench workload | 703 cycles, bench workload | 703 cycles, bench workload |
-| Stalls | valid and ready dropped about 30% of the time, bit-exact | bit-exact on the RTL and the final netlist: fft_valid low 29.7% and 30.6%, mac_tready low 32.9% and 31.1%, 862.0 and 860.3 cycles per symbol | the same figures, bit-exact on the RTL and the final netlist | the same figures, bit-exact on the RTL and the final netlist |
+| Stalls | valid and ready dropped about 30% of the time, bit-exact | bit-exact on the RTL and the final netlist: fft_valid low 29.1% and 30.3%, mac_tready low 33.0% and 31.5%, 867.7 and 869.7 cycles per symbol | the same figures, bit-exact on the RTL and the final netlist | the same figures, bit-exact on the RTL and the final netlist |
 | Pilot loop latency | at most 22 cycles | 20 cycles | 20 cycles (same RTL) | 20 cycles (same RTL) |
-| Insertion delay, skew | at most 350 ps, 80 ps | 303.1 ps, 66.8 ps at SS | 306.1 ps, 72.9 ps at SS | 297.4 ps, 68.0 ps at SS |
-| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | met at sign-off in every mode; port register skew 11.2 ps | met at sign-off in every mode; port register skew 25.0 ps | met at sign-off in every mode; port register skew 28.7 ps |
-| SLVT share | at most 32% of cells | 9.7% of 66,342 cells | 14.2% of 61,656 cells | 9.6% of 66,300 cells |
-| Outline | rectangle 1.6:1; 54% starting utilization (the derivative: die of 19,480 to 19,680 um²) | die 187.056 x 116.910 um, core 183.276 x 113.130 um; 53.97% at the floorplan, 61.29% at the end | the same die and core; 53.53% at the floorplan, 59.87% at the end | die 177.120 x 110.700 um (19,607 um²), core 173.340 x 106.920 um; 60.38% at the floorplan, 68.55% at the end |
+| Insertion delay, skew | at most 350 ps, 80 ps | 308.7 ps, 75.2 ps at SS | 306.3 ps, 68.9 ps at SS | 298.8 ps, 64.0 ps at SS |
+| Port delays | FFT 330 ps, MAC 470 ps, ring 4.5 ns | met at sign-off in every mode; port register skew 26.4 ps | met at sign-off in every mode; port register skew 16.1 ps | met at sign-off in every mode; port register skew 32.3 ps |
+| SLVT share | at most 32% of cells | 10.5% of 66,601 cells | 14.5% of 61,921 cells | 10.5% of 66,432 cells |
+| Outline | rectangle 1.6:1; 54% starting utilization (the derivative: die of 19,480 to 19,680 um²) | die 187.056 x 116.910 um, core 183.276 x 113.130 um; 54.46% at the floorplan, 61.52% at the end | the same die and core; 53.63% at the floorplan, 60.02% at the end | die 177.120 x 110.700 um (19,607 um²), core 173.340 x 106.920 um; 60.93% at the floorplan, 68.72% at the end |
 | Layers | signals M1 to M7, power M8 and M9 | routing M2 to M7, grid M1, M2, M8, M9 | the same | the same |
-| Static IR drop | at most 3% per rail | VDD 1.02%, VSS 1.22% | VDD 1.07%, VSS 1.05% | VDD 0.80%, VSS 1.04% |
-| DRC, LVS | no class beyond a stock block's | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 44 windows; LVS clean |
-| Slew | 320 ps | 303.6 ps worst at SS | 305.9 ps worst at SS | 286 ps worst at SS |
-| Power | goal of at most 62.5 mW on the workload at TT | 48.24 mW | 51.60 mW at 1.2 GHz | 48.16 mW |
-| Cells | about 50,000 (limit file: 100,000) | 60,116 after synthesis, 66,342 placed | 55,838 after synthesis, 61,656 placed | 60,116 after synthesis, 66,300 placed |
-| Bench, coverage | every run bit-exact to the model; 90% lines and branches | 15 bench items pass; lines 100%, branches 99.8%; gate simulation passes on the final netlist | 15 bench items pass on the RTL; gate simulation passes on the final netlist | 15 bench items pass; lines 100%, branches 99.8%; gate simulation passes on the final netlist |
-| Mutants | 85% over all modules, 70% in control | 28 of 30 and 19 of 20 caught | the same RTL and bench | 28 of 30 and 19 of 20 caught |
+| Static IR drop | at most 3% per rail | VDD 1.03%, VSS 1.01% | VDD 1.08%, VSS 1.11% | VDD 1.03%, VSS 1.01% |
+| DRC, LVS | no class beyond a stock block's | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 46 of 228 windows; LVS clean | 0 markers in the deck's 44 of 216 windows; LVS clean |
+| Slew | 320 ps | 309.3 ps worst at SS | 266.8 ps worst at SS | 315.5 ps worst at SS |
+| Power | goal of at most 62.5 mW on the workload at TT | 48.62 mW | 51.84 mW at 1.2 GHz | 48.36 mW |
+| Cells | about 50,000 (limit file: 100,000) | 60,998 after synthesis, 66,601 placed | 56,105 after synthesis, 61,921 placed | 60,998 after synthesis, 66,432 placed |
+| Bench, coverage | every run bit-exact to the model; 90% lines and branches | 15 bench items pass; lines 99.5%, branches 99.4%; gate simulation passes on the final netlist | 15 bench items pass on the RTL; gate simulation passes on the final netlist | 15 bench items pass; lines 99.5%, branches 99.4%; gate simulation passes on the final netlist |
+| Mutants | 85% over all modules, 70% in control | 28 of 30 and 18 of 20 caught; the sequence testbench catches the control survivor that the restart mend brought (verification, section 11.8) | the same RTL and bench | 28 of 30 and 18 of 20 caught |
 | Four-state simulation | no unknown control output after reset | passes on the RTL (`scripts/fourstate_sim.py`) | the same RTL | the same RTL |
-| Scan shift | every chain shifts at 100 MHz | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist | 16 chains, 8,223 flops, on the final netlist |
-| ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist | saturation bench on the RTL and the final netlist | saturation bench on the final netlist (311 s) |
-| CI time | about 20 minutes | 502 s (8 min 22 s) for `.ci/run` in a clean clone of a4a5d53 with an empty HOME, beside the release run's views | the same run, which holds the flows of both grades | 522 s (8 min 42 s) for `.ci/run` in a clean clone of c4d9819 with an empty HOME, with the flows of all three levels |
+| Scan shift | every chain shifts at 100 MHz | 16 chains, 8,250 flops, on the final netlist | 16 chains, 8,250 flops, on the final netlist | 16 chains, 8,250 flops, on the final netlist |
+| ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist (323 s) | saturation bench on the final netlist (352 s) | saturation bench on the final netlist (325 s) |
+| CI time | about 20 minutes | 654 s (10 min 54 s) for `.ci/run` in a clean clone of f8c00e6 with an empty HOME, beside the layout runs of r34 to r36, with the flows of all three levels | the same run | the same run |
 
 ## Releases
 
@@ -68,9 +71,9 @@ testbench, such a rebuild fails the lock check alone, because its own testbench 
 | 1.2 | e27af2e | ECO 1 in the RTL and a clock gate in front of each SRAM (48.0 mW against 67.5 mW) | `make signoff` | `runs/release_1_2.rst` |
 | 1.3 | 63c9825 | A base with 594 spare cells and ECO 2 on it in metal only: ID 0xE502 and CTRL bit 15 | `make signoff`, then `make eco2-signoff` | `runs/release_1_3.rst` |
 | 1.4 | a4a5d53 | ECO 2 in the RTL, and the 1.2 GHz grade `ersu_rx_1g2` at 833 ps | `make signoff` (both grades) | `runs/release_1_4.rst` |
-| 1.5 | in progress on main | The compact derivative `ersu_rx_compact` in 90% of the area | `make signoff` (all three levels) | not yet made |
+| 1.5 | in progress on main | The compact derivative `ersu_rx_compact` in 90% of the area, and the mends of the data pilot pattern, the pre-FEC padding, the restart by `fft_first`, the configuration count and format flags under a hold, and `fft_ready` after a drain | `make signoff` (all three levels) | not yet made (closing runs r34 to r36) |
 
-`runs/signoff.csv` holds the recorded sign-off figures of both grades (r29, r30) and of the derivative (r32)
+`runs/signoff.csv` holds the recorded sign-off figures of the three levels from the mended RTL (r34, r35, r36)
 (`SIGNOFF_ARGS=--record`), and the record check of each later sign-off run compares with them.
 
 ## Tools
