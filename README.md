@@ -56,7 +56,7 @@ the RTL and constraints of `ersu_rx` in a die of 90% of the area (physical desig
 | Four-state simulation | no unknown control output after reset | passes on the RTL (`scripts/fourstate_sim.py`) | the same RTL | the same RTL |
 | Scan shift | every chain shifts at 100 MHz | 16 chains, 8,250 flops, on the final netlist | 16 chains, 8,250 flops, on the final netlist | 16 chains, 8,250 flops, on the final netlist |
 | ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist (323 s) | saturation bench on the final netlist (352 s) | saturation bench on the final netlist (325 s) |
-| CI time | about 20 minutes | 654 s (10 min 54 s) for `.ci/run` in a clean clone of f8c00e6 with an empty HOME, beside the layout runs of r34 to r36, with the flows of all three levels | the same run | the same run |
+| CI time | about 20 minutes | 550 s (9 min 10 s) for `.ci/run` in a clean clone of ac04762 with an empty HOME, with the flows of all three levels and the sequence testbench | the same run | the same run |
 
 ## Releases
 
