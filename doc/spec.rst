@@ -403,7 +403,9 @@ deinterleaver          ``pkt_restart`` after 36 unheld cycles          Halves of
 viterbi                The next codeword's first step                  Regular pointers of the given-up codeword
                                                                        (section 6.9.8)
 format_ctrl, status    The next packet's HE-SIG-A tones and bits       Data symbol count, QBPSK metric, bit count and
-                                                                       CRC. No decision or count was made
+                                                                       CRC. A decision made before the restart stands.
+                                                                       The given-up packet gets no later decision or
+                                                                       count.
 out_stream             The first bit of the next HE-SIG-A codeword     Open data codeword, whose held byte leaves with
                                                                        ``mac_tlast``
 =====================  ==============================================  ===============================================

@@ -591,7 +591,8 @@ MAC stream          Every byte and its ``mac_tlast`` equal the model's, in order
                     decoded with the configuration that was applied when it started, and the next packet with the new one.
 Given-up packet     Bytes of packet 1 that leave before its restart must be the first bytes of its own PSDU, and the last
                     of them must carry ``mac_tlast``. The bytes of packet 2 follow as a packet of their own.
-Status              After the run, registers 0x10 to 0x18 equal the model's, so a given-up packet is not counted.
+Status              After the run, registers 0x10 to 0x18 equal the model's, which counts a given-up packet as section 7.5
+                    of the specification states.
 Format flags        Exactly one of ``fft_fmt_valid`` and ``fft_fmt_drop`` is high at the first HE-LTF tone, as the model
                     decides. It stays high up to the transfer with ``fft_last`` in cycle T and in cycles T + 1 and T + 2,
                     and both are low from T + 3 until the next packet's decision. Both are also low from the first to the

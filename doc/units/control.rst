@@ -125,10 +125,10 @@ inputs differ.
 
 SIG-A2 bits 20..25 are the tail, which the decoder does not deliver, so they read as 0 in SIGA2_HI.
 
-A packet given up by a restart (section 7.5) leaves nothing in this unit. The decoder never ends its HE-SIG-A codeword or
-its data codeword, so it reaches neither the decision nor ``dec_last`` of a data codeword, and it is not counted. The next
-packet's HE-SIG-A tones clear the data symbol count and the QBPSK metric, and its first HE-SIG-A bit restarts the bit
-count and the CRC.
+A restart (section 7.5) ends neither the HE-SIG-A codeword nor the data codeword of the given-up packet. A packet given up
+before its decision therefore reaches none, and an accepted packet never reaches ``dec_last`` of its data codeword, so
+PKT_OK does not count it. A drop decision made before the restart stays counted. The next packet's HE-SIG-A tones clear
+the data symbol count and the QBPSK metric, and its first HE-SIG-A bit restarts the bit count and the CRC.
 
 6.11 Output stream
 ------------------
