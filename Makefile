@@ -30,7 +30,11 @@ RTL := $(or $(VERILOG_FILES),$(shell python3 -c 'import json,sys; print(" ".join
 # scan twin and would otherwise take every flop.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Each call of the flow runs its steps one after the other (-j 1): its
+# steps are phony targets without order among them, so under the jobserver
+# of 'make -j' a later step could start beside an earlier one, as the fill
+# did beside the detailed route once a level ran alone.
+ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   ERSU_DESIGN=$(ERSU_DESIGN) \
   WORK_HOME=$(WORK) \
@@ -486,7 +490,7 @@ ECO_CONFIG  := signoff/$(LEVEL)_$(ECO_NAME).toml
 ECO_SIGNOFF := build/signoff/$(LEVEL)_$(ECO_NAME)
 ECO_DESIGN   = $(abspath $(ECO_SOURCE)/design.json)
 
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   ERSU_DESIGN=$(ECO_DESIGN) \
   WORK_HOME=$(ECO_WORK) \

@@ -600,3 +600,11 @@ Scan outputs, chains 1-15   362.2, 35.8        260.1, 41.3        368.9, 44.7
 
 Every budget is met, but ``ersu_rx`` keeps only 38.1 ps of setup on its FFT inputs and 29.5 ps on ``mac_tready`` inside the
 block, and ``ersu_rx_1g2`` 0.6 ps of hold on its ring inputs at FF. A top that meets the budgets outside needs no change.
+
+The two short setup margins of ``ersu_rx`` were read on the final database of the release run r37, which gives the same
+slacks as r34. Each port's net passes a hold-delay cell (HB4xp67) that the tree stage's hold repair put ahead of the
+input buffer. At SS it takes 139.7 ps of the path from ``fft_valid`` to ``u_tone_in.ready_q`` and 125.5 ps of the path
+from ``mac_tready`` to a clock gate's enable. The input delays count from the clock's mean sink arrival, 250.9 ps, while
+``ready_q`` is clocked at 221.4 ps and the clock gate at 156.3 ps. At FF the cell gives 49.2 ps of the 63.7 ps of hold
+that ``fft_valid`` keeps, so that path would keep about 14 ps without it, and about 50 ps of the 43.7 ps that
+``mac_tready`` keeps, which would be negative without it.

@@ -1215,3 +1215,12 @@ ECO stage                               nothing to mend       two hold swaps    
 The derivative's counter paths in the ring node's hot spot, which the ECO stage mended in r32, met timing this time, and
 one combiner path (-8.2 ps on extracted wires) took their place. The ECO stage is the same for every level and stays part
 of the flow. Hold at FF is thinner than in release 1.4 in every level, the least in ``ersu_rx_1g2`` on a ring input.
+
+In ``ersu_rx`` the tree stage's hold repair put a hold-delay cell on the nets of ``fft_valid`` and ``mac_tready``, ahead of
+their input buffers. It takes 139.7 and 125.5 ps of their setup at SS, which leaves 38.1 and 29.5 ps inside the block
+(integration notes, section 17). At the final database the cell on ``fft_valid`` gives more hold than the path needs, and
+no later stage takes it out.
+
+The first attempt at the release run, r37 (``runs/r37_release_attempt.rst``), built the levels again from one fresh clone of
+commit 9822f89. ``ersu_rx`` and ``ersu_rx_compact`` repeated every figure above and the router's counts after each pass.
+``ersu_rx_1g2`` repeated the router's counts, but its fill step had started beside the detailed route and failed.

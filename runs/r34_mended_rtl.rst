@@ -119,7 +119,8 @@ Setup at SS improved in every level. Hold at FF is thinner than before in all th
 ``chan_ram``'s write data at +2.02 ps, and that of ``ersu_rx_1g2`` a ring input at +0.58 ps after the ECO stage's swap.
 The setup margins of the FFT and MAC inputs fell in ``ersu_rx`` from 145.4 and 114.6 ps (r29) to 38.1 and 29.5 ps, on
 the paths from ``fft_valid`` to ``u_tone_in.ready_q`` and from ``mac_tready`` to a clock gate's enable. The budgets of 330
-and 470 ps are met, but the paths themselves have not yet been read, so the cause is not known.
+and 470 ps are met. The paths were read later, on the release run r37: a hold-delay cell on each port's net takes 139.7
+and 125.5 ps of them at SS (integration notes, section 17).
 
 ``make views-compare`` then passed: the grades' abstracts have equal size, 182 pins and 226 pin shapes, and the
 derivative's keeps the names, directions, layers, widths, edges and order of ``ersu_rx``. The pin-order miss of r32 is

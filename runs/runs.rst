@@ -18,7 +18,7 @@ and the sign-off run's record check compares each later run with it. Run r17 wro
 ``ersu_rx_eco2``, and the release run r25 compared with them. The ``ersu_rx_eco2`` rows left the file when release 1.4 took
 ECO 2 into the RTL, and r29 and r30 wrote the figures of release 1.4's two grades, ``ersu_rx`` and ``ersu_rx_1g2``,
 with which the release run r31 compared. Run r32 wrote those of the compact derivative, ``ersu_rx_compact``. Runs r34 to r36 rewrote
-the rows of all three levels with the figures of the mended RTL of release 1.5.
+the rows of all three levels with the figures of the mended RTL of release 1.5, with which the first attempt at its release run, r37, compared.
 
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================
 Run    Commit    Stage reached       WNS (ps)  TNS (ns)   Hold     Overflow  DRC      Cell area um2   Record
@@ -244,4 +244,20 @@ r36    bd873c8,  ersu_rx_compact     +11.0     0          +1.53    0         0  
                  mended one setup
                  path; SIGNOFF
                  PASS
+r37    9822f89   First attempt at    +28.0 /   0          +2.02 /  0         0        9,492 /         r37_release_attempt.rst
+                 release 1.5: fresh  n/a /                n/a /                       n/a /
+                 clone, make         +11.0                +1.53                       9,477
+                 signoff; ersu_rx                         ps
+                 and
+                 ersu_rx_compact
+                 SIGNOFF PASS with
+                 figures equal to
+                 r34 and r36,
+                 release runs
+                 SIGNOFF PASS;
+                 ersu_rx_1g2
+                 stopped: its fill
+                 step started
+                 beside the
+                 detailed route
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

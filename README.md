@@ -18,7 +18,11 @@ HE-SIG-A2 gives, a packet given up by `fft_first` is cleared from every unit, th
 FFT-side format flags ignore the hold, and `fft_ready` stays high after a drain or a restart (specification, sections 3.3,
 4.2 and 7.5; interface, sections 3 to 5). All three levels were built again from that RTL and each gave `SIGNOFF PASS`
 with the project's checks of its final database (runs r34 to r36, `runs/r34_mended_rtl.rst`), but release 1.5's own run
-(`make signoff` in one fresh clone, then `signoff run --release` for each level) has not been made. The last release is
+(`make signoff` in one fresh clone, then `signoff run --release` for each level) has not been completed. Its first attempt,
+run r37 on commit 9822f89 (`runs/r37_release_attempt.rst`), repeated every figure of `ersu_rx` and `ersu_rx_compact`
+with `SIGNOFF PASS` in `make signoff` and in `signoff run --release`, and stopped in `ersu_rx_1g2`, whose fill step
+started beside its detailed route once it was the only level left; each call of the flow now runs its steps one at a
+time. The last release is
 1.4 at commit a4a5d53 (`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit: one fresh clone of that
 commit, beside the locked copies of its time and with an empty build folder and HOME, gave `SIGNOFF PASS` for both grades
 in `make signoff` and in `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so that ID reads
@@ -61,8 +65,9 @@ the RTL and constraints of `ersu_rx` in a die of 90% of the area (physical desig
 ## Releases
 
 Releases are named by their commit on main. Each has a record in `runs/` with the runs that built and signed it off, what it
-leaves open and its CI times. Releases up to 1.3 are rebuilt from their commit; beside the locked copies, which hold release 1.4's
-testbench, such a rebuild fails the lock check alone, because its own testbench reads ID 0xE501.
+leaves open and its CI times. Releases up to 1.4 are rebuilt from their commit. Beside the locked copies, which hold the
+test cases of release 1.5, such a rebuild fails the lock check, because its cases were drawn by the model before the mends
+of release 1.5, and up to 1.3 also because its testbench reads ID 0xE501. No such rebuild was run against these copies.
 
 | Release | Commit | Content | Rebuild | Record |
 |---|---|---|---|---|
@@ -71,7 +76,7 @@ testbench, such a rebuild fails the lock check alone, because its own testbench 
 | 1.2 | e27af2e | ECO 1 in the RTL and a clock gate in front of each SRAM (48.0 mW against 67.5 mW) | `make signoff` | `runs/release_1_2.rst` |
 | 1.3 | 63c9825 | A base with 594 spare cells and ECO 2 on it in metal only: ID 0xE502 and CTRL bit 15 | `make signoff`, then `make eco2-signoff` | `runs/release_1_3.rst` |
 | 1.4 | a4a5d53 | ECO 2 in the RTL, and the 1.2 GHz grade `ersu_rx_1g2` at 833 ps | `make signoff` (both grades) | `runs/release_1_4.rst` |
-| 1.5 | in progress on main | The compact derivative `ersu_rx_compact` in 90% of the area, and the mends of the data pilot pattern, the pre-FEC padding, the restart by `fft_first`, the configuration count and format flags under a hold, and `fft_ready` after a drain | `make signoff` (all three levels) | not yet made (closing runs r34 to r36) |
+| 1.5 | in progress on main | The compact derivative `ersu_rx_compact` in 90% of the area, and the mends of the data pilot pattern, the pre-FEC padding, the restart by `fft_first`, the configuration count and format flags under a hold, and `fft_ready` after a drain | `make signoff` (all three levels) | not yet made (closing runs r34 to r36; first attempt r37 stopped in `ersu_rx_1g2`) |
 
 `runs/signoff.csv` holds the recorded sign-off figures of the three levels from the mended RTL (r34, r35, r36)
 (`SIGNOFF_ARGS=--record`), and the record check of each later sign-off run compares with them.
