@@ -1223,4 +1223,5 @@ no later stage takes it out.
 
 The first attempt at the release run, r37 (``runs/r37_release_attempt.rst``), built the levels again from one fresh clone of
 commit 9822f89. ``ersu_rx`` and ``ersu_rx_compact`` repeated every figure above and the router's counts after each pass.
-``ersu_rx_1g2`` repeated the router's counts, but its fill step had started beside the detailed route and failed.
+``ersu_rx_1g2``'s fill step started beside its detailed route and failed; built again alone in the same clone, the grade
+repeated its figures too.

@@ -12,7 +12,7 @@ design, sections 9.19 to 9.21). Its closing runs r34 to r36 wrote the three leve
 Run r37 was to be the release run: one fresh clone of commit 9822f89, beside the locked copies of the bench, cases and
 limits, with ``build`` a link to an empty folder and HOME set to an empty folder, on a machine with no earlier build
 folder. ``ersu_rx`` and ``ersu_rx_compact`` passed every step. ``ersu_rx_1g2`` stopped in its route stage on a fault of the
-project's Makefile, so release 1.5 is not made.
+project's Makefile, so release 1.5 is not made. Built again alone, the grade repeated r35 (section 3.1).
 
 1 What ran
 ==========
@@ -129,6 +129,33 @@ once (``File `.../1_1_yosys_canonicalize.rtlil' not found``), because ``do-yosys
 ``do-yosys-canonicalize``. With the mended Makefile, which gives each call of the flow ``-j 1``, the same command ran its
 steps one after the other. The Makefile is no input of any stage, so the mend leaves every stage's stamp, and thus every
 database, as it was.
+
+3.1 ersu_rx_1g2 finished alone
+------------------------------
+
+In the same clone, still at 9822f89, ``make signoff-ersu_rx_1g2 THREADS=7`` then ran alone, without ``-j``, so that no
+step could start beside another (07:56:39 on). The rule of the route stage routed again from the global route of 06:31.
+The detailed route took 41 minutes and gave the counts of r35 again. The ECO stage made r35's two hold swaps
+(``u_ring_node.read_address[2]`` from -2.53 to +0.56 ps and ``read_address[1]`` from -0.47 to +2.40 ps at FF). The
+sign-off step printed ``PASS  lock``, ``PASS  record  18 of 18 items passed`` and::
+
+   figures: bench_symbol_cycles=703 bench_acs_units=32 synth_cells=56096 die_area_um2=21869 core_area_um2=20734 cell_area_um2=9181.5 wire_length_um=2.7546e+05 power_mw=51.843 period_ns=0.833 setup_slack_ns=0.04138 hold_slack_ns=0.00058 timed_endpoints=34366 exceptions=11 excepted_endpoints=762 max_delays_ns=10.833 symbol_cycles_over_budget=-65
+   SIGNOFF PASS ersu_rx_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+These are r35's figures: setup +41.4 ps at SS, hold +0.58 ps at FF and 51.84 mW. The final-database checks printed
+``check_final: PASS``, with SLVT 14.5% of 61,921 cells, 53.63% and 60.02% utilization, and insertion delay 306.3 ps
+and skew 68.9 ps over 8,059 sinks. Also ``COUNTER SATURATION PASS  519 s``, ``STALL RUN PASS  6 runs, 813 s`` with the
+figures of section 2, ``SCAN SHIFT PASS  16 chains, 8250 flops, 1100 clocks, 188 s``, and each self-test printed
+``SELFTEST PASS`` or ``check_final: selftest PASS``. ``signoff run signoff/ersu_rx_1g2.toml --release --out
+build/release_1g2 -j 7`` ran from 09:04:26 to 09:19:00, beside those checks, and printed ``SIGNOFF PASS ersu_rx_1g2: 29
+passed``. The first 16 hex digits of the SHA-256 of the grade's ``6_final.def``, ``.v``, ``.odb`` and ``.gds`` are
+49fa5e36b41e12c6, e9d074df0f8b7840, e5677ef5a791c5e9 and a9aac76ea445771e.
+Its views were written and read back (``views_readback: PASS``; the netlist with the SS and FF parasitics passes), and
+``make views-compare`` then passed for the grade's and the derivative's abstracts against those of ``ersu_rx``, with
+both self-tests.
+
+So every level of 9822f89 repeats its closing run in a fresh clone. But the grade was built by a second, hand-started
+command after ``make signoff`` had failed, not by the one ``make signoff`` that a release asks for.
 
 4 What follows
 ==============

@@ -245,19 +245,23 @@ r36    bd873c8,  ersu_rx_compact     +11.0     0          +1.53    0         0  
                  path; SIGNOFF
                  PASS
 r37    9822f89   First attempt at    +28.0 /   0          +2.02 /  0         0        9,492 /         r37_release_attempt.rst
-                 release 1.5: fresh  n/a /                n/a /                       n/a /
+                 release 1.5: fresh  +41.4 /              +0.58 /                     9,182 /
                  clone, make         +11.0                +1.53                       9,477
                  signoff; ersu_rx                         ps
                  and
                  ersu_rx_compact
                  SIGNOFF PASS with
-                 figures equal to
-                 r34 and r36,
+                 r34 and r36
+                 figures and
                  release runs
                  SIGNOFF PASS;
                  ersu_rx_1g2
-                 stopped: its fill
-                 step started
+                 stopped (fill step
                  beside the
-                 detailed route
+                 detailed route),
+                 then built alone
+                 with r35 figures,
+                 SIGNOFF PASS and
+                 release run
+                 SIGNOFF PASS
 =====  ========  ==================  ========  =========  =======  ========  =======  ==============  ==========================

@@ -21,8 +21,8 @@ with the project's checks of its final database (runs r34 to r36, `runs/r34_mend
 (`make signoff` in one fresh clone, then `signoff run --release` for each level) has not been completed. Its first attempt,
 run r37 on commit 9822f89 (`runs/r37_release_attempt.rst`), repeated every figure of `ersu_rx` and `ersu_rx_compact`
 with `SIGNOFF PASS` in `make signoff` and in `signoff run --release`, and stopped in `ersu_rx_1g2`, whose fill step
-started beside its detailed route once it was the only level left; each call of the flow now runs its steps one at a
-time. The last release is
+started beside its detailed route once it was the only level left. Built again alone in that clone, the grade repeated
+r35 with `SIGNOFF PASS` in both. Each call of the flow now runs its steps one at a time. The last release is
 1.4 at commit a4a5d53 (`runs/release_1_4.rst`), which `make signoff` rebuilds from that commit: one fresh clone of that
 commit, beside the locked copies of its time and with an empty build folder and HOME, gave `SIGNOFF PASS` for both grades
 in `make signoff` and in `signoff run --release` (run r31). Release 1.4 takes ECO 2's change into the RTL, so that ID reads
@@ -60,7 +60,7 @@ the RTL and constraints of `ersu_rx` in a die of 90% of the area (physical desig
 | Four-state simulation | no unknown control output after reset | passes on the RTL (`scripts/fourstate_sim.py`) | the same RTL | the same RTL |
 | Scan shift | every chain shifts at 100 MHz | 16 chains, 8,250 flops, on the final netlist | 16 chains, 8,250 flops, on the final netlist | 16 chains, 8,250 flops, on the final netlist |
 | ID, CTRL bit 15, saturation | interface, section 7 | saturation bench on the RTL and the final netlist (323 s) | saturation bench on the final netlist (352 s) | saturation bench on the final netlist (325 s) |
-| CI time | about 20 minutes | 550 s (9 min 10 s) for `.ci/run` in a clean clone of ac04762 with an empty HOME, with the flows of all three levels and the sequence testbench | the same run | the same run |
+| CI time | about 20 minutes | 591 s (9 min 51 s) for `.ci/run` in a clean clone of 3e3b1af with an empty HOME, with the flows of all three levels and the sequence testbench | the same run | the same run |
 
 ## Releases
 
